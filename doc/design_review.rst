@@ -1,0 +1,227 @@
+Export ordering unit: design review
+===================================
+
+The specification of the export ordering unit was reviewed before any RTL, by working concrete cases
+through it: area and pins against the floorplan, timing budgets across the slice boundary, clocks and
+power, and the design's own hazards. Each finding below has its failing case, and the specification
+carries the fix. After those fixes a second review of the specification worked six more cases (S1 to S6).
+All six are taken into the design.
+
+The testbench and the CI check scripts are not written yet, so every test named below is planned and none
+has run. The bench has twelve runs: the workload run, the MBIST run and the MBIST fault run, and nine
+bench runs named by what they cover (admission, tag reuse, latency, wave order, back-pressure, long shader
+latency and small waves, resets, errors, random traffic). In every run the scoreboard will check the
+order rules and the data.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 32 20
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - serious
+     - A launch entered a two-entry queue and was accepted before admission. Its wave exported while the
+       queue head waited for slots or for its reused tag, the ingress check dropped the quads, and the tile
+       hung.
+     - Acceptance is admission. ``launch_ready`` is a register, high only when every slice can take one
+       more 16-quad wave after every accepted launch.
+     - Bench run on admission: slices near full, a launch presented every cycle, no export of an accepted
+       launch dropped.
+   * - R2
+     - serious
+     - Tag 9 retired and was launched again on the same port. The port kept the old record, checked the
+       new wave against the old tile and count, and dropped its quads. Before retirement, a reused tag was
+       also appended to the old wave's list.
+     - A tag comes back on ``launch_done`` and is not reused before. Admission and retirement clear every
+       port's kept record of the tag. A launch of an outstanding tag sets ``ERROR.tag_reuse`` and is not
+       admitted.
+     - Bench run on tag reuse (each tag reused in the cycle after its done, on the same port). Bench run on
+       errors (launch of an outstanding tag).
+   * - R3
+     - serious
+     - Every admission wrote both wave table copies and stalled lookups. Four back-to-back launches pushed
+       an eligible first quad to 13 cycles, and 4-quad waves at full rate needed 1.5 accesses a cycle per
+       copy.
+     - Lookups win. An admitted record waits in a one-entry write buffer that lookups compare against, and
+       goes only into the copy of its ``launch_array``, about 4/Q accesses a cycle per copy. The rate below
+       five quads a wave is stated.
+     - Bench run on latency (a launch every cycle while an eligible first quad arrives). Workload run
+       (Q = 8). Bench run on long shader latency and small waves (Q = 4).
+   * - R4
+     - serious
+     - All four ports sent to slice 0. The eligible quad on port 0 sat behind an ungranted export in a
+       two-entry skid buffer and was granted 7 cycles after acceptance, 15 to 16 cycles in all.
+     - One holding register per port, with ``expN_ready`` high when it is empty or granted. The wait is at
+       most three grants and one pair-conflict cycle. The read data and drain output registers are one, so
+       the path is 7 cycles, 11 at worst.
+     - Bench run on latency: four ports on one slice, an eligible wave on one of them, head latency at
+       most 12.
+   * - R5
+     - serious
+     - Quads q0 and q1 of wave W+1 parked, then W+1 became eligible and q2 and q3 streamed past them. q3
+       carried the last flag, the tile advanced, and q0 and q1 were stranded.
+     - A quad streams only when its wave is eligible and has no parked or older quad in flight. A wave
+       retires when its drained count reaches its quad count. Quads of one wave leave in arrival order.
+     - Bench run on wave order: the first quads of a wave park, the rest arrive after it becomes eligible,
+       with and without ``rb_ready`` stalls.
+   * - R6
+     - serious
+     - In in-order traffic the tile's advance came one cycle after the next wave's first quad reached the
+       stream decision. That quad parked and the rest followed it, so in-order traffic became park and
+       unpark traffic.
+     - Eligibility is a per-wave flag set by the advance, and the stream decision sees an advance made in
+       the same cycle.
+     - Workload run: at least 3.9 quads a cycle, which parking (half a quad a cycle per slice) cannot
+       reach.
+   * - R7
+     - serious
+     - A 16-quad parked list drained while the input kept parking. Reads won every cycle, the descriptor
+       write starved for the whole walk, the slice input stalled for 16 to 255 cycles, and ports blocked
+       for the other slices too.
+     - A two-entry descriptor write buffer, checked by the list walk. When a write and a read both wait,
+       they alternate. Half a quad a cycle each way is the stated rate.
+     - Bench run on back-pressure: a long parked list drains while parking goes on; the longest
+       ``expN_ready`` stall and the rate are measured.
+   * - R8
+     - serious
+     - Reservation at launch holds 16 slots per 16-quad wave for the whole shader run. A slice then holds
+       16 waves, ``WAVES_PER_SLICE`` stops mattering, and the rate is 256 divided by the lifetime (0.64 a
+       cycle at 400 cycles).
+     - No change. A valid/ready ingress cannot reorder a port, so admission without reservation deadlocks
+       behind a quad that has no slot. Slots return one at a time as quads drain. The bound 256 / L and
+       the point where ``WAVES_PER_SLICE`` binds are stated.
+     - Bench run on long shader latency and small waves: the measured rate next to the bound.
+   * - R9
+     - serious
+     - With ``rb_ready`` low for 256 cycles and 16 eligible waves, all 256 quads streamed into a flop queue
+       of unbounded depth (about 7,900 flops).
+     - The streaming queue has eight entries, and a quad that finds it full parks.
+     - Bench run on back-pressure: ``rb_ready`` low for 300 cycles under eligible traffic.
+   * - R10
+     - serious
+     - ``rst_n`` alone during MBIST left the start request from the TAP standing, and March C- restarted
+       after release while exports were accepted and overwrote the wave table. An APB write answered with
+       ``pslverr`` during a core reset was carried out after release.
+     - Every request between domains is a four-phase level handshake, each side resets its own level, and
+       a receiver that finds a request high after its own reset answers it with an error or aborted
+       acknowledge. A core reset during MBIST sets aborted. (The first fix used toggles, replaced after
+       S2.)
+     - Bench run on resets: each reset alone in mid-MBIST and in mid-access. Nothing restarts, aborted is
+       set, and an access in the first cycle after release works.
+   * - R11
+     - serious
+     - At 54% and 1.6:1 the slice outline is 179 to 190 um wide, and the macro row with the descriptor SRAM
+       in it is 181 to 187 um.
+     - The descriptor SRAM sits north of a bank pair, so the row is about 175 um against an outline of
+       about 189 um. This holds down to about 17,900 cells, with narrower channels or stacked pairs below
+       that.
+     - CI floorplan check (outline width against the macro row and halos) and the first placement. No test
+       exists yet.
+   * - R12
+     - serious
+     - The drains crossed the strip through wires only, and slice ports went straight to flops. A buffer is
+       needed at every port that switches, so 1,184 top ports failed.
+     - Every port has a buffer at both levels.
+     - Sign-off electrical checks at both levels. Not run yet, since there is no layout.
+   * - R13
+     - minor
+     - The slice boundary shares (0.4 ns in, 0.6 ns out) used the whole period and left nothing for
+       uncertainty, setup or OCV.
+     - 0.30 ns inside and 0.55 ns outside. For ``rb_*``, 0.30 ns in the slice, 0.15 ns for the strip and
+       0.40 ns outside. 0.15 ns is left.
+     - Flat timing across the hierarchy. The script is not written yet.
+   * - R14
+     - minor
+     - The drains used M7 in the strip, where M7 is allowed only over the slices.
+     - The drains use M5.
+     - Routing-layer check in the CI floorplan script. Not written yet.
+   * - R15
+     - minor
+     - The 8-bit broadcast MBIST address aliases in the 64-word banks. Address 64 reads the 1 written at
+       address 0, so all 16 banks fail falsely.
+     - Each collar ignores addresses at or above its macro's depth, and done waits for the 256-word
+       macros.
+     - MBIST run passes on the RTL and the final netlist. MBIST fault run (a stuck-at-0 read bit in one
+       macro) fails that macro alone.
+   * - R16
+     - minor
+     - An APB write reached the core about 3 ns after its request, while the acknowledge took 20 to 30 ns.
+       A ``presetn`` in that window left a completed write where the specification said it was dropped.
+     - No change to the logic, since the write cannot be recalled once the core has it. The
+       specification says that an access in flight at ``presetn`` may or may not complete.
+     - Bench run on resets: ``presetn`` in mid-access, then an access in the first cycle after release.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 37 20
+
+   * - id
+     - severity
+     - failing case
+     - outcome
+     - covered by
+   * - S1
+     - serious
+     - The drain's age bound let a parked quad overtake older quads of its own wave. With ``rb_ready`` low,
+       a wave filled the streaming queue, its next quad parked, and the age bound then drained the parked
+       quad ahead of the ones still in the queue.
+     - Taken. A wave's parked list competes for the drain, by age or round robin, only when the streaming
+       queue holds none of that wave's quads. Quads of one wave always leave in arrival order.
+     - Bench run on wave order with ``rb_ready`` stalls. Bench run on back-pressure.
+   * - S2
+     - serious
+     - Resetting the sender of a toggle request created a false request. ``trst_n`` could start MBIST in
+       traffic, and ``presetn`` after an odd number of accesses made the core carry out an access that
+       was never issued.
+     - Taken. Every request between domains is a four-phase level handshake (request level, acknowledge
+       level, both back low), never a toggle. Each side resets its own level low. A sender raises a new
+       request only after it has seen the acknowledge low, and qualified data is held stable while its
+       level is high. This covers the APB bridge and the MBIST start.
+     - Bench run on resets: ``trst_n`` in traffic starts nothing, and ``presetn`` after an odd number of
+       accesses adds no access.
+   * - S3
+     - serious
+     - A wave whose notice was loaded in the cycle in which its tile's predecessor retired never became
+       eligible, and its tile hung.
+     - Taken. The slice orders a tile's waves by launch order (a successor link per wave, a tail per tile
+       entry) and keeps the last seq to flag ``ERROR.seq``. Eligibility is a per-wave flag set by the
+       advance, and the stream decision sees an advance of the same cycle.
+     - Bench run on wave order (the next launch swept across the cycles around its predecessor's
+       retirement). Bench run on random traffic.
+   * - S4
+     - serious
+     - MBIST could take the memories while waves were outstanding and overwrite their parked quads and
+       records.
+     - Taken. A start stops launches, lets exports and drains go on until no wave is outstanding and
+       nothing is in flight, and only then closes the ingress and gives the memories to MBIST. Traffic
+       resumes when the host clears start.
+     - MBIST run: start requested with waves outstanding, every quad drains in order before the test, and
+       traffic works after start is cleared.
+   * - S5
+     - serious
+     - The wave table's valid bits were kept in the SRAM, which is not reset, so they survived a core reset
+       and retirement. An export after a reset, or of a retired tag, matched a dead record.
+     - Taken. One valid bit per tag and per copy in resettable flops (2 x 256), set on admission in the
+       copy of ``launch_array`` and cleared by retirement and by core reset, together with every port's
+       kept record of the tag. The SRAM holds {tile, wave slot} only.
+     - Bench run on resets (a tag admitted before a core reset is dropped after it). Bench run on errors
+       (an export of a retired tag is dropped).
+   * - S6
+     - minor
+     - A synchronized ``trst_n`` release made the TAP ignore its first two ``tck`` edges, so a host that
+       started right after release lost its first two ``tms`` bits.
+     - Taken. The TAP state machine, the instruction register and the MBIST start bit are cleared directly
+       by ``trst_n``, with no release synchronizer. The specification asks for ``tms`` high around the
+       release.
+     - Bench run on resets: after ``trst_n`` with ``tms`` high, the first ``tms`` 0 enters Run-Test/Idle
+       and IDCODE reads from the first edges.

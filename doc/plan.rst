@@ -1,0 +1,699 @@
+Export ordering unit: specification
+===================================
+
+Design
+------
+
+The export ordering unit sits in each shader engine between the four shader arrays and the four render
+backend channels, so the GPU carries eight of them. Pixel-shader waves finish out of order. The unit parks
+the color exports of each wave until that wave holds the oldest raster sequence of its screen tile, and
+then drains its quads to the render backend channel that owns the tile. Each channel takes one quad (four
+pixels) a cycle, so the unit moves up to 16 pixels a cycle when tile order allows.
+
+We build it in ASAP7 at 1.0 GHz as two levels. The slice serves one render backend channel and is hardened
+once and placed four times. The top holds what the slices share: the four ingress ports, the crossbar, the
+wave launch tracker with its wave table, the APB register file, the TAP and the MBIST controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - planned cells
+     - macros
+   * - slice
+     - ``export_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 26,000
+     - 4 x ``fakeram7_64x256`` (``u_bank0`` to ``u_bank3``), 1 x ``fakeram7_256x32`` (``u_desc``)
+   * - top
+     - ``export_unit``
+     - 1
+     - 16,000 of its own
+     - 2 x ``fakeram_256x64`` (``u_wave_table0``, ``u_wave_table1``)
+
+Placed, the unit is about 120,000 cells and 22 macros. Each macro sits in a wrapper as ``u_macro``, and the
+top's control block is ``u_control``. The MBIST fault run addresses the macros by these names, so they
+are fixed.
+
+Ports, registers, order rules and what each reset does at the ports are given in *Export ordering unit:
+interface*, and the sizes that both levels share come from ``export_pkg``. This note gives the design
+behind them and the numbers that implementation and verification need beyond that note.
+
+Function
+--------
+
+Launch and admission
+~~~~~~~~~~~~~~~~~~~~
+
+The launcher announces every wave before its first export: tag, tile, raster sequence, quad count and the
+shader array whose port will carry it. The wave's slice is ``tile[1:0]``. Acceptance on the launch port is
+admission, so a launch is never taken and then refused.
+
+``launch_ready`` is a register. It is high only when every slice, after every launch already accepted,
+still has a free wave slot, 16 unreserved quad slots and a free tile entry, and when the wave table's write
+buffer is empty. The top counts wave slots and quad slots itself. Tile entries live in the slice, which
+reports them on ``note_room``. The rule never looks at the presented launch, which keeps the ready off the
+launch port's input path.
+
+On admission the tracker:
+
+- picks the lowest free wave slot of the wave's slice,
+- reserves ``launch_quads`` quad slots in that slice,
+- sets the tag's valid bit in the copy that serves ``launch_array`` and queues the record
+  {tile, wave slot} for that copy,
+- clears every port's kept record of the tag,
+- sends the notice {wave, slot, tile, seq, quads} to the slice.
+
+A launch that names an outstanding tag, or a quad count of 0 or above 16, is not admitted and only sets its
+error bit.
+
+**Reservation rule.** An admitted wave owns ``quads`` quad slots of its slice from admission on. Each slot
+comes back when one of the wave's quads has been read out of the quad store (``retire_free``), and the wave
+slot comes back when the wave retires. Every accepted export therefore has a slot to go to, so no ingress
+port can be blocked behind a quad that has nowhere to go, and the unit cannot deadlock on storage. An export
+beyond the wave's count has no slot and is discarded as surplus.
+
+Ingress and wave table
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each ingress port holds one export. Ports 0 and 1 look tags up in ``u_wave_table0``, ports 2 and 3 in
+``u_wave_table1``. A port reads its copy only when the tag differs from the last one it saw, and keeps that
+record. The record gives the quad its wave slot, which travels with the quad to the slice. A quad is marked
+``drop`` when its tag has no valid bit in the copy or its tile differs from the record. The slice discards
+a dropped quad at its input and counts it.
+
+Lookups win over writes. An admitted record waits in a one-entry write buffer, which every lookup also
+compares against, so that an export presented in the cycle after its launch finds its record.
+
+The valid bits are flops, one per tag and per copy (2 x 256). Admission sets the bit in its array's copy.
+Retirement (the slice's retire pulse, by tag) and core reset clear it, together with every port's kept
+record of that tag. The SRAM record holds only {tile, wave slot}, 21 of its 64 bits, so nothing that the
+SRAM still holds after a reset or an MBIST run can match an export.
+
+Crossbar
+~~~~~~~~
+
+The crossbar steers by ``tile[1:0]``. Each slice has its own round-robin arbiter over the four ports, so a
+held export waits at most three grants. One lookup per copy fits in a cycle, and when both ports of a pair
+need one, one of them waits a cycle. The crossbar output register sits at the center of the strip. It
+carries color, mask, wave slot and drop (280 bits), because the slice takes wave and tile for ``rb_*`` from
+its own wave state.
+
+Slice
+~~~~~
+
+The slice registers every input at its pins and drives every output straight from a flop. It keeps:
+
+- per-wave state, ``WAVES_PER_SLICE`` entries by wave slot, loaded from the notice: tag, tile entry,
+  quads, arrived and drained counts, parked list head and tail, successor link and the eligible flag,
+- 32 tile entries: tile, oldest outstanding wave, last wave (the tail), last seq and the count of
+  outstanding waves,
+- the quad store (four banks, 256 quad slots) and the descriptor SRAM that links parked quads,
+- an eight-entry streaming queue of slots and masks.
+
+**Tile order.** A notice for a tile without an entry takes a free entry, and its wave is eligible at once.
+A notice for a tile with outstanding waves is linked behind the tile's last wave. If its seq is not the last
+seq plus one, ``ERROR.seq`` is raised and the wave is still ordered by launch order. Eligibility is a
+per-wave flag. When a wave retires, the flag of its successor is set in the same cycle, and the stream
+decision sees an advance made in that cycle. A notice loaded in the cycle in which its predecessor retires
+becomes eligible too. The entry is freed when the tile's last outstanding wave retires. No 16-bit compare
+sits in this loop, which is the slice's tightest single-cycle path.
+
+**Stream or park.** A quad streams when its wave is eligible, none of its wave's quads is parked, no older
+quad of its wave is in flight and the streaming queue has room. It is written to a bank and read back in
+the next cycle, and its slot and mask wait in the streaming queue, so it never touches the descriptor SRAM.
+Any other quad parks. It is written to a bank and linked at its wave's tail through the descriptor SRAM,
+which holds the next slot and the mask.
+
+**Drain.** The drain sends one quad a cycle on ``rb_*`` from its output register, with a skid buffer for
+``rb_ready``. It takes the streaming queue first. Parked lists of eligible waves follow in round robin, with
+an age bound so that no eligible wave waits without limit. A wave's parked list competes for the drain only
+when the streaming queue holds none of that wave's quads, because its parked quads are younger than the
+ones in the queue.
+
+**Retire.** When a wave's drained count reaches ``quads``, the wave retires. The slice frees the wave slot,
+advances the tile and reports the tag and slot on ``retire_*``. The top then frees the slot, clears the
+tag's valid bits and kept records, and pulses ``launch_done`` for that lane.
+
+Pipeline and latency
+--------------------
+
+The head latency of an eligible export is 7 cycles without contention, counted in ``clk`` edges from the
+edge that accepts it at ``expN``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - what happens at that edge
+     - level
+   * - 0
+     - export accepted into the port's holding register
+     - top
+   * - 1
+     - wave table copy reads the tag (or the kept record is used), crossbar arbitration starts
+     - top
+   * - 2
+     - crossbar output register at the center
+     - top
+   * - 3
+     - slice input register, after the wire stage from the center
+     - slice
+   * - 4
+     - stream decision, slot allocation and bank write
+     - slice
+   * - 5
+     - bank read
+     - slice
+   * - 6
+     - read data through the bank select into the drain output register
+     - slice
+   * - 7
+     - transfer on ``rbN``, through the port buffers and the strip's buffers only
+     - top
+
+Contention at the ingress adds at most three grants and one cycle of pair conflict, so the worst case is
+11 cycles against the bound of 12. The bank write and read are inside this count, so pipelining cannot buy
+slack on the path. The tile order loop and the stream decision must fit between edges 3 and 4.
+
+Memories and their access schedule
+----------------------------------
+
+Every macro is single-ported and registers its read data. Read data is valid only in the cycle after a read,
+and the behavioral models drive it to X in every other cycle. The kit's model gives 218 ps clock to output
+and 50 ps setup at SS. It is the only timing view the macros have, so paths through them are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - use
+     - accesses a cycle
+     - when two uses meet
+   * - bank (``fakeram7_64x256``, 4 a slice)
+     - quad color, one quad a word, 64 slots a bank
+     - one write (input, edge 4) and one read (drain), never in the same bank
+     - the slot allocator never picks the bank that the drain reads in that cycle
+   * - descriptor (``fakeram7_256x32``, 1 a slice)
+     - next slot and mask of parked quads, by slot
+     - one: a park costs a write, an unpark a read
+     - a two-entry write buffer takes the write, and the list walk checks it. When a write and a read both
+       wait, they alternate
+   * - wave table (``fakeram_256x64``, 2 at the top)
+     - {tile, wave slot} by tag, one copy per port pair
+     - one: a lookup of either port, or a buffered record write
+     - lookups go first, and the record waits in a one-entry buffer that lookups compare against
+
+The bank read data passes a 2:1 select in each pair's channel and a 2:1 select between the pairs before the
+drain register. While MBIST owns the memories, each wrapper drives its macro from the collar's registered
+command and the functional inputs are ignored.
+
+Rates
+-----
+
+**Reservation bound.** Slots are reserved at launch, so by Little's law a slice moves at most 256 quads per
+mean holding time of a slot. A slot is held from its wave's launch to its quad's drain. For waves that
+drain in a burst the holding time is close to the wave lifetime L (launch to last drain), so we state the
+bound as 256 / L quads a cycle per slice. One quad a cycle per slice needs L under 256 cycles, and at
+L = 400 the bound is 0.64 (2.56 for the unit). Waves below four quads hit the wave slots first,
+because a slice holds at most ``WAVES_PER_SLICE`` waves, which at 64 and Q = 2 is 128 quads.
+
+**Wave table.** With each port carrying a wave's quads together, a port looks up once per wave, which is 1/Q
+lookups a cycle per port at full rate (Q the mean quad count). Four quads a cycle need 4/Q launches a cycle,
+half of them written into each copy. A copy then carries 2/Q lookups and 2/Q writes, about 4/Q accesses a
+cycle. That is 0.5 at Q = 8, 0.8 at Q = 5 and the whole port at Q = 4. We therefore promise four quads a
+cycle for waves of five quads or more on average. Below that the copies and the launch port (one launch
+a cycle) hold the unit to about Q quads a cycle.
+
+**Park and unpark.** The descriptor SRAM takes one access a cycle, and every parked quad costs one write and
+one read. A slice whose quads park and unpark at once therefore moves half a quad a cycle each way.
+Streaming quads do not touch it, which is why in-order traffic runs at one quad a cycle per slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - rate
+     - set by
+   * - streaming, Q of 5 or more, L under 256 cycles, ports on different slices
+     - 4 quads a cycle for the unit
+     - slice input and drain, one quad each
+   * - mean quad count Q under 5
+     - about Q quads a cycle for the unit
+     - wave table copies, launch port
+   * - parking and unparking at once
+     - 0.5 quads a cycle each way per slice
+     - descriptor SRAM
+   * - mean lifetime L over 256 cycles
+     - 256 / L per slice
+     - reservation
+   * - Q under 256 / ``WAVES_PER_SLICE``
+     - ``WAVES_PER_SLICE`` x Q / L per slice
+     - wave slots
+
+The figure of four quads a cycle also needs the four ports to address four different slices in a cycle. A
+port holds one export, so a port whose export lost its slice's arbitration waits with it. With each quad's
+slice drawn at random, head-of-line blocking lowers a 4 x 4 input-queued switch to about 0.66 per port at
+saturation, 2.6 quads a cycle.
+
+**Workload run.** The sustained workload that measures the rate and gives the activity for power uses waves
+of 8 quads, each exported through its own array's port. Each port sends its successive waves to the slices
+in turn, starting at its own number, so that the four ports address four different slices in every cycle.
+Every wave is eligible when its first quad arrives, ``rb_ready`` stays high, and the lifetime stays well
+under 256 cycles. The run must measure at least 3.9 quads a cycle over its steady part. A slice that parked
+in-order traffic would fall to half a quad a cycle, so the rate also shows that no quad parks.
+
+Sizing of ``WAVES_PER_SLICE``
+-----------------------------
+
+``WAVES_PER_SLICE`` sets the per-wave state and the top's slot bitmaps, and the top never overrides it. It
+changes how much out-of-order latency a slice hides for small waves, never the peak rate, because a slice
+holds the smaller of ``WAVES_PER_SLICE`` and 256 / Q waves (at 64 the two meet at Q = 4). The range is 48 to
+96, and the first synthesis runs at the planned 64.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at the chosen value
+     - value
+   * - per-wave state flops
+     - to be measured
+   * - slice cells
+     - to be measured
+   * - slice outline at 54% and 1.6:1
+     - to be measured
+   * - slack of the tile order loop at SS after placement
+     - to be measured
+   * - waves held at Q = 2, 4, 8
+     - min(``WAVES_PER_SLICE``, 128), min(``WAVES_PER_SLICE``, 64), 32
+
+We choose it after the first synthesis by this rule:
+
+- keep 64 when the tile order loop closes at 1 GHz at SS after placement and the slice stays within its
+  planned 26,000 cells by 10%,
+- lower it in steps of 16, down to 48, while either of these misses,
+- raise it in steps of 16, up to 96, only when both hold with the larger value, since more slots help only
+  waves below four quads.
+
+The value then goes into ``export_pkg``, and the figures into this table.
+
+Clock domains, resets and crossings
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - clock
+     - reset
+     - logic
+   * - core
+     - ``clk``, 1.0 GHz (100 MHz in scan shift)
+     - ``rst_n`` through a two-flop synchronizer (asynchronous assertion, synchronous release, bypassed by
+       ``test_mode``), and every flop takes its output as a synchronous active-high reset
+     - everything but the two below
+   * - APB
+     - ``pclk``, 100 MHz
+     - ``presetn`` through its own synchronizer
+     - the ``pclk`` side of the APB bridge
+   * - test
+     - ``tck``, 25 MHz
+     - ``trst_n`` directly, with no synchronizer
+     - TAP state machine, instruction register, data registers, MBIST start bit
+
+The core uses synchronous resets because the kit's scan flops have none of their own. The slice's
+``rst_n`` pin is the synchronized core reset (active low, synchronous), and its fan-out is timed as an
+ordinary ``clk`` path. Each reset must be held low for at least four cycles of its own clock, with that
+clock running. The core reset synchronizer asserts its output as soon as ``rst_n`` falls, and the top
+gates ``expN_ready``, ``launch_ready``, ``rbN_valid`` and ``launch_done_valid`` with it, so no port takes or
+offers a transfer at any edge while ``rst_n`` is low.
+
+Each domain's reset acts alone. The outcomes at the ports are listed in *Export ordering unit: interface*
+(Resets), and inside the unit they are these:
+
+- A core reset clears waves, slots, valid bits, kept records, counters, errors and ``CTRL``, and stops a
+  running MBIST. The APB bridge sees the core reset through a synchronizer and answers every access with
+  ``pslverr`` without raising a request while it lasts.
+- An APB reset clears the bridge and lowers its request. The core runs on. An access in flight may or may
+  not have been carried out.
+- A TAP reset clears the TAP state machine, the instruction register and the MBIST start bit
+  asynchronously. The start request falls, so a running MBIST stops and the memories return to function.
+  The host must hold ``tms`` high from before ``trst_n`` rises until after the next ``tck`` rising edge, so
+  that the first edges keep the TAP in Test-Logic-Reset whether or not they meet the release. This is why
+  the release needs no synchronizer.
+
+Every request between domains is a four-phase level handshake. The sender raises a request level, the receiver
+answers with an acknowledge level, and then both return low. Each side resets its own signal low, so a reset
+on either side can never leave a false request behind. After its own reset, a receiver that finds the request
+already high answers it with an error (or aborted) acknowledge and does not carry it out. A sender raises a
+new request only after it has seen the acknowledge low. Data qualified by a request or an acknowledge is held
+stable while that level is high, and only the two levels pass through synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - request and its data
+     - acknowledge and its data
+     - request found high after a core reset
+   * - APB bridge, ``pclk`` to ``clk``
+     - access from the bridge: address, write, write data
+     - from the register file: read data, error
+     - error acknowledge, so the access completes with ``pslverr`` and is not carried out
+   * - MBIST start, ``tck`` to ``clk``
+     - the TAP's start bit
+     - from the controller: done or aborted, busy, the 22 fail bits
+     - aborted acknowledge, and no run
+
+An access in flight when the core reset begins completes with ``pslverr`` as soon as the bridge sees the
+reset. Its request stays high until the core answers it with an error acknowledge after release, and the
+first access after release waits for that answer to finish. A start written while the previous run's
+acknowledge is still high takes effect once the acknowledge has been seen low.
+
+Protocol models
+---------------
+
+The ordering rules are checked on two Murphi models before the RTL is written. They are written
+separately from the RTL and from this note, and ``make model`` runs them outside CI with the Rumur model
+checker:
+
+- a message model of one slice's launch, notice, export, drain, retire, done and slot credit messages, in
+  which a message that a state does not expect is an error,
+- a cycle-by-cycle model of the slice pipeline with all its tables (wave state, tile entries, streaming
+  queue, parked lists, descriptor write buffer) and only the stalls and bypasses stated here.
+
+Both check ownership of wave slots and quad slots (one owner at a time, nothing freed twice, no tag reused
+before its done), data (the quad that leaves is the quad that came in, with its mask), order within a wave
+and per tile, and deadlock. They run at the smallest sizes at which requests collide. Each model states its
+sizes and what it leaves out, and a model that runs longer than five minutes is cut down, with the cut
+recorded here. What they find, and what their writer had to decide, is added to this note, and each
+counterexample becomes a directed bench run.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - what runs
+   * - ``func``
+     - 0
+     - 0
+     - 1.0 GHz
+     - traffic
+   * - ``mbist``
+     - 0
+     - 0
+     - 1.0 GHz
+     - the MBIST controller and the 22 collars own the macros
+   * - ``shift``
+     - 1
+     - 1
+     - 100 MHz
+     - scan chains shift through the core clock port, with the core reset synchronizer transparent
+
+Capture runs at the shift clock with ``scan_en`` low, so no at-speed capture is timed. Each level has one
+constraint file per mode (``constraints/LEVEL_MODE.sdc``).
+
+MBIST
+~~~~~
+
+MBIST runs March C- on every macro, the march test that the in-system test notes describe for memories
+(*In-system test practice*, section 3.2, and *Test strategy: DFT basics, scan chains and boundary scan,
+BIST principles*, section 2.4.1). All 22 macros run at once at the core clock, one operation a cycle,
+2,560 operations over addresses 0 to 255 (10 per address). The elements and the fail-bit order are in
+*Export ordering unit: interface* (Memory test).
+
+- The controller in ``u_control`` broadcasts a registered command {enable, clear, write, read, address,
+  data polarity}. Each collar registers it again. The slices' collars sit behind more registers than the
+  top's, which is harmless because each collar compares against its own copy of the command. Done waits
+  for the deepest collar.
+- A collar ignores addresses at or above its macro's depth, so a 64-word bank never sees the 256-word
+  sweep alias onto it.
+- A collar compares the read data in the cycle after the read and sets a sticky fail bit on any mismatch.
+  ``mbist_clear`` resets the fail bits for one cycle at the start of a run.
+
+A start request never takes the memories from live waves. On a start the unit lowers ``launch_ready``,
+keeps accepting exports and draining until no wave is outstanding and no export or launch is in flight,
+then lowers ``expN_ready`` and gives the memories to MBIST. After the run the memories return to function
+and ``expN_ready`` rises again, but ``launch_ready`` stays low, and the result stays readable, until the
+host clears start. With no wave outstanding, an export in that window is dropped.
+
+MBIST must pass in simulation on the final netlist, and a run with a stuck-at-0 read bit in one macro's
+model must set that macro's fail bit alone.
+
+Scan
+~~~~
+
+Every ``clk`` flop is a scan flop on the ``clk`` tree. Each slice has 8 chains and the top 5 of its own, 37
+in all, stitched after synthesis. Chains stay within one level, and the top routes each slice's chains to
+ports of its own. The notes on scan chain layout ask for balanced chains, all within 10% of each other, and
+for every chain to stay in one clock domain (*Logic BIST architecture*, section 2.2).
+
+Balance across the levels sets a ratio of flops. With F the scanned flops of a slice and T those of the
+top, chain lengths are F / 8 and T / 5, and they are within 10% of each other only when T is between 0.57 F
+and 0.69 F. For example, at 8,000 flops a slice (1,000 a chain) the top needs 4,550 to 5,500. If the first
+synthesis falls outside this range, we change the split of chains in ``export_pkg``.
+
+Not scanned, about 200 flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - logic
+     - clock
+     - reason
+   * - ``pclk`` side of the APB bridge, with its reset synchronizer
+     - ``pclk``
+     - another clock, and a chain of its own could not be balanced with the core chains
+   * - TAP, instruction and data registers, MBIST start bit, status synchronizers
+     - ``tck``
+     - as above, and cleared directly by ``trst_n``
+   * - core reset synchronizer
+     - ``clk``
+     - asynchronous assertion, bypassed in shift
+
+The ``clk``-side stages of the crossings are scan flops, but no chain ends on a synchronizer's first stage,
+so that ``scan_out`` is never driven from a possibly metastable flop. ``scan_en`` has a buffer tree of its
+own. The RTL ties ``scan_out`` to 0 until the chains are stitched.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+The outline is a rectangle of about 1.6:1 at 54% utilization (cells and macros over the core area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - cells, 26,000 at an assumed 0.21 um\ :sup:`2` each
+     - 5,460 um\ :sup:`2`
+   * - banks, 4 x 33.25 x 46.8 um
+     - 6,224 um\ :sup:`2`
+   * - descriptor SRAM, 8.36 x 42.0 um
+     - 351 um\ :sup:`2`
+   * - core area at 54%
+     - 22,290 um\ :sup:`2`
+   * - outline at 1.6:1
+     - about 189 x 118 um
+
+The mean cell area is our assumption until the first synthesis. The outline must stay at least as wide as
+the macro row, which is about 175 um (133 um of banks, two pair channels of 18 um and 6 um of halos). That
+holds down to about 17,900 cells. Below that we narrow the channels to 16 um or stack the pairs.
+
+- The banks sit in a row along the south edge, mirrored in pairs (MY and R0), so that the pins of each
+  pair face a shared channel of 16 to 20 um. The kit puts all of a bank's pins on its west edge.
+- The descriptor SRAM sits north of a pair, with its pins toward the drain control.
+- Write data fan-out and each pair's 2:1 read select sit in the bank channels. The select between pairs,
+  the drain registers and the control sit between the banks and the north edge.
+- Every pin is on the north (long) edge, on M5 and M3: ``in_*`` and ``rb_*`` in the render backend's bit
+  order, then the notice, retire, MBIST and scan pins. Every port has a buffer.
+- Signals use M1 to M6.
+
+Unit
+~~~~
+
+The four slices sit in a row along the south edge with plain channels of 12 um between them, and a strip
+of about 55 um runs along the north edge for the top's logic. The outline is about 791 x 173 um
+(4 x 188.8 + 3 x 12 um wide, 118 + 55 um high).
+
+- The strip holds the top's 16,000 cells (about 3,360 um\ :sup:`2`) and the two wave table SRAMs
+  (16.72 x 42.0 um each), so it is set by its wires and the macros' height, not by cell area. It leaves
+  about 6 um of halo above and below the SRAMs.
+- The ingress ports and the crossbar sit at the center of the strip, the wave table SRAMs and the tracker
+  beside them, and APB, TAP and MBIST controller at the west end.
+- On the north edge the ``exp*`` pins sit at the center, each ``rbN_*`` group straight above slice N's
+  ``rb_*`` pins, and ``launch_*`` beside the ingress. APB, JTAG, scan and resets are on the west edge.
+- The crossbar outputs run horizontally in the strip on M4 and M6, about 600 wires on each side of the
+  center. The drains cross the strip vertically on M5, about 55 um, with a buffer at each port and no
+  register.
+- Top signals use M1 to M7, with M7 only over the slices. M8 and M9 carry power only.
+
+Clocking
+--------
+
+The unit has three clocks, asynchronous to each other. It has no clock gates, since the SRAM chip enables
+do the gating, and no latches.
+
+- ``clk`` enters at the center of the north edge. The top's tree drives its own flops and the four slice
+  clock pins, balanced against the slice's insertion delay taken from the slice's timing view, so that the
+  paths between crossbar and slice see only the skew that flat timing confirms.
+- ``pclk`` and ``tck`` enter on the west edge and drive small trees for the bridge and the TAP.
+- Scan shift uses ``clk`` at 100 MHz.
+
+Timing is signed off at SS (0.63 V, 100 C) for setup, and at SS and FF for hold, with 30 ps setup and 8 ps
+hold uncertainty and 5% OCV on cells and nets. The macros get 10% because their only view is the kit's
+single model. SLVT cells are at most 25% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the unit
+   * - ``exp*``
+     - 0.55 ns, both directions
+   * - ``rb*``
+     - 0.40 ns, both directions
+   * - ``launch*``
+     - 0.45 ns, both directions
+   * - APB
+     - 45% of the ``pclk`` period (4.5 ns)
+   * - ``tms``, ``tdi``
+     - driven from the falling ``tck`` edge, 30 ns after the rising edge (10 ns left inside)
+   * - ``tdo``
+     - launched on the falling edge, 15 ns before the next rising edge (5 ns left inside)
+   * - ``scan_in``, ``scan_out``
+     - 4 ns of the 10 ns shift period, in ``shift``
+
+Timing exceptions, each with its reason:
+
+- Every path between two of the clocks has a maximum delay of one core period and no hold check. Each
+  one ends in a synchronizer or in data held stable by a handshake, and the bound makes the held data
+  settle before the synchronized level that qualifies it is seen.
+- ``rst_n``, ``presetn`` and ``trst_n`` have the same one-period bound and no hold check. The first two
+  only reach their reset synchronizers, which retime the release. ``trst_n`` is released with ``tms``
+  high, which keeps the TAP in Test-Logic-Reset whatever the first edge samples.
+- ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and ``mbist``, and ``test_mode`` at 1 in
+  ``shift``.
+
+Power grid
+----------
+
+Both levels run M1 and M2 followpin rails and M5 and M6 straps, over the macros too, since the macros' own
+supply pins are on M4. The slice's supply pins are its M6 straps.
+
+The top adds M8 and M9 straps over the whole unit, joined to the slices' M6 pins by via stacks through M7.
+VDD and VSS bumps form a checkerboard at 50 um pitch over the unit, fixed by the package, with VDD where the
+row and column indices add up to an even number. Over a 791 x 173 um outline that is about 16 columns of 3
+or 4 bumps. M9 runs vertically, so a VDD and VSS pair of M9 straps runs under every bump column, and each
+bump lands as a set of feed points on its own rail's strap. A script reads the outline and the bump origin
+and writes the feed points.
+
+Budgets
+-------
+
+IR drop
+~~~~~~~
+
+The limit is 3% per rail at 1.25 times peak power. Static drop scales with current, so at peak power it is
+3% / 1.25 = 2.4%, and the two levels' drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - share at peak
+     - at 0.63 V
+     - at 1.25 x peak
+   * - top: bumps to the slice pins and to its own cells
+     - 1.8%
+     - 11.3 mV
+     - 2.25%
+   * - slice: its M6 pins to its cells
+     - 0.6%
+     - 3.8 mV
+     - 0.75%
+   * - unit
+     - 2.4%
+     - 15.1 mV
+     - 3.0%
+
+The slices and the top are analyzed together at the top.
+
+Slice boundary
+~~~~~~~~~~~~~~
+
+A slice input reaches a flop through its port buffer alone, and a slice output leaves a flop through its
+port buffer alone. Of the 1.0 ns period, the shares add up to 0.85 ns, which leaves 0.15 ns for 30 ps of
+uncertainty, about 50 ps of OCV (5% of the period), the capturing flop's setup and the skew left between
+the levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - inside the slice
+     - strip
+     - outside
+     - sum
+   * - slice inputs and outputs other than ``rb_*``
+     - 0.30 ns
+     - 
+     - 0.55 ns (the top)
+     - 0.85 ns
+   * - ``rb_*`` and ``rb_ready``
+     - 0.30 ns
+     - 0.15 ns
+     - 0.40 ns (the render backend)
+     - 0.85 ns
+
+The slice is constrained with 0.55 ns outside on every port, ``rb_*`` included (0.15 + 0.40). Flat timing
+checks the shares.
+
+SRAM power and peak workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro models carry no power, so SRAM power for IR is an estimate per macro accessed every cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - each (estimate)
+     - total
+   * - ``fakeram7_64x256``
+     - 16
+     - 3.0 mW
+     - 48.0 mW
+   * - ``fakeram7_256x32``
+     - 4
+     - 1.0 mW
+     - 4.0 mW
+   * - ``fakeram_256x64``
+     - 2
+     - 1.5 mW
+     - 3.0 mW
+   * - unit
+     - 22
+     -
+     - 55.0 mW (13.0 mW a slice, about 87 mA at 0.63 V)
+
+Test modes can draw more than function, and the grid must be planned for the worse of the two (*In-system
+test practice*, section 6.1). The peak for the grid is therefore the higher of two simulated workloads:
+full-rate export with every slice writing and draining (the workload run), and concurrent MBIST on all 22
+macros (the MBIST run). Both apply the full macro figures above. This overstates MBIST for the banks, which
+are idle at addresses 64 to 255. We expect the export workload to be the peak, because it switches four
+294-bit data paths every cycle while MBIST switches only the collars. Both powers are measured, and the IR
+analysis uses the higher. Until then the peak is not known, and every IR figure that rests on the SRAM
+estimates is an estimate too.
