@@ -1,0 +1,6 @@
+source flow/kit.tcl
+set files {}
+foreach name $argv {
+  lappend files {*}$kit($name)
+}
+puts [join $files " "]
