@@ -79,8 +79,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=mbist",
+      "+test=mbist_fault",
+      "+test=order",
+      "+test=backpressure",
+      "+test=hotspot",
+      "+test=lifetime",
+      "+test=errors",
+      "+test=reset_core",
+      "+test=reset_side",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "tb/export_model.sv",

@@ -1,0 +1,2004 @@
+module export_unit_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import export_model::*;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_CLEAR = 12'h008;
+  localparam logic [11:0] REG_STATUS = 12'h00c;
+  localparam logic [11:0] REG_ERROR = 12'h010;
+  localparam logic [11:0] REG_QUADS_IN = 12'h100;
+  localparam logic [11:0] REG_QUADS_OUT = 12'h104;
+  localparam logic [11:0] REG_WAVES_RETIRED = 12'h108;
+  localparam logic [11:0] REG_STALL_CYCLES = 12'h10c;
+  localparam logic [11:0] REG_DROPS = 12'h110;
+  localparam logic [31:0] ID_VALUE = 32'h45580100;
+
+  // TAP
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b0100;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b0101;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE_VALUE = 32'h1e0b1001;
+  localparam int MARCH_OPERATIONS = 2560;
+
+  // CLOCKS
+  logic clk = 0;
+  logic pclk = 0;
+  logic tck = 0;
+  real clk_half = 0.5;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_half = period / 2.0;
+    forever #(clk_half) clk = ~clk;
+  end
+
+  // The side clocks run 0.3% off 100 MHz and 25 MHz so that their phase against clk keeps moving.
+  initial begin
+    #3.3;
+    forever #5.015 pclk = ~pclk;
+  end
+
+  initial begin
+    #7.1;
+    forever #20.05 tck = ~tck;
+  end
+
+  // DUT PORTS
+  // The resets start high and fall at power-on so that asynchronous resets see an edge.
+  logic rst_n = 1;
+  logic presetn = 1;
+  logic trst_n = 1;
+
+  logic [3:0] exp_valid = '0;
+  logic [3:0] exp_ready;
+  logic [255:0] exp_color [4];
+  logic [15:0] exp_mask [4];
+  logic [7:0] exp_wave [4];
+  logic [13:0] exp_tile [4];
+
+  logic [3:0] rb_valid;
+  logic [3:0] rb_ready = '1;
+  logic [255:0] rb_color [4];
+  logic [15:0] rb_mask [4];
+  logic [7:0] rb_wave [4];
+  logic [13:0] rb_tile [4];
+
+  logic launch_valid = 0;
+  logic launch_ready;
+  logic [7:0] launch_wave = '0;
+  logic [13:0] launch_tile = '0;
+  logic [15:0] launch_seq = '0;
+  logic [4:0] launch_quads = '0;
+  logic [1:0] launch_array = '0;
+  logic [3:0] launch_done_valid;
+  logic [31:0] launch_done_wave;
+
+  logic psel = 0;
+  logic penable = 0;
+  logic pwrite = 0;
+  logic [11:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic pready;
+  logic pslverr;
+
+  logic tms = 1;
+  logic tdi = 0;
+  logic tdo;
+
+  logic scan_en = 0;
+  logic test_mode = 0;
+  logic [36:0] scan_in = '0;
+  logic [36:0] scan_out;
+
+  initial
+    for (int p = 0; p < 4; p++) begin
+      exp_color[p] = '0;
+      exp_mask[p] = '0;
+      exp_wave[p] = '0;
+      exp_tile[p] = '0;
+    end
+
+  export_unit dut (
+    .clk(clk), .rst_n(rst_n), .pclk(pclk), .presetn(presetn), .tck(tck), .trst_n(trst_n),
+    .exp0_valid(exp_valid[0]), .exp0_ready(exp_ready[0]), .exp0_color(exp_color[0]), .exp0_mask(exp_mask[0]),
+    .exp0_wave(exp_wave[0]), .exp0_tile(exp_tile[0]),
+    .exp1_valid(exp_valid[1]), .exp1_ready(exp_ready[1]), .exp1_color(exp_color[1]), .exp1_mask(exp_mask[1]),
+    .exp1_wave(exp_wave[1]), .exp1_tile(exp_tile[1]),
+    .exp2_valid(exp_valid[2]), .exp2_ready(exp_ready[2]), .exp2_color(exp_color[2]), .exp2_mask(exp_mask[2]),
+    .exp2_wave(exp_wave[2]), .exp2_tile(exp_tile[2]),
+    .exp3_valid(exp_valid[3]), .exp3_ready(exp_ready[3]), .exp3_color(exp_color[3]), .exp3_mask(exp_mask[3]),
+    .exp3_wave(exp_wave[3]), .exp3_tile(exp_tile[3]),
+    .rb0_valid(rb_valid[0]), .rb0_ready(rb_ready[0]), .rb0_color(rb_color[0]), .rb0_mask(rb_mask[0]),
+    .rb0_wave(rb_wave[0]), .rb0_tile(rb_tile[0]),
+    .rb1_valid(rb_valid[1]), .rb1_ready(rb_ready[1]), .rb1_color(rb_color[1]), .rb1_mask(rb_mask[1]),
+    .rb1_wave(rb_wave[1]), .rb1_tile(rb_tile[1]),
+    .rb2_valid(rb_valid[2]), .rb2_ready(rb_ready[2]), .rb2_color(rb_color[2]), .rb2_mask(rb_mask[2]),
+    .rb2_wave(rb_wave[2]), .rb2_tile(rb_tile[2]),
+    .rb3_valid(rb_valid[3]), .rb3_ready(rb_ready[3]), .rb3_color(rb_color[3]), .rb3_mask(rb_mask[3]),
+    .rb3_wave(rb_wave[3]), .rb3_tile(rb_tile[3]),
+    .launch_valid(launch_valid), .launch_ready(launch_ready), .launch_wave(launch_wave), .launch_tile(launch_tile),
+    .launch_seq(launch_seq), .launch_quads(launch_quads), .launch_array(launch_array),
+    .launch_done_valid(launch_done_valid), .launch_done_wave(launch_done_wave),
+    .psel(psel), .penable(penable), .pwrite(pwrite), .paddr(paddr), .pwdata(pwdata),
+    .prdata(prdata), .pready(pready), .pslverr(pslverr),
+    .tms(tms), .tdi(tdi), .tdo(tdo),
+    .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // BENCH STATE
+  unit_model model;
+  int errors = 0;
+  longint cycle = 0;
+  longint watchdog_cycles = 60000;
+  string test_name = "workload";
+  int seed = 1;
+
+  // The bench draws from its own generator, because a simulator may seed each process apart from $urandom(seed).
+  logic [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [31:0] random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_range(int a, int b);
+    int low;
+    int high;
+    low = (a < b) ? a : b;
+    high = (a < b) ? b : a;
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic void report(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  // TRAFFIC PLANS
+  typedef struct {
+    int label;            // names the wave for the test, 0 for none
+    int tag;              // -1: a free tag when presented
+    bit force_tag;        // present the tag even while it is outstanding
+    int tile;
+    int seq;              // -1: the next seq of the tile
+    int quads;            // value presented on launch_quads
+    int array;
+    int exports;          // exports sent for the wave
+    int export_port;      // -1: the port launch_array names
+    int export_tile;      // -1: the tile of the launch
+    int delay;            // cycles from the launch transfer to the first export
+    int gap;              // idle cycles between exports
+    longint not_before;   // first edge at which the launch may transfer
+    longint sched;        // earliest transfer edge of the first export, 0 for none
+    bit merge;            // interleave with exports already waiting at the port
+    bit hold;             // keep the exports until the test releases them
+  } launch_plan;
+
+  typedef struct {
+    logic [255:0] color;
+    logic [15:0] mask;
+    logic [7:0] wave;
+    logic [13:0] tile;
+    longint earliest;
+  } export_item;
+
+  launch_plan launch_queue[$];
+  launch_plan launch_current;
+  bit launch_presenting = 0;
+  bit launch_pool_tag = 0;
+  export_item port_queue[4][$];
+  export_item held_items[int][$];
+  bit port_presenting[4];
+
+  int label_tag[int];
+
+  // TAGS AND TILES
+  bit tag_busy[256];
+  int free_tags[$];
+  bit reuse_newest = 0;
+  int next_seq[int];
+  int tile_counter = 1;
+  longint serial = 0;
+
+  function automatic void rebuild_tag_pool();
+    free_tags.delete();
+    for (int t = 0; t < 256; t++) begin
+      tag_busy[t] = 0;
+      free_tags.push_back(t);
+    end
+  endfunction
+
+  function automatic void take_tag(int tag);
+    tag_busy[tag] = 1;
+    foreach (free_tags[i])
+      if (free_tags[i] == tag) begin
+        free_tags.delete(i);
+        break;
+      end
+  endfunction
+
+  function automatic void give_tag(int tag);
+    if (!tag_busy[tag])
+      return;
+    tag_busy[tag] = 0;
+    free_tags.push_back(tag);
+  endfunction
+
+  function automatic int fresh_tile(int slice);
+    int tile;
+    tile = ((tile_counter % 4000) << 2) | slice;
+    tile_counter++;
+    return tile;
+  endfunction
+
+  function automatic int seq_of(int tile);
+    if (!next_seq.exists(tile))
+      next_seq[tile] = (random_range(0, 3) == 0) ? 16'hfffe : int'(random_range(0, 65535));
+    return next_seq[tile];
+  endfunction
+
+  function automatic launch_plan plan(int tile, int quads, int array, int delay = 0);
+    launch_plan p;
+    p.label = 0;
+    p.tag = -1;
+    p.force_tag = 0;
+    p.tile = tile;
+    p.seq = -1;
+    p.quads = quads;
+    p.array = array;
+    p.exports = quads;
+    p.export_port = -1;
+    p.export_tile = -1;
+    p.delay = delay;
+    p.gap = 0;
+    p.not_before = 0;
+    p.sched = 0;
+    p.merge = 0;
+    p.hold = 0;
+    return p;
+  endfunction
+
+  function automatic export_item make_export(int tag, int tile);
+    export_item item;
+    serial++;
+    for (int w = 0; w < 8; w++)
+      item.color[32*w +: 32] = random_word();
+    item.color[255:224] = 32'(serial);
+    item.mask = 16'(random_word());
+    item.wave = 8'(tag);
+    item.tile = 14'(tile);
+    item.earliest = 0;
+    return item;
+  endfunction
+
+  function automatic void schedule_exports(launch_plan p, int tag, longint launched_at);
+    int port;
+    int tile;
+    longint start;
+    int position;
+    export_item item;
+    port = (p.export_port >= 0) ? p.export_port : p.array;
+    tile = (p.export_tile >= 0) ? p.export_tile : p.tile;
+    start = launched_at + 1 + p.delay;
+    if (p.sched > start)
+      start = p.sched;
+    position = 0;
+    for (int i = 0; i < p.exports; i++) begin
+      item = make_export(tag, tile);
+      item.earliest = start + i * (1 + p.gap);
+      if (p.hold) begin
+        held_items[p.label].push_back(item);
+      end
+      else if (p.merge) begin
+        position = random_range(position, port_queue[port].size());
+        port_queue[port].insert(position, item);
+        position++;
+      end
+      else
+        port_queue[port].push_back(item);
+    end
+  endfunction
+
+  // exports of a held wave go to its port now, the first count of them (all for -1)
+  function automatic void release_wave(int label, int port, int count = -1);
+    export_item item;
+    int n;
+    n = 0;
+    while (held_items.exists(label) && held_items[label].size() > 0 && (count < 0 || n < count)) begin
+      item = held_items[label].pop_front();
+      item.earliest = 0;
+      port_queue[port].push_back(item);
+      n++;
+    end
+  endfunction
+
+  function automatic void push_export(int port, int tag, int tile, longint earliest = 0);
+    export_item item;
+    item = make_export(tag, tile);
+    item.earliest = earliest;
+    port_queue[port].push_back(item);
+  endfunction
+
+  // RENDER BACKEND READY
+  int rb_stall_percent[4];
+  longint rb_low_until[4];
+  bit rb_force_low[4];
+
+  // MEASUREMENT
+  longint window_from = -1;
+  longint window_to = -1;
+  longint window_transfers[4];
+  longint window_accepts[4];
+  int wait_run[4];
+  int wait_max[4];
+  longint last_accept_edge[4];
+  bit launch_low_expected = 0;
+  bit mbist_watch = 0;
+  int own_run = 0;
+  bit own_quiet = 0;
+  longint own_start = -1;
+  int own_count = 0;
+  bit core_in_reset = 0;
+  int released_edges = 0;
+  int release_launch_edge = -1;
+  int release_exp_edge [4];
+  bit release_check = 0;
+  bit checks_on = 0;
+  bit reset_settled = 0;                 // the power-on reset has had four edges to act
+  longint tag_done_cycle [256];
+  int reuse_next_cycle = 0;              // launches of a tag in the cycle after its launch_done
+  int launches_admitted[4];
+
+  function automatic void clear_window(longint from, longint to);
+    window_from = from;
+    window_to = to;
+    for (int s = 0; s < 4; s++) begin
+      window_transfers[s] = 0;
+      window_accepts[s] = 0;
+    end
+  endfunction
+
+  function automatic void clear_waits();
+    for (int p = 0; p < 4; p++) begin
+      wait_run[p] = 0;
+      wait_max[p] = 0;
+    end
+  endfunction
+
+  function automatic void flush_after_reset();
+    launch_queue.delete();
+    launch_presenting = 0;
+    for (int p = 0; p < 4; p++) begin
+      port_queue[p].delete();
+      port_presenting[p] = 0;
+    end
+    held_items.delete();
+    rebuild_tag_pool();
+    model.reset_core();
+  endfunction
+
+  // OUTPUT MONITORS
+  function automatic void observe_outputs();
+    for (int s = 0; s < 4; s++) begin
+      model.observe_rb(s, rb_valid[s], rb_ready[s], {rb_color[s], rb_mask[s], rb_wave[s], rb_tile[s]});
+      if (rb_valid[s] && rb_ready[s]) begin
+        model.drain(s, rb_color[s], rb_mask[s], int'(rb_wave[s]), int'(rb_tile[s]));
+        if (cycle >= window_from && cycle < window_to)
+          window_transfers[s]++;
+      end
+    end
+    for (int lane = 0; lane < 4; lane++)
+      if (launch_done_valid[lane]) begin
+        model.done_pulse(lane, int'(launch_done_wave[8*lane +: 8]));
+        tag_done_cycle[launch_done_wave[8*lane +: 8]] = cycle;
+        give_tag(int'(launch_done_wave[8*lane +: 8]));
+      end
+  endfunction
+
+  // INPUT MONITORS
+  function automatic void observe_inputs();
+    bit admitted;
+    bit fired [4];
+    bit contended;
+    int slice;
+    int kind;
+    if (launch_ready && !launch_low_expected)
+      model.check_launch_room();
+    if (launch_ready && launch_low_expected)
+      report("launch_ready high while launches must be stopped");
+    if (launch_presenting && launch_ready) begin
+      admitted = model.launch(int'(launch_wave), int'(launch_tile), int'(launch_seq), int'(launch_quads),
+                              int'(launch_array));
+      if (admitted) begin
+        if (tag_done_cycle[launch_wave] == cycle - 1)
+          reuse_next_cycle++;
+        take_tag(int'(launch_wave));
+        launches_admitted[launch_tile[1:0]]++;
+        next_seq[int'(launch_tile)] = (int'(launch_seq) + 1) & 16'hffff;
+      end
+      else if (launch_pool_tag)
+        give_tag(int'(launch_wave));
+      if (launch_current.label != 0)
+        label_tag[launch_current.label] = int'(launch_wave);
+      schedule_exports(launch_current, int'(launch_wave), cycle);
+      launch_presenting = 0;
+    end
+    model.snapshot_pending();
+    for (int p = 0; p < 4; p++) begin
+      fired[p] = port_presenting[p] && exp_ready[p];
+      if (port_presenting[p] && !exp_ready[p]) begin
+        wait_run[p]++;
+        if (wait_run[p] > wait_max[p])
+          wait_max[p] = wait_run[p];
+      end
+      else
+        wait_run[p] = 0;
+      if (fired[p])
+        last_accept_edge[p] = cycle;
+    end
+    for (int p = 0; p < 4; p++)
+      if (fired[p]) begin
+        contended = 0;
+        for (int q = 0; q < 4; q++)
+          if (q != p && last_accept_edge[q] >= cycle - 4)
+            contended = 1;
+        slice = int'(exp_tile[p][1:0]);
+        kind = model.export_accept(p, exp_color[p], exp_mask[p], int'(exp_wave[p]), int'(exp_tile[p]),
+                                   rb_ready[slice], contended);
+        if (kind == 0 && cycle >= window_from && cycle < window_to)
+          window_accepts[slice]++;
+        port_presenting[p] = 0;
+      end
+  endfunction
+
+  // DRIVERS
+  function automatic bit pick_launch(output launch_plan p, output bit pool);
+    p = launch_queue[0];
+    pool = 0;
+    if (p.not_before > cycle + 1)
+      return 0;
+    if (p.tag < 0) begin
+      if (free_tags.size() == 0)
+        return 0;
+      p.tag = reuse_newest ? free_tags.pop_back() : free_tags.pop_front();
+      tag_busy[p.tag] = 1;
+      pool = 1;
+    end
+    else if (!p.force_tag) begin
+      if (tag_busy[p.tag])
+        return 0;
+      take_tag(p.tag);
+      pool = 1;
+    end
+    if (p.seq < 0)
+      p.seq = seq_of(p.tile);
+    void'(launch_queue.pop_front());
+    return 1;
+  endfunction
+
+  function automatic void drive_inputs();
+    launch_plan p;
+    bit pool;
+    export_item item;
+    if (!launch_presenting && launch_queue.size() > 0 && pick_launch(p, pool)) begin
+      launch_current = p;
+      launch_pool_tag = pool;
+      launch_presenting = 1;
+      launch_wave <= 8'(p.tag);
+      launch_tile <= 14'(p.tile);
+      launch_seq <= 16'(p.seq);
+      launch_quads <= 5'(p.quads);
+      launch_array <= 2'(p.array);
+    end
+    launch_valid <= launch_presenting;
+    for (int port = 0; port < 4; port++) begin
+      if (!port_presenting[port] && port_queue[port].size() > 0 &&
+          port_queue[port][0].earliest <= cycle + 1) begin
+        item = port_queue[port].pop_front();
+        port_presenting[port] = 1;
+        exp_color[port] <= item.color;
+        exp_mask[port] <= item.mask;
+        exp_wave[port] <= item.wave;
+        exp_tile[port] <= item.tile;
+      end
+      exp_valid[port] <= port_presenting[port];
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (rb_force_low[s] || rb_low_until[s] > cycle + 1)
+        rb_ready[s] <= 0;
+      else if (rb_stall_percent[s] > 0)
+        rb_ready[s] <= (random_range(0, 99) >= rb_stall_percent[s]);
+      else
+        rb_ready[s] <= 1;
+    end
+  endfunction
+
+  // CORE CLOCK EDGE
+  always @(posedge clk) begin
+    cycle++;
+    model.cycle = cycle;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog, the run did not finish", cycle);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        // outputs at this edge were still driven from before the reset
+        observe_outputs();
+        flush_after_reset();
+        core_in_reset = 1;
+      end
+      if (reset_settled && (exp_ready != 0 || launch_ready))
+        report($sformatf("a port is ready while the core is in reset (exp_ready %b, launch_ready %b)",
+                         exp_ready, launch_ready));
+      launch_valid <= 0;
+      exp_valid <= '0;
+      released_edges = 0;
+    end
+    else begin
+      if (core_in_reset) begin
+        core_in_reset = 0;
+        release_check = 1;
+        release_launch_edge = -1;
+        foreach (release_exp_edge[p])
+          release_exp_edge[p] = -1;
+      end
+      observe_outputs();
+      observe_inputs();
+      model.tick();
+      if (release_check) begin
+        released_edges++;
+        if (launch_ready && release_launch_edge < 0)
+          release_launch_edge = released_edges;
+        for (int p = 0; p < 4; p++)
+          if (exp_ready[p] && release_exp_edge[p] < 0)
+            release_exp_edge[p] = released_edges;
+        if (released_edges == 40 || (release_launch_edge > 0 && release_exp_edge[0] > 0 && release_exp_edge[1] > 0 &&
+                                     release_exp_edge[2] > 0 && release_exp_edge[3] > 0)) begin
+          release_check = 0;
+          // A ready that rises at edge 4 after the release is first seen high at edge 5.
+          foreach (release_exp_edge[p])
+            if (release_exp_edge[p] < 0 || release_exp_edge[p] > 5)
+              report($sformatf("exp%0d_ready first high at edge %0d after rst_n rose (rises at edge 4 at the latest)",
+                               p, release_exp_edge[p]));
+          if (release_launch_edge < 0 || release_launch_edge > 5)
+            report($sformatf("launch_ready first high at edge %0d after rst_n rose (rises at edge 4 at the latest)",
+                             release_launch_edge));
+        end
+      end
+      if (mbist_watch) begin
+        if (exp_ready == 0) begin
+          own_run++;
+          if (own_run == 1) begin
+            own_quiet = model.quiescent();
+            own_start = cycle;
+          end
+          if (own_run == 64) begin
+            own_count++;
+            if (!own_quiet)
+              report("expN_ready fell for MBIST while waves were outstanding");
+          end
+        end
+        else
+          own_run = 0;
+      end
+      if (random_left > 0 && launch_queue.size() < 2 &&
+          (shape.launch_gap == 0 || random_range(0, shape.launch_gap) == 0)) begin
+        launch_queue.push_back(random_plan());
+        random_left--;
+      end
+      drive_inputs();
+    end
+    while (model.messages.size() > 0)
+      report(model.messages.pop_front());
+  end
+
+  // ASSERTIONS
+  for (genvar s = 0; s < 4; s++) begin : rb_rules
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     rb_valid[s] && !rb_ready[s] |=> rb_valid[s] && $stable({rb_color[s], rb_mask[s], rb_wave[s], rb_tile[s]}))
+      else report($sformatf("rb%0d dropped or changed a quad before its transfer", s));
+    assert property (@(posedge clk) reset_settled && !rst_n && $past(!rst_n) |-> !rb_valid[s])
+      else report($sformatf("rb%0d_valid high in core reset", s));
+    assert property (@(posedge clk) checks_on && rst_n |-> !$isunknown(rb_valid[s]) && !$isunknown(exp_ready[s]))
+      else report($sformatf("rb%0d_valid or exp%0d_ready unknown", s, s));
+    assert property (@(posedge clk) checks_on && rst_n && rb_valid[s] |->
+                     !$isunknown({rb_color[s], rb_mask[s], rb_wave[s], rb_tile[s]}))
+      else report($sformatf("rb%0d payload unknown while valid", s));
+  end
+
+  assert property (@(posedge clk) reset_settled && !rst_n && $past(!rst_n) |-> launch_done_valid == 0)
+    else report("launch_done_valid high in core reset");
+  assert property (@(posedge clk) checks_on && rst_n |-> !$isunknown({launch_ready, launch_done_valid}))
+    else report("launch_ready or launch_done_valid unknown");
+  assert property (@(posedge clk) checks_on && rst_n |-> !$isunknown(scan_out))
+    else report("scan_out unknown");
+  assert property (@(posedge clk) checks_on |-> scan_out == '0)
+    else report("scan_out not 0 in function");
+  assert property (@(posedge pclk) !presetn |-> !pready)
+    else report("pready high in APB reset");
+  assert property (@(posedge pclk) checks_on && presetn |-> !$isunknown(pready))
+    else report("pready unknown");
+
+  // APB MASTER
+  task automatic apb(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                     output logic [31:0] rdata, output bit error, input bit now = 0);
+    int waited;
+    if (!now)
+      @(posedge pclk);
+    psel <= 1;
+    penable <= 0;
+    pwrite <= write;
+    paddr <= addr;
+    pwdata <= data;
+    @(posedge pclk);
+    penable <= 1;
+    waited = 0;
+    forever begin
+      @(negedge pclk);
+      if (!presetn) begin
+        rdata = 'x;
+        error = 1;
+        psel <= 0;
+        penable <= 0;
+        return;
+      end
+      if (pready === 1'b1)
+        break;
+      waited++;
+      if (waited > 1000) begin
+        report($sformatf("APB access to 0x%03h got no pready", addr));
+        break;
+      end
+    end
+    rdata = prdata;
+    error = pslverr;
+    @(posedge pclk);
+    psel <= 0;
+    penable <= 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, input bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    apb(1, addr, data, rdata, error);
+    if (error !== expect_error)
+      report($sformatf("APB write 0x%03h: pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] rdata, input bit expect_error = 0);
+    bit error;
+    apb(0, addr, 0, rdata, error);
+    if (error !== expect_error)
+      report($sformatf("APB read 0x%03h: pslverr %0d, expected %0d", addr, error, expect_error));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] rdata;
+    apb_read(addr, rdata);
+    if (rdata !== expected)
+      report($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h", what, addr, rdata, expected));
+  endtask
+
+  task automatic write_ctrl(input logic [31:0] value);
+    apb_write(REG_CTRL, value);
+    model.launch_enable = value[0];
+    model.count_enable = value[1];
+  endtask
+
+  task automatic check_registers(input logic [4:0] status_low = 0);
+    for (int s = 0; s < 4; s++) begin
+      apb_expect(REG_QUADS_IN + 12'(32 * s), model.quads_in[s], $sformatf("QUADS_IN%0d", s));
+      apb_expect(REG_QUADS_OUT + 12'(32 * s), model.quads_out[s], $sformatf("QUADS_OUT%0d", s));
+      apb_expect(REG_WAVES_RETIRED + 12'(32 * s), model.waves_retired[s], $sformatf("WAVES_RETIRED%0d", s));
+      apb_expect(REG_STALL_CYCLES + 12'(32 * s), model.stall_cycles[s], $sformatf("STALL_CYCLES%0d", s));
+      apb_expect(REG_DROPS + 12'(32 * s), model.drops[s], $sformatf("DROPS%0d", s));
+    end
+    apb_expect(REG_ERROR, 32'(model.error_bits), "ERROR");
+    apb_expect(REG_STATUS, 32'(status_low), "STATUS");
+    apb_expect(REG_CTRL, {30'b0, model.count_enable, model.launch_enable}, "CTRL");
+    apb_expect(REG_ID, ID_VALUE, "ID");
+  endtask
+
+  task automatic clear_errors();
+    apb_write(REG_ERROR, 32'h1f);
+    model.error_bits = '0;
+    apb_expect(REG_ERROR, 0, "ERROR after W1C");
+  endtask
+
+  // TAP MASTER
+  typedef enum int {
+    TLR, RTI, SEL_DR, CAP_DR, SH_DR, EX1_DR, PA_DR, EX2_DR, UPD_DR,
+    SEL_IR, CAP_IR, SH_IR, EX1_IR, PA_IR, EX2_IR, UPD_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TLR;
+  logic [3:0] tap_ir = IR_IDCODE;
+  bit tap_checks = 0;
+
+  function automatic tap_state_t tap_next(tap_state_t s, bit m);
+    case (s)
+      TLR: return m ? TLR : RTI;
+      RTI: return m ? SEL_DR : RTI;
+      SEL_DR: return m ? SEL_IR : CAP_DR;
+      CAP_DR: return m ? EX1_DR : SH_DR;
+      SH_DR: return m ? EX1_DR : SH_DR;
+      EX1_DR: return m ? UPD_DR : PA_DR;
+      PA_DR: return m ? EX2_DR : PA_DR;
+      EX2_DR: return m ? UPD_DR : SH_DR;
+      UPD_DR: return m ? SEL_DR : RTI;
+      SEL_IR: return m ? TLR : CAP_IR;
+      CAP_IR: return m ? EX1_IR : SH_IR;
+      SH_IR: return m ? EX1_IR : SH_IR;
+      EX1_IR: return m ? UPD_IR : PA_IR;
+      PA_IR: return m ? EX2_IR : PA_IR;
+      EX2_IR: return m ? UPD_IR : SH_IR;
+      default: return m ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge trst_n) begin
+    if (!trst_n)
+      tap_state <= TLR;
+    else begin
+      if (tap_checks && tap_state != SH_DR && tap_state != SH_IR && tdo !== 1'b0)
+        report($sformatf("tdo is %b outside Shift-IR and Shift-DR (state %s)", tdo, tap_state.name()));
+      tap_state <= tap_next(tap_state, tms);
+    end
+  end
+
+  task automatic tap_step(input bit m, input bit d, output logic o);
+    @(negedge tck);
+    tms <= m;
+    tdi <= d;
+    @(posedge tck);
+    o = tdo;
+  endtask
+
+  task automatic tap_idle(input int count = 1);
+    logic o;
+    for (int i = 0; i < count; i++)
+      tap_step(0, 0, o);
+  endtask
+
+  task automatic tap_scan_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic o;
+    if (tap_state == TLR)
+      tap_idle(1);
+    tap_step(1, 0, o);
+    tap_step(1, 0, o);
+    tap_step(0, 0, o);
+    tap_step(0, 0, o);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], o);
+      captured[i] = o;
+    end
+    tap_step(1, 0, o);
+    tap_step(0, 0, o);
+    tap_ir = code;
+  endtask
+
+  task automatic tap_scan_dr(input int length, input logic [63:0] data, output logic [63:0] captured);
+    logic o;
+    captured = '0;
+    if (tap_state == TLR)
+      tap_idle(1);
+    tap_step(1, 0, o);
+    tap_step(0, 0, o);
+    tap_step(0, 0, o);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data[i], o);
+      captured[i] = o;
+    end
+    tap_step(1, 0, o);
+    tap_step(0, 0, o);
+  endtask
+
+  task automatic tap_select(input logic [3:0] code);
+    logic [3:0] captured;
+    if (tap_ir == code)
+      return;
+    tap_scan_ir(code, captured);
+    if (captured !== 4'b0001)
+      report($sformatf("instruction register captured %b, expected 0001", captured));
+  endtask
+
+  task automatic mbist_start(input bit value);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_CTRL);
+    tap_scan_dr(1, 64'(value), captured);
+  endtask
+
+  task automatic mbist_status(output logic [25:0] status);
+    logic [63:0] captured;
+    tap_select(IR_MBIST_STATUS);
+    tap_scan_dr(26, 0, captured);
+    status = captured[25:0];
+    if ($isunknown(status))
+      report($sformatf("MBIST_STATUS has unknown bits: %b", status));
+  endtask
+
+  task automatic check_idcode(input string when);
+    logic [63:0] captured;
+    tap_scan_dr(32, 64'h0, captured);
+    if (captured[31:0] !== IDCODE_VALUE)
+      report($sformatf("IDCODE %s reads 0x%08h", when, captured[31:0]));
+  endtask
+
+  task automatic tap_reset_pulse(input int low_cycles);
+    @(negedge tck);
+    tms <= 1;
+    #1;
+    trst_n = 0;
+    launch_low_expected = 0;
+    repeat (low_cycles) @(posedge tck);
+    @(negedge tck);
+    #3;
+    trst_n = 1;
+    tap_ir = IR_IDCODE;
+  endtask
+
+  task automatic tap_basics();
+    logic [3:0] captured;
+    logic [63:0] dr;
+    logic [25:0] status;
+    tap_idle(2);
+    check_idcode("after reset");
+    tap_scan_ir(4'b0000, captured);
+    if (captured !== 4'b0001)
+      report($sformatf("instruction register captured %b, expected 0001", captured));
+    tap_scan_dr(8, 64'hb5, dr);
+    if (dr[7:0] !== 8'h6a)
+      report($sformatf("unused code 0000 does not act as BYPASS: shifted out %b", dr[7:0]));
+    tap_scan_ir(IR_BYPASS, captured);
+    tap_scan_dr(8, 64'hc3, dr);
+    if (dr[7:0] !== 8'h86)
+      report($sformatf("BYPASS shifted out %b for 11000011", dr[7:0]));
+    tap_scan_ir(4'b0111, captured);
+    tap_scan_dr(1, 64'h1, dr);
+    if (dr[0] !== 1'b0)
+      report("unused code 0111 does not capture 0");
+    tap_scan_ir(IR_IDCODE, captured);
+    check_idcode("selected by instruction");
+    tap_select(IR_MBIST_CTRL);
+    tap_scan_dr(1, 0, dr);
+    if (dr[0] !== 1'b0)
+      report("MBIST_CTRL.start reads 1 after reset");
+    mbist_status(status);
+    if (status !== '0)
+      report($sformatf("MBIST_STATUS 0x%07h after reset, expected 0", status));
+  endtask
+
+  // RESETS
+  task automatic core_reset(input int low_cycles);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (low_cycles) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic power_on();
+    #0.2;
+    rst_n = 0;
+    presetn = 0;
+    trst_n = 0;
+    tms = 1;
+    repeat (4) @(posedge clk);
+    reset_settled = 1;
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    trst_n = 1;
+    @(negedge pclk);
+    presetn = 1;
+    @(negedge clk);
+    rst_n = 1;
+    repeat (2) @(posedge pclk);
+    checks_on = 1;
+    tap_checks = 1;
+    wait_cycles(8);
+  endtask
+
+  // WAITS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit traffic_idle();
+    if (launch_queue.size() > 0 || launch_presenting)
+      return 0;
+    for (int p = 0; p < 4; p++)
+      if (port_queue[p].size() > 0 || port_presenting[p])
+        return 0;
+    return model.quiescent();
+  endfunction
+
+  task automatic wait_quiet(input int limit = 20000, input string what = "traffic");
+    int waited;
+    waited = 0;
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        report($sformatf("%s did not drain within %0d cycles", what, limit));
+        return;
+      end
+    end
+    wait_cycles(12);
+  endtask
+
+  task automatic wait_label(input int label, input int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!label_tag.exists(label)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        report($sformatf("launch %0d was not taken within %0d cycles", label, limit));
+        return;
+      end
+    end
+  endtask
+
+  // RANDOM TRAFFIC
+  typedef struct {
+    int min_quads;
+    int max_quads;
+    int tiles_per_slice;
+    int max_delay;
+    int max_gap;
+    int merge_percent;
+    int launch_gap;
+  } traffic_shape;
+
+  traffic_shape shape;
+  int random_left = 0;
+  int random_tiles[16];
+
+  function automatic void random_tiles_new();
+    for (int i = 0; i < 16; i++)
+      random_tiles[i] = fresh_tile(i % 4);
+  endfunction
+
+  function automatic launch_plan random_plan();
+    launch_plan p;
+    int tile;
+    tile = random_tiles[random_range(0, 4 * shape.tiles_per_slice - 1)];
+    p = plan(tile, random_range(shape.min_quads, shape.max_quads), random_range(0, 3),
+             random_range(0, shape.max_delay));
+    p.gap = (random_range(0, 3) == 0) ? random_range(0, shape.max_gap) : 0;
+    p.merge = random_range(0, 99) < shape.merge_percent;
+    return p;
+  endfunction
+
+  task automatic random_traffic(input int waves, input int min_quads, input int max_quads, input int max_delay);
+    shape.min_quads = min_quads;
+    shape.max_quads = max_quads;
+    shape.tiles_per_slice = 4;
+    shape.max_delay = max_delay;
+    shape.max_gap = 3;
+    shape.merge_percent = 30;
+    shape.launch_gap = 0;
+    random_tiles_new();
+    random_left = waves;
+  endtask
+
+  task automatic wait_random_done(input int limit = 40000);
+    int waited;
+    waited = 0;
+    while (random_left > 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_quiet(limit, "random traffic");
+  endtask
+
+  // FIGURES
+  function automatic void print_head_latency();
+    if (model.head_samples == 0)
+      report("no export qualified for the head latency figure");
+    $display("head latency: %0d samples, longest %0d cycles; %0d without contention, longest %0d",
+             model.head_samples, model.head_max, model.head_uncontended_samples, model.head_max_uncontended);
+    $display("FIGURE head_latency_cycles %0d", model.head_max);
+  endfunction
+
+  function automatic real window_rate(int slice);
+    if (window_to <= window_from)
+      return 0.0;
+    if (slice < 0)
+      return real'(window_transfers[0] + window_transfers[1] + window_transfers[2] + window_transfers[3]) /
+             real'(window_to - window_from);
+    return real'(window_transfers[slice]) / real'(window_to - window_from);
+  endfunction
+
+  // TEST: WORKLOAD
+  // Ports 0 and 2 trade slices 0 and 1 every two waves, and ports 1 and 3 trade slices 2 and 3 four
+  // cycles later, so that no two ports meet at a slice and no two ports of a wave table copy look up
+  // a new tag in the same cycle.
+  task automatic test_workload();
+    localparam int WAVES_PER_PORT = 380;
+    int first_slice [4] = '{0, 2, 1, 3};
+    int tile_of [4][4];
+    longint t0;
+    launch_plan p;
+    int slice;
+    int epoch;
+    t0 = cycle + 40;
+    for (int k = 0; k < WAVES_PER_PORT; k++)
+      for (int half = 0; half < 2; half++)
+        for (int pair = 0; pair < 2; pair++) begin
+          int port;
+          port = 2 * pair + half;
+          if (k % 32 == 0)
+            for (int s = 0; s < 4; s++)
+              tile_of[port][s] = fresh_tile(s);
+          slice = first_slice[port] ^ ((k / 2) % 2);
+          p = plan(tile_of[port][slice], 8, port);
+          p.sched = t0 + 8 * k + 4 * half;
+          p.not_before = p.sched - 48;
+          launch_queue.push_back(p);
+        end
+    clear_window(t0 + 200, t0 + 8 * WAVES_PER_PORT - 100);
+    wait_quiet(8 * WAVES_PER_PORT + 2000, "workload");
+    $display("workload: %0d quads over %0d cycles, per slice %0.3f %0.3f %0.3f %0.3f, longest quad latency %0d",
+             window_transfers[0] + window_transfers[1] + window_transfers[2] + window_transfers[3],
+             window_to - window_from, window_rate(0), window_rate(1), window_rate(2), window_rate(3),
+             model.quad_latency_max);
+    $display("FIGURE quads_per_cycle %0.3f", window_rate(-1));
+    if (window_rate(-1) < 3.9)
+      report($sformatf("in-order workload moved %0.3f quads a cycle (at least 3.9)", window_rate(-1)));
+    print_head_latency();
+  endtask
+
+  // TEST: MBIST
+  task automatic run_mbist(input bit inject, input int expected_bit, input bit with_traffic);
+    logic [25:0] status;
+    logic [31:0] rdata;
+    longint done_cycle;
+    int polls;
+    if (with_traffic) begin
+      random_traffic(48, 8, 16, 150);
+      wait_cycles(220);
+      if (model.quiescent())
+        report("no wave outstanding at the MBIST start request");
+      note($sformatf("MBIST start with %0d waves outstanding", model.outstanding.size()));
+    end
+    own_count = 0;
+    mbist_watch = 1;
+    mbist_start(1);
+    // the request crosses from tck to clk within a tck period
+    repeat (2) @(posedge tck);
+    launch_low_expected = 1;
+    mbist_status(status);
+    if (status[2] !== 1'b1 || status[0] !== 1'b0)
+      report($sformatf("MBIST_STATUS 0x%07h after start, expected busy", status));
+    random_left = 0;
+    wait_quiet(20000, "waves outstanding at the MBIST start");
+    while (own_count == 0 && cycle < watchdog_cycles) @(posedge clk);
+    note($sformatf("MBIST owns the memories from cycle %0d", own_start));
+    if (inject) begin
+      macro_fault_pkg::fault_path = "u_slice2.u_bank1.u_macro";
+      macro_fault_pkg::fault_bit = 77;
+    end
+    apb_expect(REG_STATUS, 32'h30, "STATUS while MBIST runs");
+    polls = 0;
+    wait_cycles(MARCH_OPERATIONS - 300);
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 8);
+    done_cycle = cycle;
+    macro_fault_pkg::fault_path = "";
+    note($sformatf("MBIST_STATUS 0x%07h after %0d polls", status, polls));
+    if (status[0] !== 1'b1)
+      report("MBIST did not finish");
+    if (done_cycle - own_start < MARCH_OPERATIONS)
+      report($sformatf("MBIST done %0d cycles after it took the memories, March C- needs %0d",
+                       done_cycle - own_start, MARCH_OPERATIONS));
+    if (status[1] !== 1'b0 || status[2] !== 1'b0)
+      report($sformatf("MBIST_STATUS 0x%07h: aborted or busy with done", status));
+    if (expected_bit < 0) begin
+      if (status[3] !== 1'b0 || status[25:4] !== '0)
+        report($sformatf("MBIST failed on a fault-free unit: fail bits %b", status[25:4]));
+    end
+    else begin
+      if (status[3] !== 1'b1 || status[25:4] !== 22'(1 << expected_bit))
+        report($sformatf("MBIST fail bits %b, expected only bit %0d", status[25:4], expected_bit));
+    end
+    apb_expect(REG_STATUS, 32'h10, "STATUS while the MBIST result is held");
+    launch_low_expected = 0;
+    mbist_start(0);
+    mbist_status(status);
+    if (status !== '0)
+      report($sformatf("MBIST_STATUS 0x%07h after start was cleared, expected 0", status));
+    mbist_watch = 0;
+    if (own_count != 1)
+      report($sformatf("MBIST took the memories %0d times", own_count));
+  endtask
+
+  task automatic test_mbist(input bit inject);
+    tap_basics();
+    run_mbist(inject, inject ? 11 : -1, 1);
+    // the wave table holds March data now, so a stray tag must still be dropped
+    push_export(1, 77, fresh_tile(1));
+    random_traffic(40, 1, 16, 20);
+    wait_random_done();
+    if (!inject)
+      print_head_latency();
+  endtask
+
+  // TEST: ORDER
+  // The first quads of a wave park behind an earlier wave of the tile, and the rest follows once it
+  // is eligible, at a sweep of offsets.
+  task automatic order_park_then_eligible(input int offset);
+    launch_plan p;
+    int tile;
+    tile = fresh_tile(offset % 4);
+    p = plan(tile, 4, 1);
+    p.label = 1001;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(tile, 6, 0);
+    p.label = 1002;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    wait_label(1002);
+    release_wave(1002, 0, 3);
+    wait_cycles(16);
+    release_wave(1001, 1);
+    wait_cycles(offset);
+    release_wave(1002, 0);
+    wait_quiet(2000, "park then eligible");
+    label_tag.delete();
+  endtask
+
+  // Exports of a wave whose tag was freed by launch_done in the previous cycle, on the same port.
+  task automatic order_tag_reuse_chain();
+    launch_plan p;
+    int reuses_before;
+    reuses_before = reuse_next_cycle;
+    for (int i = 0; i < 8; i++) begin
+      p = plan(fresh_tile(i % 4), 2, i % 4);
+      p.label = 2000 + i;
+      launch_queue.push_back(p);
+      wait_label(2000 + i);
+      for (int round = 0; round < 3; round++) begin
+        p = plan(fresh_tile((i + round + 1) % 4), 1 + (i + round) % 4, i % 4);
+        p.tag = label_tag[2000 + i];
+        launch_queue.push_back(p);
+      end
+      wait_quiet(1000, "tag reuse chain");
+    end
+    note($sformatf("%0d launches reused a tag in the cycle after its launch_done", reuse_next_cycle - reuses_before));
+    if (reuse_next_cycle - reuses_before < 24)
+      report("the tag reuse chain did not relaunch every tag in the cycle after its launch_done");
+    label_tag.delete();
+  endtask
+
+  // The successor's notice reaches the slice around the cycle its predecessor retires.
+  task automatic order_notice_at_retire(input int offset);
+    launch_plan p;
+    int tile;
+    longint base;
+    tile = fresh_tile(offset % 4);
+    base = cycle + 4;
+    p = plan(tile, 1, 2);
+    p.not_before = base;
+    launch_queue.push_back(p);
+    p = plan(tile, 2, 2);
+    p.not_before = base + offset;
+    launch_queue.push_back(p);
+    wait_quiet(2000, "notice at retirement");
+  endtask
+
+  // A parked wave that becomes eligible must drain while another tile streams on the slice.
+  task automatic order_parked_against_stream();
+    launch_plan p;
+    int tile_a;
+    int tile_b;
+    longint eligible;
+    longint parked_done;
+    longint stream_last;
+    int tag_first;
+    int tag_parked;
+    tile_a = fresh_tile(0);
+    tile_b = fresh_tile(0);
+    p = plan(tile_a, 2, 1);
+    p.label = 3001;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(tile_a, 8, 0);
+    p.label = 3002;
+    launch_queue.push_back(p);
+    wait_label(3002);
+    tag_first = label_tag[3001];
+    tag_parked = label_tag[3002];
+    wait_cycles(30);
+    for (int i = 0; i < 24; i++) begin
+      p = plan(tile_b, 16, 3);
+      launch_queue.push_back(p);
+    end
+    wait_cycles(60);
+    release_wave(3001, 1);
+    eligible = -1;
+    parked_done = -1;
+    stream_last = -1;
+    while (!traffic_idle()) begin
+      @(posedge clk);
+      if (eligible < 0 && !model.outstanding.exists(tag_first))
+        eligible = cycle;
+      if (parked_done < 0 && !model.outstanding.exists(tag_parked))
+        parked_done = cycle;
+      if (port_presenting[3])
+        stream_last = cycle;
+    end
+    note($sformatf("parked wave eligible at %0d, drained at %0d, stream exports until %0d",
+                   eligible, parked_done, stream_last));
+    // Round robin or age between the streaming queue and one parked list gives the 8 quads at
+    // least every other drain slot.
+    if (parked_done < 0 || eligible < 0 || parked_done - eligible > 64)
+      report($sformatf("an eligible parked wave of 8 quads took %0d cycles to drain against a stream",
+                       parked_done - eligible));
+    label_tag.delete();
+    wait_cycles(10);
+  endtask
+
+  // An eligible first quad while a launch is presented every cycle.
+  task automatic order_latency_under_launches();
+    launch_plan p;
+    int tile;
+    for (int i = 0; i < 12; i++) begin
+      p = plan(fresh_tile(i % 4), 1, i % 4);
+      p.label = 4000 + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      if (i == 5) begin
+        p = plan(fresh_tile(1), 1, 1);
+        launch_queue.push_back(p);
+      end
+    end
+    wait_label(4011);
+    wait_cycles(20);
+    for (int i = 0; i < 12; i++)
+      release_wave(4000 + i, i % 4);
+    wait_quiet(2000, "latency under launches");
+    label_tag.delete();
+  endtask
+
+  // A slice that drains long parked lists while more quads park.
+  task automatic order_park_and_unpark();
+    launch_plan p;
+    int tile_a;
+    int tile_b;
+    longint first_b;
+    longint in_count;
+    longint out_count;
+    longint from;
+    longint to;
+    tile_a = fresh_tile(0);
+    tile_b = fresh_tile(0);
+    p = plan(tile_a, 16, 0);
+    p.label = 5000;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    for (int i = 1; i < 8; i++)
+      launch_queue.push_back(plan(tile_a, 16, 0));
+    p = plan(tile_b, 16, 1);
+    p.label = 5100;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    for (int i = 1; i < 6; i++) begin
+      p = plan(tile_b, 16, 1);
+      p.label = 5100 + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    wait_label(5105);
+    wait_quiet_ports(1500);
+    note($sformatf("slice 0 holds %0d parked quads", model.slice_pending[0]));
+    release_wave(5000, 0);
+    wait_cycles(30);
+    for (int i = 1; i < 6; i++)
+      release_wave(5100 + i, 1);
+    clear_waits();
+    from = cycle + 20;
+    clear_window(from, from + 100000);
+    while (port_queue[1].size() > 0 || port_presenting[1])
+      @(posedge clk);
+    to = cycle;
+    window_to = to;
+    note($sformatf("park and unpark on slice 0 over %0d cycles: in %0.3f, out %0.3f quads a cycle, longest input stall %0d",
+                   to - from, real'(window_accepts[0]) / real'(to - from), window_rate(0), wait_max[1]));
+    if (real'(window_accepts[0]) / real'(to - from) < 0.48 || window_rate(0) < 0.48)
+      report("a slice that parks and unparks at once moved less than half a quad a cycle each way");
+    if (wait_max[1] >= 16)
+      report($sformatf("slice input stalled %0d cycles while parked lists drained", wait_max[1]));
+    release_wave(5100, 1);
+    wait_quiet(3000, "park and unpark");
+    label_tag.delete();
+  endtask
+
+  task automatic wait_quiet_ports(input int limit);
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      bit busy;
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (port_queue[p].size() > 0 || port_presenting[p])
+          busy = 1;
+      if (!busy && launch_queue.size() == 0 && !launch_presenting)
+        break;
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic test_order();
+    for (int offset = 0; offset < 10; offset++)
+      order_park_then_eligible(offset);
+    reuse_newest = 1;
+    order_tag_reuse_chain();
+    reuse_newest = 0;
+    for (int offset = 0; offset < 16; offset++)
+      order_notice_at_retire(offset);
+    order_latency_under_launches();
+    order_parked_against_stream();
+    order_park_and_unpark();
+    print_head_latency();
+  endtask
+
+  // TEST: BACK-PRESSURE
+  task automatic freeze_and_fill(input int slice_mask, input int quads, input int tiles, input int waves,
+                                 input int limit, input string what);
+    int admitted [4];
+    int tile_list [40];
+    launch_plan p;
+    for (int i = 0; i < tiles; i++)
+      tile_list[i] = -1;
+    for (int s = 0; s < 4; s++) begin
+      rb_force_low[s] = slice_mask[s];
+      launches_admitted[s] = 0;
+    end
+    for (int i = 0; i < waves; i++) begin
+      int slice;
+      do slice = random_range(0, 3); while (!slice_mask[slice]);
+      if (tiles >= 40 || tile_list[i % tiles] < 0 || (tile_list[i % tiles] & 3) != slice) begin
+        if (tiles < 40)
+          tile_list[i % tiles] = fresh_tile(slice);
+        p = plan(tiles < 40 ? tile_list[i % tiles] : fresh_tile(slice), quads, random_range(0, 3));
+      end
+      else
+        p = plan(tile_list[i % tiles], quads, random_range(0, 3));
+      launch_queue.push_back(p);
+    end
+    wait_cycles(300);
+    for (int s = 0; s < 4; s++)
+      if (slice_mask[s]) begin
+        note($sformatf("%s: slice %0d took %0d waves while its rb_ready was low (at most %0d)",
+                       what, s, launches_admitted[s], limit));
+        if (launches_admitted[s] > limit)
+          report($sformatf("%s: slice %0d took %0d waves, more than its room for %0d", what, s,
+                           launches_admitted[s], limit));
+      end
+    for (int s = 0; s < 4; s++)
+      rb_force_low[s] = 0;
+    wait_quiet(6000, what);
+  endtask
+
+  task automatic test_backpressure();
+    // eligible traffic on every slice while the render backends stop for 300 cycles
+    random_traffic(100, 4, 16, 10);
+    wait_cycles(100);
+    for (int s = 0; s < 4; s++)
+      rb_low_until[s] = cycle + 300;
+    wait_random_done();
+    // launches every cycle against full slices
+    freeze_and_fill(4'b1111, 16, 40, 90, 16, "16-quad waves");
+    freeze_and_fill(4'b0001, 4, 4, 80, 61, "4-quad waves");
+    // 32 tile entries, and waves retired by quads read out ahead of rb2
+    freeze_and_fill(4'b0100, 1, 40, 40, 32 + DRAIN_HELD, "one wave a tile");
+    // parked first quads with random stalls
+    for (int s = 0; s < 4; s++)
+      rb_stall_percent[s] = 50;
+    for (int offset = 0; offset < 8; offset++)
+      order_park_then_eligible(offset);
+    random_traffic(150, 1, 16, 40);
+    wait_random_done();
+    for (int s = 0; s < 4; s++)
+      rb_stall_percent[s] = 0;
+  endtask
+
+  // TEST: HOTSPOT
+  task automatic test_hotspot();
+    launch_plan p;
+    longint when;
+    // bursts: several ports present the first quad of an eligible wave to one empty slice at once
+    for (int burst = 0; burst < 12; burst++) begin
+      int slice;
+      int ports;
+      slice = burst % 4;
+      ports = (burst % 3 == 0) ? 4 : 2 + burst % 3;
+      when = cycle + 30;
+      for (int port = 0; port < ports; port++) begin
+        p = plan(fresh_tile(slice), 1 + (burst + port) % 3, (port + burst) % 4);
+        p.sched = when;
+        launch_queue.push_back(p);
+      end
+      wait_quiet(1000, "hotspot burst");
+    end
+    // four ports on one slice for a sustained stretch
+    clear_waits();
+    for (int i = 0; i < 7; i++)
+      for (int port = 0; port < 4; port++) begin
+        p = plan(port == 0 && i == 0 ? fresh_tile(0) : fresh_tile(0), 16, port);
+        p.delay = 10;
+        launch_queue.push_back(p);
+      end
+    clear_window(cycle + 60, cycle + 360);
+    wait_quiet(3000, "four ports on one slice");
+    note($sformatf("four ports on slice 0: %0.3f quads a cycle, longest port wait %0d %0d %0d %0d",
+                   window_rate(0), wait_max[0], wait_max[1], wait_max[2], wait_max[3]));
+    if (window_rate(0) < 0.98)
+      report($sformatf("slice 0 fed by four ports moved %0.3f quads a cycle", window_rate(0)));
+    for (int port = 0; port < 4; port++)
+      if (wait_max[port] > 4)
+        report($sformatf("port %0d waited %0d cycles for a grant (three grants and one lookup at most)",
+                         port, wait_max[port]));
+    hotspot_rate_small_waves();
+    print_head_latency();
+  endtask
+
+  // The workload pattern with 4-quad waves, which the wave table copies bound.
+  task automatic hotspot_rate_small_waves();
+    localparam int WAVES_PER_PORT = 150;
+    int first_slice [4] = '{0, 2, 1, 3};
+    int tile_of [4][4];
+    longint t0;
+    launch_plan p;
+    t0 = cycle + 40;
+    for (int k = 0; k < WAVES_PER_PORT; k++)
+      for (int half = 0; half < 2; half++)
+        for (int pair = 0; pair < 2; pair++) begin
+          int port;
+          int slice;
+          port = 2 * pair + half;
+          if (k == 0)
+            for (int s = 0; s < 4; s++)
+              tile_of[port][s] = fresh_tile(s);
+          slice = first_slice[port] ^ ((k / 4) % 2);
+          p = plan(tile_of[port][slice], 4, port);
+          p.sched = t0 + 4 * k + 2 * half;
+          p.not_before = p.sched - 48;
+          launch_queue.push_back(p);
+        end
+    clear_window(t0 + 100, t0 + 4 * WAVES_PER_PORT - 50);
+    wait_quiet(4 * WAVES_PER_PORT + 2000, "4-quad waves");
+    note($sformatf("RATE 4-quad waves: %0.3f quads a cycle", window_rate(-1)));
+  endtask
+
+  // TEST: LONG SHADER LATENCY
+  task automatic test_lifetime();
+    localparam int LATENCY = 400;
+    real rate;
+    real bound;
+    real residency;
+    random_tiles_new();
+    shape.min_quads = 16;
+    shape.max_quads = 16;
+    shape.tiles_per_slice = 4;
+    shape.max_delay = 0;
+    shape.max_gap = 0;
+    shape.merge_percent = 0;
+    shape.launch_gap = 0;
+    for (int i = 0; i < 220; i++) begin
+      launch_plan p;
+      p = plan(random_tiles[i % 16], 16, i % 4, LATENCY);
+      launch_queue.push_back(p);
+    end
+    wait_cycles(LATENCY + 100);
+    model.clear_stats();
+    clear_window(cycle, cycle + 800);
+    wait_cycles(800);
+    rate = window_rate(-1) / 4.0;
+    residency = model.residency_sum / real'(model.residency_quads);
+    bound = 256.0 / (model.lifetime_sum / real'(model.lifetime_waves));
+    note($sformatf("RATE shader latency %0d: %0.3f quads a cycle per slice, bound 256/lifetime %0.3f (lifetime %0.1f, quad residency %0.1f)",
+                   LATENCY, rate, bound, model.lifetime_sum / real'(model.lifetime_waves), residency));
+    wait_quiet(8000, "long shader latency");
+    print_head_latency();
+  endtask
+
+  // TEST: ERROR INJECTION
+  task automatic expect_errors(input logic [4:0] bits, input string what);
+    logic [31:0] rdata;
+    if (model.error_bits !== bits)
+      report($sformatf("%s: the model expects ERROR 0x%02h, the case was built for 0x%02h", what, model.error_bits, bits));
+    apb_read(REG_ERROR, rdata);
+    if (rdata !== 32'(bits))
+      report($sformatf("%s: ERROR reads 0x%02h, expected 0x%02h", what, rdata, bits));
+  endtask
+
+  task automatic test_errors();
+    launch_plan p;
+    int tag;
+    int tile;
+    logic [31:0] rdata;
+    bit error;
+    int quads_in0;
+
+    // launches that break the rules
+    p = plan(fresh_tile(2), 4, 0, 0);
+    p.label = 6000;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    wait_label(6000);
+    tag = label_tag[6000];
+    wait_cycles(5);
+    apb_expect(REG_STATUS, 32'h4, "STATUS with one wave outstanding in slice 2");
+    p = plan(fresh_tile(1), 3, 1);
+    p.tag = tag;
+    p.force_tag = 1;
+    p.exports = 0;
+    launch_queue.push_back(p);
+    p.array = 3;
+    launch_queue.push_back(p);
+    wait_quiet_ports(200);
+    expect_errors(5'b00001, "tag reuse in both copies");
+    release_wave(6000, 0);
+    wait_quiet(1000, "tag reuse");
+    clear_errors();
+
+    p = plan(fresh_tile(0), 0, 0);
+    p.exports = 0;
+    launch_queue.push_back(p);
+    p = plan(fresh_tile(1), 17, 2);
+    p.exports = 0;
+    launch_queue.push_back(p);
+    p = plan(fresh_tile(3), 31, 3);
+    p.exports = 0;
+    launch_queue.push_back(p);
+    wait_quiet(500, "bad quads");
+    expect_errors(5'b00010, "bad quad counts");
+    clear_errors();
+
+    p = plan(fresh_tile(3), 2, 2);
+    p.label = 6001;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    wait_label(6001);
+    p = plan(fresh_tile(1), 0, 2);
+    p.tag = label_tag[6001];
+    p.force_tag = 1;
+    p.exports = 0;
+    launch_queue.push_back(p);
+    wait_quiet_ports(200);
+    expect_errors(5'b00011, "tag reuse with a bad quad count");
+    release_wave(6001, 2);
+    wait_quiet(1000, "tag reuse with bad quads");
+    clear_errors();
+
+    // exports that are dropped at the ingress: unknown tag, wrong tile, other wave table copy
+    push_export(0, 201, fresh_tile(1));
+    tile = fresh_tile(2);
+    p = plan(tile, 3, 1);
+    p.label = 6002;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    wait_label(6002);
+    push_export(1, label_tag[6002], fresh_tile(3));
+    push_export(3, label_tag[6002], tile);
+    release_wave(6002, 1);
+    wait_quiet(1000, "drops");
+    expect_errors(5'b00100, "dropped exports");
+    clear_errors();
+
+    // a surplus export of a wave that waits behind an earlier wave of its tile
+    tile = fresh_tile(3);
+    p = plan(tile, 2, 0);
+    p.label = 6003;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(tile, 2, 1);
+    p.label = 6004;
+    p.exports = 3;
+    launch_queue.push_back(p);
+    wait_label(6004);
+    wait_quiet_ports(200);
+    apb_expect(REG_STATUS, 32'h8, "STATUS with two waves outstanding in slice 3");
+    release_wave(6003, 0);
+    wait_quiet(1000, "surplus");
+    expect_errors(5'b01000, "surplus export");
+    clear_errors();
+
+    // seq errors, and seqs that are fine
+    tile = fresh_tile(0);
+    p = plan(tile, 2, 2);
+    p.label = 6005;
+    p.hold = 1;
+    p.seq = 16'hfffe;
+    launch_queue.push_back(p);
+    p = plan(tile, 2, 2);
+    p.seq = 16'hffff;
+    launch_queue.push_back(p);
+    p = plan(tile, 2, 2);
+    p.seq = 16'h0000;
+    launch_queue.push_back(p);
+    wait_quiet_ports(200);
+    expect_errors(5'b00000, "seq wrapping from 0xffff to 0");
+    p = plan(tile, 3, 3);
+    p.seq = 16'h0005;
+    launch_queue.push_back(p);
+    wait_quiet_ports(200);
+    expect_errors(5'b10000, "seq gap");
+    release_wave(6005, 2);
+    wait_quiet(1000, "seq error");
+    p = plan(tile, 2, 1);
+    p.seq = 16'h1234;
+    launch_queue.push_back(p);
+    wait_quiet(1000, "new seq on an idle tile");
+    expect_errors(5'b10000, "new seq on an idle tile");
+    clear_errors();
+    check_registers();
+
+    // APB: unmapped addresses, read-only registers, byte address bits
+    apb(0, 12'h014, 0, rdata, error);
+    if (!error) report("read of unmapped 0x014 without pslverr");
+    apb(1, 12'h014, 32'hffffffff, rdata, error);
+    if (!error) report("write of unmapped 0x014 without pslverr");
+    apb(1, 12'h0fc, 32'h0, rdata, error);
+    if (!error) report("write of unmapped 0x0fc without pslverr");
+    apb(1, 12'h114, 32'h0, rdata, error);
+    if (!error) report("write of unmapped 0x114 without pslverr");
+    apb(0, 12'h180, 0, rdata, error);
+    if (!error) report("read of unmapped 0x180 without pslverr");
+    apb(1, 12'hffc, 32'h0, rdata, error);
+    if (!error) report("write of unmapped 0xffc without pslverr");
+    apb_write(REG_ID, 32'h0);
+    apb_write(REG_STATUS, 32'hffffffff);
+    apb_write(REG_QUADS_IN + 12'h40, 32'h12345678);
+    apb_write(REG_DROPS, 32'hffffffff);
+    apb_expect(12'h003, ID_VALUE, "ID at byte address 3");
+    apb_expect(REG_CLEAR, 0, "CLEAR");
+    check_registers();
+
+    // counters stop while count_enable is 0, and CLEAR empties them
+    write_ctrl(32'h1);
+    random_traffic(20, 1, 16, 10);
+    push_export(2, 203, fresh_tile(1));
+    wait_random_done();
+    model.error_bits[2] = 1;
+    check_registers();
+    clear_errors();
+    write_ctrl(32'h3);
+    apb_write(REG_CLEAR, 32'h1);
+    model.clear_counters();
+    check_registers();
+
+    // launch_enable
+    write_ctrl(32'h2);
+    @(posedge clk);
+    launch_low_expected = 1;
+    launch_queue.push_back(plan(fresh_tile(2), 2, 2));
+    wait_cycles(200);
+    if (!launch_presenting)
+      report("a launch was taken while launch_enable was 0");
+    launch_low_expected = 0;
+    write_ctrl(32'h3);
+    wait_quiet(1000, "launch after launch_enable");
+    random_traffic(60, 1, 16, 20);
+    wait_random_done();
+    print_head_latency();
+  endtask
+
+  // TEST: CORE RESET
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    logic [25:0] status;
+    bit error;
+    int old_tag;
+    int old_tile;
+    int old_port;
+    launch_plan p;
+
+    // in mid-traffic, with transfers presented from the first cycle after release
+    random_traffic(400, 1, 16, 30);
+    wait_cycles(380);
+    // every rbN holds a quad when the reset comes
+    for (int s = 0; s < 4; s++)
+      rb_force_low[s] = 1;
+    wait_cycles(20);
+    if (rb_valid != 4'hf)
+      report($sformatf("rb_valid %b before the core reset, the case needs a quad on every rbN", rb_valid));
+    old_tag = -1;
+    foreach (model.outstanding[t]) begin
+      old_tag = t;
+      old_tile = model.outstanding[t].tile;
+      old_port = model.outstanding[t].array;
+    end
+    if (old_tag < 0)
+      report("no wave outstanding when the core reset came");
+    note($sformatf("core reset with %0d waves outstanding", model.outstanding.size()));
+    random_left = 0;
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(6);
+    for (int s = 0; s < 4; s++)
+      rb_force_low[s] = 0;
+    apb(1, REG_CTRL, 32'h0, rdata, error);
+    if (!error)
+      report("APB write during a core reset completed without pslverr");
+    apb(0, REG_ID, 0, rdata, error);
+    if (!error)
+      report("APB read during a core reset completed without pslverr");
+    @(negedge clk);
+    launch_queue.push_back(plan(fresh_tile(1), 3, 1));
+    if (old_tag >= 0)
+      push_export(old_port, old_tag, old_tile);
+    rst_n = 1;
+    wait_quiet(2000, "traffic after the core reset");
+    apb_expect(REG_CTRL, 32'h3, "CTRL after a write during the core reset");
+    if (old_tag >= 0)
+      expect_errors(5'b00100, "export of a wave from before the core reset");
+    check_registers();
+    clear_errors();
+
+    // in mid-APB access
+    fork
+      apb(1, REG_CTRL, 32'h0, rdata, error);
+      begin
+        @(posedge pclk);
+        @(negedge clk);
+        rst_n = 0;
+        wait_cycles(30);
+        @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    note($sformatf("APB write with a core reset in flight: pslverr %0d", error));
+    wait_cycles(300);
+    apb_expect(REG_CTRL, 32'h3, "CTRL after a write cut by a core reset");
+    if (!launch_ready)
+      report("launch_ready low after a write cut by a core reset");
+
+    // an access in the first cycle after the core reset ends
+    @(negedge clk);
+    rst_n = 0;
+    wait_cycles(20);
+    @(posedge pclk);
+    #1;
+    rst_n = 1;
+    apb(1, REG_CTRL, 32'h2, rdata, error, 1);
+    apb_read(REG_CTRL, rdata);
+    if (rdata !== (error ? 32'h3 : 32'h2))
+      report($sformatf("CTRL reads 0x%0h after a write with pslverr %0d just after the core reset", rdata, error));
+    write_ctrl(32'h3);
+    random_traffic(40, 1, 16, 10);
+    wait_random_done();
+
+    // in mid-MBIST
+    mbist_watch = 1;
+    own_count = 0;
+    mbist_start(1);
+    repeat (2) @(posedge tck);
+    launch_low_expected = 1;
+    while (own_count == 0 && cycle < watchdog_cycles) @(posedge clk);
+    wait_cycles(800);
+    // The start request left standing is answered as aborted and not carried out, so launches
+    // follow the reset rule while the host still holds start.
+    @(negedge clk);
+    rst_n = 0;
+    launch_low_expected = 0;
+    mbist_status(status);
+    if (status[0] !== 1'b0)
+      report($sformatf("MBIST_STATUS 0x%07h during a core reset reads done", status));
+    @(negedge clk);
+    launch_queue.push_back(plan(fresh_tile(3), 2, 3));
+    rst_n = 1;
+    own_count = 0;
+    wait_cycles(400);
+    mbist_status(status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b0)
+      report($sformatf("MBIST_STATUS 0x%07h after a core reset in the run, expected aborted", status));
+    if (own_count != 0)
+      report("MBIST started again after the core reset");
+    if (launch_presenting)
+      report("a launch presented after the core reset was not taken");
+    mbist_start(0);
+    mbist_status(status);
+    if (status !== '0)
+      report($sformatf("MBIST_STATUS 0x%07h after start was cleared, expected 0", status));
+    mbist_watch = 0;
+    random_traffic(40, 1, 16, 10);
+    wait_random_done();
+    print_head_latency();
+  endtask
+
+  // TEST: APB AND TAP RESETS
+  task automatic test_reset_side();
+    logic [31:0] rdata;
+    logic [63:0] dr;
+    logic [25:0] status;
+    bit error;
+
+    // presetn in mid-traffic and mid-access, then an access in the first pclk cycle after it
+    random_traffic(300, 1, 16, 20);
+    wait_cycles(150);
+    fork
+      apb(1, REG_CTRL, 32'h2, rdata, error);
+      begin
+        @(posedge pclk);
+        @(posedge pclk);
+        #2;
+        presetn = 0;
+      end
+    join
+    repeat (5) @(posedge pclk);
+    #2;
+    presetn = 1;
+    apb(0, REG_CTRL, 0, rdata, error, 1);
+    if (error || (rdata !== 32'h2 && rdata !== 32'h3))
+      report($sformatf("first access after presetn: CTRL 0x%0h, pslverr %0d", rdata, error));
+    model.launch_enable = rdata[0];
+    write_ctrl(32'h3);
+    wait_random_done();
+    check_registers();
+
+    // trst_n in mid-traffic and mid-access, then a TAP access from the first tck cycle
+    random_traffic(200, 1, 16, 20);
+    wait_cycles(100);
+    fork
+      apb_expect(REG_ID, ID_VALUE, "ID read across a TAP reset");
+      tap_reset_pulse(3);
+    join
+    tap_step(1, 0, rdata[0]);
+    tap_idle(1);
+    check_idcode("after the TAP reset");
+    wait_random_done();
+
+    // presetn in mid-MBIST: the run goes on
+    tap_idle(2);
+    fork
+      run_mbist(0, -1, 0);
+      begin
+        wait_cycles(1500);
+        @(negedge pclk);
+        presetn = 0;
+        repeat (8) @(posedge pclk);
+        #2;
+        presetn = 1;
+      end
+    join
+
+    // trst_n in mid-MBIST: the run stops and traffic goes on
+    mbist_watch = 1;
+    own_count = 0;
+    mbist_start(1);
+    repeat (2) @(posedge tck);
+    launch_low_expected = 1;
+    while (own_count == 0 && cycle < watchdog_cycles) @(posedge clk);
+    note($sformatf("MBIST owns the memories from cycle %0d", own_start));
+    wait_cycles(600);
+    note("TAP reset in the MBIST run");
+    tap_reset_pulse(2);
+    launch_low_expected = 0;
+    tap_step(1, 0, rdata[0]);
+    tap_idle(1);
+    check_idcode("after the TAP reset in MBIST");
+    tap_select(IR_MBIST_CTRL);
+    tap_scan_dr(1, 0, dr);
+    if (dr[0] !== 1'b0)
+      report("MBIST_CTRL.start reads 1 after a TAP reset");
+    mbist_status(status);
+    if (status[0] !== 1'b0 || status[2] !== 1'b0)
+      report($sformatf("MBIST_STATUS 0x%07h after a TAP reset in the run", status));
+    wait_cycles(20);
+    if (exp_ready != 4'hf || !launch_ready)
+      report("ports not ready after a TAP reset stopped MBIST");
+    mbist_watch = 0;
+    random_traffic(60, 1, 16, 20);
+    wait_random_done();
+    print_head_latency();
+  endtask
+
+  // TEST: RANDOM
+  task automatic test_random();
+    int phases;
+    reuse_newest = 1;
+    phases = 6;
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int s = 0; s < 4; s++)
+        rb_stall_percent[s] = random_range(0, 2) == 0 ? 0 : random_range(5, 60);
+      random_traffic(120, 1, 16, phase % 2 == 0 ? 8 : 60);
+      shape.tiles_per_slice = 1 + phase % 4;
+      shape.merge_percent = 50;
+      shape.launch_gap = phase % 3;
+      fork
+        wait_random_done();
+        begin
+          wait_cycles(random_range(50, 300));
+          rb_low_until[random_range(0, 3)] = cycle + random_range(20, 200);
+        end
+      join
+    end
+    for (int s = 0; s < 4; s++)
+      rb_stall_percent[s] = 0;
+  endtask
+
+  // MAIN
+  initial begin
+    model = new();
+    for (int t = 0; t < 256; t++)
+      tag_done_cycle[t] = -10;
+    rebuild_tag_pool();
+    for (int s = 0; s < 4; s++) begin
+      rb_stall_percent[s] = 0;
+      rb_low_until[s] = 0;
+      rb_force_low[s] = 0;
+      window_transfers[s] = 0;
+      window_accepts[s] = 0;
+      last_accept_edge[s] = -100;
+      launches_admitted[s] = 0;
+      port_presenting[s] = 0;
+    end
+    clear_waits();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9e3779b97f4a7c15 ^ 64'(seed);
+    void'(random_word());
+    case (test_name)
+      "workload": watchdog_cycles = 12000;
+      "mbist", "mbist_fault": watchdog_cycles = 30000;
+      "reset_core", "reset_side": watchdog_cycles = 60000;
+      default: watchdog_cycles = 40000;
+    endcase
+    $display("export_unit_tb: test %s seed %0d", test_name, seed);
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "mbist": test_mbist(0);
+      "mbist_fault": test_mbist(1);
+      "order": test_order();
+      "backpressure": test_backpressure();
+      "hotspot": test_hotspot();
+      "lifetime": test_lifetime();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_side": test_reset_side();
+      "random": test_random();
+      default: report($sformatf("unknown test %s", test_name));
+    endcase
+    wait_quiet(20000, "final drain");
+    model.final_check();
+    while (model.messages.size() > 0)
+      report(model.messages.pop_front());
+    check_registers();
+    $display("run %s: %0d cycles, %0d quads drained, %0d tags reused in the cycle after launch_done, %0d errors",
+             test_name, cycle, model.transfers, reuse_next_cycle, errors);
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
