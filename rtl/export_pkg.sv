@@ -16,7 +16,7 @@ package export_pkg;
   localparam int ARRAY_BITS = 2;
 
   // SLICE SIZING
-  localparam int WAVES_PER_SLICE = 64;
+  localparam int WAVES_PER_SLICE = 48;
   localparam int WAVE_SLOT_BITS = 7;      // holds any WAVES_PER_SLICE up to 96
   localparam int QUAD_SLOTS = 256;
   localparam int QUAD_SLOT_BITS = 8;
