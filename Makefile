@@ -10,12 +10,15 @@ export PLATFORM_DIR
 
 LEVELS := export_slice export_unit
 
-# The scan stitch by place runs after global placement once its script exists.
-SCAN_STITCH_TCL ?=
+# Scan chains are stitched by place after global placement.
+SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 RTL := rtl/export_pkg.sv $(sort $(filter-out rtl/export_pkg.sv,$(wildcard rtl/*.sv)))
 
 # Tool commands and the recipes that name them.
 include tools/tools.mk
+
+# Protocol models, run outside CI.
+include model/model.mk
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. Each stage waits on a stamp of sums that
