@@ -1,0 +1,158 @@
+// One wave table copy: valid bits, write buffer and lookup arbitration in front of its memory.
+module unit_wave_table
+  import export_pkg::*;
+#(
+  parameter int BUFFER_DEPTH = 3
+) (
+  input  logic                                 clk,
+  input  logic                                 reset,
+  input  logic                                 mbist_own,
+
+  input  logic [1:0]                           lookup_need,     // for the next cycle
+  input  logic [1:0][WAVE_BITS-1:0]            lookup_wave,
+  output logic [1:0]                           lookup_grant,
+  output logic                                 lookup_valid,    // the lookup read in this cycle
+  output logic                                 lookup_port,
+  output logic [WAVE_BITS-1:0]                 lookup_tag,
+
+  output logic                                 return_valid,    // a lookup issued last cycle
+  output logic                                 return_port,
+  output logic [WAVE_BITS-1:0]                 return_wave,
+  output logic                                 return_hit,
+  output logic [TILE_BITS-1:0]                 return_tile,
+  output logic [WAVE_SLOT_BITS-1:0]            return_slot,
+
+  input  logic                                 admit_valid,
+  input  logic [WAVE_BITS-1:0]                 admit_wave,
+  input  logic [TILE_BITS-1:0]                 admit_tile,
+  input  logic [WAVE_SLOT_BITS-1:0]            admit_slot,
+  input  logic [SLICES-1:0]                    clear_valid,
+  input  logic [SLICES-1:0][WAVE_BITS-1:0]     clear_wave,
+
+  input  logic [WAVE_BITS-1:0]                 check_wave,
+  output logic                                 check_taken,
+  output logic [1:0]                           buffer_level,
+  output logic                                 buffer_empty,
+
+  output logic                                 ram_ce,
+  output logic                                 ram_we,
+  output logic [7:0]                           ram_addr,
+  output logic [63:0]                          ram_wdata,
+  input  logic [63:0]                          ram_rdata
+);
+
+  localparam int TAGS = 1 << WAVE_BITS;
+  localparam int RECORD_BITS = TILE_BITS + WAVE_SLOT_BITS;
+  localparam int COUNT_BITS = $clog2(BUFFER_DEPTH + 1);
+
+  typedef struct packed {
+    logic [WAVE_BITS-1:0]      wave;
+    logic [TILE_BITS-1:0]      tile;
+    logic [WAVE_SLOT_BITS-1:0] slot;
+  } entry_t;
+
+  // VALID BITS
+  logic [TAGS-1:0] tag_valid;
+  logic [TAGS-1:0] tag_cleared;
+
+  always_comb begin
+    tag_cleared = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (clear_valid[s]) tag_cleared[clear_wave[s]] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) tag_valid <= '0;
+    else begin
+      tag_valid <= tag_valid & ~tag_cleared;
+      if (admit_valid) tag_valid[admit_wave] <= 1'b1;
+    end
+  end
+
+  assign check_taken = tag_valid[check_wave];
+
+  // LOOKUP ARBITRATION
+  // The lookups of the next cycle are chosen now and registered, so the memory address comes from flops.
+  // Both ports of the copy asking at once alternate, and lookups always beat the write buffer.
+  logic favor;
+
+  assign lookup_grant[0] = lookup_need[0] && (!lookup_need[1] || !favor);
+  assign lookup_grant[1] = lookup_need[1] && (!lookup_need[0] || favor);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      favor <= 1'b0;
+      lookup_valid <= 1'b0;
+      lookup_port <= 1'b0;
+      lookup_tag <= '0;
+      return_valid <= 1'b0;
+      return_port <= 1'b0;
+      return_wave <= '0;
+    end else begin
+      if (&lookup_need) favor <= !favor;
+      lookup_valid <= |lookup_need;
+      lookup_port <= lookup_grant[1];
+      lookup_tag <= lookup_grant[1] ? lookup_wave[1] : lookup_wave[0];
+      return_valid <= lookup_valid;
+      return_port <= lookup_port;
+      return_wave <= lookup_tag;
+    end
+  end
+
+  // WRITE BUFFER
+  entry_t                buffer [BUFFER_DEPTH];
+  logic [COUNT_BITS-1:0] buffer_count;
+  logic                  drain;
+
+  assign drain = (buffer_count != '0) && !lookup_valid && !mbist_own;
+  assign buffer_level = 2'(buffer_count - COUNT_BITS'(drain));
+  assign buffer_empty = buffer_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      buffer_count <= '0;
+      for (int i = 0; i < BUFFER_DEPTH; i++) buffer[i] <= '0;
+    end else begin
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        if (admit_valid && (COUNT_BITS'(i) == buffer_count - COUNT_BITS'(drain)))
+          buffer[i] <= '{wave: admit_wave, tile: admit_tile, slot: admit_slot};
+        else if (drain && (i + 1 < BUFFER_DEPTH))
+          buffer[i] <= buffer[(i + 1) % BUFFER_DEPTH];
+      end
+      buffer_count <= buffer_count - COUNT_BITS'(drain) + COUNT_BITS'(admit_valid);
+    end
+  end
+
+  // MEMORY PORT
+  assign ram_ce = lookup_valid || drain;
+  assign ram_we = drain;
+  assign ram_addr = lookup_valid ? lookup_tag : buffer[0].wave;
+  assign ram_wdata = 64'({buffer[0].tile, buffer[0].slot});
+
+  // RETURNING RECORD
+  // The buffer is searched in the cycle the memory data arrives, so a record admitted at the read edge
+  // is found too. The newest matching entry wins, since a tag can be admitted again before its old
+  // record has been written.
+  logic [RECORD_BITS-1:0] buffer_record;
+
+  always_comb begin
+    buffer_record = ram_rdata[RECORD_BITS-1:0];
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      if ((COUNT_BITS'(i) < buffer_count) && (buffer[i].wave == return_wave)) begin
+        buffer_record = {buffer[i].tile, buffer[i].slot};
+      end
+    end
+  end
+
+  assign return_hit = tag_valid[return_wave];
+  assign {return_tile, return_slot} = buffer_record;
+
+  // The record fills the low bits of the word. The rest is written as zero and never read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:RECORD_BITS] spare_bits;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  assign spare_bits = ram_rdata[63:RECORD_BITS];
+
+endmodule
