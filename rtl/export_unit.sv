@@ -125,6 +125,15 @@ module export_unit
 
   assign core_reset_n = !core_reset;
 
+  // RESET GATING AT THE PORTS
+  // The synchronizer asserts core_reset as soon as rst_n falls, while the flops behind these ports clear only
+  // at the next edges, so the ports are gated with it to take and offer no transfer during the reset.
+  logic                      launch_ready_q;
+  logic [SLICES-1:0]         done_valid;
+
+  assign launch_ready = launch_ready_q && !core_reset;
+  assign launch_done_valid = done_valid & {SLICES{!core_reset}};
+
   unit_control u_control (
     .clk              (clk),
     .rst_n            (rst_n),
@@ -184,55 +193,55 @@ module export_unit
   logic [SLICES-1:0][TILE_BITS-1:0]   rb_tile;
 
   assign exp_valid[0] = exp0_valid;
-  assign exp0_ready = exp_ready[0];
+  assign exp0_ready = exp_ready[0] && !core_reset;
   assign exp_color[0] = exp0_color;
   assign exp_mask[0] = exp0_mask;
   assign exp_wave[0] = exp0_wave;
   assign exp_tile[0] = exp0_tile;
 
   assign exp_valid[1] = exp1_valid;
-  assign exp1_ready = exp_ready[1];
+  assign exp1_ready = exp_ready[1] && !core_reset;
   assign exp_color[1] = exp1_color;
   assign exp_mask[1] = exp1_mask;
   assign exp_wave[1] = exp1_wave;
   assign exp_tile[1] = exp1_tile;
 
   assign exp_valid[2] = exp2_valid;
-  assign exp2_ready = exp_ready[2];
+  assign exp2_ready = exp_ready[2] && !core_reset;
   assign exp_color[2] = exp2_color;
   assign exp_mask[2] = exp2_mask;
   assign exp_wave[2] = exp2_wave;
   assign exp_tile[2] = exp2_tile;
 
   assign exp_valid[3] = exp3_valid;
-  assign exp3_ready = exp_ready[3];
+  assign exp3_ready = exp_ready[3] && !core_reset;
   assign exp_color[3] = exp3_color;
   assign exp_mask[3] = exp3_mask;
   assign exp_wave[3] = exp3_wave;
   assign exp_tile[3] = exp3_tile;
 
-  assign rb0_valid = rb_valid[0];
+  assign rb0_valid = rb_valid[0] && !core_reset;
   assign rb_ready[0] = rb0_ready;
   assign rb0_color = rb_color[0];
   assign rb0_mask = rb_mask[0];
   assign rb0_wave = rb_wave[0];
   assign rb0_tile = rb_tile[0];
 
-  assign rb1_valid = rb_valid[1];
+  assign rb1_valid = rb_valid[1] && !core_reset;
   assign rb_ready[1] = rb1_ready;
   assign rb1_color = rb_color[1];
   assign rb1_mask = rb_mask[1];
   assign rb1_wave = rb_wave[1];
   assign rb1_tile = rb_tile[1];
 
-  assign rb2_valid = rb_valid[2];
+  assign rb2_valid = rb_valid[2] && !core_reset;
   assign rb_ready[2] = rb2_ready;
   assign rb2_color = rb_color[2];
   assign rb2_mask = rb_mask[2];
   assign rb2_wave = rb_wave[2];
   assign rb2_tile = rb_tile[2];
 
-  assign rb3_valid = rb_valid[3];
+  assign rb3_valid = rb_valid[3] && !core_reset;
   assign rb_ready[3] = rb3_ready;
   assign rb3_color = rb_color[3];
   assign rb3_mask = rb_mask[3];
@@ -275,13 +284,13 @@ module export_unit
     .clk              (clk),
     .reset            (core_reset),
     .launch_valid     (launch_valid),
-    .launch_ready     (launch_ready),
+    .launch_ready     (launch_ready_q),
     .launch_wave      (launch_wave),
     .launch_tile      (launch_tile),
     .launch_seq       (launch_seq),
     .launch_quads     (launch_quads),
     .launch_array     (launch_array),
-    .launch_done_valid(launch_done_valid),
+    .launch_done_valid(done_valid),
     .launch_done_wave (done_wave),
     .launch_enable    (launch_enable),
     .mbist_hold       (mbist_hold),
@@ -379,7 +388,7 @@ module export_unit
       .record_slot  (record_slot[p]),
       .admit_valid  (admit_valid),
       .admit_wave   (admit_wave),
-      .clear_valid  (launch_done_valid),
+      .clear_valid  (done_valid),
       .clear_wave   (done_wave)
     );
   end
@@ -411,7 +420,7 @@ module export_unit
     .admit_wave   (admit_wave),
     .admit_tile   (admit_tile),
     .admit_slot   (admit_slot),
-    .clear_valid  (launch_done_valid),
+    .clear_valid  (done_valid),
     .clear_wave   (done_wave),
     .check_wave   (check_wave),
     .check_taken  (check_taken[0]),
@@ -460,7 +469,7 @@ module export_unit
     .admit_wave   (admit_wave),
     .admit_tile   (admit_tile),
     .admit_slot   (admit_slot),
-    .clear_valid  (launch_done_valid),
+    .clear_valid  (done_valid),
     .clear_wave   (done_wave),
     .check_wave   (check_wave),
     .check_taken  (check_taken[1]),

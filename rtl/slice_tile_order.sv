@@ -122,7 +122,7 @@ module slice_tile_order
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      note_room <= 1'b0;
+      note_room <= 1'b1;
       error_seq <= 1'b0;
     end else begin
       note_room <= free_count >= (ENTRY_BITS + 1)'(ROOM + (note_valid ? 1 : 0));
