@@ -70,82 +70,88 @@ module export_slice
 
   // RESET
   // rst_n is sampled once at the pin and the sample resets every other flop, so the tree has a whole cycle.
+  // A second sample qualifies the pin valids, which keeps the reset tree off the stream decision.
+  logic reset_pin_n;
   logic reset;
+  logic pins_live;
 
-  always_ff @(posedge clk)
-    reset <= !rst_n;
+  always_ff @(posedge clk) begin
+    reset_pin_n <= rst_n;
+    pins_live <= rst_n;
+  end
+
+  assign reset = !reset_pin_n;
 
   // PIN REGISTERS
+  // No reset here, so that each input pin reaches its flop through the port buffer alone. The valids are
+  // qualified with the registered reset below instead.
   logic quad_pin_valid;
-  logic quad_open;
   logic [COLOR_BITS-1:0] quad_color;
   logic [MASK_BITS-1:0] quad_mask;
   logic [WAVE_SLOT_BITS-1:0] quad_slot;
   logic quad_drop;
   logic notice_pin_valid;
-  logic notice_open;
   logic [WAVE_BITS-1:0] notice_wave;
   logic [WAVE_SLOT_BITS-1:0] notice_slot;
   logic [TILE_BITS-1:0] notice_tile;
   logic [SEQ_BITS-1:0] notice_seq;
   logic [QUADS_BITS-1:0] notice_quads;
-  logic test_en;
-  logic test_clear;
-  logic test_we;
-  logic test_re;
+  logic test_pin_en;
+  logic test_pin_clear;
+  logic test_pin_we;
+  logic test_pin_re;
   logic [MBIST_ADDR_BITS-1:0] test_addr;
   logic test_pol;
 
   always_ff @(posedge clk) begin
+    quad_pin_valid <= in_valid;
+    quad_color <= in_color;
+    quad_mask <= in_mask;
+    quad_slot <= in_slot;
+    quad_drop <= in_drop;
+    notice_pin_valid <= note_valid;
+    notice_wave <= note_wave;
+    notice_slot <= note_slot;
+    notice_tile <= note_tile;
+    notice_seq <= note_seq;
+    notice_quads <= note_quads;
+    test_pin_en <= mbist_en;
+    test_pin_clear <= mbist_clear;
+    test_pin_we <= mbist_we;
+    test_pin_re <= mbist_re;
+    test_addr <= mbist_addr;
+    test_pol <= mbist_pol;
+  end
+
+  // READY SAMPLES
+  logic quad_open;
+  logic notice_open;
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      quad_pin_valid <= 1'b0;
       quad_open <= 1'b0;
-      quad_color <= '0;
-      quad_mask <= '0;
-      quad_slot <= '0;
-      quad_drop <= 1'b0;
-      notice_pin_valid <= 1'b0;
       notice_open <= 1'b0;
-      notice_wave <= '0;
-      notice_slot <= '0;
-      notice_tile <= '0;
-      notice_seq <= '0;
-      notice_quads <= '0;
-      test_en <= 1'b0;
-      test_clear <= 1'b0;
-      test_we <= 1'b0;
-      test_re <= 1'b0;
-      test_addr <= '0;
-      test_pol <= 1'b0;
     end else begin
-      quad_pin_valid <= in_valid;
       quad_open <= in_ready;
-      quad_color <= in_color;
-      quad_mask <= in_mask;
-      quad_slot <= in_slot;
-      quad_drop <= in_drop;
-      notice_pin_valid <= note_valid;
       notice_open <= note_ready;
-      notice_wave <= note_wave;
-      notice_slot <= note_slot;
-      notice_tile <= note_tile;
-      notice_seq <= note_seq;
-      notice_quads <= note_quads;
-      test_en <= mbist_en;
-      test_clear <= mbist_clear;
-      test_we <= mbist_we;
-      test_re <= mbist_re;
-      test_addr <= mbist_addr;
-      test_pol <= mbist_pol;
     end
   end
 
-  // A pin sample is a transfer only if ready was high in the cycle it was sampled.
+  // QUALIFIED VALIDS
+  // A pin sample is a transfer only if ready was high in the cycle it was sampled and the slice is out of reset.
   logic quad_valid;
   logic notice_valid;
+  logic test_en;
+  logic test_clear;
+  logic test_we;
+  logic test_re;
 
-  assign quad_valid = quad_pin_valid && quad_open;
-  assign notice_valid = notice_pin_valid && notice_open;
+  assign quad_valid = quad_pin_valid && quad_open && pins_live;
+  assign notice_valid = notice_pin_valid && notice_open && pins_live;
+  assign test_en = test_pin_en && pins_live;
+  assign test_clear = test_pin_clear && pins_live;
+  assign test_we = test_pin_we && pins_live;
+  assign test_re = test_pin_re && pins_live;
 
   // WAVE STATE
   logic [WAVES-1:0] wave_valid;

@@ -3,7 +3,7 @@ module slice_park_pick
   import export_pkg::*;
 #(
   parameter int WAVES = WAVES_PER_SLICE,
-  parameter int AGE_LIMIT = 15
+  parameter int AGE_LIMIT = 2
 ) (
   input  logic clk,
   input  logic reset,
@@ -35,15 +35,20 @@ module slice_park_pick
   logic [WAVES-1:0] upper_grant;
   logic [WAVES-1:0] any_grant;
   logic [WAVES-1:0] grant;
+  logic [WAVES-1:0] choice_grant;                 // one-hot copy of choice_slot
+  logic held_request;
+  logic held;
+  logic [WAVE_SLOT_BITS-1:0] next_slot;
   logic [INDEX_BITS-1:0] upper_index;
   logic [INDEX_BITS-1:0] any_index;
   logic upper_found;
+  logic any_found;
   logic [WAVE_SLOT_BITS-1:0] pointer;
   logic [AGE_BITS-1:0] age;
   logic [QUAD_SLOT_BITS-1:0] grant_head;
   logic [MASK_BITS-1:0] grant_mask;
 
-  // The present choice sits out one round, so that the walk never meets the head it is moving.
+  // A walked choice sits out one round, so that the walk never meets the head it is moving.
   always_comb begin
     for (int w = 0; w < WAVES; w++) begin
       open[w] = request[w] && !(choice_valid && choice_slot == WAVE_SLOT_BITS'(w));
@@ -64,12 +69,18 @@ module slice_park_pick
     .WIDTH(WAVES)
   ) u_any (
     .request(open),
-    .found(waiting),
+    .found(any_found),
     .grant(any_grant),
     .index(any_index)
   );
 
-  assign grant = upper_found ? upper_grant : any_grant;
+  // A choice that was not walked stays until it is, so that the descriptor port's turns cannot keep
+  // moving the round robin past one list.
+  assign held_request = |(choice_grant & request);
+  assign held = held_request && !walk;
+  assign grant = held ? choice_grant : upper_found ? upper_grant : any_grant;
+  assign next_slot = held ? choice_slot : WAVE_SLOT_BITS'(upper_found ? upper_index : any_index);
+  assign waiting = held || any_found;
 
   // CHOSEN LIST
   always_comb begin
@@ -85,6 +96,7 @@ module slice_park_pick
     if (reset) begin
       choice_valid <= 1'b0;
       choice_slot <= '0;
+      choice_grant <= '0;
       choice_head <= '0;
       choice_mask <= '0;
       choice_one <= 1'b0;
@@ -92,7 +104,8 @@ module slice_park_pick
       pointer <= '0;
     end else begin
       choice_valid <= waiting;
-      choice_slot <= WAVE_SLOT_BITS'(upper_found ? upper_index : any_index);
+      choice_slot <= next_slot;
+      choice_grant <= grant;
       choice_head <= grant_head;
       choice_mask <= grant_mask;
       choice_one <= |(grant & one_parked);
@@ -103,12 +116,14 @@ module slice_park_pick
   end
 
   // AGE BOUND
+  // The age is the present choice's own wait. A list walked at most every other cycle then gets one drain
+  // slot in AGE_LIMIT + 2 against a busy streaming queue.
   always_ff @(posedge clk) begin
     if (reset)
       age <= '0;
-    else if (walk)
+    else if (!held)
       age <= '0;
-    else if (choice_valid && age != AGE_BITS'(AGE_LIMIT))
+    else if (age != AGE_BITS'(AGE_LIMIT))
       age <= age + 1'b1;
   end
 

@@ -44,10 +44,11 @@ module slice_tile_order
   logic [WAVE_SLOT_BITS-1:0] hit_tail;
   logic [SEQ_BITS-1:0] hit_expect;
   logic [ENTRY_BITS-1:0] free_entry;
-  // verilator lint_off UNUSEDSIGNAL
   logic [ENTRIES-1:0] free_grant;
+  // verilator lint_off UNUSEDSIGNAL
   logic free_found;
   // verilator lint_on UNUSEDSIGNAL
+  logic [ENTRIES-1:0] note_write;                // one-hot, the entry the notice writes
   logic release_entry;
   logic [ENTRY_BITS:0] free_count;
 
@@ -80,6 +81,7 @@ module slice_tile_order
   );
 
   assign note_entry = hit ? hit_entry : free_entry;
+  assign note_write = note_valid ? (hit ? match : free_grant) : '0;
   assign link_valid = note_valid && hit;
   assign link_tail = hit_tail;
 
@@ -98,7 +100,7 @@ module slice_tile_order
       tail <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (note_valid && note_entry == ENTRY_BITS'(e)) begin
+        if (note_write[e]) begin
           used[e] <= 1'b1;
           tile[e] <= note_tile;
           expect_seq[e] <= note_seq + 1'b1;
