@@ -7,11 +7,11 @@ power, and the design's own hazards. Each finding below has its failing case, an
 carries the fix. After those fixes a second review of the specification worked six more cases (S1 to S6).
 All six are taken into the design.
 
-The testbench and the CI check scripts are not written yet, so every test named below is planned and none
-has run. The bench has twelve runs: the workload run, the MBIST run and the MBIST fault run, and nine
-bench runs named by what they cover (admission, tag reuse, latency, wave order, back-pressure, long shader
-latency and small waves, resets, errors, random traffic). In every run the scoreboard will check the
-order rules and the data.
+The column "covered by" names the testbench run (``+test=NAME``) or the check that covers each row. The
+testbench has twelve runs: ``workload``, ``mbist``, ``mbist_fault``, ``order``, ``backpressure``,
+``hotspot``, ``lifetime``, ``errors``, ``reset_core``, ``reset_side``, and ``random`` with ``+seed=1`` and
+``+seed=2``. In every run the scoreboard checks the order rules and the data. All twelve pass on the RTL in
+Verilator and in the four-state simulator.
 
 First review
 ------------
@@ -31,9 +31,10 @@ First review
        queue head waited for slots or for its reused tag, the ingress check dropped the quads, and the tile
        hung.
      - Acceptance is admission. ``launch_ready`` is a register, high only when every slice can take one
-       more 16-quad wave after every accepted launch.
-     - Bench run on admission: slices near full, a launch presented every cycle, no export of an accepted
-       launch dropped.
+       more 16-quad wave after every accepted launch. As built it counts two launches, the held one and
+       the one being accepted.
+     - ``backpressure``: launches presented every cycle against full slices, and no export of an accepted
+       launch is dropped.
    * - R2
      - serious
      - Tag 9 retired and was launched again on the same port. The port kept the old record, checked the
@@ -42,18 +43,19 @@ First review
      - A tag comes back on ``launch_done`` and is not reused before. Admission and retirement clear every
        port's kept record of the tag. A launch of an outstanding tag sets ``ERROR.tag_reuse`` and is not
        admitted.
-     - Bench run on tag reuse (each tag reused in the cycle after its done, on the same port). Bench run on
-       errors (launch of an outstanding tag).
+     - ``order``: tags launched again in the cycle after their done, on the same port. ``errors``: a
+       launch of an outstanding tag.
    * - R3
      - serious
      - Every admission wrote both wave table copies and stalled lookups. Four back-to-back launches pushed
        an eligible first quad to 13 cycles, and 4-quad waves at full rate needed 1.5 accesses a cycle per
        copy.
-     - Lookups win. An admitted record waits in a one-entry write buffer that lookups compare against, and
-       goes only into the copy of its ``launch_array``, about 4/Q accesses a cycle per copy. The rate below
+     - Lookups win. An admitted record waits in a write buffer that lookups compare against (three
+       entries as built), and goes only into the copy of its ``launch_array``, about 4/Q accesses a cycle
+       per copy. The rate below
        five quads a wave is stated.
-     - Bench run on latency (a launch every cycle while an eligible first quad arrives). Workload run
-       (Q = 8). Bench run on long shader latency and small waves (Q = 4).
+     - ``order``: a launch every cycle while an eligible first quad arrives. ``workload`` (Q = 8) and
+       ``hotspot`` (Q = 4).
    * - R4
      - serious
      - All four ports sent to slice 0. The eligible quad on port 0 sat behind an ungranted export in a
@@ -61,16 +63,15 @@ First review
      - One holding register per port, with ``expN_ready`` high when it is empty or granted. The wait is at
        most three grants and one pair-conflict cycle. The read data and drain output registers are one, so
        the path is 7 cycles, 11 at worst.
-     - Bench run on latency: four ports on one slice, an eligible wave on one of them, head latency at
-       most 12.
+     - ``hotspot``: four ports on one slice, longest head latency 10 cycles against 12.
    * - R5
      - serious
      - Quads q0 and q1 of wave W+1 parked, then W+1 became eligible and q2 and q3 streamed past them. q3
        carried the last flag, the tile advanced, and q0 and q1 were stranded.
      - A quad streams only when its wave is eligible and has no parked or older quad in flight. A wave
        retires when its drained count reaches its quad count. Quads of one wave leave in arrival order.
-     - Bench run on wave order: the first quads of a wave park, the rest arrive after it becomes eligible,
-       with and without ``rb_ready`` stalls.
+     - ``order``: the first quads of a wave park and the rest arrive after it becomes eligible.
+       ``backpressure``: the same with ``rb_ready`` stalls.
    * - R6
      - serious
      - In in-order traffic the tile's advance came one cycle after the next wave's first quad reached the
@@ -78,8 +79,8 @@ First review
        unpark traffic.
      - Eligibility is a per-wave flag set by the advance, and the stream decision sees an advance made in
        the same cycle.
-     - Workload run: at least 3.9 quads a cycle, which parking (half a quad a cycle per slice) cannot
-       reach.
+     - ``workload``: 4.000 quads a cycle against at least 3.9, which parking (half a quad a cycle per
+       slice) cannot reach.
    * - R7
      - serious
      - A 16-quad parked list drained while the input kept parking. Reads won every cycle, the descriptor
@@ -87,8 +88,8 @@ First review
        for the other slices too.
      - A two-entry descriptor write buffer, checked by the list walk. When a write and a read both wait,
        they alternate. Half a quad a cycle each way is the stated rate.
-     - Bench run on back-pressure: a long parked list drains while parking goes on; the longest
-       ``expN_ready`` stall and the rate are measured.
+     - ``order``: long parked lists drain while parking goes on, at 0.536 in and 0.504 out per cycle,
+       with the longest input stall measured.
    * - R8
      - serious
      - Reservation at launch holds 16 slots per 16-quad wave for the whole shader run. A slice then holds
@@ -97,13 +98,13 @@ First review
      - No change. A valid/ready ingress cannot reorder a port, so admission without reservation deadlocks
        behind a quad that has no slot. Slots return one at a time as quads drain. The bound 256 / L and
        the point where ``WAVES_PER_SLICE`` binds are stated.
-     - Bench run on long shader latency and small waves: the measured rate next to the bound.
+     - ``lifetime``: 0.542 quads a cycle per slice against the bound of 0.549.
    * - R9
      - serious
      - With ``rb_ready`` low for 256 cycles and 16 eligible waves, all 256 quads streamed into a flop queue
        of unbounded depth (about 7,900 flops).
      - The streaming queue has eight entries, and a quad that finds it full parks.
-     - Bench run on back-pressure: ``rb_ready`` low for 300 cycles under eligible traffic.
+     - ``backpressure``: ``rb_ready`` low for 300 cycles under eligible traffic.
    * - R10
      - serious
      - ``rst_n`` alone during MBIST left the start request from the TAP standing, and March C- restarted
@@ -113,23 +114,24 @@ First review
        a receiver that finds a request high after its own reset answers it with an error or aborted
        acknowledge. A core reset during MBIST sets aborted. (The first fix used toggles, replaced after
        S2.)
-     - Bench run on resets: each reset alone in mid-MBIST and in mid-access. Nothing restarts, aborted is
-       set, and an access in the first cycle after release works.
+     - ``reset_core`` and ``reset_side``: each reset alone in mid-traffic, mid-MBIST and mid-access.
+       Nothing restarts, aborted is set, and an access in the first cycle after release works.
    * - R11
      - serious
      - At 54% and 1.6:1 the slice outline is 179 to 190 um wide, and the macro row with the descriptor SRAM
        in it is 181 to 187 um.
      - The descriptor SRAM sits north of a bank pair, so the row is about 175 um against an outline of
-       about 189 um. This holds down to about 17,900 cells, with narrower channels or stacked pairs below
-       that.
-     - CI floorplan check (outline width against the macro row and halos) and the first placement. No test
-       exists yet.
+       about 189 um at 33,000 cells. This holds down to about 22,700 cells, with narrower channels or
+       stacked pairs below that.
+     - The floorplan check (outline width against the macro row and halos) and the placed slice, whose
+       core is about 185 x 116 um.
    * - R12
      - serious
      - The drains crossed the strip through wires only, and slice ports went straight to flops. A buffer is
        needed at every port that switches, so 1,184 top ports failed.
      - Every port has a buffer at both levels.
-     - Sign-off electrical checks at both levels. Not run yet, since there is no layout.
+     - The port buffers that the flow inserts, and the electrical check of the sign-off run at both
+       levels. That check has not yet run on a routed layout.
    * - R13
      - minor
      - The slice boundary shares (0.4 ns in, 0.6 ns out) used the whole period and left nothing for
@@ -141,22 +143,23 @@ First review
      - minor
      - The drains used M7 in the strip, where M7 is allowed only over the slices.
      - The drains use M5.
-     - Routing-layer check in the CI floorplan script. Not written yet.
+     - The layer checks of the floorplan check: signal and clock layers, pin layers, and no signal wire on
+       the power layers.
    * - R15
      - minor
      - The 8-bit broadcast MBIST address aliases in the 64-word banks. Address 64 reads the 1 written at
        address 0, so all 16 banks fail falsely.
      - Each collar ignores addresses at or above its macro's depth, and done waits for the 256-word
        macros.
-     - MBIST run passes on the RTL and the final netlist. MBIST fault run (a stuck-at-0 read bit in one
-       macro) fails that macro alone.
+     - ``mbist`` passes, and ``mbist_fault`` (a stuck-at-0 read bit in one bank) sets that macro's fail
+       bit alone. Both run on the RTL. The run on the final netlist has not been made yet.
    * - R16
      - minor
      - An APB write reached the core about 3 ns after its request, while the acknowledge took 20 to 30 ns.
        A ``presetn`` in that window left a completed write where the specification said it was dropped.
      - No change to the logic, since the write cannot be recalled once the core has it. The
        specification says that an access in flight at ``presetn`` may or may not complete.
-     - Bench run on resets: ``presetn`` in mid-access, then an access in the first cycle after release.
+     - ``reset_side``: ``presetn`` in mid-access, then an access in the first cycle after release.
 
 Second review
 -------------
@@ -177,7 +180,8 @@ Second review
        quad ahead of the ones still in the queue.
      - Taken. A wave's parked list competes for the drain, by age or round robin, only when the streaming
        queue holds none of that wave's quads. Quads of one wave always leave in arrival order.
-     - Bench run on wave order with ``rb_ready`` stalls. Bench run on back-pressure.
+     - ``backpressure``: wave order under ``rb_ready`` stalls and with ``rb_ready`` low for 300 cycles.
+       ``random``.
    * - S2
      - serious
      - Resetting the sender of a toggle request created a false request. ``trst_n`` could start MBIST in
@@ -187,8 +191,8 @@ Second review
        level, both back low), never a toggle. Each side resets its own level low. A sender raises a new
        request only after it has seen the acknowledge low, and qualified data is held stable while its
        level is high. This covers the APB bridge and the MBIST start.
-     - Bench run on resets: ``trst_n`` in traffic starts nothing, and ``presetn`` after an odd number of
-       accesses adds no access.
+     - ``reset_side``: ``trst_n`` in traffic and in mid-MBIST starts nothing, and after ``presetn`` in
+       mid-access the first access completes normally.
    * - S3
      - serious
      - A wave whose notice was loaded in the cycle in which its tile's predecessor retired never became
@@ -196,8 +200,8 @@ Second review
      - Taken. The slice orders a tile's waves by launch order (a successor link per wave, a tail per tile
        entry) and keeps the last seq to flag ``ERROR.seq``. Eligibility is a per-wave flag set by the
        advance, and the stream decision sees an advance of the same cycle.
-     - Bench run on wave order (the next launch swept across the cycles around its predecessor's
-       retirement). Bench run on random traffic.
+     - ``order``: the next launch swept across the cycles around its predecessor's retirement.
+       ``random``.
    * - S4
      - serious
      - MBIST could take the memories while waves were outstanding and overwrite their parked quads and
@@ -205,7 +209,7 @@ Second review
      - Taken. A start stops launches, lets exports and drains go on until no wave is outstanding and
        nothing is in flight, and only then closes the ingress and gives the memories to MBIST. Traffic
        resumes when the host clears start.
-     - MBIST run: start requested with waves outstanding, every quad drains in order before the test, and
+     - ``mbist``: start requested with waves outstanding, every quad drains in order before the test, and
        traffic works after start is cleared.
    * - S5
      - serious
@@ -214,8 +218,8 @@ Second review
      - Taken. One valid bit per tag and per copy in resettable flops (2 x 256), set on admission in the
        copy of ``launch_array`` and cleared by retirement and by core reset, together with every port's
        kept record of the tag. The SRAM holds {tile, wave slot} only.
-     - Bench run on resets (a tag admitted before a core reset is dropped after it). Bench run on errors
-       (an export of a retired tag is dropped).
+     - ``reset_core``: an export of a wave admitted before a core reset is dropped after it. ``mbist``:
+       an export of a stray tag is dropped while the wave table holds March data.
    * - S6
      - minor
      - A synchronized ``trst_n`` release made the TAP ignore its first two ``tck`` edges, so a host that
@@ -223,5 +227,5 @@ Second review
      - Taken. The TAP state machine, the instruction register and the MBIST start bit are cleared directly
        by ``trst_n``, with no release synchronizer. The specification asks for ``tms`` high around the
        release.
-     - Bench run on resets: after ``trst_n`` with ``tms`` high, the first ``tms`` 0 enters Run-Test/Idle
-       and IDCODE reads from the first edges.
+     - ``reset_side``: after ``trst_n`` with ``tms`` high, the first ``tms`` 0 enters Run-Test/Idle and
+       IDCODE reads from the first edges.

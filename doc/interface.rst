@@ -126,10 +126,12 @@ A launch names a wave and what it will export: tag ``launch_wave``, screen tile 
 sequence ``launch_seq`` within the tile, quad count ``launch_quads`` (1 to 16) and the shader array
 ``launch_array`` whose export port will carry the wave's quads. The wave's slice is ``launch_tile[1:0]``.
 
-Acceptance is admission. ``launch_ready`` is a register. It is high only when every slice can take one
-more wave of 16 quads after every launch already accepted, counting a free wave slot, 16 unreserved quad
-slots and a free tile entry in each slice. It is low while the core is in reset, while MBIST is requested
-or running, and while ``CTRL.launch_enable`` is 0. It never depends on the fields of the presented launch.
+Acceptance is admission. ``launch_ready`` is a register. It is high only when every slice, and both wave
+table copies, can take two more waves of 16 quads on top of every admitted wave, counting free wave slots,
+unreserved quad slots, tile entries and the entries of the notice queue and the wave table write buffer. The
+two are a launch still held for admission and the one that the ready may accept. It is low while the core is
+in reset, while MBIST is requested or running, and while ``CTRL.launch_enable`` is 0. It never depends on
+the fields of the presented launch.
 
 The launcher must keep these rules:
 
@@ -157,9 +159,10 @@ A launch that breaks a rule is accepted and handled as follows:
 Exports
 -------
 
-Each ingress port holds one export. ``expN_ready`` is high when the holding register is empty or its
-export moves on in that cycle, so a port accepts one export per cycle when its slice keeps up. It is low in
-core reset and while MBIST owns the memories.
+Each ingress port holds one export. ``expN_ready`` is high when the holding register is empty or its export
+moves on in that cycle, so a port accepts one export per cycle when its slice keeps up. The holding
+register's state and its grant are both flops, so the ready is one gate after a register. It is low in core
+reset and while MBIST owns the memories.
 
 An export is matched to its wave by tag, through the wave table copy of its port (ports 0 and 1 share one
 copy, 2 and 3 the other). It is dropped when the tag has no admitted wave in that copy, or when its tile
@@ -187,7 +190,9 @@ transfer. ``rbN_ready`` may be held low for any time; the slice then parks what 
 A wave retires when its last quad has been read out of the quad store. The slice then frees the wave's
 slot and ``launch_done_valid[N]`` pulses for one cycle with the tag on ``launch_done_wave[8N+7:8N]``. The
 pulse comes no earlier than the cycle in which the wave's last quad is first presented on ``rbN`` and at
-most 6 cycles after that quad's transfer. One lane pulses at most once a cycle.
+most 6 cycles after that quad's transfer. One lane pulses at most once a cycle. The pulse can come while
+the last quad still waits on ``rbN`` with ``rbN_ready`` low, and the tag can then be launched again before
+that quad leaves, so a checker must tell waves apart by launch and not by tag.
 
 Rates and latency
 -----------------
@@ -214,12 +219,13 @@ Resets
      - during the reset
      - after release
    * - ``rst_n`` (core)
-     - ``expN_ready``, ``launch_ready``, ``rbN_valid``, ``launch_done_valid`` are low. Waves, slots,
-       counters, errors and ``CTRL`` return to reset values. APB accesses complete with ``pslverr`` and do
-       nothing. The TAP reads MBIST as not done. A running MBIST stops, and its result reads aborted.
-     - Released through a two-flop synchronizer. ``launch_ready`` and ``expN_ready`` rise at most 4
-       cycles after ``rst_n`` rises. A transfer presented from the first cycle after release is taken
-       when ready rises. Nothing that was requested before the reset is carried out afterwards.
+     - ``expN_ready``, ``launch_ready``, ``rbN_valid``, ``launch_done_valid`` are low from the moment
+       ``rst_n`` falls, with no edge needed. Waves, slots, counters, errors and ``CTRL`` return to reset
+       values. APB accesses complete with ``pslverr`` and do nothing. The TAP reads MBIST as not done. A
+       running MBIST stops, and its result reads aborted.
+     - Released through a two-flop synchronizer. ``launch_ready`` and ``expN_ready`` rise at the 4th rising
+       edge of ``clk`` after ``rst_n`` rises. A transfer presented from the first cycle after release is
+       taken when ready rises. Nothing that was requested before the reset is carried out afterwards.
    * - ``presetn`` (APB)
      - ``pready`` is low. The core keeps running.
      - An access that was in flight when ``presetn`` fell may or may not have been carried out. The first
@@ -347,8 +353,8 @@ A run goes as follows:
 1. The host sets ``MBIST_CTRL.start``. ``busy`` reads 1 and ``launch_ready`` falls.
 2. Exports and drains go on until no wave is outstanding and no export is in flight. Then ``expN_ready``
    falls and MBIST owns the memories.
-3. March C- runs (2,560 operations and a few cycles of pipeline), the memories return to function, and ``done`` reads 1 with the fail bits.
-   They stay readable until the host clears ``start``.
+3. March C- runs (2,560 operations and a few cycles of pipeline), the memories return to function, and
+   ``done`` reads 1 with the fail bits. They stay readable until the host clears ``start``.
 4. The host clears ``start``. ``done`` and the fail bits read 0 again, and traffic resumes.
 
 A core reset during a run aborts it: after release, ``aborted`` reads 1 (with ``done`` 0) until the host
@@ -380,7 +386,11 @@ Shared resources
      - the lookup wins; the record waits in a write buffer that lookups also match, so an export presented
        in the cycle after its launch's transfer finds it
    * - a quad written into a bank that the drain reads in that cycle
-     - cannot happen: the slot allocator never picks the bank that the drain reads
+     - cannot happen: the slot allocator avoids the drain's bank, and when every free slot is in that bank
+       the drain waits a cycle
+   * - a parked list and the streaming queue at the drain
+     - the streaming queue goes first, but a chosen parked list waits at most 2 cycles, so a lone eligible
+       list gets at least one drain slot in four
    * - a descriptor write (park) and a descriptor read (unpark) in one cycle
      - a two-entry write buffer takes the write; when both wait, they alternate
    * - a tag launched again in the cycle after its ``launch_done``
@@ -397,9 +407,15 @@ Shared resources
 Slice ports
 -----------
 
-``export_slice`` has ``WAVES_PER_SLICE`` wave slots (default 64, never overridden) and is clocked by the
-top's ``clk``. Every input reaches a register through its port buffer alone, and every output leaves a
-register through its port buffer alone. S is ``WAVE_SLOT_BITS`` (7) and K is ``SLICE_SCAN_CHAINS`` (8).
+``export_slice`` has ``WAVES_PER_SLICE`` (48) wave slots and is clocked by the top's ``clk``. Every
+output leaves a register through its port buffer alone, and every input but ``rb_ready`` reaches a
+register through its port buffer alone. The input registers have no reset. The registered ``rst_n``
+qualifies the valids instead. S is ``WAVE_SLOT_BITS`` (7) and K is ``SLICE_SCAN_CHAINS`` (8).
+
+``rb_ready`` is the one exception. It is the load enable of the drain output register, because a
+registered ready cannot move one quad a cycle while ``rb_valid`` and the payload come straight from a flop
+and ``rbN_ready`` is free to change. Its path inside the slice is therefore the port buffer and the enable
+of that register.
 
 .. list-table::
    :header-rows: 1
@@ -439,7 +455,7 @@ register through its port buffer alone. S is ``WAVE_SLOT_BITS`` (7) and K is ``S
    * - ``note_room``
      - out
      - 1
-     - at least 4 tile entries are free, counting notices already taken
+     - at least 4 tile entries are free, counting notices already taken; high when the slice leaves reset
    * - ``rb_valid``, ``rb_ready``
      - out, in
      - 1
@@ -451,7 +467,8 @@ register through its port buffer alone. S is ``WAVE_SLOT_BITS`` (7) and K is ``S
    * - ``retire_valid``, ``retire_wave``, ``retire_slot``
      - out
      - 1, 8, S
-     - a wave retired and its wave slot is free
+     - a wave retired and its wave slot is free; raised when the wave's last quad is first shown on
+       ``rb_*``
    * - ``retire_free``
      - out
      - 1

@@ -25,17 +25,17 @@ wave launch tracker with its wave table, the APB register file, the TAP and the 
    * - slice
      - ``export_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
-     - 26,000
+     - 33,000
      - 4 x ``fakeram7_64x256`` (``u_bank0`` to ``u_bank3``), 1 x ``fakeram7_256x32`` (``u_desc``)
    * - top
      - ``export_unit``
      - 1
-     - 16,000 of its own
+     - 36,000 of its own
      - 2 x ``fakeram_256x64`` (``u_wave_table0``, ``u_wave_table1``)
 
-Placed, the unit is about 120,000 cells and 22 macros. Each macro sits in a wrapper as ``u_macro``, and the
-top's control block is ``u_control``. The MBIST fault run addresses the macros by these names, so they
-are fixed.
+At these sizes the unit is about 168,000 cells and 22 macros. Each macro sits in a wrapper as ``u_macro``,
+and the top's control block is ``u_control``. The MBIST fault run addresses the macros by these names, so
+they are fixed.
 
 Ports, registers, order rules and what each reset does at the ports are given in *Export ordering unit:
 interface*, and the sizes that both levels share come from ``export_pkg``. This note gives the design
@@ -51,20 +51,27 @@ The launcher announces every wave before its first export: tag, tile, raster seq
 shader array whose port will carry it. The wave's slice is ``tile[1:0]``. Acceptance on the launch port is
 admission, so a launch is never taken and then refused.
 
-``launch_ready`` is a register. It is high only when every slice, after every launch already accepted,
-still has a free wave slot, 16 unreserved quad slots and a free tile entry, and when the wave table's write
-buffer is empty. The top counts wave slots and quad slots itself. Tile entries live in the slice, which
-reports them on ``note_room``. The rule never looks at the presented launch, which keeps the ready off the
-launch port's input path.
+The launch is registered at the port and admitted in the next cycle. An accepted launch must be admitted
+then, because its first export may arrive in that cycle. ``launch_ready`` is a register too, so when it is
+set it has not yet seen two launches: the one held for admission and the one being accepted. It is set
+only when every slice, and both wave table copies, can take both of them as 16-quad waves on top of
+everything already admitted:
+
+- a free wave slot and 16 unreserved quad slots in the slice for each,
+- room in the slice's notice queue and in the copy's write buffer, three entries each,
+- free tile entries, which the slice reports on ``note_room``.
+
+The held launch is counted against every slice and both copies, because its fields never feed the ready.
+The top counts wave slots, quad slots and queue entries itself. Tile entries live in the slice.
 
 On admission the tracker:
 
 - picks the lowest free wave slot of the wave's slice,
 - reserves ``launch_quads`` quad slots in that slice,
 - sets the tag's valid bit in the copy that serves ``launch_array`` and queues the record
-  {tile, wave slot} for that copy,
+  {tile, wave slot} in that copy's write buffer,
 - clears every port's kept record of the tag,
-- sends the notice {wave, slot, tile, seq, quads} to the slice.
+- queues the notice {wave, slot, tile, seq, quads} for the slice.
 
 A launch that names an outstanding tag, or a quad count of 0 or above 16, is not admitted and only sets its
 error bit.
@@ -79,27 +86,44 @@ Ingress and wave table
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Each ingress port holds one export. Ports 0 and 1 look tags up in ``u_wave_table0``, ports 2 and 3 in
-``u_wave_table1``. A port reads its copy only when the tag differs from the last one it saw, and keeps that
-record. The record gives the quad its wave slot, which travels with the quad to the slice. A quad is marked
-``drop`` when its tag has no valid bit in the copy or its tile differs from the record. The slice discards
-a dropped quad at its input and counts it.
+``u_wave_table1``. Each port keeps the last record it read. A port looks up whenever its kept record is
+invalid or holds another tag (model decision M3). The record gives the quad its wave slot, which travels
+with the quad to the slice. A quad is marked ``drop`` when its tag has no valid bit in the copy or its tile
+differs from the record. A dropped quad carries slot 0, and the slice discards it at its input and counts
+it.
 
-Lookups win over writes. An admitted record waits in a one-entry write buffer, which every lookup also
-compares against, so that an export presented in the cycle after its launch finds its record.
+The grant and the lookup that act in a cycle are chosen in the cycle before and held in flops. The memory
+address therefore comes from a register, and ``expN_ready`` is one gate after a register (an empty holding
+register, or a grant in this cycle). No slice's ready reaches it across the strip.
+
+Lookups win over writes. An admitted record waits in a three-entry write buffer, which every returning
+lookup also searches, newest entry first, so that an export presented in the cycle after its launch finds
+its record. The newest entry wins because a tag can be admitted again before its old record is written.
 
 The valid bits are flops, one per tag and per copy (2 x 256). Admission sets the bit in its array's copy.
 Retirement (the slice's retire pulse, by tag) and core reset clear it, together with every port's kept
-record of that tag. The SRAM record holds only {tile, wave slot}, 21 of its 64 bits, so nothing that the
-SRAM still holds after a reset or an MBIST run can match an export.
+record of that tag. The valid bit and every kept record of a tag are cleared no later than the cycle in
+which its ``launch_done`` pulses (model decision M2), so a launch of the tag in the next cycle never meets a
+stale record. An admission or retirement of a tag also spoils a record of it that is being read in that
+cycle, and the port does not keep it. The SRAM record holds only {tile, wave slot}, 21 of its 64 bits, so
+nothing that the SRAM still holds after a reset or an MBIST run can match an export.
 
 Crossbar
 ~~~~~~~~
 
 The crossbar steers by ``tile[1:0]``. Each slice has its own round-robin arbiter over the four ports, so a
 held export waits at most three grants. One lookup per copy fits in a cycle, and when both ports of a pair
-need one, one of them waits a cycle. The crossbar output register sits at the center of the strip. It
-carries color, mask, wave slot and drop (280 bits), because the slice takes wave and tile for ``rb_*`` from
-its own wave state.
+need one, they take turns. The crossbar output register sits at the center of the strip. It carries color,
+mask, wave slot and drop (280 bits), because the slice takes wave and tile for ``rb_*`` from its own wave
+state.
+
+Each slice's lane holds a two-entry queue of granted exports ahead of the center output register. The
+grant for the next cycle needs only one free entry after this edge, so the slice's ``in_ready`` never
+reaches the grant. A granted export's record arrives in the cycle after its grant and stays in its entry
+until the entry leaves.
+
+The slice must take a wave's notice before any quad of that wave can arrive (model decision M1). A quad of a
+new wave therefore waits at the head of its slice's lane while that wave's notice is still queued.
 
 Slice
 ~~~~~
@@ -113,29 +137,62 @@ The slice registers every input at its pins and drives every output straight fro
 - the quad store (four banks, 256 quad slots) and the descriptor SRAM that links parked quads,
 - an eight-entry streaming queue of slots and masks.
 
+**Pin registers and reset.** The pin registers have no reset, so that every input but ``rb_ready`` reaches
+its register through the port buffer alone. ``rst_n`` is sampled at its pin, and that sample resets the
+rest of the slice, which gives the reset tree a whole cycle. A second sample qualifies the registered
+valids, so a pin sample counts as a transfer only when the slice is out of reset and its ready was high.
+``rb_ready`` is the exception. It is the load enable of the drain output register, because a registered
+ready cannot keep one quad a cycle moving while the output comes straight from a flop and ``rb_ready`` is
+free to change. ``note_room`` leaves reset high, since every tile entry is then free.
+
 **Tile order.** A notice for a tile without an entry takes a free entry, and its wave is eligible at once.
 A notice for a tile with outstanding waves is linked behind the tile's last wave. If its seq is not the last
 seq plus one, ``ERROR.seq`` is raised and the wave is still ordered by launch order. Eligibility is a
 per-wave flag. When a wave retires, the flag of its successor is set in the same cycle, and the stream
-decision sees an advance made in that cycle. A notice loaded in the cycle in which its predecessor retires
-becomes eligible too. The entry is freed when the tile's last outstanding wave retires. No 16-bit compare
-sits in this loop, which is the slice's tightest single-cycle path.
+decision sees an advance made in that cycle. The entry is freed when the tile's last outstanding wave
+retires. No 16-bit compare sits in this loop, which is the slice's tightest single-cycle path. Two cases
+meet in one cycle (model decision S6):
+
+- A notice that arrives in the cycle in which its predecessor retires makes the new wave eligible in that
+  cycle.
+- A notice for a tile whose only outstanding wave retires in that cycle keeps the entry, which restarts
+  with the new wave eligible.
 
 **Stream or park.** A quad streams when its wave is eligible, none of its wave's quads is parked, no older
-quad of its wave is in flight and the streaming queue has room. It is written to a bank and read back in
-the next cycle, and its slot and mask wait in the streaming queue, so it never touches the descriptor SRAM.
-Any other quad parks. It is written to a bank and linked at its wave's tail through the descriptor SRAM,
-which holds the next slot and the mask.
+quad of its wave is in flight and the streaming queue has room. The room is counted after this cycle's pop
+(model decision S5). A streaming quad is written to a bank and read back in a later cycle, and its slot and
+mask wait in the streaming queue, so it never touches the descriptor SRAM. Any other quad parks. It is
+written to a bank and linked at its wave's tail through the descriptor SRAM, which holds the next slot and
+the mask. A quad that parks in the cycle in which its wave's last parked quad drains becomes the head of the
+list without a descriptor write (model decision S3).
 
-**Drain.** The drain sends one quad a cycle on ``rb_*`` from its output register, with a skid buffer for
-``rb_ready``. It takes the streaming queue first. Parked lists of eligible waves follow in round robin, with
-an age bound so that no eligible wave waits without limit. A wave's parked list competes for the drain only
-when the streaming queue holds none of that wave's quads, because its parked quads are younger than the
-ones in the queue.
+**Slot choice.** The slot allocator never picks the bank that the drain reads in that cycle. When every
+free slot is in the bank that the drain would read, the drain gives way for that cycle (model decision S1).
 
-**Retire.** When a wave's drained count reaches ``quads``, the wave retires. The slice frees the wave slot,
-advances the tile and reports the tag and slot on ``retire_*``. The top then frees the slot, clears the
-tag's valid bits and kept records, and pulses ``launch_done`` for that lane.
+**Input ready.** ``in_ready`` is a register. It is low when the descriptor write buffer plus the quad
+entering would reach two entries (model decision S2), so that a quad that parks always finds room for its
+link.
+
+**Descriptor port.** The list walk takes the next slot from the write buffer while the link is still
+buffered, and the last parked quad of a wave needs no descriptor read. Otherwise a read goes ahead when the
+write buffer is empty or the previous access was a write (model decision S4), so that waiting reads and
+writes alternate.
+
+**Drain.** The drain sends one quad a cycle on ``rb_*`` from its output register, with a two-entry skid
+behind it for ``rb_ready``. It takes the streaming queue first. Parked lists of eligible waves follow in
+round robin. A wave's parked list competes for the drain only when the streaming queue holds none of that
+wave's quads, because its parked quads are younger than the ones in the queue. The chosen list stays
+chosen until it drains, and its own wait against the streaming queue is bounded at 2 cycles. A lone
+eligible list therefore gets at least one drain slot in four against a busy stream. In the bench's order
+run an eligible 8-quad wave parked behind another tile's stream drained 30 cycles after it became
+eligible.
+
+**Retire.** A wave retires at the bank read of its last quad (model decision S7). In that cycle the slice
+advances the tile and frees the wave slot internally. ``retire_valid`` to the top is raised later, when that
+quad is first shown on ``rb_*``, with the tag and slot on ``retire_*``. The top then frees the slot, clears
+the tag's valid bits and kept records, and pulses ``launch_done`` for that lane. The quad can still be
+waiting on ``rb_*`` (``rb_ready`` low) when the tag is launched again, so a wave is identified by its launch
+and not by its tag.
 
 Pipeline and latency
 --------------------
@@ -195,16 +252,16 @@ and 50 ps setup at SS. It is the only timing view the macros have, so paths thro
    * - bank (``fakeram7_64x256``, 4 a slice)
      - quad color, one quad a word, 64 slots a bank
      - one write (input, edge 4) and one read (drain), never in the same bank
-     - the slot allocator never picks the bank that the drain reads in that cycle
+     - the allocator avoids the drain's bank, or the drain gives way (model decision S1)
    * - descriptor (``fakeram7_256x32``, 1 a slice)
      - next slot and mask of parked quads, by slot
      - one: a park costs a write, an unpark a read
-     - a two-entry write buffer takes the write, and the list walk checks it. When a write and a read both
-       wait, they alternate
+     - a two-entry write buffer takes the write, the list walk reads links from it, and waiting reads and
+       writes alternate (model decision S4)
    * - wave table (``fakeram_256x64``, 2 at the top)
      - {tile, wave slot} by tag, one copy per port pair
      - one: a lookup of either port, or a buffered record write
-     - lookups go first, and the record waits in a one-entry buffer that lookups compare against
+     - lookups go first, and the record waits in the three-entry write buffer that lookups search
 
 The bank read data passes a 2:1 select in each pair's channel and a 2:1 select between the pairs before the
 drain register. While MBIST owns the memories, each wrapper drives its macro from the collar's registered
@@ -217,8 +274,8 @@ Rates
 mean holding time of a slot. A slot is held from its wave's launch to its quad's drain. For waves that
 drain in a burst the holding time is close to the wave lifetime L (launch to last drain), so we state the
 bound as 256 / L quads a cycle per slice. One quad a cycle per slice needs L under 256 cycles, and at
-L = 400 the bound is 0.64 (2.56 for the unit). Waves below four quads hit the wave slots first,
-because a slice holds at most ``WAVES_PER_SLICE`` waves, which at 64 and Q = 2 is 128 quads.
+L = 400 the bound is 0.64 (2.56 for the unit). Waves below 5.3 quads (256 / 48) hit the wave slots
+first, because a slice holds at most ``WAVES_PER_SLICE`` waves, which at 48 and Q = 2 is 96 quads.
 
 **Wave table.** With each port carrying a wave's quads together, a port looks up once per wave, which is 1/Q
 lookups a cycle per port at full rate (Q the mean quad count). Four quads a cycle need 4/Q launches a cycle,
@@ -258,46 +315,89 @@ port holds one export, so a port whose export lost its slice's arbitration waits
 slice drawn at random, head-of-line blocking lowers a 4 x 4 input-queued switch to about 0.66 per port at
 saturation, 2.6 quads a cycle.
 
-**Workload run.** The sustained workload that measures the rate and gives the activity for power uses waves
-of 8 quads, each exported through its own array's port. Each port sends its successive waves to the slices
-in turn, starting at its own number, so that the four ports address four different slices in every cycle.
-Every wave is eligible when its first quad arrives, ``rb_ready`` stays high, and the lifetime stays well
-under 256 cycles. The run must measure at least 3.9 quads a cycle over its steady part. A slice that parked
-in-order traffic would fall to half a quad a cycle, so the rate also shows that no quad parks.
-
-Sizing of ``WAVES_PER_SLICE``
------------------------------
-
-``WAVES_PER_SLICE`` sets the per-wave state and the top's slot bitmaps, and the top never overrides it. It
-changes how much out-of-order latency a slice hides for small waves, never the peak rate, because a slice
-holds the smaller of ``WAVES_PER_SLICE`` and 256 / Q waves (at 64 the two meet at Q = 4). The range is 48 to
-96, and the first synthesis runs at the planned 64.
+**Measured rates.** The sustained workload that measures the rate and gives the activity for power is the
+bench's workload run. It uses waves of 8 quads, each exported through its own array's port. Ports 0 and 2
+trade slices 0 and 1 every two waves, and ports 1 and 3 trade slices 2 and 3 four cycles later, so that no
+two ports meet at a slice and the two ports of a wave table copy never look up a new tag in the same
+cycle. Every wave is eligible when its first quad arrives, ``rb_ready`` stays high, and the lifetime stays
+well under 256 cycles. The run must measure at least 3.9 quads a cycle over its steady part. A slice that
+parked in-order traffic would fall to half a quad a cycle, so the rate also shows that no quad parks.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure at the chosen value
-     - value
-   * - per-wave state flops
-     - to be measured
-   * - slice cells
-     - to be measured
-   * - slice outline at 54% and 1.6:1
-     - to be measured
-   * - slack of the tile order loop at SS after placement
-     - to be measured
-   * - waves held at Q = 2, 4, 8
-     - min(``WAVES_PER_SLICE``, 128), min(``WAVES_PER_SLICE``, 64), 32
+   * - traffic
+     - bench run
+     - measured
+     - expected
+   * - in-order workload, 8-quad waves
+     - ``+test=workload``
+     - 4.000 quads a cycle, head latency 7 cycles
+     - at least 3.9, and 7
+   * - one slice parking and unparking at once
+     - ``+test=order``
+     - 0.536 in and 0.504 out per cycle
+     - 0.5 each way
+   * - 16-quad waves, 400-cycle shader latency
+     - ``+test=lifetime``
+     - 0.542 quads a cycle per slice at a mean lifetime of 465.9 cycles
+     - at most 256 / L = 0.549
+   * - 4-quad waves in the workload's pattern
+     - ``+test=hotspot``
+     - 3.124 quads a cycle for the unit
+     - about Q, below 4
+   * - longest head latency over all twelve runs
+     - ``+test=hotspot``, four ports on one slice
+     - 10 cycles
+     - at most 12
 
-We choose it after the first synthesis by this rule:
+Sizing
+------
 
-- keep 64 when the tile order loop closes at 1 GHz at SS after placement and the slice stays within its
-  planned 26,000 cells by 10%,
-- lower it in steps of 16, down to 48, while either of these misses,
-- raise it in steps of 16, up to 96, only when both hold with the larger value, since more slots help only
-  waves below four quads.
+``WAVES_PER_SLICE`` sets the per-wave state and the top's slot bitmaps, and the top never overrides it. It
+changes how much out-of-order latency a slice hides for small waves, never the peak rate, because a slice
+holds the smaller of ``WAVES_PER_SLICE`` and 256 / Q waves (at 48 the two meet at Q = 5.3). The range was
+48 to 96. The rule was to keep 64 when the tile order loop closes at 1 GHz at SS and the slice stays
+within its planned 26,000 cells by 10%, and to lower it in steps of 16, down to 48, while either misses.
+Trial synthesis of the slice gave:
 
-The value then goes into ``export_pkg``, and the figures into this table.
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAVES_PER_SLICE``
+     - slice cells (trial synthesis)
+   * - 48
+     - 29,581
+   * - 64
+     - 34,068
+   * - 96
+     - 45,528
+
+The slice misses 28,600 cells (26,000 plus 10%) at 64, so ``WAVES_PER_SLICE`` is 48, the lowest
+value allowed. A slice then holds 48 waves at Q = 2 and Q = 4, and 32 at Q = 8. The flow's own synthesis,
+which keeps every register, gives 32,715 cells and 6,700 registers at 48. The slice stays above 26,000 cells
+even at 48, so we plan 33,000 cells a slice.
+
+The top's own logic is about 35,500 cells against the 16,000 first planned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cells, rounded
+   * - crossbar
+     - 17,200
+   * - launch tracker
+     - 3,900
+   * - four ingress ports
+     - 4,900
+   * - wave table logic
+     - 4,600
+   * - control block and collars
+     - 4,700
+
+The growth comes from choosing grants a cycle ahead and from each slice's crossbar lane, which holds a
+two-entry queue of granted exports ahead of the center output register. We plan 36,000 cells for the top.
 
 Clock domains, resets and crossings
 -----------------------------------
@@ -375,21 +475,89 @@ acknowledge is still high takes effect once the acknowledge has been seen low.
 Protocol models
 ---------------
 
-The ordering rules are checked on two Murphi models before the RTL is written. They are written
-separately from the RTL and from this note, and ``make model`` runs them outside CI with the Rumur model
-checker:
+The ordering rules are checked on two Murphi models, written apart from the RTL. ``make model`` runs them
+outside CI with the Rumur model checker:
 
-- a message model of one slice's launch, notice, export, drain, retire, done and slot credit messages, in
-  which a message that a state does not expect is an error,
-- a cycle-by-cycle model of the slice pipeline with all its tables (wave state, tile entries, streaming
+- ``messages``, the launch, notice, export, drain, retire, done and slot credit messages, in which a
+  message that a state does not expect is an error,
+- ``slice``, the slice pipeline cycle by cycle with all its tables (wave state, tile entries, streaming
   queue, parked lists, descriptor write buffer) and only the stalls and bypasses stated here.
 
 Both check ownership of wave slots and quad slots (one owner at a time, nothing freed twice, no tag reused
 before its done), data (the quad that leaves is the quad that came in, with its mask), order within a wave
-and per tile, and deadlock. They run at the smallest sizes at which requests collide. Each model states its
-sizes and what it leaves out, and a model that runs longer than five minutes is cut down, with the cut
-recorded here. What they find, and what their writer had to decide, is added to this note, and each
-counterexample becomes a directed bench run.
+and per tile, and deadlock. Each was cut down until it finished within five minutes. Both report no error,
+and each was seen to fail on a deliberately wrong variant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - time
+   * - ``messages``
+     - 3 tags, 2 tiles, 2 ports on one wave table copy, 4 quad slots, 2 wave slots, 1 or 2 quads a wave
+     - 10,951,236
+     - 265 s
+   * - ``slice``
+     - 3 wave slots, 2 tiles, 4 quad slots in 2 banks, 2 quads a wave, streaming queue and descriptor
+       write buffer 2 deep
+     - 2,248,067
+     - 233 s
+
+What each model leaves out:
+
+- ``messages`` has no cycle timing. Its crossbar and drain hold one entry each, the ingress register is
+  folded into the lookup, credits are counted in the drain's step, and ``launch_done`` comes in the same
+  step as the retire. Each tag has a fixed port, there is one slice and no launcher error, and seq wraps
+  at 3.
+- ``slice`` has 2-quad waves and takes the lowest free wave slot. Its drain chooses between the queue and
+  the lowest eligible parked list (no round robin, age order or skid). The queues are 2 deep, not 8, and a
+  descriptor read is used in the next cycle. It has no MBIST, reset, surplus quad or drop, and no liveness
+  property, so a deadlock is found only as stuttering.
+
+The models forced these decisions, numbered M for the message model and S for the slice model. Each rule
+is stated in full in its unit's section above, marked with its number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - id
+     - decision
+     - section
+   * - M1
+     - a wave's notice reaches the slice before any of its quads
+     - Crossbar
+   * - M2
+     - a tag's valid bit and kept records are cleared by the cycle of its ``launch_done``
+     - Ingress and wave table
+   * - M3
+     - when a port looks a tag up
+     - Ingress and wave table
+   * - S1
+     - the drain gives way when the quad in hand has no other bank
+     - Slice, slot choice
+   * - S2
+     - ``in_ready`` against the descriptor write buffer
+     - Slice, input ready
+   * - S3
+     - a quad parked as its list empties becomes the head
+     - Slice, stream or park
+   * - S4
+     - list walk and descriptor port turns
+     - Slice, descriptor port
+   * - S5
+     - the stream decision counts the queue after its pop
+     - Slice, stream or park
+   * - S6
+     - a notice in the cycle in which its tile's wave retires
+     - Slice, tile order
+   * - S7
+     - a wave retires at the bank read of its last quad
+     - Slice, retire
+
+The models also showed that a tag can be launched again while its old wave's last quad still waits in the
+drain output (``rb_ready`` low). Waves are therefore identified by launch, not by tag.
 
 Test
 ----
@@ -458,8 +626,8 @@ for every chain to stay in one clock domain (*Logic BIST architecture*, section 
 
 Balance across the levels sets a ratio of flops. With F the scanned flops of a slice and T those of the
 top, chain lengths are F / 8 and T / 5, and they are within 10% of each other only when T is between 0.57 F
-and 0.69 F. For example, at 8,000 flops a slice (1,000 a chain) the top needs 4,550 to 5,500. If the first
-synthesis falls outside this range, we change the split of chains in ``export_pkg``.
+and 0.69 F. At the 6,700 registers of the flow's slice (about 840 a chain) the top needs 3,820 to 4,620.
+If the top falls outside this range, we change the split of chains in ``export_pkg``.
 
 Not scanned, about 200 flops:
 
@@ -489,27 +657,30 @@ Floorplan
 Slice
 ~~~~~
 
-The outline is a rectangle of about 1.6:1 at 54% utilization (cells and macros over the core area).
+The outline is a rectangle of about 1.6:1 at 54% utilization (cells and macros over the core area). The
+mean cell area is taken from the flow's placed slice, whose core is about 185 x 116 um at 56% utilization
+with 1.6:1. Its cells then cover about 5,440 um\ :sup:`2`, or about 0.166 um\ :sup:`2` for each of the
+32,715 cells of its synthesis.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-   * - cells, 26,000 at an assumed 0.21 um\ :sup:`2` each
-     - 5,460 um\ :sup:`2`
+   * - cells, 33,000 at about 0.166 um\ :sup:`2` each
+     - 5,480 um\ :sup:`2`
    * - banks, 4 x 33.25 x 46.8 um
      - 6,224 um\ :sup:`2`
    * - descriptor SRAM, 8.36 x 42.0 um
      - 351 um\ :sup:`2`
    * - core area at 54%
-     - 22,290 um\ :sup:`2`
+     - 22,320 um\ :sup:`2`
    * - outline at 1.6:1
      - about 189 x 118 um
 
-The mean cell area is our assumption until the first synthesis. The outline must stay at least as wide as
-the macro row, which is about 175 um (133 um of banks, two pair channels of 18 um and 6 um of halos). That
-holds down to about 17,900 cells. Below that we narrow the channels to 16 um or stack the pairs.
+The outline must stay at least as wide as the macro row, which is about 175 um (133 um of banks, two pair
+channels of 18 um and 6 um of halos). That holds down to about 22,700 cells. Below that we narrow the
+channels to 16 um or stack the pairs.
 
 - The banks sit in a row along the south edge, mirrored in pairs (MY and R0), so that the pins of each
   pair face a shared channel of 16 to 20 um. The kit puts all of a bank's pins on its west edge.
@@ -524,12 +695,13 @@ Unit
 ~~~~
 
 The four slices sit in a row along the south edge with plain channels of 12 um between them, and a strip
-of about 55 um runs along the north edge for the top's logic. The outline is about 791 x 173 um
-(4 x 188.8 + 3 x 12 um wide, 118 + 55 um high).
+of about 55 um runs along the north edge for the top's logic. At the slice outline above, the unit is
+about 792 x 173 um (4 x 189 + 3 x 12 um wide, 118 + 55 um high). The flow's unit outline is about
+807 x 177 um.
 
-- The strip holds the top's 16,000 cells (about 3,360 um\ :sup:`2`) and the two wave table SRAMs
-  (16.72 x 42.0 um each), so it is set by its wires and the macros' height, not by cell area. It leaves
-  about 6 um of halo above and below the SRAMs.
+- The strip holds the top's 36,000 cells (about 6,000 um\ :sup:`2` at the slice's mean cell area) and the two
+  wave table SRAMs (16.72 x 42.0 um each), so it is set by its wires and the macros' height, not by cell
+  area. It leaves about 6 um of halo above and below the SRAMs.
 - The ingress ports and the crossbar sit at the center of the strip, the wave table SRAMs and the tracker
   beside them, and APB, TAP and MBIST controller at the west end.
 - On the north edge the ``exp*`` pins sit at the center, each ``rbN_*`` group straight above slice N's
@@ -594,10 +766,10 @@ supply pins are on M4. The slice's supply pins are its M6 straps.
 
 The top adds M8 and M9 straps over the whole unit, joined to the slices' M6 pins by via stacks through M7.
 VDD and VSS bumps form a checkerboard at 50 um pitch over the unit, fixed by the package, with VDD where the
-row and column indices add up to an even number. Over a 791 x 173 um outline that is about 16 columns of 3
-or 4 bumps. M9 runs vertically, so a VDD and VSS pair of M9 straps runs under every bump column, and each
-bump lands as a set of feed points on its own rail's strap. A script reads the outline and the bump origin
-and writes the feed points.
+row and column indices add up to an even number. Over an outline of about 807 x 177 um that is 16 or 17
+columns of 3 or 4 bumps. M9 runs vertically, so a VDD and VSS pair of M9 straps runs under every bump
+column, and each bump lands as a set of feed points on its own rail's strap. A script reads the outline and
+the bump origin and writes the feed points.
 
 Budgets
 -------
@@ -633,8 +805,9 @@ The slices and the top are analyzed together at the top.
 Slice boundary
 ~~~~~~~~~~~~~~
 
-A slice input reaches a flop through its port buffer alone, and a slice output leaves a flop through its
-port buffer alone. Of the 1.0 ns period, the shares add up to 0.85 ns, which leaves 0.15 ns for 30 ps of
+Every slice input but ``rb_ready`` reaches a flop through its port buffer alone, and every slice output
+leaves a flop through its port buffer alone. ``rb_ready`` is the drain output register's load enable (see
+Slice above). Of the 1.0 ns period, the shares add up to 0.85 ns, which leaves 0.15 ns for 30 ps of
 uncertainty, about 50 ps of OCV (5% of the period), the capturing flop's setup and the skew left between
 the levels.
 
