@@ -2,9 +2,6 @@
   "top": "export_slice",
   "files": [
     "rtl/export_pkg.sv",
-    "tb/models/macro_fault_pkg.sv",
-    "tb/models/fakeram7_64x256.sv",
-    "tb/models/fakeram7_256x32.sv",
     "rtl/export_slice.sv",
     "rtl/mbist_collar.sv",
     "rtl/slice_desc_buffer.sv",

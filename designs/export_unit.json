@@ -2,10 +2,6 @@
   "top": "export_unit",
   "files": [
     "rtl/export_pkg.sv",
-    "tb/models/macro_fault_pkg.sv",
-    "tb/models/fakeram7_64x256.sv",
-    "tb/models/fakeram7_256x32.sv",
-    "tb/models/fakeram_256x64.sv",
     "rtl/export_slice.sv",
     "rtl/export_unit.sv",
     "rtl/mbist_collar.sv",
