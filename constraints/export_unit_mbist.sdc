@@ -73,8 +73,10 @@ set_output_delay {*}$jtag -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
 set reset_bound 1000
-# rst_n only reaches the core reset synchronizer here, which releases it on clk.
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+# rst_n reaches the core reset synchronizer, which releases it on clk, and through the synchronizer's output
+# the gates that close the port handshakes at once. rst_n has no cycle relation to clk, so its bound only
+# limits how long after it falls a port can still signal: two core periods, since it must cross the unit.
+set_max_delay [expr {2 * $reset_bound}] -ignore_clock_latency -from [get_ports rst_n]
 # The reset synchronizer removes the need for a hold check on rst_n.
 set_false_path -hold -from [get_ports rst_n]
 # presetn only reaches the APB reset synchronizer, which releases it on pclk.
