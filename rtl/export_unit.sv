@@ -331,20 +331,15 @@ module export_unit
   logic [PORTS-1:0][WAVE_BITS-1:0]    hold_wave;
   logic [PORTS-1:0][TILE_BITS-1:0]    hold_tile;
   logic [PORTS-1:0]                   hold_grant;
-  logic [PORTS-1:0]                   hold_grant_next;
-  logic [PORTS-1:0]                   next_valid;
-  logic [PORTS-1:0][WAVE_BITS-1:0]    next_wave;
-  logic [PORTS-1:0][TILE_BITS-1:0]    next_tile;
-  logic [PORTS-1:0]                   next_lookup_need;
-  logic [PORTS-1:0]                   next_lookup_grant;
-  logic [PORTS-1:0]                   next_record_ready;
+  logic [PORTS-1:0]                   port_busy;
+  logic [PORTS-1:0]                   skid_full;
+  logic [PORTS-1:0]                   lookup_need;
+  logic [PORTS-1:0]                   lookup_grant;
+  logic [PORTS-1:0]                   record_ready;
   logic [PORTS-1:0]                   record_hit;
   logic [PORTS-1:0][TILE_BITS-1:0]    record_tile;
   logic [PORTS-1:0][WAVE_SLOT_BITS-1:0] record_slot;
 
-  logic [1:0]                         lookup_valid;
-  logic [1:0]                         lookup_port;
-  logic [1:0][WAVE_BITS-1:0]          lookup_tag;
   logic [1:0]                         return_valid;
   logic [1:0]                         return_port;
   logic [1:0][WAVE_BITS-1:0]          return_wave;
@@ -369,15 +364,11 @@ module export_unit
       .hold_wave    (hold_wave[p]),
       .hold_tile    (hold_tile[p]),
       .hold_grant   (hold_grant[p]),
-      .grant_next   (hold_grant_next[p]),
-      .next_valid   (next_valid[p]),
-      .next_wave    (next_wave[p]),
-      .next_tile    (next_tile[p]),
-      .next_lookup_need (next_lookup_need[p]),
-      .next_lookup_grant(next_lookup_grant[p]),
-      .next_record_ready(next_record_ready[p]),
-      .lookup_mine  (lookup_valid[p/2] && (lookup_port[p/2] == p[0])),
-      .lookup_tag   (lookup_tag[p/2]),
+      .busy         (port_busy[p]),
+      .skid_full    (skid_full[p]),
+      .lookup_need  (lookup_need[p]),
+      .lookup_grant (lookup_grant[p]),
+      .record_ready (record_ready[p]),
       .return_mine  (return_valid[p/2] && (return_port[p/2] == p[0])),
       .return_wave  (return_wave[p/2]),
       .return_hit   (return_hit[p/2]),
@@ -404,12 +395,9 @@ module export_unit
     .clk          (clk),
     .reset        (core_reset),
     .mbist_own    (mbist_own),
-    .lookup_need  (next_lookup_need[1:0]),
-    .lookup_wave  ({next_wave[1], next_wave[0]}),
-    .lookup_grant (next_lookup_grant[1:0]),
-    .lookup_valid (lookup_valid[0]),
-    .lookup_port  (lookup_port[0]),
-    .lookup_tag   (lookup_tag[0]),
+    .lookup_need  (lookup_need[1:0]),
+    .lookup_wave  ({hold_wave[1], hold_wave[0]}),
+    .lookup_grant (lookup_grant[1:0]),
     .return_valid (return_valid[0]),
     .return_port  (return_port[0]),
     .return_wave  (return_wave[0]),
@@ -453,12 +441,9 @@ module export_unit
     .clk          (clk),
     .reset        (core_reset),
     .mbist_own    (mbist_own),
-    .lookup_need  (next_lookup_need[3:2]),
-    .lookup_wave  ({next_wave[3], next_wave[2]}),
-    .lookup_grant (next_lookup_grant[3:2]),
-    .lookup_valid (lookup_valid[1]),
-    .lookup_port  (lookup_port[1]),
-    .lookup_tag   (lookup_tag[1]),
+    .lookup_need  (lookup_need[3:2]),
+    .lookup_wave  ({hold_wave[3], hold_wave[2]}),
+    .lookup_grant (lookup_grant[3:2]),
     .return_valid (return_valid[1]),
     .return_port  (return_port[1]),
     .return_wave  (return_wave[1]),
@@ -518,11 +503,10 @@ module export_unit
     .hold_mask    (hold_mask),
     .hold_wave    (hold_wave),
     .hold_tile    (hold_tile),
+    .hold_valid   (hold_valid),
+    .record_ready (record_ready),
+    .skid_full    (skid_full),
     .hold_grant   (hold_grant),
-    .hold_grant_next(hold_grant_next),
-    .next_valid   (next_valid),
-    .next_tile    (next_tile),
-    .next_record_ready(next_record_ready),
     .record_hit   (record_hit),
     .record_tile  (record_tile),
     .record_slot  (record_slot),
@@ -540,6 +524,7 @@ module export_unit
   // SLICES
   logic [SLICES-1:0]                      error_surplus;
   logic [SLICES-1:0]                      error_seq;
+  logic [SLICES-1:0][SLICE_SCAN_CHAINS-1:0] slice_scan_out;
 
   export_slice u_slice0 (
     .clk          (clk),
@@ -580,7 +565,7 @@ module export_unit
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[7:0]),
-    .scan_out     (scan_out[7:0])
+    .scan_out     (slice_scan_out[0])
   );
   export_slice u_slice1 (
     .clk          (clk),
@@ -621,7 +606,7 @@ module export_unit
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[15:8]),
-    .scan_out     (scan_out[15:8])
+    .scan_out     (slice_scan_out[1])
   );
   export_slice u_slice2 (
     .clk          (clk),
@@ -662,7 +647,7 @@ module export_unit
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[23:16]),
-    .scan_out     (scan_out[23:16])
+    .scan_out     (slice_scan_out[2])
   );
   export_slice u_slice3 (
     .clk          (clk),
@@ -703,15 +688,17 @@ module export_unit
     .scan_en      (scan_en),
     .test_mode    (test_mode),
     .scan_in      (scan_in[31:24]),
-    .scan_out     (scan_out[31:24])
+    .scan_out     (slice_scan_out[3])
   );
 
   // EVENTS AND STATUS
-  // Idle also needs no transfer at this edge, because the flop reports it one cycle late.
+  // Idle also needs no transfer at this edge, because the flop reports it one cycle late. The port
+  // handshakes join last, so that they pass only a few gates on their way to the flop.
   logic quiet;
+  logic held_quiet;
 
-  assign quiet = tracker_idle && !(launch_valid && launch_ready) && !(|(exp_valid & exp_ready))
-                 && !(|hold_valid) && !crossbar_busy && (&buffer_empty);
+  assign held_quiet = tracker_idle && !(|port_busy) && !crossbar_busy && (&buffer_empty);
+  assign quiet = held_quiet && !(launch_valid && launch_ready) && !(|(exp_valid & exp_ready));
 
   unit_events u_events (
     .clk              (clk),
@@ -742,7 +729,13 @@ module export_unit
   );
 
   // SCAN
-  // Each slice's chains pass through on their own ports. The top's chains are stitched after synthesis.
+  // Each slice's chains pass through on their own ports, gated with test_mode. The chain ends cross the
+  // unit, and the gate holds the ports at 0 in function and MBIST, so those modes time a constant there.
+  // The top's chains are stitched after synthesis.
+  for (genvar s = 0; s < SLICES; s++) begin : g_scan
+    assign scan_out[s*SLICE_SCAN_CHAINS +: SLICE_SCAN_CHAINS] = slice_scan_out[s] & {SLICE_SCAN_CHAINS{test_mode}};
+  end
+
   assign scan_out[UNIT_SCAN_CHAINS-1:SLICES*SLICE_SCAN_CHAINS] = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */

@@ -12,12 +12,10 @@ module unit_crossbar
   input  logic [PORTS-1:0][MASK_BITS-1:0]                       hold_mask,
   input  logic [PORTS-1:0][WAVE_BITS-1:0]                       hold_wave,
   input  logic [PORTS-1:0][TILE_BITS-1:0]                       hold_tile,
+  input  logic [PORTS-1:0]                                      hold_valid,
+  input  logic [PORTS-1:0]                                      record_ready,
+  input  logic [PORTS-1:0]                                      skid_full,
   output logic [PORTS-1:0]                                      hold_grant,
-  output logic [PORTS-1:0]                                      hold_grant_next,
-
-  input  logic [PORTS-1:0]                                      next_valid,
-  input  logic [PORTS-1:0][TILE_BITS-1:0]                       next_tile,
-  input  logic [PORTS-1:0]                                      next_record_ready,
 
   input  logic [PORTS-1:0]                                      record_hit,
   input  logic [PORTS-1:0][TILE_BITS-1:0]                       record_tile,
@@ -49,13 +47,13 @@ module unit_crossbar
   } entry_t;
 
   // QUEUE STATE
-  // Each slice has a two-entry queue of granted exports. The grant for the next cycle is registered and
-  // needs only one free entry after this edge, so the slice's in_ready never reaches expN_ready.
+  // Each slice has a two-entry queue of granted exports. A grant needs a free entry before this
+  // cycle's pop, so the slice's in_ready never reaches the grant.
   entry_t [SLICES-1:0][DEPTH-1:0]                    queue_entry;
   logic [SLICES-1:0][DEPTH-1:0][COLOR_BITS-1:0]    queue_color;
   logic [SLICES-1:0][DEPTH-1:0][MASK_BITS-1:0]     queue_mask;
   logic [SLICES-1:0][1:0]                          queue_count;
-  logic [SLICES-1:0][PORTS-1:0]                    grant;          // registered, acts in this cycle
+  logic [SLICES-1:0][PORTS-1:0]                    grant;          // the held export moves at this edge
   logic [SLICES-1:0][PORT_BITS-1:0]                last_port;
 
   logic [SLICES-1:0]                               out_free;
@@ -100,30 +98,34 @@ module unit_crossbar
     end
   end
 
-  // NEXT GRANT
+  // GRANT
+  // Requests come from the ports' holding registers only, so an export enters arbitration in the
+  // cycle after its acceptance and no port pin reaches the arbiter. A port whose skid register is
+  // full goes first, because the export waiting there is delayed by every grant its port loses.
   logic [SLICES-1:0][PORTS-1:0] request;
-  logic [SLICES-1:0][PORTS-1:0] grant_next;
+  logic [SLICES-1:0][PORTS-1:0] urgent;
+  logic [SLICES-1:0][PORTS-1:0] contender;
 
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
-        request[s][p] = next_valid[p] && (next_tile[p][1:0] == s[1:0]) && next_record_ready[p];
+        request[s][p] = hold_valid[p] && (hold_tile[p][1:0] == s[1:0]) && record_ready[p];
+        urgent[s][p] = request[s][p] && skid_full[p];
       end
-      grant_next[s] = '0;
-      if ((count_next[s] < 2'(DEPTH)) && !mbist_own) begin
+      contender[s] = (|urgent[s]) ? urgent[s] : request[s];
+      grant[s] = '0;
+      if ((queue_count[s] < 2'(DEPTH)) && !mbist_own) begin
         for (int k = PORTS; k >= 1; k--) begin
-          if (request[s][PORT_BITS'(32'(last_port[s]) + k)]) begin
-            grant_next[s] = '0;
-            grant_next[s][PORT_BITS'(32'(last_port[s]) + k)] = 1'b1;
+          if (contender[s][PORT_BITS'(32'(last_port[s]) + k)]) begin
+            grant[s] = '0;
+            grant[s][PORT_BITS'(32'(last_port[s]) + k)] = 1'b1;
           end
         end
       end
     end
     hold_grant = '0;
-    hold_grant_next = '0;
     for (int s = 0; s < SLICES; s++) begin
       hold_grant = hold_grant | grant[s];
-      hold_grant_next = hold_grant_next | grant_next[s];
     end
   end
 
@@ -152,7 +154,6 @@ module unit_crossbar
   // REGISTERS
   always_ff @(posedge clk) begin
     if (reset) begin
-      grant <= '0;
       last_port <= '0;
       queue_count <= '0;
       queue_entry <= '0;
@@ -160,10 +161,9 @@ module unit_crossbar
       in_slot <= '0;
       in_drop <= '0;
     end else begin
-      grant <= grant_next;
       for (int s = 0; s < SLICES; s++) begin
         for (int p = 0; p < PORTS; p++) begin
-          if (grant_next[s][p]) last_port[s] <= PORT_BITS'(p);
+          if (grant[s][p]) last_port[s] <= PORT_BITS'(p);
         end
 
         for (int e = 0; e < DEPTH; e++) begin

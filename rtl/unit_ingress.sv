@@ -1,4 +1,4 @@
-// One export ingress port: holding register and the port's kept wave table record.
+// One export ingress port: holding register, skid register and the port's kept wave table record.
 module unit_ingress
   import export_pkg::*;
 (
@@ -18,18 +18,14 @@ module unit_ingress
   output logic [MASK_BITS-1:0]                 hold_mask,
   output logic [WAVE_BITS-1:0]                 hold_wave,
   output logic [TILE_BITS-1:0]                 hold_tile,
-  input  logic                                 hold_grant,      // registered grant: the export moves now
-  input  logic                                 grant_next,      // the same for the next cycle
+  input  logic                                 hold_grant,      // the held export moves at this edge
+  output logic                                 busy,            // an export held or in the skid register
+  output logic                                 skid_full,
 
-  output logic                                 next_valid,      // the holding register in the next cycle
-  output logic [WAVE_BITS-1:0]                 next_wave,
-  output logic [TILE_BITS-1:0]                 next_tile,
-  output logic                                 next_lookup_need,
-  input  logic                                 next_lookup_grant,
-  output logic                                 next_record_ready,
+  output logic                                 lookup_need,     // the held export needs a lookup now
+  input  logic                                 lookup_grant,
+  output logic                                 record_ready,    // its record is at the port next cycle
 
-  input  logic                                 lookup_mine,     // this port's lookup reads the memory now
-  input  logic [WAVE_BITS-1:0]                 lookup_tag,
   input  logic                                 return_mine,     // this port's lookup comes back now
   input  logic [WAVE_BITS-1:0]                 return_wave,
   input  logic                                 return_hit,
@@ -46,19 +42,29 @@ module unit_ingress
   input  logic [SLICES-1:0][WAVE_BITS-1:0]     clear_wave
 );
 
-  // HOLDING REGISTER
-  logic accept;
-
-  // The room part of expN_ready is registered from the next-cycle view below, so the port sees one
-  // gate after flops. It equals an empty holding register or a grant in this cycle.
-  logic room;
+  // HOLDING AND SKID REGISTERS
+  // Grants and lookups act on the held export only, so the port pins reach nothing but these
+  // registers. A new export can arrive while the held one has its first arbitration. If that
+  // arbitration is lost, the new export waits in the skid register, and the port is not ready
+  // again until the holding register has emptied.
+  logic                  accept;
+  logic                  hold_free;
+  logic                  room;
+  logic                  skid_valid;
+  logic [COLOR_BITS-1:0] skid_color;
+  logic [MASK_BITS-1:0]  skid_mask;
+  logic [WAVE_BITS-1:0]  skid_wave;
+  logic [TILE_BITS-1:0]  skid_tile;
 
   assign exp_ready = room && !reset && !mbist_own;
   assign accept = exp_valid && exp_ready;
+  assign hold_free = !hold_valid || hold_grant;
+  assign busy = hold_valid || skid_valid;
+  assign skid_full = skid_valid;
 
   always_ff @(posedge clk) begin
     if (reset) room <= 1'b0;
-    else room <= !next_valid || grant_next;
+    else room <= hold_free;
   end
 
   always_ff @(posedge clk) begin
@@ -66,19 +72,32 @@ module unit_ingress
       hold_valid <= 1'b0;
       hold_wave <= '0;
       hold_tile <= '0;
-    end else if (accept) begin
-      hold_valid <= 1'b1;
-      hold_wave <= exp_wave;
-      hold_tile <= exp_tile;
-    end else if (hold_grant) begin
-      hold_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      skid_wave <= '0;
+      skid_tile <= '0;
+    end else begin
+      if (hold_free) begin
+        hold_valid <= skid_valid || accept;
+        hold_wave <= skid_valid ? skid_wave : exp_wave;
+        hold_tile <= skid_valid ? skid_tile : exp_tile;
+      end
+      skid_valid <= !hold_free && (skid_valid || accept);
+      if (!hold_free && accept) begin
+        skid_wave <= exp_wave;
+        skid_tile <= exp_tile;
+      end
     end
   end
 
+  // Payload registers carry no reset.
   always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_color <= exp_color;
-      hold_mask <= exp_mask;
+    if (hold_free) begin
+      hold_color <= skid_valid ? skid_color : exp_color;
+      hold_mask <= skid_valid ? skid_mask : exp_mask;
+    end
+    if (!hold_free && accept) begin
+      skid_color <= exp_color;
+      skid_mask <= exp_mask;
     end
   end
 
@@ -126,27 +145,19 @@ module unit_ingress
     end
   end
 
-  // NEXT CYCLE
-  // Grants and lookups are decided one cycle ahead and registered, so that expN_ready and the memory
-  // address come almost straight from flops. The view below is the holding register and kept record as
-  // they will be after this edge. The kept record counts only when no lookup of this port lands at the
-  // next edge and replaces it.
+  // LOOKUP AND RECORD READINESS
+  // The held export can be granted now when its record will be at the port in the next cycle: kept
+  // after this edge, or read from the memory at this edge.
   logic                 kept_next_valid;
   logic [WAVE_BITS-1:0] kept_next_wave;
-  logic                 kept_match;
-  logic                 return_match;
-
-  assign next_valid = accept || (hold_valid && !hold_grant);
-  assign next_wave = accept ? exp_wave : hold_wave;
-  assign next_tile = accept ? exp_tile : hold_tile;
+  logic                 record_match;
 
   assign kept_next_valid = return_mine ? !return_killed : (kept_valid && !kept_killed);
   assign kept_next_wave = return_mine ? return_wave : kept_wave;
+  assign record_match = kept_next_valid && (kept_next_wave == hold_wave);
 
-  assign kept_match = kept_next_valid && !lookup_mine && (kept_next_wave == next_wave);
-  assign return_match = lookup_mine && (lookup_tag == next_wave);
-  assign next_lookup_need = next_valid && !kept_match && !return_match && !mbist_own;
-  assign next_record_ready = kept_match || return_match || next_lookup_grant;
+  assign lookup_need = hold_valid && !record_match && !mbist_own;
+  assign record_ready = record_match || lookup_grant;
 
   // RECORD FOR THE GRANTED EXPORT
   assign record_hit = return_mine ? return_hit : (kept_valid && kept_hit);

@@ -240,27 +240,31 @@ module unit_launch_tracker
   // The flop is set for the next cycle only when a 16-quad wave accepted then is certain to be admitted
   // in the cycle after, on top of the launch held now and the one being accepted. The held launch is
   // counted against every slice and both wave table copies, because its fields do not feed the ready.
-  logic [1:0] needed;
-  logic       room;
-
-  assign needed = 2'(held_valid) + 2'(accept) + 2'd1;
+  // Room is worked out for both outcomes of this cycle's launch handshake from registered state, and
+  // the handshake only picks one, so launch_valid passes a single select on its way to the flop.
+  logic [1:0] room;                      // [0] no launch accepted now, [1] one accepted
 
   always_comb begin
-    room = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
-      if (free_slots[s] < WAVE_SLOT_BITS'(needed)) room = 1'b0;
-      if (unreserved[s] < UNRESERVED_BITS'({needed, 4'b0000})) room = 1'b0;
-      if (3'(notice_count[s]) - 3'(notice_take[s]) + 3'(needed) > 3'(NOTICE_DEPTH)) room = 1'b0;
-      if (!note_room[s] || (3'(notice_count[s]) + 3'(needed) > 3'(TILE_MARGIN))) room = 1'b0;
-    end
-    for (int c = 0; c < 2; c++) begin
-      if (3'(buffer_level[c]) + 3'(needed) > 3'(BUFFER_DEPTH)) room = 1'b0;
+    for (int taken = 0; taken < 2; taken++) begin
+      logic [1:0] needed;
+      needed = 2'(held_valid) + 2'(taken) + 2'd1;
+      room[taken] = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        if (free_slots[s] < WAVE_SLOT_BITS'(needed)) room[taken] = 1'b0;
+        if (unreserved[s] < UNRESERVED_BITS'({needed, 4'b0000})) room[taken] = 1'b0;
+        if (3'(notice_count[s]) - 3'(notice_take[s]) + 3'(needed) > 3'(NOTICE_DEPTH)) room[taken] = 1'b0;
+        if (!note_room[s] || (3'(notice_count[s]) + 3'(needed) > 3'(TILE_MARGIN))) room[taken] = 1'b0;
+      end
+      for (int c = 0; c < 2; c++) begin
+        if (3'(buffer_level[c]) + 3'(needed) > 3'(BUFFER_DEPTH)) room[taken] = 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) launch_ready <= 1'b0;
-    else launch_ready <= room && launch_enable && !mbist_hold;
+    else launch_ready <= accept ? (room[1] && launch_enable && !mbist_hold)
+                                : (room[0] && launch_enable && !mbist_hold);
   end
 
   // STATUS

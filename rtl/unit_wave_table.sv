@@ -8,12 +8,9 @@ module unit_wave_table
   input  logic                                 reset,
   input  logic                                 mbist_own,
 
-  input  logic [1:0]                           lookup_need,     // for the next cycle
+  input  logic [1:0]                           lookup_need,     // the held exports of the pair
   input  logic [1:0][WAVE_BITS-1:0]            lookup_wave,
   output logic [1:0]                           lookup_grant,
-  output logic                                 lookup_valid,    // the lookup read in this cycle
-  output logic                                 lookup_port,
-  output logic [WAVE_BITS-1:0]                 lookup_tag,
 
   output logic                                 return_valid,    // a lookup issued last cycle
   output logic                                 return_port,
@@ -73,29 +70,27 @@ module unit_wave_table
   assign check_taken = tag_valid[check_wave];
 
   // LOOKUP ARBITRATION
-  // The lookups of the next cycle are chosen now and registered, so the memory address comes from flops.
-  // Both ports of the copy asking at once alternate, and lookups always beat the write buffer.
-  logic favor;
+  // The lookup of this cycle is chosen from the held exports, which are registers, and reads at this
+  // edge. Both ports of the copy asking at once alternate, and lookups always beat the write buffer.
+  logic                 favor;
+  logic                 lookup_valid;
+  logic [WAVE_BITS-1:0] lookup_tag;
 
   assign lookup_grant[0] = lookup_need[0] && (!lookup_need[1] || !favor);
   assign lookup_grant[1] = lookup_need[1] && (!lookup_need[0] || favor);
+  assign lookup_valid = |lookup_need;
+  assign lookup_tag = lookup_grant[1] ? lookup_wave[1] : lookup_wave[0];
 
   always_ff @(posedge clk) begin
     if (reset) begin
       favor <= 1'b0;
-      lookup_valid <= 1'b0;
-      lookup_port <= 1'b0;
-      lookup_tag <= '0;
       return_valid <= 1'b0;
       return_port <= 1'b0;
       return_wave <= '0;
     end else begin
       if (&lookup_need) favor <= !favor;
-      lookup_valid <= |lookup_need;
-      lookup_port <= lookup_grant[1];
-      lookup_tag <= lookup_grant[1] ? lookup_wave[1] : lookup_wave[0];
       return_valid <= lookup_valid;
-      return_port <= lookup_port;
+      return_port <= lookup_grant[1];
       return_wave <= lookup_tag;
     end
   end
