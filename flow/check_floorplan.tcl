@@ -22,8 +22,6 @@ set target(top_layer,export_unit) M7
 set target(power_only_layers,export_unit) {M8 M9}
 set target(slvt_share) 0.25
 set target(chain_spread) 0.10
-set target(chains,export_slice) 8
-set target(chains,export_unit) 5
 
 set passed 0
 set failed 0
@@ -414,21 +412,84 @@ foreach inst $cells {
 }
 verdict scan_flops [expr {$plain == 0}] "$plain plain flops left, [llength $scan_flops] scan flops"
 
-# Follows a net through buffers to the scan input pins and flops it reaches.
-proc scan_successor {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+# The chain split is the RTL's, in the shared sizes package.
+set package [open rtl/export_pkg.sv]
+set package_text [read $package]
+close $package
+foreach name {SLICE_SCAN_CHAINS TOP_SCAN_CHAINS} {
+  if {![regexp "localparam int $name = (\\d+);" $package_text -> chain_split($name)]} {
+    error "no $name in the shared sizes package"
+  }
+}
+set target(chains,export_slice) $chain_split(SLICE_SCAN_CHAINS)
+set target(chains,export_unit) $chain_split(TOP_SCAN_CHAINS)
+
+# A chain output may be gated with test_mode: the gate's other input comes from that port.
+proc scan_test_gate {inst pin} {
+  set other [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+  for {set depth 0} {$depth < 16 && $other ne "NULL"} {incr depth} {
+    foreach bterm [$other getBTerms] {
+      return [expr {[$bterm getName] eq "test_mode"}]
+    }
     set next "NULL"
+    foreach iterm [$other getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set other $next
+  }
+  return 0
+}
+
+# Where a net leads through buffers, inverters and test_mode gates: the scan flops whose SI it feeds,
+# the scan outputs and the block pins. Timing repair may put an inverter pair into a chain.
+proc scan_reach {net} {
+  set reached {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out\[*} [$bterm getName]]} {
+        lappend reached [list port [$bterm getName]]
+      }
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        return $inst
+      if {[[$inst getMaster] isBlock]} {
+        if {[string match {scan_in\[*} $pin]} {
+          lappend reached [list block $inst $pin]
+        }
+      } elseif {$pin eq "SI"} {
+        lappend reached [list flop $inst]
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp {^AND2} [[$inst getMaster] getName]] && [scan_test_gate $inst $pin]} {
+        lappend nets [[$inst findITerm Y] getNet]
       }
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        set next [[$inst findITerm Y] getNet]
+    }
+  }
+  return $reached
+}
+
+# Follows a clock pin back through buffers to the port that drives it.
+proc scan_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
       }
     }
     set net $next
@@ -436,32 +497,132 @@ proc scan_successor {net} {
   return ""
 }
 
-set chain_heads {}
+proc port_index {name} {
+  regexp {\[(\d+)\]$} $name -> index
+  return $index
+}
+
+set chain_lengths {}
+set chain_faults {}
+set through_faults {}
+set through 0
+set on_chain [dict create]
+set other_clock 0
+set sync_ends 0
 foreach bterm [$block getBTerms] {
-  if {[string match scan_in* [$bterm getName]]} {
-    set head [scan_successor [$bterm getNet]]
-    if {$head ne ""} {
-      lappend chain_heads $head
+  if {![string match {scan_in\[*} [$bterm getName]]} {
+    continue
+  }
+  set index [port_index [$bterm getName]]
+  set reached [scan_reach [$bterm getNet]]
+
+  # At the top a slice's chain passes through to the ports of its own index.
+  if {[llength $reached] == 1 && [lindex $reached 0 0] eq "block"} {
+    lassign [lindex $reached 0] kind slice pin
+    incr through
+    regexp {(\d+)$} [$slice getName] -> slice_index
+    set local [expr {$index - $slice_index * $target(chains,export_slice)}]
+    if {$pin ne "scan_in\[$local\]"} {
+      lappend through_faults "scan_in\[$index\] reaches [$slice getName]/$pin"
     }
+    set back [scan_reach [[$slice findITerm "scan_out\[$local\]"] getNet]]
+    if {$back ne [list [list port "scan_out\[$index\]"]]} {
+      lappend through_faults "[$slice getName]/scan_out\[$local\] reaches [join $back]"
+    }
+    continue
+  }
+
+  # Each hop of a chain must reach exactly one scan input, and the last one its own scan output.
+  set length 0
+  set last ""
+  while {1} {
+    if {[llength $reached] != 1} {
+      lappend chain_faults "chain $index fans out or stops after $length flops ([llength $reached] loads: [lrange [join $reached] 0 5])"
+      break
+    }
+    lassign [lindex $reached 0] kind next
+    if {$kind eq "port"} {
+      if {$next ne "scan_out\[$index\]"} {
+        lappend chain_faults "chain $index ends at $next"
+      }
+      lappend chain_lengths $index $length
+      if {$last ne "" && [regexp {_sync\.meta\M} [$last getName]]} {
+        incr sync_ends
+      }
+      break
+    }
+    if {$kind ne "flop" || [dict exists $on_chain $next]} {
+      lappend chain_faults "chain $index reaches [lindex $reached 0] again or off the chain"
+      break
+    }
+    dict set on_chain $next $index
+    if {[scan_clock $next] ne "clk"} {
+      incr other_clock
+    }
+    incr length
+    set last $next
+    set reached [scan_reach [[$next findITerm QN] getNet]]
   }
 }
-if {[llength $chain_heads] == 0} {
+
+if {[llength $chain_lengths] == 0 && [llength $chain_faults] == 0} {
   puts "NOTE chains: not stitched yet, no scan input reaches a flop"
 } else {
-  set lengths {}
-  foreach head $chain_heads {
-    set length 0
-    set inst $head
-    while {$inst ne "" && $length <= [llength $scan_flops]} {
-      incr length
-      set inst [scan_successor [[$inst findITerm QN] getNet]]
+  set own [expr {[llength $chain_lengths] / 2 + [llength $chain_faults]}]
+  verdict chain_count [expr {$own == $target(chains,$design)}] \
+    "$own chains of the level's own, $target(chains,$design) in the shared sizes package"
+  verdict chain_paths [expr {[llength $chain_faults] == 0}] \
+    "[llength $chain_faults] chains broken or misrouted [lrange $chain_faults 0 2]"
+  set missed [expr {[llength $scan_flops] - [dict size $on_chain]}]
+  verdict chain_cover [expr {$missed == 0}] "[dict size $on_chain] of [llength $scan_flops] scan flops on a chain"
+  verdict chain_clock [expr {$other_clock == 0}] "$other_clock chain flops clocked from another port than clk"
+  verdict chain_ends [expr {$sync_ends == 0}] "$sync_ends chains end on a synchronizer's first stage"
+
+  # The stitch's report must agree with the walk, since the top takes the slice's chains from it.
+  set lengths [dict values $chain_lengths]
+  set recorded {}
+  if {[file exists $out/scan_chains.txt]} {
+    set report [open $out/scan_chains.txt]
+    foreach line [split [read $report] \n] {
+      if {[regexp {^(\d+) (\d+) } $line -> index length]} {
+        lappend recorded $index $length
+      }
     }
-    lappend lengths $length
+    close $report
   }
-  set longest [tcl::mathfunc::max {*}$lengths]
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  verdict chain_count [expr {[llength $lengths] == $target(chains,$design)}] "[llength $lengths] chains"
-  verdict chain_balance [expr {$longest <= (1 + $target(chain_spread)) * $shortest}] "chain lengths $shortest to $longest"
+  set agree [expr {[lsort -stride 2 -integer $recorded] eq [lsort -stride 2 -integer $chain_lengths]}]
+  verdict chain_report $agree "[expr {[llength $recorded] / 2}] chains in $out/scan_chains.txt,\
+    [expr {[llength $chain_lengths] / 2}] walked, lengths [expr {$agree ? "equal" : "differ"}]"
+
+  # Every chain of the unit, the slices' included, within the spread of each other.
+  set unit_lengths $lengths
+  if {$design eq "export_unit"} {
+    verdict chain_through [expr {$through == [llength $slices] * $target(chains,export_slice) && [llength $through_faults] == 0}] \
+      "$through slice chains passed through to ports of their own [lrange $through_faults 0 2]"
+    set slice_report [file join [file dirname $::env(SLICE_LEF)] scan_chains.txt]
+    set slice_lengths {}
+    if {[file exists $slice_report]} {
+      set report [open $slice_report]
+      foreach line [split [read $report] \n] {
+        if {[regexp {^(\d+) (\d+) } $line -> index length]} {
+          lappend slice_lengths $length
+        }
+      }
+      close $report
+    }
+    verdict slice_chains [expr {[llength $slice_lengths] == $target(chains,export_slice)}] \
+      "[llength $slice_lengths] slice chains in $slice_report"
+    lappend unit_lengths {*}$slice_lengths
+  }
+  if {[llength $lengths] == 0} {
+    lappend lengths 0
+    lappend unit_lengths 0
+  }
+  set longest [tcl::mathfunc::max {*}$unit_lengths]
+  set shortest [tcl::mathfunc::min {*}$unit_lengths]
+  verdict chain_balance [expr {$shortest > 0 && $longest <= (1 + $target(chain_spread)) * $shortest}] \
+    [format "chain lengths %d to %d over the unit (%.1f%%), this level's %d to %d" $shortest $longest \
+      [expr {100.0 * ($longest - $shortest) / max($shortest, 1)}] [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 }
 
 puts "floorplan check of $design at $::env(STAGE): $passed passed, $failed failed"

@@ -29,7 +29,7 @@ package export_pkg;
 
   // SCAN
   localparam int SLICE_SCAN_CHAINS = 8;
-  localparam int TOP_SCAN_CHAINS = 5;
+  localparam int TOP_SCAN_CHAINS = 10;
   localparam int UNIT_SCAN_CHAINS = SLICES * SLICE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
 endpackage

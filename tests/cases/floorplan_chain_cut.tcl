@@ -1,0 +1,29 @@
+# expect: FAIL chain_paths
+# One flop in the middle of chain 3 reads its own output instead of the flop before it.
+set block [ord::get_db_block]
+
+proc next_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set found [next_flop [[$inst findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set flop [next_flop [[$block findBTerm {scan_in[3]}] getNet]]
+for {set index 0} {$index < 500} {incr index} {
+  set flop [next_flop [[$flop findITerm QN] getNet]]
+}
+set scan_input [$flop findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$flop findITerm QN] getNet]
