@@ -1,0 +1,33 @@
+include tools/own_checks.mk
+
+.PHONY: own-checks four-state four-state-bad mbist-netlist flat-timing flat-timing-tight
+own-checks: four-state four-state-bad mbist-netlist flat-timing flat-timing-tight
+
+four-state:
+	@OWN_SIM="$(OWN_SIM_RTL)" tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state $(RTL)
+
+# The bad copy leaves pslverr out of the APB bridge's reset, which the testbench does not see.
+four-state-bad:
+	@mkdir -p $(OWN_CHECKS)
+	@if OWN_SIM="$(OWN_SIM_RTL)" tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state_bad bad $(RTL) > $(OWN_CHECKS)/four_state_bad.txt; then \
+	  cat $(OWN_CHECKS)/four_state_bad.txt; echo "four state: passed a bad input"; exit 1; fi
+	@grep -E "^  \w+: control output pslverr .* [1-9][0-9]* unknown" $(OWN_CHECKS)/four_state_bad.txt \
+	  || { cat $(OWN_CHECKS)/four_state_bad.txt; echo "four state: failed without an unknown pslverr"; exit 1; }
+	@echo "four state: failed as expected on the bad copy"
+
+# Each level takes its final netlist, or its placed one until that exists.
+mbist-netlist:
+	@OWN_SIM="$(OWN_SIM_NETLIST)" tclsh tb/mbist_netlist/mbist_netlist.tcl $(BUILD) $(OWN_CHECKS)/mbist_netlist
+
+flat-timing:
+	$(call run_flat_timing,$(OWN_CHECKS)/flat_timing)
+	@grep -q "^FLAT TIMING PASS" $(OWN_CHECKS)/flat_timing/flat_timing.log
+	@test "$$(cat $(OWN_CHECKS)/flat_timing/exit_status)" = 0
+
+# An 800 ps core clock in function and MBIST must leave negative setup slack and fail the run.
+flat-timing-tight:
+	$(call run_flat_timing,$(OWN_CHECKS)/flat_timing_tight,CLK_PERIOD_PS=800)
+	@test "$$(cat $(OWN_CHECKS)/flat_timing_tight/exit_status)" != 0 || { echo "flat timing: passed at 800 ps"; exit 1; }
+	@grep -qE "^func_slow +-[0-9]" $(OWN_CHECKS)/flat_timing_tight/flat_timing.log \
+	  || { echo "flat timing: no negative setup slack at 800 ps"; exit 1; }
+	@echo "flat timing: failed as expected at 800 ps"
