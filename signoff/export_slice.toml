@@ -64,3 +64,8 @@ reason = "scan chains are stitched in the layout flow; the RTL declares the port
 # POWER
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice's reset arrives already bypassed by the top in test mode and the slice has no clock gate, so nothing inside reads test_mode; the port keeps the slice's test interface whole"
