@@ -8,7 +8,7 @@ PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
 define run_synth
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "synthesis of $(1)"
-	@DESIGN=$(1) RTL_FILES="$(RTL)" SDC_FILE=constraints/$(1)_func.sdc OUT_DIR=$(BUILD)/$(1) \
+	@DESIGN=$(1) RTL_FILES="$($(1)_RTL)" SDC_FILE=constraints/$(1)_func.sdc OUT_DIR=$(BUILD)/$(1) \
 	  BLACKBOXES="$($(1)_BLACKBOXES)" \
 	  $(SYNTH) --run-record $(BUILD)/$(1)/logs/synth.record.json tools/synth.tcl \
 	  > $(BUILD)/$(1)/logs/synth.log 2>&1 \
@@ -47,7 +47,7 @@ define run_equivalence
 	@rm -rf $(BUILD)/$(1)/eq && mkdir -p $(BUILD)/$(1)/eq/in
 	@$(SYNTH) ref --top $(1) $(foreach box,$($(1)_BLACKBOXES),--blackbox $(box)) \
 	  $(foreach lib,$(EQ_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(BUILD)/$(1)/eq/in/ref.v --findings $(BUILD)/$(1)/eq/in/findings.txt $(RTL) \
+	  -o $(BUILD)/$(1)/eq/in/ref.v --findings $(BUILD)/$(1)/eq/in/findings.txt $($(1)_RTL) \
 	  > $(BUILD)/$(1)/logs/eq_ref.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/eq_ref.log; exit 1; }
 	@cp -r $(BUILD)/$(1)/stages $(BUILD)/$(1)/eq/in/stages
 	@python3 tools/eq_prepare.py $(BUILD)/$(1)/$(2).v $(BUILD)/$(1)/eq/job.yaml $(1) \
@@ -62,3 +62,17 @@ export_slice_CLOCKS := clk
 export_unit_CLOCKS := clk pclk tck
 export_slice_CONTROL_RULE := on
 export_unit_CONTROL_RULE := off
+
+# From the clock tree on, the layout stages run on 8 threads.
+PNR_THREADS := 8
+
+# $(1) level, $(2) log name, $(3) script, $(4) further environment
+define run_closing
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "$(2) of $(1)"
+	@$($(1)_ENV) PNR_THREADS=$(PNR_THREADS) $(4) \
+	  $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
+	  || { grep -E "^(Error|\[ERROR)" $(BUILD)/$(1)/logs/$(2).log | head -20; exit 1; }
+	@grep -E "^(stage|memory clock):" $(BUILD)/$(1)/logs/$(2).log | grep -v "_slow\|_fast" || true
+
+endef
