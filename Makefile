@@ -14,6 +14,11 @@ LEVELS := export_slice export_unit
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 RTL := rtl/export_pkg.sv $(sort $(filter-out rtl/export_pkg.sv,$(wildcard rtl/*.sv)))
 
+# The slice reads only its own files, so that a change at the top leaves the slice's stages alone.
+export_slice_RTL := rtl/export_pkg.sv rtl/export_slice.sv $(sort $(wildcard rtl/slice_*.sv)) rtl/mbist_collar.sv \
+  rtl/sram_64x256_wrap.sv rtl/sram_256x32_wrap.sv
+export_unit_RTL := $(RTL)
+
 # Tool commands and the recipes that name them.
 include tools/tools.mk
 
@@ -31,6 +36,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "inputs changed: $$@"; fi
 endef
 
+.PHONY: FORCE
 FORCE:
 
 # PER LEVEL
@@ -41,7 +47,7 @@ $(1)_LAYOUT_INPUTS := $$($(1)_SDC) $$($(1)_VIEWS) flow/common.tcl flow/kit.tcl f
 $(1)_ENV := DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1)_func.sdc \
   SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) $$($(1)_LAYOUT_ENV)
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/synth.sum,$(RTL) $$($(1)_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION) $(1) $$($(1)_BLACKBOXES)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/synth.sum,$$($(1)_RTL) $$($(1)_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION) $(1) $$($(1)_BLACKBOXES)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/floorplan.sum,$(BUILD)/$(1)/synth.v flow/floorplan_$(2).tcl $$($(1)_LAYOUT_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/pdn.sum,$(BUILD)/$(1)/floorplan.odb flow/pdn_$(2).tcl flow/bump_feeds.tcl $$($(1)_LAYOUT_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/scan.sum,$(BUILD)/$(1)/pdn.odb flow/scan_swap.tcl $$($(1)_LAYOUT_INPUTS),$(PNR_VERSION)))
@@ -88,24 +94,87 @@ $(1)-equivalence: $(BUILD)/$(1)/gplace.odb
 	$$(call run_equivalence,$(1),gplace)
 endef
 
-# The slice leaves its abstract and timing view at placement. The top is synthesized with the slice as
-# a black box and laid out over those views.
-export_slice_LAYOUT_ENV := BLOCK_VIEWS=1
+# CLOCK TREE TO GDS
+# Each stage loads the last one's database and times function, shift and MBIST at the slow and fast
+# corners together. $(1) level
+define closing_rules
+$(1)_CLOSING_INPUTS := flow/corners.tcl flow/settings_closing.tcl constraints/$(1)_shift.sdc \
+  constraints/$(1)_mbist.sdc $$($(1)_LAYOUT_INPUTS)
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/cts.sum,$(BUILD)/$(1)/placed.odb flow/cts.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/grt.sum,$(BUILD)/$(1)/cts.odb flow/grt.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/route.sum,$(BUILD)/$(1)/grt.odb flow/route.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/route.odb flow/eco.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/final.sum,$(BUILD)/$(1)/eco.odb flow/finish.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/gds.sum,$(BUILD)/$(1)/final.odb flow/stream_gds.py $$($(1)_GDS_INPUTS),))
+
+$(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/cts.sum
+	$$(call run_closing,$(1),cts,flow/cts.tcl)
+
+$(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/grt.sum
+	$$(call run_closing,$(1),grt,flow/grt.tcl)
+
+$(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
+	$$(call run_closing,$(1),route,flow/route.tcl)
+
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
+	$$(call run_closing,$(1),eco,flow/eco.tcl)
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
+	$$(call run_closing,$(1),final,flow/finish.tcl)
+$(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
+	@echo "GDS of $(1)"
+	@klayout -zz -r flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$(1)/final.def \
+	  -rd lefs="$(KIT_LEFS) $$($(1)_GDS_LEFS)" -rd layouts="$(KIT_GDS) $$($(1)_GDS_BLOCKS)" -rd empty='fakeram.*' \
+	  -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+	@grep -E "^(stage|error)" $(BUILD)/$(1)/logs/gds.log || true
+
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
+$(1)-cts: $(BUILD)/$(1)/cts.odb
+$(1)-grt: $(BUILD)/$(1)/grt.odb
+$(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
+$(1)-final: $(BUILD)/$(1)/final.odb
+$(1)-gds: $(BUILD)/$(1)/final.gds
+endef
+
+KIT_LEFS = $(shell tclsh flow/kit_files.tcl tech_lef cell_lefs macro_lefs)
+KIT_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+
+# SLICE VIEWS
+# The routed slice leaves its abstract and a timing view for each corner, each written in a session of
+# its own. The top is synthesized with the slice as a black box and laid out over those views.
+SLICE_VIEWS := $(BUILD)/export_slice/export_slice.lef $(foreach corner,slow typical fast,$(BUILD)/export_slice/export_slice_$(corner).lib)
+$(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slice/final.odb flow/views.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(SLICE_VIEWS) &: $(BUILD)/export_slice/views.sum
+	$(foreach corner,slow typical fast,$(call run_closing,export_slice,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
+
 export_unit_BLACKBOXES := export_slice
-export_unit_LAYOUT_ENV := SLICE_LEF=$(BUILD)/export_slice/export_slice.lef SLICE_LIB=$(BUILD)/export_slice/export_slice.lib
-export_unit_VIEWS := $(BUILD)/export_slice/export_slice.lef $(BUILD)/export_slice/export_slice.lib
-$(BUILD)/export_slice/export_slice.lef $(BUILD)/export_slice/export_slice.lib: $(BUILD)/export_slice/placed.odb
+export_unit_LAYOUT_ENV := SLICE_LEF=$(BUILD)/export_slice/export_slice.lef SLICE_LIB=$(BUILD)/export_slice/export_slice_slow.lib \
+  SLICE_LIB_FAST=$(BUILD)/export_slice/export_slice_fast.lib
+export_unit_VIEWS := $(SLICE_VIEWS)
+export_unit_GDS_INPUTS := $(BUILD)/export_slice/final.gds $(BUILD)/export_slice/export_slice.lef
+export_unit_GDS_LEFS := $(BUILD)/export_slice/export_slice.lef
+export_unit_GDS_BLOCKS := $(BUILD)/export_slice/final.gds
 
 $(eval $(call level_rules,export_slice,slice))
 $(eval $(call level_rules,export_unit,unit))
+$(eval $(call closing_rules,export_slice))
+$(eval $(call closing_rules,export_unit))
+
+.PHONY: export_slice-views
+export_slice-views: $(SLICE_VIEWS)
 
 # TARGETS
-.PHONY: all synth floorplan place check ci-flow clean-flow
-all: place
+.PHONY: all synth floorplan place check gds ci-flow clean-flow
+all: gds
 synth: $(LEVELS:%=%-synth)
 floorplan: $(LEVELS:%=%-floorplan)
 place: $(LEVELS:%=%-place)
 check: $(LEVELS:%=%-check)
+gds: $(LEVELS:%=%-gds)
 
 # The floorplan check must fail on each of its own bad cases (tests/cases/floorplan_*.tcl).
 .PHONY: check-cases

@@ -16,7 +16,7 @@ set target(utilization_band) {0.52 0.62}
 set target(aspect) {1.45 1.75}
 set target(bank_channel) {16.0 20.0}
 set target(slice_channel_most) 12.0
-set target(strip_height) {50.0 60.0}
+set target(strip_height) {70.0 80.0}
 set target(top_layer,export_slice) M6
 set target(top_layer,export_unit) M7
 set target(power_only_layers,export_unit) {M8 M9}

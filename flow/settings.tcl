@@ -9,7 +9,7 @@ set settings(export_slice,clock_layers) M4-M6
 
 # TOP
 set settings(export_unit,slice_channel) 12.0
-set settings(export_unit,strip_height) 55.0
+set settings(export_unit,strip_height) 75.0
 set settings(export_unit,pin_layers) {M5 M3 M7}
 set settings(export_unit,side_pin_layers) {M4 M6}
 set settings(export_unit,signal_layers) M2-M7

@@ -161,7 +161,7 @@ reason = "APB response, held by the register file while the acknowledge is high 
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched in the layout flow; the RTL declares the ports and ties scan_out low"
+reason = "the top's own scan chains are stitched in the layout flow; the RTL ties their scan_out low and passes the slices' chains through, gated with test_mode"
 
 # POWER
 [power]

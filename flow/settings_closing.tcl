@@ -1,0 +1,25 @@
+# CLOCK TREE
+set settings(clock_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set settings(clock_root_buffer) BUFx16f_ASAP7_75t_L
+set settings(clock_skew) 30
+set settings(clock_cluster_size) 24
+set settings(clock_cluster_diameter) 40
+# A memory clock pin loads about 25 fF.
+set settings(memory_clock_buffer) BUFx12f_ASAP7_75t_L
+
+# REPAIR
+# Hold is aimed past zero because flat timing of a slice in the top reads a few ps worse than alone.
+set settings(setup_margin) 10
+set settings(hold_margin) 10
+set settings(test_net_slew_margin) 15
+
+# ROUTING
+set settings(layer_adjustment) 0.25
+set settings(route_time_limit) 3600
+
+# ECO
+set settings(eco_rounds) 4
+set settings(eco_hold_margin) 4
+
+# FILL
+set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
