@@ -31,10 +31,16 @@ def main():
         "verilog_design2_top: '%s'" % top,
         "liberty_files: [%s]" % quoted(libs.split()),
         "mode: replace",
-        "golden_x: free",
+        # Payload registers carry no reset, so an x that the golden holds in them may be any value and they
+        # may power up as anything until the reset has been seen.
+        "golden_x: dont_care",
         "coarse_cells: true",
         "clock: [%s]" % quoted(clocks.split()),
         "constants: {scan_en: 0}",
+        # Both designs start from the reset held for a few ticks.
+        "reset: {rst_n: 0}",
+        "reset_cycles: 4",
+        "unset_registers: chosen_after_reset",
         "control_rule: %s" % control,
         "hints: ['in/stages']",
         "budget_wall_s: 1800",
