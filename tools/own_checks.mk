@@ -20,3 +20,6 @@ define run_flat_timing
 	@grep -E "^(flat timing|scene|func_|shift_|mbist_|boundary|top to|slice to|rbN_ready|FLAT TIMING)|^Error|^\[ERROR" \
 	  $(1)/flat_timing.log || true
 endef
+
+# Scan shift through every chain of a netlist, with the cell models' timing left out.
+SCAN_SHIFT_SIM := poppy sim --timescale 1ns/1ps --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) -nospecify
