@@ -25,6 +25,9 @@ include tools/tools.mk
 # Protocol models, run outside CI.
 include model/model.mk
 
+# The project's own sign-off scripts.
+include tb/own_checks.mk
+
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. Each stage waits on a stamp of sums that
 # is rewritten only when the sums change, since file dates move whenever the checkout is laid anew.
@@ -196,3 +199,14 @@ ci-flow: export_slice-gplace
 
 clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
+
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, then the project's own checks. The slice runs first,
+# since the top's run needs the slice's passing run on the same GDS.
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	  signoff run signoff/export_slice.toml -j 8 || status=1; \
+	  signoff run signoff/export_unit.toml -j 8 || status=1; \
+	  $(MAKE) check own-checks || status=1; \
+	  exit $$status

@@ -31,3 +31,15 @@ flat-timing-tight:
 	@grep -qE "^func_slow +-[0-9]" $(OWN_CHECKS)/flat_timing_tight/flat_timing.log \
 	  || { echo "flat timing: no negative setup slack at 800 ps"; exit 1; }
 	@echo "flat timing: failed as expected at 800 ps"
+
+# Scan shift through every chain of the final netlists; the cut run must fail.
+.PHONY: scan-shift scan-shift-cut
+own-checks: scan-shift scan-shift-cut
+scan-shift:
+	@SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" python3 tb/scan_shift/scan_shift.py export_slice --build $(BUILD) --stage final
+	@SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" python3 tb/scan_shift/scan_shift.py export_unit --build $(BUILD) --stage final
+
+scan-shift-cut:
+	@if SCAN_SHIFT_SIM="$(SCAN_SHIFT_SIM)" python3 tb/scan_shift/scan_shift.py export_slice --build $(BUILD) --stage final --cut; then \
+	  echo "scan shift: passed a netlist with a chain cut"; exit 1; fi
+	@echo "scan shift: failed as expected on a netlist with a chain cut"
