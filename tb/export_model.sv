@@ -30,6 +30,11 @@ package export_model;
   // register and skid buffer).
   localparam int DRAIN_HELD = 3;
 
+  // SLICE SIZES
+  localparam int SLICE_WAVES = export_pkg::WAVES_PER_SLICE;
+  localparam int SLICE_TILES = export_pkg::TILES_PER_SLICE;
+  localparam int SLICE_QUADS = export_pkg::QUAD_SLOTS;
+
   // UNIT MODEL
   class unit_model;
 
@@ -204,11 +209,11 @@ package export_model;
         tile_active[tile] = 1;
       slice_waves[slice]++;
       slice_reserved[slice] += quads;
-      if (slice_waves[slice] > 64 + DRAIN_HELD)
+      if (slice_waves[slice] > SLICE_WAVES + DRAIN_HELD)
         fail($sformatf("slice %0d holds %0d waves after launch of tag %0d", slice, slice_waves[slice], tag));
-      if (tiles_in_slice(slice) > 32 + DRAIN_HELD)
+      if (tiles_in_slice(slice) > SLICE_TILES + DRAIN_HELD)
         fail($sformatf("slice %0d holds %0d tiles after launch of tag %0d", slice, tiles_in_slice(slice), tag));
-      if (slice_reserved[slice] > 256 + DRAIN_HELD)
+      if (slice_reserved[slice] > SLICE_QUADS + DRAIN_HELD)
         fail($sformatf("slice %0d has %0d quads reserved after launch of tag %0d", slice, slice_reserved[slice], tag));
       return 1;
     endfunction
@@ -216,11 +221,11 @@ package export_model;
     // launch_ready is high only when every slice has room for one more 16-quad wave
     function void check_launch_room();
       for (int s = 0; s < 4; s++) begin
-        if (slice_waves[s] > 63 + DRAIN_HELD)
+        if (slice_waves[s] > SLICE_WAVES - 1 + DRAIN_HELD)
           fail($sformatf("launch_ready high while slice %0d holds %0d waves", s, slice_waves[s]));
-        if (slice_reserved[s] > 240 + DRAIN_HELD)
+        if (slice_reserved[s] > SLICE_QUADS - 16 + DRAIN_HELD)
           fail($sformatf("launch_ready high while slice %0d has %0d quads reserved", s, slice_reserved[s]));
-        if (tiles_in_slice(s) > 31 + DRAIN_HELD)
+        if (tiles_in_slice(s) > SLICE_TILES - 1 + DRAIN_HELD)
           fail($sformatf("launch_ready high while slice %0d holds %0d tiles", s, tiles_in_slice(s)));
       end
     endfunction

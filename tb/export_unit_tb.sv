@@ -347,6 +347,7 @@ module export_unit_tb;
   int wait_run[4];
   int wait_max[4];
   longint last_accept_edge[4];
+  longint earlier_accept_edge[4];       // the same port's acceptance before the last one
   bit launch_low_expected = 0;
   bit mbist_watch = 0;
   int own_run = 0;
@@ -448,8 +449,10 @@ module export_unit_tb;
       end
       else
         wait_run[p] = 0;
-      if (fired[p])
+      if (fired[p]) begin
+        earlier_accept_edge[p] = last_accept_edge[p];
         last_accept_edge[p] = cycle;
+      end
     end
     for (int p = 0; p < 4; p++)
       if (fired[p]) begin
@@ -457,6 +460,9 @@ module export_unit_tb;
         for (int q = 0; q < 4; q++)
           if (q != p && last_accept_edge[q] >= cycle - 4)
             contended = 1;
+        // An earlier export of the same port that may still wait for its grant is contention too.
+        if (earlier_accept_edge[p] >= cycle - 4)
+          contended = 1;
         slice = int'(exp_tile[p][1:0]);
         kind = model.export_accept(p, exp_color[p], exp_mask[p], int'(exp_wave[p]), int'(exp_tile[p]),
                                    rb_ready[slice], contended);
@@ -572,13 +578,14 @@ module export_unit_tb;
         if (released_edges == 40 || (release_launch_edge > 0 && release_exp_edge[0] > 0 && release_exp_edge[1] > 0 &&
                                      release_exp_edge[2] > 0 && release_exp_edge[3] > 0)) begin
           release_check = 0;
-          // A ready that rises at edge 4 after the release is first seen high at edge 5.
+          // Ready is high at the 4th edge after the release, so a transfer can happen there and at no
+          // earlier edge.
           foreach (release_exp_edge[p])
-            if (release_exp_edge[p] < 0 || release_exp_edge[p] > 5)
-              report($sformatf("exp%0d_ready first high at edge %0d after rst_n rose (rises at edge 4 at the latest)",
+            if (release_exp_edge[p] != 4)
+              report($sformatf("exp%0d_ready first high at edge %0d after rst_n rose (edge 4)",
                                p, release_exp_edge[p]));
-          if (release_launch_edge < 0 || release_launch_edge > 5)
-            report($sformatf("launch_ready first high at edge %0d after rst_n rose (rises at edge 4 at the latest)",
+          if (release_launch_edge != 4)
+            report($sformatf("launch_ready first high at edge %0d after rst_n rose (edge 4)",
                              release_launch_edge));
         end
       end
@@ -659,6 +666,9 @@ module export_unit_tb;
         penable <= 0;
         return;
       end
+      // every access waits for the core side, so the first cycle of the access phase never completes it
+      if (waited == 0 && pready !== 1'b0)
+        report($sformatf("APB access to 0x%03h: pready %b in the first cycle of the access phase", addr, pready));
       if (pready === 1'b1)
         break;
       waited++;
@@ -852,6 +862,36 @@ module export_unit_tb;
     #3;
     trst_n = 1;
     tap_ir = IR_IDCODE;
+  endtask
+
+  // trst_n alone brings the TAP back: tms stays low while trst_n is low, so no tck edge can walk the state
+  // machine to Test-Logic-Reset, and rises only for the release. The TAP waits in Run-Test/Idle, or in
+  // Shift-DR of BYPASS, when the reset comes.
+  task automatic tap_reset_held(input bit from_shift);
+    logic o;
+    logic [3:0] captured;
+    if (from_shift) begin
+      tap_scan_ir(IR_BYPASS, captured);
+      tap_step(1, 0, o);
+      tap_step(0, 0, o);
+      tap_step(0, 1, o);
+      tap_step(0, 1, o);
+    end
+    else
+      tap_idle(2);
+    @(negedge tck);
+    tms <= 0;
+    #1;
+    trst_n = 0;
+    repeat (2) @(posedge tck);
+    @(negedge tck);
+    tms <= 1;
+    #3;
+    trst_n = 1;
+    tap_ir = IR_IDCODE;
+    tap_step(1, 0, o);
+    tap_idle(1);
+    check_idcode(from_shift ? "after a TAP reset in Shift-DR" : "after a TAP reset in Run-Test/Idle");
   endtask
 
   task automatic tap_basics();
@@ -1136,6 +1176,11 @@ module export_unit_tb;
   task automatic test_mbist(input bit inject);
     tap_basics();
     run_mbist(inject, inject ? 11 : -1, 1);
+    // the next run clears the sticky fail bits first, so it reports only its own result
+    if (inject) begin
+      tap_idle(2);
+      run_mbist(0, -1, 0);
+    end
     // the wave table holds March data now, so a stray tag must still be dropped
     push_export(1, 77, fresh_tile(1));
     random_traffic(40, 1, 16, 20);
@@ -1283,7 +1328,7 @@ module export_unit_tb;
   endtask
 
   // A slice that drains long parked lists while more quads park.
-  task automatic order_park_and_unpark();
+  task automatic order_park_and_unpark(input int slice);
     launch_plan p;
     int tile_a;
     int tile_b;
@@ -1292,8 +1337,8 @@ module export_unit_tb;
     longint out_count;
     longint from;
     longint to;
-    tile_a = fresh_tile(0);
-    tile_b = fresh_tile(0);
+    tile_a = fresh_tile(slice);
+    tile_b = fresh_tile(slice);
     p = plan(tile_a, 16, 0);
     p.label = 5000;
     p.hold = 1;
@@ -1304,32 +1349,35 @@ module export_unit_tb;
     p.label = 5100;
     p.hold = 1;
     launch_queue.push_back(p);
+    // Ports 1 and 2 take turns, so that exports of two waves meet in the crossbar while the slice stalls.
     for (int i = 1; i < 6; i++) begin
-      p = plan(tile_b, 16, 1);
+      p = plan(tile_b, 16, 1 + i % 2);
       p.label = 5100 + i;
       p.hold = 1;
       launch_queue.push_back(p);
     end
     wait_label(5105);
     wait_quiet_ports(1500);
-    note($sformatf("slice 0 holds %0d parked quads", model.slice_pending[0]));
+    note($sformatf("slice %0d holds %0d parked quads", slice, model.slice_pending[slice]));
     release_wave(5000, 0);
     wait_cycles(30);
     for (int i = 1; i < 6; i++)
-      release_wave(5100 + i, 1);
+      release_wave(5100 + i, 1 + i % 2);
     clear_waits();
     from = cycle + 20;
     clear_window(from, from + 100000);
-    while (port_queue[1].size() > 0 || port_presenting[1])
+    while (port_queue[1].size() > 0 || port_presenting[1] || port_queue[2].size() > 0 || port_presenting[2])
       @(posedge clk);
     to = cycle;
     window_to = to;
-    note($sformatf("park and unpark on slice 0 over %0d cycles: in %0.3f, out %0.3f quads a cycle, longest input stall %0d",
-                   to - from, real'(window_accepts[0]) / real'(to - from), window_rate(0), wait_max[1]));
-    if (real'(window_accepts[0]) / real'(to - from) < 0.48 || window_rate(0) < 0.48)
-      report("a slice that parks and unparks at once moved less than half a quad a cycle each way");
-    if (wait_max[1] >= 16)
-      report($sformatf("slice input stalled %0d cycles while parked lists drained", wait_max[1]));
+    note($sformatf("park and unpark on slice %0d over %0d cycles: in %0.3f, out %0.3f quads a cycle, longest input stall %0d",
+                   slice, to - from, real'(window_accepts[slice]) / real'(to - from), window_rate(slice),
+                   wait_max[1] > wait_max[2] ? wait_max[1] : wait_max[2]));
+    if (real'(window_accepts[slice]) / real'(to - from) < 0.48 || window_rate(slice) < 0.48)
+      report($sformatf("slice %0d parking and unparking at once moved less than half a quad a cycle each way", slice));
+    if (wait_max[1] >= 16 || wait_max[2] >= 16)
+      report($sformatf("slice %0d input stalled %0d cycles while parked lists drained", slice,
+                       wait_max[1] > wait_max[2] ? wait_max[1] : wait_max[2]));
     release_wave(5100, 1);
     wait_quiet(3000, "park and unpark");
     label_tag.delete();
@@ -1352,17 +1400,358 @@ module export_unit_tb;
     wait_cycles(20);
   endtask
 
+  // Two eligible waves of different tiles on one slice while rb_ready is low: the first fills the drain
+  // and the streaming queue, the second streams its first quads behind it and parks the rest. Its
+  // parked quads must wait for its quads still in the queue.
+  task automatic order_queue_full(input int slice, input int first_quads);
+    launch_plan p;
+    rb_force_low[slice] = 1;
+    p = plan(fresh_tile(slice), first_quads, (slice + 1) % 4);
+    launch_queue.push_back(p);
+    p = plan(fresh_tile(slice), 6, (slice + 2) % 4);
+    launch_queue.push_back(p);
+    wait_quiet_ports(300);
+    rb_force_low[slice] = 0;
+    wait_quiet(1000, "queue full");
+  endtask
+
+  // The first quads of four waves take the last entries of the streaming queue and the rest of each wave
+  // parks behind them, while rb_ready is low. Each parked list must wait for its wave's quad in the queue.
+  // Fillers of a tile of their own move the four waves up through the wave slots four at a time, and every
+  // round moves the queue's entries by three, so each slot meets each entry.
+  task automatic order_queue_tail(input int slice);
+    launch_plan p;
+    int filler_tile;
+    int fillers;
+    int waited;
+    filler_tile = fresh_tile(slice);
+    fillers = 0;
+    for (int group = 0; group < SLICE_WAVES / 4; group++) begin
+      while (fillers < ((group == SLICE_WAVES / 4 - 1) ? SLICE_WAVES - 5 : 4 * group)) begin
+        p = plan(filler_tile, 1, slice);
+        p.label = 9100 + fillers;
+        p.hold = 1;
+        launch_queue.push_back(p);
+        wait_label(9100 + fillers);
+        fillers++;
+      end
+      for (int round = 0; round < 8; round++) begin
+        rb_force_low[slice] = 1;
+        for (int i = 0; i < 4; i++) begin
+          p = plan(fresh_tile(slice), 3, i);
+          p.label = 9001 + i;
+          p.hold = 1;
+          launch_queue.push_back(p);
+        end
+        p = plan(fresh_tile(slice), 7, slice);
+        p.label = 9000;
+        p.hold = 1;
+        launch_queue.push_back(p);
+        wait_label(9000);
+        release_wave(9000, slice);
+        while (port_queue[slice].size() > 0 || port_presenting[slice])
+          @(posedge clk);
+        wait_cycles(2);
+        for (int i = 0; i < 4; i++)
+          release_wave(9001 + i, i);
+        wait_cycles(16);
+        rb_force_low[slice] = 0;
+        waited = 0;
+        while ((model.outstanding.size() > fillers || model.retired_early.size() > 0 ||
+                model.slice_pending[slice] > 0) && waited < 400) begin
+          @(posedge clk);
+          waited++;
+        end
+        for (int i = 0; i < 5; i++)
+          label_tag.delete(9000 + i);
+      end
+    end
+    for (int i = 0; i < fillers; i++)
+      release_wave(9100 + i, slice);
+    wait_quiet(2000, "queue tail");
+    label_tag.delete();
+  endtask
+
+  // A 1-quad wave retires while its quad waits on rbN, and its tag is launched again as soon as
+  // launch_done allows, on the same tile and port. Another wave launched in the cycle of the launch_done
+  // takes the freed wave slot, so a stale kept record of the tag would send the new export to it. With no
+  // delay both launches follow the quad's first cycle on rbN as closely as the launch port allows.
+  task automatic order_stale_record(input int slice, input int delay, input bit other);
+    launch_plan p;
+    int tag;
+    int waited;
+    int tile;
+    int port;
+    tile = fresh_tile(slice);
+    port = (slice + delay) % 4;
+    rb_force_low[slice] = 1;
+    p = plan(tile, 1, port);
+    p.label = 8000;
+    launch_queue.push_back(p);
+    wait_label(8000);
+    tag = label_tag[8000];
+    waited = 0;
+    while (!rb_valid[slice] && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!rb_valid[slice])
+      report($sformatf("the quad of wave %0d never reached rb%0d", tag, slice));
+    wait_cycles(delay);
+    if (other) begin
+      p = plan(fresh_tile(slice), 1, port);
+      p.label = 8001;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    p = plan(tile, 1, port);
+    p.tag = tag;
+    p.label = 8002;
+    launch_queue.push_back(p);
+    wait_label(8002, 200);
+    wait_cycles(8);
+    rb_force_low[slice] = 0;
+    if (other)
+      release_wave(8001, port);
+    wait_quiet(1000, "tag launched again with its quad on rbN");
+    label_tag.delete();
+  endtask
+
+  // TEST: FULL SLICES
+  int label_port[int];
+
+  function automatic bit label_launched(int label);
+    return label_tag.exists(label);
+  endfunction
+
+  // until the launch queue empties or no launch is taken for a while
+  task automatic wait_launches(input int idle_limit);
+    int idle;
+    int outstanding;
+    idle = 0;
+    outstanding = model.outstanding.size();
+    while ((launch_queue.size() > 0 || launch_presenting) && idle < idle_limit) begin
+      @(posedge clk);
+      if (model.outstanding.size() != outstanding) begin
+        outstanding = model.outstanding.size();
+        idle = 0;
+      end
+      else
+        idle++;
+    end
+  endtask
+
+  task automatic wait_ports_idle(input int limit);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = 0;
+      for (int p = 0; p < 4; p++)
+        if (port_queue[p].size() > 0 || port_presenting[p])
+          busy = 1;
+      if (busy) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    wait_cycles(20);
+  endtask
+
+  // held exports go to their ports as soon as their wave is launched
+  task automatic release_launched(input int first, input int count, input int limit);
+    int waited;
+    bit left;
+    waited = 0;
+    do begin
+      left = 0;
+      for (int label = first; label < first + count; label++)
+        if (label_port.exists(label)) begin
+          if (label_launched(label)) begin
+            release_wave(label, label_port[label]);
+            label_port.delete(label);
+          end
+          else
+            left = 1;
+        end
+      if (left) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (left && waited < limit);
+    if (left)
+      report($sformatf("waves %0d to %0d were not all launched within %0d cycles", first, first + count - 1, limit));
+  endtask
+
+  function automatic int launched_in(int first, int count);
+    int n;
+    n = 0;
+    for (int label = first; label < first + count; label++)
+      if (label_launched(label))
+        n++;
+    return n;
+  endfunction
+
+  // One tile takes every wave slot of the slice while rb_ready is low. The later waves export first and
+  // park, one list each. The first wave then fills the drain and the streaming queue and parks its last
+  // quad, and the lists drain one at a time as the tile advances.
+  task automatic full_slice_chain(input int slice);
+    localparam int FIRST = 7000;
+    launch_plan p;
+    int tile;
+    int taken;
+    tile = fresh_tile(slice);
+    rb_force_low[slice] = 1;
+    for (int i = 0; i < SLICE_WAVES; i++) begin
+      p = plan(tile, i == 0 ? 12 : 3 + i % 3, (slice + i) % 4);
+      p.label = FIRST + i;
+      p.hold = 1;
+      p.not_before = cycle + 3 * i;
+      launch_queue.push_back(p);
+      label_port[FIRST + i] = p.array;
+    end
+    wait_launches(150);
+    taken = launched_in(FIRST, SLICE_WAVES);
+    note($sformatf("slice %0d holds %0d waves of one tile", slice, model.slice_waves[slice]));
+    if (model.slice_waves[slice] < SLICE_WAVES - 2)
+      report($sformatf("slice %0d took only %0d waves with its rb_ready low, the case needs %0d",
+                       slice, model.slice_waves[slice], SLICE_WAVES - 2));
+    for (int i = taken - 1; i >= 1; i--) begin
+      release_wave(FIRST + i, label_port[FIRST + i]);
+      label_port.delete(FIRST + i);
+    end
+    wait_ports_idle(3000);
+    release_wave(FIRST, label_port[FIRST]);
+    label_port.delete(FIRST);
+    wait_ports_idle(300);
+    rb_force_low[slice] = 0;
+    release_launched(FIRST, SLICE_WAVES, 4000);
+    wait_quiet(4000, "one tile in every wave slot");
+    label_tag.delete();
+  endtask
+
+  // Twenty tiles fill the wave slots in random order while rb_ready is low, their exports come in random
+  // wave order, and then the slice drains with stalls while new waves take the slots that retire.
+  task automatic full_slice_tiles(input int slice);
+    localparam int FIRST = 7100;
+    localparam int TILES = 20;
+    launch_plan p;
+    int tiles [TILES];
+    int order [$];
+    int taken;
+    for (int t = 0; t < TILES; t++)
+      tiles[t] = fresh_tile(slice);
+    rb_force_low[slice] = 1;
+    for (int i = 0; i < SLICE_WAVES; i++) begin
+      p = plan(tiles[random_range(0, TILES - 1)], random_range(1, 5), random_range(0, 3));
+      p.label = FIRST + i;
+      p.hold = 1;
+      p.not_before = cycle + 2 * i;
+      launch_queue.push_back(p);
+      label_port[FIRST + i] = p.array;
+    end
+    wait_launches(150);
+    taken = launched_in(FIRST, SLICE_WAVES);
+    note($sformatf("slice %0d holds %0d waves of %0d tiles", slice, model.slice_waves[slice], TILES));
+    if (model.slice_waves[slice] < SLICE_WAVES - 2)
+      report($sformatf("slice %0d took only %0d waves with its rb_ready low, the case needs %0d",
+                       slice, model.slice_waves[slice], SLICE_WAVES - 2));
+    for (int i = 0; i < SLICE_WAVES; i++)
+      if (label_launched(FIRST + i))
+        order.push_back(FIRST + i);
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j;
+      int swap;
+      j = random_range(0, i);
+      swap = order[i];
+      order[i] = order[j];
+      order[j] = swap;
+    end
+    foreach (order[i]) begin
+      release_wave(order[i], label_port[order[i]]);
+      label_port.delete(order[i]);
+    end
+    wait_ports_idle(3000);
+    rb_stall_percent[slice] = 30;
+    rb_force_low[slice] = 0;
+    for (int i = 0; i < 60; i++) begin
+      p = plan(tiles[random_range(0, TILES - 1)], random_range(1, 6), random_range(0, 3), random_range(0, 30));
+      p.gap = random_range(0, 1);
+      launch_queue.push_back(p);
+    end
+    release_launched(FIRST, SLICE_WAVES, 4000);
+    wait_quiet(6000, "twenty tiles in every wave slot");
+    rb_stall_percent[slice] = 0;
+    label_tag.delete();
+  endtask
+
+  // Every quad slot of the slice is taken at once. A 1-quad wave heads one tile, and 16 more waves with
+  // 255 quads between them park behind it, so that no quad is read out and the head's quad takes the
+  // last free slot. Two rounds, so that every slot has been freed once before the second one needs it.
+  task automatic full_slice_quads(input int slice);
+    localparam int FIRST = 7200;
+    launch_plan p;
+    int tile;
+    for (int round = 0; round < 2; round++) begin
+      tile = fresh_tile(slice);
+      p = plan(tile, 1, slice);
+      p.label = FIRST;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      for (int i = 1; i <= 16; i++) begin
+        p = plan(tile, i == 1 ? 15 : 16, (slice + i) % 4);
+        p.not_before = cycle + 4 * i;
+        launch_queue.push_back(p);
+      end
+      wait_launches(150);
+      wait_ports_idle(1500);
+      note($sformatf("slice %0d has %0d quads reserved and %0d parked", slice, model.slice_reserved[slice],
+                     model.slice_pending[slice]));
+      if (model.slice_reserved[slice] != SLICE_QUADS || model.slice_pending[slice] != SLICE_QUADS - 1)
+        report($sformatf("slice %0d: the case needs every quad slot reserved and all but one parked", slice));
+      release_wave(FIRST, slice);
+      wait_quiet(3000, "every quad slot taken");
+      label_tag.delete();
+    end
+  endtask
+
+  task automatic full_slices();
+    for (int slice = 0; slice < 4; slice++) begin
+      full_slice_chain(slice);
+      full_slice_tiles(slice);
+      full_slice_quads(slice);
+    end
+  endtask
+
   task automatic test_order();
+    int reuses;
     for (int offset = 0; offset < 10; offset++)
       order_park_then_eligible(offset);
     reuse_newest = 1;
     order_tag_reuse_chain();
     reuse_newest = 0;
+    for (int slice = 0; slice < 4; slice++)
+      for (int quads = 5; quads <= 11; quads += 2)
+        order_queue_full(slice, quads);
+    for (int slice = 0; slice < 4; slice++)
+      order_queue_tail(slice);
+    reuses = reuse_next_cycle;
+    for (int slice = 0; slice < 4; slice++) begin
+      order_stale_record(slice, 0, 0);
+      order_stale_record(slice, 0, 1);
+    end
+    note($sformatf("%0d tags launched again in the cycle after launch_done with their quad on rbN", reuse_next_cycle - reuses));
+    if (reuse_next_cycle - reuses < 8)
+      report("a tag whose quad waited on rbN was not launched again in the cycle after its launch_done");
+    for (int slice = 0; slice < 4; slice++)
+      for (int delay = 1; delay < 4; delay++)
+        order_stale_record(slice, delay, 1);
     for (int offset = 0; offset < 16; offset++)
       order_notice_at_retire(offset);
     order_latency_under_launches();
     order_parked_against_stream();
-    order_park_and_unpark();
+    for (int slice = 0; slice < 4; slice++)
+      order_park_and_unpark(slice);
     print_head_latency();
   endtask
 
@@ -1416,6 +1805,7 @@ module export_unit_tb;
     freeze_and_fill(4'b0001, 4, 4, 80, 61, "4-quad waves");
     // 32 tile entries, and waves retired by quads read out ahead of rb2
     freeze_and_fill(4'b0100, 1, 40, 40, 32 + DRAIN_HELD, "one wave a tile");
+    full_slices();
     // parked first quads with random stalls
     for (int s = 0; s < 4; s++)
       rb_stall_percent[s] = 50;
@@ -1779,6 +2169,43 @@ module export_unit_tb;
     if (!launch_ready)
       report("launch_ready low after a write cut by a core reset");
 
+    // A completed access, or one cut by a core reset after its request went out and answered after the
+    // release, then a core reset that the bridge first sees around the next access's phases.
+    for (int round = 0; round < 8; round++) begin
+      int offset;
+      offset = round / 2;
+      if (round % 2 == 0)
+        apb_expect(REG_ID, ID_VALUE, "ID before a core reset");
+      else begin
+        fork
+          apb(0, REG_ID, 0, rdata, error);
+          begin
+            repeat (3) @(posedge pclk);
+            #1;
+            rst_n = 0;
+          end
+        join
+        if (!error && rdata !== ID_VALUE)
+          report($sformatf("ID read cut by a core reset returned 0x%08h without pslverr", rdata));
+        wait_cycles(6);
+        @(negedge clk);
+        rst_n = 1;
+        wait_cycles(120);
+      end
+      @(posedge pclk);
+      #1;
+      rst_n = 0;
+      repeat (offset) @(posedge pclk);
+      apb(0, REG_ID, 0, rdata, error);
+      if (!error)
+        report($sformatf("APB read during a core reset completed without pslverr (offset %0d)", offset));
+      wait_cycles(4);
+      @(negedge clk);
+      rst_n = 1;
+      wait_cycles(12);
+    end
+    apb_expect(REG_ID, ID_VALUE, "ID after the core resets around accesses");
+
     // an access in the first cycle after the core reset ends
     @(negedge clk);
     rst_n = 0;
@@ -1872,6 +2299,8 @@ module export_unit_tb;
     tap_step(1, 0, rdata[0]);
     tap_idle(1);
     check_idcode("after the TAP reset");
+    tap_reset_held(0);
+    tap_reset_held(1);
     wait_random_done();
 
     // presetn in mid-MBIST: the run goes on
@@ -1956,6 +2385,7 @@ module export_unit_tb;
       window_transfers[s] = 0;
       window_accepts[s] = 0;
       last_accept_edge[s] = -100;
+      earlier_accept_edge[s] = -100;
       launches_admitted[s] = 0;
       port_presenting[s] = 0;
     end
@@ -1966,8 +2396,8 @@ module export_unit_tb;
     void'(random_word());
     case (test_name)
       "workload": watchdog_cycles = 12000;
-      "mbist", "mbist_fault": watchdog_cycles = 30000;
-      "reset_core", "reset_side": watchdog_cycles = 60000;
+      "mbist", "mbist_fault": watchdog_cycles = 40000;
+      "order", "reset_core", "reset_side": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     $display("export_unit_tb: test %s seed %0d", test_name, seed);
