@@ -101,16 +101,22 @@ module unit_crossbar
   // GRANT
   // Requests come from the ports' holding registers only, so an export enters arbitration in the
   // cycle after its acceptance and no port pin reaches the arbiter. A port whose skid register is
-  // full goes first, because the export waiting there is delayed by every grant its port loses.
+  // full goes first, because the export waiting there is delayed by every grant its port loses. A port
+  // that lost the last cycle joins that first class too, so that two streaming ports with full skid
+  // registers cannot starve a third port's single export.
   logic [SLICES-1:0][PORTS-1:0] request;
   logic [SLICES-1:0][PORTS-1:0] urgent;
   logic [SLICES-1:0][PORTS-1:0] contender;
+  logic [PORTS-1:0]             requesting;
+  logic [PORTS-1:0]             waited;          // requested last cycle and lost
 
   always_comb begin
+    requesting = '0;
     for (int s = 0; s < SLICES; s++) begin
       for (int p = 0; p < PORTS; p++) begin
         request[s][p] = hold_valid[p] && (hold_tile[p][1:0] == s[1:0]) && record_ready[p];
-        urgent[s][p] = request[s][p] && skid_full[p];
+        urgent[s][p] = request[s][p] && (skid_full[p] || waited[p]);
+        requesting[p] = requesting[p] | request[s][p];
       end
       contender[s] = (|urgent[s]) ? urgent[s] : request[s];
       grant[s] = '0;
@@ -152,6 +158,13 @@ module unit_crossbar
   end
 
   // REGISTERS
+  always_ff @(posedge clk) begin
+    if (reset)
+      waited <= '0;
+    else
+      waited <= requesting & ~hold_grant;
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       last_port <= '0;
