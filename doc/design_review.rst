@@ -60,10 +60,15 @@ First review
      - serious
      - All four ports sent to slice 0. The eligible quad on port 0 sat behind an ungranted export in a
        two-entry skid buffer and was granted 7 cycles after acceptance, 15 to 16 cycles in all.
-     - One holding register per port, with ``expN_ready`` high when it is empty or granted. The wait is at
-       most three grants and one pair-conflict cycle. The read data and drain output registers are one, so
-       the path is 7 cycles, 11 at worst.
-     - ``hotspot``: four ports on one slice, longest head latency 10 cycles against 12.
+     - Grants and lookups act only on each port's holding register. A skid register behind it takes an
+       export that arrives while the held one waits, and a port with a full skid register is granted
+       first. ``expN_ready`` is a register. The read data and drain output registers are one, so the path
+       is 7 cycles uncontended. Open: an export in the skid register waits behind its port's held export,
+       so the old worst case of 11 cycles no longer holds by construction, and no bound of 12 is proven
+       for it. The skid priority alone held back a port's single export while two other ports streamed
+       into its slice; a port that lost the last grant now joins the first class.
+     - ``hotspot``: four ports on one slice; longest head latency over all runs 11 cycles (commit eb45b6d).
+       No bench run streams two ports into a slice against a third port's single export yet.
    * - R5
      - serious
      - Quads q0 and q1 of wave W+1 parked, then W+1 became eligible and q2 and q3 streamed past them. q3
@@ -123,28 +128,29 @@ First review
      - The descriptor SRAM sits north of a bank pair, so the row is about 175 um against an outline of
        about 189 um at 33,000 cells. This holds down to about 22,700 cells, with narrower channels or
        stacked pairs below that.
-     - The floorplan check (outline width against the macro row and halos) and the placed slice, whose
-       core is about 185 x 116 um.
+     - The floorplan check (outline width against the macro row and halos), and the placed slice and the
+       placed unit. The slice's core is about 185 x 116 um.
    * - R12
      - serious
      - The drains crossed the strip through wires only, and slice ports went straight to flops. A buffer is
        needed at every port that switches, so 1,184 top ports failed.
      - Every port has a buffer at both levels.
-     - The port buffers that the flow inserts, and the electrical check of the sign-off run at both
-       levels. That check has not yet run on a routed layout.
+     - The electrical check of the slice's sign-off run, which passed on the routed slice after the repair
+       of the ``scan_en`` tree. The top's has not yet run.
    * - R13
      - minor
      - The slice boundary shares (0.4 ns in, 0.6 ns out) used the whole period and left nothing for
        uncertainty, setup or OCV.
      - 0.30 ns inside and 0.55 ns outside. For ``rb_*``, 0.30 ns in the slice, 0.15 ns for the strip and
        0.40 ns outside. 0.15 ns is left.
-     - Flat timing across the hierarchy. The script is not written yet.
+     - Flat timing across the hierarchy.
    * - R14
      - minor
      - The drains used M7 in the strip, where M7 is allowed only over the slices.
      - The drains use M5.
-     - The layer checks of the floorplan check: signal and clock layers, pin layers, and no signal wire on
-       the power layers.
+     - The routing-layer check of the floorplan check, which tests the signal, clock and pin layers of each
+       level and that no signal wire is on the power layers. It does not test which layer the drains use
+       in the strip.
    * - R15
      - minor
      - The 8-bit broadcast MBIST address aliases in the 64-word banks. Address 64 reads the 1 written at

@@ -18,7 +18,7 @@ Conventions
 Top ports
 ---------
 
-N is 0 to 3. C is ``UNIT_SCAN_CHAINS`` (37).
+N is 0 to 3. C is ``UNIT_SCAN_CHAINS`` (42).
 
 .. list-table::
    :header-rows: 1
@@ -159,10 +159,12 @@ A launch that breaks a rule is accepted and handled as follows:
 Exports
 -------
 
-Each ingress port holds one export. ``expN_ready`` is high when the holding register is empty or its export
-moves on in that cycle, so a port accepts one export per cycle when its slice keeps up. The holding
-register's state and its grant are both flops, so the ready is one gate after a register. It is low in core
-reset and while MBIST owns the memories.
+Each ingress port holds up to two exports, one in its holding register and one in a skid register.
+``expN_ready`` is a register. It is high in a cycle when, in the cycle before, the holding register was
+empty or its export moved on, so a port accepts one export per cycle when its slice keeps up. An export
+accepted while the held one waits for its grant goes into the skid register, and ``expN_ready`` then stays
+low until the held export has moved on. ``expN_ready`` is low in core reset and while MBIST owns the
+memories.
 
 An export is matched to its wave by tag, through the wave table copy of its port (ports 0 and 1 share one
 copy, 2 and 3 the other). It is dropped when the tag has no admitted wave in that copy, or when its tile
@@ -207,7 +209,9 @@ drain).
 Head latency is counted for an export whose wave is eligible when it is accepted: every earlier wave of
 its tile has drained, every earlier quad of its wave has left, and the slice's drain holds no other quad.
 With ``rbN_ready`` high from the acceptance on, such an export transfers on ``rbN`` at most 12 cycles
-after the edge that accepted it (7 without contention at the ingress).
+after the edge that accepted it, and 7 cycles after it without contention at the ingress. Contention at the
+ingress includes exports of other ports for the same slice, a lookup of the other port that shares the
+wave table copy, and an earlier export of the same port that has not yet been granted.
 
 Resets
 ------
@@ -219,12 +223,13 @@ Resets
      - during the reset
      - after release
    * - ``rst_n`` (core)
-     - ``expN_ready``, ``launch_ready``, ``rbN_valid``, ``launch_done_valid`` are low from the moment
-       ``rst_n`` falls, with no edge needed. Waves, slots, counters, errors and ``CTRL`` return to reset
-       values. APB accesses complete with ``pslverr`` and do nothing. The TAP reads MBIST as not done. A
-       running MBIST stops, and its result reads aborted.
-     - Released through a two-flop synchronizer. ``launch_ready`` and ``expN_ready`` rise at the 4th rising
-       edge of ``clk`` after ``rst_n`` rises. A transfer presented from the first cycle after release is
+     - ``expN_ready``, ``launch_ready``, ``rbN_valid``, ``launch_done_valid`` are low from at most 2 ns (two
+       core periods) after ``rst_n`` falls, with no edge needed. A transfer at an edge inside those 2 ns may
+       or may not take place, and an export or launch taken then is cleared by the reset. Waves, slots,
+       counters, errors and ``CTRL`` return to reset values. APB accesses complete with ``pslverr`` and do
+       nothing. The TAP reads MBIST as not done. A running MBIST stops, and its result reads aborted.
+     - Released through a two-flop synchronizer. ``launch_ready`` and ``expN_ready`` are first sampled
+       high at the 4th rising edge of ``clk`` after ``rst_n`` rises, so a transfer can happen at that edge. A transfer presented from the first cycle after release is
        taken when ready rises. Nothing that was requested before the reset is carried out afterwards.
    * - ``presetn`` (APB)
      - ``pready`` is low. The core keeps running.
@@ -367,7 +372,7 @@ Scan
 In scan shift ``test_mode`` and ``scan_en`` are high and ``clk`` runs at 100 MHz. ``test_mode`` holds the
 core reset synchronizer transparent. Every ``clk`` flop is on a chain, and every chain of the unit is within
 10% of every other in length. Chains ``scan_in[8N+7:8N]`` to ``scan_out[8N+7:8N]`` run through slice N, and
-chains 32 to 36 through the top's own logic. The ``pclk`` bridge, the TAP and the reset synchronizers are not
+chains 32 to 41 through the top's own logic. The ``pclk`` bridge, the TAP and the reset synchronizers are not
 scanned. ``scan_out`` holds 0 in function and MBIST.
 
 Shared resources
@@ -379,7 +384,8 @@ Shared resources
    * - requests that meet
      - outcome
    * - several ports with exports for one slice
-     - round-robin grant per slice; order between ports is free, order within a port is kept
+     - round-robin grant per slice among the ports' held exports, and a port with an export in its skid
+       register goes first; order between ports is free, order within a port is kept
    * - both ports of a copy need a wave table lookup in one cycle
      - one waits a cycle
    * - a lookup and an admitted record on one wave table copy

@@ -62,7 +62,9 @@ everything already admitted:
 - free tile entries, which the slice reports on ``note_room``.
 
 The held launch is counted against every slice and both copies, because its fields never feed the ready.
-The top counts wave slots, quad slots and queue entries itself. Tile entries live in the slice.
+The top counts wave slots, quad slots and queue entries itself. Tile entries live in the slice. The next value
+of ``launch_ready`` is computed from registered state for both outcomes of the launch handshake, and the
+accept only selects one of them, so ``launch_valid`` passes a single select on its way to the flop.
 
 On admission the tracker:
 
@@ -85,16 +87,20 @@ beyond the wave's count has no slot and is discarded as surplus.
 Ingress and wave table
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each ingress port holds one export. Ports 0 and 1 look tags up in ``u_wave_table0``, ports 2 and 3 in
-``u_wave_table1``. Each port keeps the last record it read. A port looks up whenever its kept record is
-invalid or holds another tag (model decision M3). The record gives the quad its wave slot, which travels
-with the quad to the slice. A quad is marked ``drop`` when its tag has no valid bit in the copy or its tile
-differs from the record. A dropped quad carries slot 0, and the slice discards it at its input and counts
-it.
+The export pins of a port load only its holding register and a skid register, so a port holds up to two
+exports. Grants and lookups are decided in their own cycle from the holding registers, and an export enters
+arbitration in the cycle after its acceptance. ``expN_ready`` is a flop, set for the next cycle when the
+holding register is empty or its export moves on, and gated with the core reset and with MBIST ownership of
+the memories. An export accepted while the held one loses its arbitration waits in the skid register, and
+the port is then not ready until the holding register has emptied. No slice's ready reaches ``expN_ready``
+across the strip.
 
-The grant and the lookup that act in a cycle are chosen in the cycle before and held in flops. The memory
-address therefore comes from a register, and ``expN_ready`` is one gate after a register (an empty holding
-register, or a grant in this cycle). No slice's ready reaches it across the strip.
+Ports 0 and 1 look tags up in ``u_wave_table0``, ports 2 and 3 in ``u_wave_table1``, and the address comes
+from a holding register through the lookup select. Each port keeps the last record it read. A port looks up
+whenever its kept record is invalid or holds another tag (model decision M3). The record gives the quad its
+wave slot, which travels with the quad to the slice. A quad is marked ``drop`` when its tag has no valid bit
+in the copy or its tile differs from the record. A dropped quad carries slot 0, and the slice discards it at
+its input and counts it.
 
 Lookups win over writes. An admitted record waits in a three-entry write buffer, which every returning
 lookup also searches, newest entry first, so that an export presented in the cycle after its launch finds
@@ -111,9 +117,11 @@ nothing that the SRAM still holds after a reset or an MBIST run can match an exp
 Crossbar
 ~~~~~~~~
 
-The crossbar steers by ``tile[1:0]``. Each slice has its own round-robin arbiter over the four ports, so a
-held export waits at most three grants. One lookup per copy fits in a cycle, and when both ports of a pair
-need one, they take turns. The crossbar output register sits at the center of the strip. It carries color,
+The crossbar steers by ``tile[1:0]``. Each slice has its own round-robin arbiter over the held exports of
+the four ports. A port whose skid register is full goes first, because the export waiting there is delayed
+by every grant its port loses. A port that requested and lost in the previous cycle joins that first class,
+so that two ports streaming into one slice cannot hold back a third port's single export. One lookup per copy fits in a cycle, and when both ports of a pair need one,
+they take turns. The crossbar output register sits at the center of the strip. It carries color,
 mask, wave slot and drop (280 bits), because the slice takes wave and tile for ``rb_*`` from its own wave
 state.
 
@@ -210,7 +218,8 @@ edge that accepts it at ``expN``:
      - export accepted into the port's holding register
      - top
    * - 1
-     - wave table copy reads the tag (or the kept record is used), crossbar arbitration starts
+     - export granted from the holding register into its slice's lane, and the wave table copy reads the
+       tag unless the kept record serves
      - top
    * - 2
      - crossbar output register at the center
@@ -231,9 +240,26 @@ edge that accepts it at ``expN``:
      - transfer on ``rbN``, through the port buffers and the strip's buffers only
      - top
 
-Contention at the ingress adds at most three grants and one cycle of pair conflict, so the worst case is
-11 cycles against the bound of 12. The bank write and read are inside this count, so pipelining cannot buy
-slack on the path. The tile order loop and the stream decision must fit between edges 3 and 4.
+The bank write and read are inside this count, so pipelining cannot buy slack on the path. The tile order
+loop and the stream decision must fit between edges 3 and 4.
+
+Contention at the ingress is any other export that the eligible one waits for: exports of other ports for
+the same slice, a lookup of the other port of the pair, and an earlier export of the same port that has not
+yet been granted. The held export waits for its slice's round robin and its turn at the wave table. An
+export in the skid register first waits for its port's held export to be granted and then waits again as
+the held export. The earlier count of three grants and one pair-conflict cycle (11 cycles) therefore no
+longer bounds the worst case by construction.
+
+This is an open weakness. The longest head latency that the bench has measured is 11 cycles over all twelve
+runs at commit eb45b6d (12 in ``+test=hotspot`` before the arbitration change below), and no proof exists that
+an export waiting in the skid register meets 12.
+
+The priority of a full skid register alone worked against a port with one export. In a simulation of the four
+ingress ports and the crossbar by themselves (lookups always granted, ``in_ready`` high), two ports that
+presented an export for slice 0 in every cycle kept a third port's single export for slice 0 from being
+granted for 300 cycles. With the losing port joining the first class, the same simulation grants it two cycles
+after acceptance. That simulation is not part of the repository, and the testbench has no run with this
+pattern yet.
 
 Memories and their access schedule
 ----------------------------------
@@ -310,10 +336,10 @@ Streaming quads do not touch it, which is why in-order traffic runs at one quad 
      - ``WAVES_PER_SLICE`` x Q / L per slice
      - wave slots
 
-The figure of four quads a cycle also needs the four ports to address four different slices in a cycle. A
-port holds one export, so a port whose export lost its slice's arbitration waits with it. With each quad's
-slice drawn at random, head-of-line blocking lowers a 4 x 4 input-queued switch to about 0.66 per port at
-saturation, 2.6 quads a cycle.
+The figure of four quads a cycle also needs the four ports to address four different slices in a cycle. Grants
+act only on a port's held export, so a port whose held export lost its slice's arbitration waits with it. With
+each quad's slice drawn at random, head-of-line blocking lowers a 4 x 4 input-queued switch to about 0.66 per
+port at saturation, 2.6 quads a cycle.
 
 **Measured rates.** The sustained workload that measures the rate and gives the activity for power is the
 bench's workload run. It uses waves of 8 quads, each exported through its own array's port. Ports 0 and 2
@@ -348,7 +374,7 @@ parked in-order traffic would fall to half a quad a cycle, so the rate also show
      - about Q, below 4
    * - longest head latency over all twelve runs
      - ``+test=hotspot``, four ports on one slice
-     - 10 cycles
+     - 12 cycles
      - at most 12
 
 Sizing
@@ -427,8 +453,10 @@ The core uses synchronous resets because the kit's scan flops have none of their
 ``rst_n`` pin is the synchronized core reset (active low, synchronous), and its fan-out is timed as an
 ordinary ``clk`` path. Each reset must be held low for at least four cycles of its own clock, with that
 clock running. The core reset synchronizer asserts its output as soon as ``rst_n`` falls, and the top
-gates ``expN_ready``, ``launch_ready``, ``rbN_valid`` and ``launch_done_valid`` with it, so no port takes or
-offers a transfer at any edge while ``rst_n`` is low.
+gates ``expN_ready``, ``launch_ready``, ``rbN_valid`` and ``launch_done_valid`` with that output at once.
+The delay is in the wires from the west edge, where ``rst_n`` enters, to the ports across the unit. The
+constraints bound it at two core periods, so every port stops taking and offering transfers within 2 ns of
+``rst_n`` falling.
 
 Each domain's reset acts alone. The outcomes at the ports are listed in *Export ordering unit: interface*
 (Resets), and inside the unit they are these:
@@ -619,37 +647,50 @@ model must set that macro's fail bit alone.
 Scan
 ~~~~
 
-Every ``clk`` flop is a scan flop on the ``clk`` tree. Each slice has 8 chains and the top 5 of its own, 37
-in all, stitched after synthesis. Chains stay within one level, and the top routes each slice's chains to
-ports of its own. The notes on scan chain layout ask for balanced chains, all within 10% of each other, and
-for every chain to stay in one clock domain (*Logic BIST architecture*, section 2.2).
+Every ``clk`` flop is a scan flop on the ``clk`` tree. Each slice has 8 chains and the top 10 of its own
+(``TOP_SCAN_CHAINS``), 42 in all. Slice N's chains are bits 8N to 8N+7 of ``scan_in`` and ``scan_out``, and
+the top's own chains are bits 32 to 41. Chains stay within one level, and the top routes each slice's
+chains to ports of its own. The notes on scan chain layout ask for balanced chains, all within 10% of each
+other, and for every chain to stay in one clock domain (*Logic BIST architecture*, section 2.2).
 
 Balance across the levels sets a ratio of flops. With F the scanned flops of a slice and T those of the
-top, chain lengths are F / 8 and T / 5, and they are within 10% of each other only when T is between 0.57 F
-and 0.69 F. At the 6,700 registers of the flow's slice (about 840 a chain) the top needs 3,820 to 4,620.
-If the top falls outside this range, we change the split of chains in ``export_pkg``.
+top, chain lengths are F / 8 and T / 10, and they are within 10% of each other only when T is between
+1.14 F and 1.38 F. At the 6,700 registers of the flow's slice the top needs 7,610 to 9,210, and it has
+8,575 with the skid registers. If the top falls outside this range, we change the split of chains in
+``export_pkg``.
 
-Not scanned, about 200 flops:
+The chains are stitched by location after the first global placement of each level, and the floorplan
+check walks every chain. They are 837 to 858 flops long, a spread of 2.5%. The scan shift simulation
+passed on every chain of the placed and of the routed slice, and of the unit with the placed top. It
+failed, as it should, on a netlist with one chain cut.
+
+Not scanned, 112 flops of the top:
 
 .. list-table::
    :header-rows: 1
 
    * - logic
      - clock
+     - flops
      - reason
-   * - ``pclk`` side of the APB bridge, with its reset synchronizer
+   * - ``pclk`` side of the APB bridge
      - ``pclk``
+     - 59
      - another clock, and a chain of its own could not be balanced with the core chains
    * - TAP, instruction and data registers, MBIST start bit, status synchronizers
      - ``tck``
+     - 49
      - as above, and cleared directly by ``trst_n``
-   * - core reset synchronizer
-     - ``clk``
+   * - core and APB reset synchronizers
+     - ``clk``, ``pclk``
+     - 4
      - asynchronous assertion, bypassed in shift
 
 The ``clk``-side stages of the crossings are scan flops, but no chain ends on a synchronizer's first stage,
 so that ``scan_out`` is never driven from a possibly metastable flop. ``scan_en`` has a buffer tree of its
-own. The RTL ties ``scan_out`` to 0 until the chains are stitched.
+own. Each chain end is ANDed with ``test_mode`` at the top (in the RTL for the slices' chains, at the
+stitch for the top's own), so ``scan_out`` is 0 in function and MBIST. Without the gate a slice's chain end
+would cross about 750 um to the west edge inside the functional budget.
 
 Floorplan
 ---------
@@ -695,19 +736,24 @@ Unit
 ~~~~
 
 The four slices sit in a row along the south edge with plain channels of 12 um between them, and a strip
-of about 55 um runs along the north edge for the top's logic. At the slice outline above, the unit is
-about 792 x 173 um (4 x 189 + 3 x 12 um wide, 118 + 55 um high). The flow's unit outline is about
-807 x 177 um.
+of 75 um runs along the north edge for the top's logic. At the slice outline above, the unit is about
+792 x 193 um (4 x 189 + 3 x 12 um wide, 118 + 75 um high). With the flow's slice of about 186 x 117 um the
+unit's die is about 781 x 193 um.
+
+The strip was first planned at 55 um. Each wave table SRAM blocks M1 to M4 and stands in the strip, and at
+55 um it left about 13 um beside it for the crossbar's horizontal lanes. The top's global route overflowed
+there, where 2,814 nets must cross the strip beside a wave table against about 1,920 tracks. A trial with
+a 75 um strip routed with no overflow. The floorplan check holds the strip between 70 and 80 um.
 
 - The strip holds the top's 36,000 cells (about 6,000 um\ :sup:`2` at the slice's mean cell area) and the two
   wave table SRAMs (16.72 x 42.0 um each), so it is set by its wires and the macros' height, not by cell
-  area. It leaves about 6 um of halo above and below the SRAMs.
+  area. The SRAMs are centred in it, with about 16 um above and below each for the horizontal lanes.
 - The ingress ports and the crossbar sit at the center of the strip, the wave table SRAMs and the tracker
   beside them, and APB, TAP and MBIST controller at the west end.
 - On the north edge the ``exp*`` pins sit at the center, each ``rbN_*`` group straight above slice N's
   ``rb_*`` pins, and ``launch_*`` beside the ingress. APB, JTAG, scan and resets are on the west edge.
 - The crossbar outputs run horizontally in the strip on M4 and M6, about 600 wires on each side of the
-  center. The drains cross the strip vertically on M5, about 55 um, with a buffer at each port and no
+  center. The drains cross the strip vertically on M5, about 75 um, with a buffer at each port and no
   register.
 - Top signals use M1 to M7, with M7 only over the slices. M8 and M9 carry power only.
 
@@ -720,6 +766,10 @@ do the gating, and no latches.
 - ``clk`` enters at the center of the north edge. The top's tree drives its own flops and the four slice
   clock pins, balanced against the slice's insertion delay taken from the slice's timing view, so that the
   paths between crossbar and slice see only the skew that flat timing confirms.
+- The memories' clock pins are taken off the net before the tree is built and hang on the register tree.
+  Each memory gets a buffer of its own beside its clock pin, fed from the net of the nearest leaf buffer,
+  so it is clocked at the registers' level. Left to the tree builder, the memories would get a tree of
+  their own, clocked well ahead of the registers.
 - ``pclk`` and ``tck`` enter on the west edge and drive small trees for the bridge and the TAP.
 - Scan shift uses ``clk`` at 100 MHz.
 
@@ -752,9 +802,12 @@ Timing exceptions, each with its reason:
 - Every path between two of the clocks has a maximum delay of one core period and no hold check. Each
   one ends in a synchronizer or in data held stable by a handshake, and the bound makes the held data
   settle before the synchronized level that qualifies it is seen.
-- ``rst_n``, ``presetn`` and ``trst_n`` have the same one-period bound and no hold check. The first two
-  only reach their reset synchronizers, which retime the release. ``trst_n`` is released with ``tms``
-  high, which keeps the TAP in Test-Logic-Reset whatever the first edge samples.
+- ``presetn`` and ``trst_n`` have the same one-period bound and no hold check. ``presetn`` only reaches
+  its reset synchronizer, which retimes the release. ``trst_n`` is released with ``tms`` high, which keeps
+  the TAP in Test-Logic-Reset whatever the first edge samples.
+- ``rst_n`` has no hold check and a bound of two core periods. It has no cycle relation to ``clk``, and
+  besides its synchronizer it reaches, through the synchronizer's output, the gates of the port handshakes
+  on the far side of the unit. The bound limits how long a port can still signal after ``rst_n`` falls.
 - ``test_mode`` and ``scan_en`` are held at 0 in ``func`` and ``mbist``, and ``test_mode`` at 1 in
   ``shift``.
 
@@ -766,10 +819,10 @@ supply pins are on M4. The slice's supply pins are its M6 straps.
 
 The top adds M8 and M9 straps over the whole unit, joined to the slices' M6 pins by via stacks through M7.
 VDD and VSS bumps form a checkerboard at 50 um pitch over the unit, fixed by the package, with VDD where the
-row and column indices add up to an even number. Over an outline of about 807 x 177 um that is 16 or 17
-columns of 3 or 4 bumps. M9 runs vertically, so a VDD and VSS pair of M9 straps runs under every bump
-column, and each bump lands as a set of feed points on its own rail's strap. A script reads the outline and
-the bump origin and writes the feed points.
+row and column indices add up to an even number. The grid is centred on the die, and over the flow's die
+of about 781 x 193 um it has 15 columns of 3 bumps. M9 runs vertically, so a VDD and VSS pair of M9 straps
+runs under every bump column, and each bump lands as a set of feed points on its own rail's strap. A
+script reads the outline and the bump origin and writes the feed points.
 
 Budgets
 -------
@@ -870,3 +923,36 @@ are idle at addresses 64 to 255. We expect the export workload to be the peak, b
 294-bit data paths every cycle while MBIST switches only the collars. Both powers are measured, and the IR
 analysis uses the higher. Until then the peak is not known, and every IR figure that rests on the SRAM
 estimates is an estimate too.
+
+Layout results
+--------------
+
+The slice has been taken through placement, clock tree, routing and the ECO stage to GDS, and through the
+sign-off run. It passed every check on its own items except mutants (24 of 30 caught, against at least
+85%), the memory fault run on its netlists and the run record. The top has been routed only in trials
+and has no sign-off figures yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice figure
+     - target
+     - sign-off run
+   * - setup slack, SS
+     - at least 0
+     - +62.6 ps
+   * - hold slack
+     - at least 0
+     - +10.5 ps
+   * - static IR drop
+     - 0.6% (the slice's share)
+     - 0.33%, fed over all of the slice's M6 pins (the top's straps are not modelled at this level)
+   * - DRC
+     - none beyond a stock block's
+     - 0
+   * - utilization
+     - 54%
+     - 56.3%
+   * - power on the workload run
+     -
+     - 42.5 mW
