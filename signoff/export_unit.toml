@@ -166,3 +166,18 @@ reason = "the top's own scan chains are stitched in the layout flow; the RTL tie
 # POWER
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "the registers are addressed by word, and the interface ignores paddr[1:0]"
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "no register has a writable bit above bit 4 (CTRL uses bits 1:0, CLEAR bit 0, ERROR bits 4:0), so write data above bit 4 is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["launch_array[0]"]
+reason = "a wave's record goes into the wave table copy of its pair of shader arrays, chosen by launch_array[1]; the array within the pair is not needed because each copy serves both ports of its pair"
