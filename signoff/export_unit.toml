@@ -1,4 +1,6 @@
-include = "signoff/export_unit.limits.toml"
+# The bump feed points come from the power grid stage (flow/bump_feeds.tcl); the rebuilt check holds the
+# committed copy to the one the flow writes.
+include = ["signoff/export_unit.limits.toml", "signoff/export_unit.sources.toml"]
 design = "designs/export_unit.json"
 
 [files]
@@ -181,3 +183,7 @@ reason = "no register has a writable bit above bit 4 (CTRL uses bits 1:0, CLEAR 
 what = "unread_input"
 names = ["launch_array[0]"]
 reason = "a wave's record goes into the wave table copy of its pair of shader arrays, chosen by launch_array[1]; the array within the pair is not needed because each copy serves both ports of its pair"
+
+[[rebuilt]]
+committed = "signoff/export_unit.sources.toml"
+built = "build/export_unit/power_sources.toml"
