@@ -1,0 +1,166 @@
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at the slow corner (SS, 0.63 V, 100 C)
+in function mode unless the row says otherwise, with 5% derates (10% on the memories) and 30 ps setup
+uncertainty; hold is at the fast corner. The memories have only a typical timing view, so every slack
+through them is an estimate. Records of the runs that decided something are in the files named in the last
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - sizing 48/64/96
+     - f62b4e6
+     - slice
+     - synthesis
+     - +1 / +6 / 0 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 10,255 / 10,917 / 12,310
+     - sizing.rst
+   * - place-1
+     - e99a9fe
+     - slice (64 waves)
+     - placement
+     - +45.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 11,663 (synthesis)
+     - none
+   * - place-1
+     - e99a9fe
+     - top
+     - placement
+     - -261.8
+     - -900
+     - not run
+     - not run
+     - not run
+     - 5,310 (synthesis)
+     - top_input_paths.rst
+   * - place-2
+     - 3d6d6b0
+     - top
+     - placement
+     - -222.7
+     - -4,844.6
+     - not run
+     - not run
+     - not run
+     - 6,114 (synthesis)
+     - top_input_paths.rst
+   * - route-1
+     - a9a457f
+     - slice
+     - GDS
+     - +51.6
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 12,043 (cells)
+     - slice_signoff.rst
+   * - signoff-1
+     - a9a457f
+     - slice
+     - whole sign-off run
+     - slew on the scan_en tree
+     -
+     -
+     -
+     -
+     -
+     - slice_signoff.rst
+   * - signoff-2
+     - a9a457f
+     - slice
+     - whole sign-off run
+     - +62.6
+     - 0
+     - +10.5
+     - none
+     - 0
+     - 21,360 (core)
+     - slice_signoff.rst
+   * - grt-1
+     - 33c953b
+     - top, 55 um strip
+     - global route, stopped
+     - -232.5 (clock tree)
+     - -5,048.4
+     - +10.0
+     - 2,814 nets over 1,920 tracks
+     - not run
+     - not run
+     - top_congestion.rst
+   * - route-tall
+     - 33c953b with a 75 um strip
+     - top
+     - GDS
+     - -63.6
+     - -1,270.8
+     - +12.7
+     - none
+     - 0 router violations
+     - not recorded
+     - top_congestion.rst
+   * - route-2
+     - f904ec1
+     - slice
+     - GDS
+     - +51.6
+     - 0
+     - +9.9
+     - none
+     - 0 router violations
+     - 12,043 (cells)
+     - none (same figures as route-1)
+   * - route-2
+     - f904ec1
+     - top, 75 um strip
+     - GDS
+     - +21.7
+     - 0
+     - +12.8
+     - none
+     - 0 router violations, 0 wiring faults
+     - 96,337 (64% of the core, slices counted as macros)
+     - top_congestion.rst
+   * - ci-1
+     - eb45b6d
+     - both
+     - CI on a clean clone: bench, mutants, slice flow to placement, proof, early checks
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 29 minutes; mutants pass at both levels
+   * - ci-2
+     - a5fd0d4
+     - both
+     - CI on a clean clone, function checks beside the flow
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 15.5 minutes
