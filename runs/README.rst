@@ -164,3 +164,14 @@ column.
      -
      -
      - 8 passed, 0 failed in 15.5 minutes
+   * - signoff-top-1
+     - f904ec1
+     - top
+     - whole sign-off run, recorded before its timing and power checks
+     - not reached
+     -
+     -
+     -
+     - 0 beyond the stock rules (316 windows)
+     -
+     - top_signoff.rst

@@ -15,9 +15,12 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/design_review.rst](doc/design_review.rst).
 
 **Status: not signed off.** The slice passed every check of a whole sign-off run (run signoff-2) except its memory fault run on
-the netlists, which the memory models then fixed, and its record of figures; mutants now pass too. The top is
-routed with positive setup and hold, and its first whole sign-off run is recorded in
-[runs/README.rst](runs/README.rst). Open items, each with its figure and reason, are in
+the netlists, which the memory models then fixed, and its record of figures; mutants now pass too. The top
+([picture](runs/export_unit_layout.png)) is routed with positive setup and hold in the flow; its first whole
+sign-off run passed equivalence, the netlist checks, gate simulation, LVS, placement and DRC on their own items
+before it was recorded without its timing, power and IR checks ([runs/top_signoff.rst](runs/top_signoff.rst)).
+That layout predates the last arbitration change in the crossbar, so the top must be rebuilt before its next
+run. Open items, each with its figure and reason, are in
 [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 ## Targets and results
@@ -38,9 +41,9 @@ memory is an estimate) and 30 ps setup uncertainty; hold is at the fast corner w
 | channels between slices at most 12 um | | 11.93 um | floorplan check, f904ec1 |
 | signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, f904ec1 |
 | scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%) | floorplan check, f904ec1 |
-| static IR at most 0.6% (slice) and 1.8% (top) of the 3% at 1.25 x peak | 0.33% at the workload's power, fed over all M6 pins (estimate) | not yet measured at the bumps | slice signoff-2 |
+| static IR at most 0.6% (slice) and 1.8% (top) of the 3% at 1.25 x peak | 0.33% at the workload's power, fed over all M6 pins, not scaled by 1.25 (estimate) | not yet measured at the bumps | slice signoff-2 |
 | MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, f904ec1 layout |
-| DRC and LVS | 0 markers beyond the stock rules, LVS clean | in the first whole run | slice signoff-2 |
+| DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows, LVS clean | slice signoff-2 a9a457f; signoff-top-1 f904ec1 |
 | router violations | 0 | 0 | route-2 f904ec1 |
 | mutants (26 of 30, 14 of 20 in control) | pass | pass | CI's function runs, eb45b6d |
 | coverage 90% of lines and branches | 100% / 100% | 98.5% / 94.9%; coverage passes in the top's whole run | bench at 24fa5d7; top whole run at f904ec1 |
