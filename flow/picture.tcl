@@ -7,7 +7,11 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
 if {[info exists ::env(SLICE_LEF)]} {
   read_lef $::env(SLICE_LEF)
 }
-read_def $::env(OUT_DIR)/placed.def
+set stage placed
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $::env(OUT_DIR)/$stage.def
 
 # Supply nets and the lower layers would hide the cells.
 set options {}
@@ -18,4 +22,4 @@ foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die dx] / double([[ord::get_db_block] getDefUnits])}]
 set resolution [expr {max($die_width / 4000.0, 0.12)}]
-save_image -resolution $resolution {*}$options $::env(OUT_DIR)/placed.png
+save_image -resolution $resolution {*}$options $::env(OUT_DIR)/$stage.png
