@@ -11,24 +11,7 @@ module fakeram_256x64 (
   logic [63:0] memory [256];
   string instance_name;
 
-  // A netlist keeps the wrapper's path as an escaped name and its flattening may prefix it again, so the
-  // path is compared without backslashes, spaces and the u_ of instance names.
-  function automatic string plain_path(string raw);
-    string result;
-    result = "";
-    for (int i = 0; i < raw.len(); i++) begin
-      if (raw[i] == "\\" || raw[i] == " ")
-        continue;
-      if (i + 1 < raw.len() && raw[i] == "u" && raw[i + 1] == "_" && (i == 0 || raw[i - 1] == "." || raw[i - 1] == "_" || raw[i - 1] == "\\")) begin
-        i++;
-        continue;
-      end
-      result = {result, raw.substr(i, i)};
-    end
-    return result;
-  endfunction
-
-  initial instance_name = plain_path($sformatf("%m"));
+  initial instance_name = macro_fault_pkg::plain_path($sformatf("%m"));
 
   // FAULT INJECTION
   // The bench names a macro by the tail of its instance path, for example u_slice2.u_bank1.u_macro.
@@ -37,7 +20,7 @@ module fakeram_256x64 (
     int offset;
     int position;
     logic [63:0] result;
-    path = plain_path(macro_fault_pkg::fault_path);
+    path = macro_fault_pkg::plain_path(macro_fault_pkg::fault_path);
     position = macro_fault_pkg::fault_bit;
     result = word;
     if (path.len() == 0 || path.len() > instance_name.len() || position < 0 || position >= 64)
