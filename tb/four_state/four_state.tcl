@@ -14,18 +14,7 @@ if {$out eq "" || [llength $rtl] == 0 || ![info exists env(OWN_SIM)]} {
 set tests {reset_core reset_side}
 file mkdir $out
 
-proc read_file {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc write_file {path text} {
-  set channel [open $path w]
-  puts -nonewline $channel $text
-  close $channel
-}
+source [file join [file dirname [info script]] .. file_io.tcl]
 
 proc fail {text} {
   puts "four state: $text"

@@ -9,18 +9,7 @@ set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs
 set cell_dir $flow_home/platforms/asap7/verilog/stdcell
 file mkdir $out/cells
 
-proc read_file {path} {
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
-proc write_file {path text} {
-  set channel [open $path w]
-  puts -nonewline $channel $text
-  close $channel
-}
+source [file join [file dirname [info script]] .. file_io.tcl]
 
 # The L and SL copies leave out the user primitives, which the R copy already defines.
 proc drop_primitives {text} {
