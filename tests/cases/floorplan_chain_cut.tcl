@@ -2,23 +2,7 @@
 # One flop in the middle of chain 3 reads its own output instead of the flop before it.
 set block [ord::get_db_block]
 
-proc next_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set found [next_flop [[$inst findITerm Y] getNet]]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] chain_walk.tcl]
 
 set flop [next_flop [[$block findBTerm {scan_in[3]}] getNet]]
 for {set index 0} {$index < 500} {incr index} {

@@ -2,23 +2,7 @@
 # Chain 0 skips 200 of its flops, which are left looping on themselves.
 set block [ord::get_db_block]
 
-proc next_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      return [$iterm getInst]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      set found [next_flop [[$inst findITerm Y] getNet]]
-      if {$found ne ""} {
-        return $found
-      }
-    }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] chain_walk.tcl]
 
 set chain [list [next_flop [[$block findBTerm {scan_in[0]}] getNet]]]
 while {[llength $chain] < 400} {
