@@ -3,6 +3,8 @@ PNR := laypnr
 EQCHECK := eqcheck
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
+# Layout steps that are the layout tool's own commands.
+PNR_STEPS_FILE := tools/pnr_steps.tcl
 
 # $(1) level
 define run_synth
@@ -20,7 +22,7 @@ endef
 define run_pnr
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(2) of $(1)"
-	@$($(1)_ENV) $(4) \
+	@$($(1)_ENV) PNR_STEPS=$(PNR_STEPS_FILE) $(4) \
 	  $(PNR) -exit -no_splash -threads 6 -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)" $(BUILD)/$(1)/logs/$(2).log | head -20; exit 1; }
 	@grep -E "^(floorplan|scan swap|timing|stage):" $(BUILD)/$(1)/logs/$(2).log || true
@@ -29,7 +31,7 @@ endef
 # $(1) level, $(2) stage; the check's own cases give CHECK_CASE in $(3)
 define run_check
 	@mkdir -p $(BUILD)/$(1)/logs
-	@$($(1)_ENV) STAGE=$(2) $(3) \
+	@$($(1)_ENV) PNR_STEPS=$(PNR_STEPS_FILE) STAGE=$(2) $(3) \
 	  $(PNR) -exit -no_splash -threads 6 -log $(BUILD)/$(1)/logs/check_$(2).log flow/check_floorplan.tcl \
 	  > /dev/null 2>&1 && ok=1 || ok=0; \
 	  grep -E "^(PASS|FAIL|NOTE|floorplan check)|^Error|^\[ERROR" $(BUILD)/$(1)/logs/check_$(2).log; test $$ok = 1
@@ -70,7 +72,7 @@ PNR_THREADS := 8
 define run_closing
 	@mkdir -p $(BUILD)/$(1)/logs
 	@echo "$(2) of $(1)"
-	@$($(1)_ENV) PNR_THREADS=$(PNR_THREADS) $(4) \
+	@$($(1)_ENV) PNR_THREADS=$(PNR_THREADS) PNR_STEPS=$(PNR_STEPS_FILE) $(4) \
 	  $(PNR) -exit -no_splash -threads $(PNR_THREADS) -log $(BUILD)/$(1)/logs/$(2).log $(3) > /dev/null 2>&1 \
 	  || { grep -E "^(Error|\[ERROR)" $(BUILD)/$(1)/logs/$(2).log | head -20; exit 1; }
 	@grep -E "^(stage|memory clock):" $(BUILD)/$(1)/logs/$(2).log | grep -v "_slow\|_fast" || true
