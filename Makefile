@@ -46,7 +46,7 @@ FORCE:
 # $(1) level, $(2) floorplan and grid flavour (slice or unit)
 define level_rules
 $(1)_SDC := constraints/$(1)_func.sdc
-$(1)_LAYOUT_INPUTS := $$($(1)_SDC) $$($(1)_VIEWS) flow/common.tcl flow/kit.tcl flow/settings.tcl
+$(1)_LAYOUT_INPUTS := $$($(1)_SDC) $$($(1)_VIEWS) flow/common.tcl flow/kit.tcl flow/settings.tcl $(PNR_STEPS_FILE)
 $(1)_ENV := DESIGN=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=constraints/$(1)_func.sdc \
   SCAN_STITCH_TCL=$(SCAN_STITCH_TCL) $$($(1)_LAYOUT_ENV)
 

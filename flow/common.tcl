@@ -1,5 +1,9 @@
 source flow/kit.tcl
 source flow/settings.tcl
+# Steps that the layout tool gives as its own commands (see tools/).
+if {[info exists ::env(PNR_STEPS)]} {
+  source $::env(PNR_STEPS)
+}
 
 set design $::env(DESIGN)
 set out $::env(OUT_DIR)

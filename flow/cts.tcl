@@ -83,7 +83,7 @@ foreach pin $memory_clocks {
 }
 global_connect
 detailed_placement
-repair_clock_tree -no_timing -max_skew $settings(clock_skew)
+balance_clock_tree $settings(clock_skew)
 
 # REPAIR
 # Port delays count from the mean register arrival, which exists only now.
@@ -96,7 +96,7 @@ repair_design
 repair_test_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $settings(setup_margin)
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_timing -hold -hold_margin $settings($design,hold_margin)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -11,7 +11,7 @@ global_connect
 check_placement -verbose
 set violations [router_violations $out/final_drc.rpt]
 puts "stage: $design final $violations router violations"
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "stage: $design final $faults wiring faults"
 
 # Database, DEF and netlist are written ahead of extraction, which drops the router's patches.
@@ -20,10 +20,9 @@ write_verilog -remove_cells [list $kit(tap_cell) {*}$settings(fill_cells)] $out/
 save_stage final
 
 # PARASITICS
-set_extraction_rules_file $kit(platform)/rcx_patterns.rules
-extract_parasitics
+extract_routed $kit(platform)/rcx_patterns.rules 0
 write_spef $out/final.spef
-extract_parasitics -for_timing
+extract_routed $kit(platform)/rcx_patterns.rules 1
 report_stage final
 
 # TEST NETS

@@ -17,7 +17,7 @@ global_route -start_incremental
 repair_design
 repair_test_nets
 repair_timing -setup -setup_margin $settings(setup_margin)
-repair_timing -hold -hold_margin $settings(hold_margin)
+repair_timing -hold -hold_margin $settings($design,hold_margin)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/grt_congestion.rpt

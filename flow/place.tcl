@@ -16,7 +16,7 @@ estimate_parasitics -placement
 report_design_area > $out/place_area.txt
 report_checks -path_delay max -group_path_count 20 -format end > $out/place_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $out/place_paths.txt
-report_failing_paths -format tsv -max_count 50 -file $out/place_failing.tsv
+write_failing_paths $out/place_failing.tsv 50
 
 # BLOCK VIEWS
 # A hardened level leaves its abstract and a slow-corner timing view for the level above.

@@ -16,6 +16,5 @@ puts "stage: $design route $violations router violations"
 save_stage route
 
 # TIMING ON THE ROUTES
-set_extraction_rules_file $kit(platform)/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_routed $kit(platform)/rcx_patterns.rules 1
 report_stage route

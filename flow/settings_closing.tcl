@@ -8,9 +8,12 @@ set settings(clock_cluster_diameter) 40
 set settings(memory_clock_buffer) BUFx12f_ASAP7_75t_L
 
 # REPAIR
-# Hold is aimed past zero because flat timing of a slice in the top reads a few ps worse than alone.
+# Hold is aimed past zero because flat timing of a slice in the top reads worse than the slice alone:
+# 14 ps worse on the memory address paths in mbist and shift at the fast corner (runs/own_checks.txt, flat
+# timing of the layouts of f904ec1 and a9a457f), so the slice keeps twice the top's margin.
 set settings(setup_margin) 10
-set settings(hold_margin) 10
+set settings(export_slice,hold_margin) 20
+set settings(export_unit,hold_margin) 10
 set settings(test_net_slew_margin) 15
 
 # ROUTING
@@ -19,7 +22,8 @@ set settings(route_time_limit) 3600
 
 # ECO
 set settings(eco_rounds) 4
-set settings(eco_hold_margin) 4
+set settings(export_slice,eco_hold_margin) 14
+set settings(export_unit,eco_hold_margin) 4
 
 # FILL
 set settings(fill_cells) {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
