@@ -883,8 +883,10 @@ the levels.
      - 0.40 ns (the render backend)
      - 0.85 ns
 
-The slice is constrained with 0.55 ns outside on every port, ``rb_*`` included (0.15 + 0.40). Flat timing
-checks the shares.
+The slice alone is held to its own share: every port delay in its constraints is 0.67 ns, the period less
+the 0.30 ns inside and the 30 ps of setup uncertainty, ``rb_*`` included. An earlier 0.55 ns (the outside
+share alone) left the slice 0.42 ns, and flat timing then found outputs to ``rbN_*`` 312 ps and ``rb_ready``
+318 ps inside the slice (runs/own_checks.txt). Flat timing checks the shares.
 
 SRAM power and peak workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
