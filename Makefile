@@ -106,7 +106,7 @@ endef
 # Each stage loads the last one's database and times function, shift and MBIST at the slow and fast
 # corners together. $(1) level
 define closing_rules
-$(1)_CLOSING_INPUTS := flow/corners.tcl flow/settings_closing.tcl constraints/$(1)_shift.sdc \
+$(1)_CLOSING_INPUTS := flow/corners.tcl flow/settings_closing.tcl flow/share_margins.tcl constraints/$(1)_shift.sdc \
   constraints/$(1)_mbist.sdc $$($(1)_LAYOUT_INPUTS)
 
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/cts.sum,$(BUILD)/$(1)/placed.odb flow/cts.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))

@@ -1,6 +1,7 @@
 # Stages from the clock tree on time setup at the slow corner and hold at the fast one, in one session.
 # The memories have one view, read into both corners; the slice's view is read per corner at the top.
 source flow/settings_closing.tcl
+source flow/share_margins.tcl
 
 proc read_kit_corners {} {
   global kit
@@ -29,9 +30,13 @@ proc read_modes {} {
   global kit design
   set_mode func
   read_constraints
+  tighten_strip_share
   foreach mode {shift mbist} {
     set_mode $mode
     read_sdc constraints/${design}_$mode.sdc
+    if {$mode eq "mbist"} {
+      tighten_strip_share
+    }
     define_scene ${mode}_slow -mode $mode -liberty [concat $kit(slow_libs) $kit(macro_libs) [slice_lib SLICE_LIB]]
     define_scene ${mode}_fast -mode $mode -liberty [concat $kit(fast_libs) $kit(macro_libs) [slice_lib SLICE_LIB_FAST]]
   }
