@@ -5,6 +5,7 @@ package export_model;
     logic [255:0] color;
     logic [15:0] mask;
     longint accepted;        // acceptance edge
+    int port;                // ingress port that accepted it
     bit head_sample;         // eligible at acceptance, slice drain empty, rb ready
     bit uncontended;         // no other export accepted on any port close by
   } quad_entry;
@@ -77,6 +78,9 @@ package export_model;
     int head_max_uncontended;
     int head_uncontended_samples;
     int quad_latency_max;
+    int port_latency_max[4];         // every quad, acceptance to transfer, by ingress port
+    int port_latency_quads[4];
+    int port_latency_late[4];        // over the 12-cycle head latency bound
     real residency_sum;
     longint residency_quads;
     real lifetime_sum;
@@ -93,7 +97,16 @@ package export_model;
       head_max_uncontended = 0;
       head_uncontended_samples = 0;
       quad_latency_max = 0;
+      clear_port_latency();
       clear_stats();
+    endfunction
+
+    function void clear_port_latency();
+      for (int p = 0; p < 4; p++) begin
+        port_latency_max[p] = 0;
+        port_latency_quads[p] = 0;
+        port_latency_late[p] = 0;
+      end
     endfunction
 
     function void clear_stats();
@@ -258,6 +271,7 @@ package export_model;
       entry.color = color;
       entry.mask = mask;
       entry.accepted = cycle;
+      entry.port = port;
       entry.head_sample = rb_ready && slice_pending_before[slice] == 0 && tile_order[tile][0] == wave;
       entry.uncontended = !contended;
       wave.accepted++;
@@ -378,6 +392,11 @@ package export_model;
       latency = int'(cycle - entry.accepted);
       if (latency > quad_latency_max)
         quad_latency_max = latency;
+      port_latency_quads[entry.port]++;
+      if (latency > port_latency_max[entry.port])
+        port_latency_max[entry.port] = latency;
+      if (latency > 12)
+        port_latency_late[entry.port]++;
       if (!entry.head_sample || last_ready_low[slice] >= entry.accepted)
         return;
       head_samples++;

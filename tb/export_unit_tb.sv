@@ -1853,8 +1853,103 @@ module export_unit_tb;
       if (wait_max[port] > 4)
         report($sformatf("port %0d waited %0d cycles for a grant (three grants and one lookup at most)",
                          port, wait_max[port]));
+    hotspot_third_port(0, 0, 2, 1);
+    hotspot_third_port(3, 1, 2, 3);
     hotspot_rate_small_waves();
     print_head_latency();
+  endtask
+
+  // Launches go into the queue in order of their earliest edge, because the queue is served in order.
+  function automatic void push_launch_by_time(launch_plan p);
+    int position;
+    position = launch_queue.size();
+    while (position > 0 && launch_queue[position - 1].not_before > p.not_before)
+      position--;
+    launch_queue.insert(position, p);
+  endfunction
+
+  // Two ports present an export for one slice in every cycle, and a third port offers a single export
+  // every 20 to 40 cycles. The slice's drain is never empty here, so the single exports do not count
+  // in the head latency figure and are held to its 12-cycle bound on their own.
+  task automatic hotspot_third_port(input int slice, input int stream_a, input int stream_b, input int single);
+    localparam int STRETCH = 440;
+    localparam int STREAM_WAVES = 18;
+    launch_plan p;
+    longint t0;
+    longint when;
+    int tile_a;
+    int tile_b;
+    int singles;
+    int stream_gaps;
+    int ready_low;
+    int errors_before;
+    string text;
+
+    // STREAM WAVES
+    // Each streaming port gets one 16-quad wave ahead of the one it sends, so that it never runs dry.
+    t0 = cycle + 40;
+    tile_a = fresh_tile(slice);
+    tile_b = fresh_tile(slice);
+    for (int k = 0; k < STREAM_WAVES; k++) begin
+      p = plan(tile_a, 16, stream_a);
+      p.not_before = cycle + 32 * (k == 0 ? 0 : k - 1);
+      push_launch_by_time(p);
+      p = plan(tile_b, 16, stream_b);
+      p.not_before = cycle + 32 * (k == 0 ? 0 : k - 1);
+      push_launch_by_time(p);
+    end
+
+    // SINGLE EXPORTS
+    singles = 0;
+    when = t0 + random_range(20, 40);
+    while (when < t0 + STRETCH - 20) begin
+      p = plan(fresh_tile(slice), 1, single);
+      p.sched = when;
+      p.not_before = when - 16;
+      push_launch_by_time(p);
+      singles++;
+      when += random_range(20, 40);
+    end
+
+    // STRETCH
+    errors_before = errors;
+    model.clear_port_latency();
+    clear_waits();
+    clear_window(t0, t0 + STRETCH);
+    stream_gaps = 0;
+    ready_low = 0;
+    while (cycle < t0)
+      @(posedge clk);
+    repeat (STRETCH) begin
+      @(posedge clk);
+      if (!exp_valid[stream_a] || !exp_valid[stream_b])
+        stream_gaps++;
+      if (!rb_ready[slice])
+        ready_low++;
+    end
+    wait_quiet(3000, "third port beside two streams");
+
+    // CHECKS
+    note($sformatf("STARVE port %0d on slice %0d beside streams on ports %0d and %0d: %0d exports, longest %0d cycles from acceptance to rb%0d, longest ready wait %0d; slice rate %0.3f",
+                   single, slice, stream_a, stream_b, model.port_latency_quads[single],
+                   model.port_latency_max[single], slice, wait_max[single], window_rate(slice)));
+    if (stream_gaps > 0)
+      report($sformatf("third port phase: ports %0d and %0d left %0d cycles without an export", stream_a,
+                       stream_b, stream_gaps));
+    if (ready_low > 0)
+      report($sformatf("third port phase: rb%0d_ready low in %0d cycles", slice, ready_low));
+    if (model.port_latency_quads[single] != singles)
+      report($sformatf("third port phase: %0d of %0d exports of port %0d reached rb%0d", model.port_latency_quads[single],
+                       singles, single, slice));
+    if (model.port_latency_late[single] > 0 || wait_max[single] > 0) begin
+      text = $sformatf("port %0d starved on slice %0d by streams on ports %0d and %0d: %0d of %0d exports over 12 cycles from acceptance to rb%0d (longest %0d), exp%0d_ready low for up to %0d cycles",
+                       single, slice, stream_a, stream_b, model.port_latency_late[single], singles, slice,
+                       model.port_latency_max[single], single, wait_max[single]);
+      report(text);
+      $error("%s", text);
+    end
+    else if (errors > errors_before)
+      $error("third port phase on slice %0d failed, see the errors above", slice);
   endtask
 
   // The workload pattern with 4-quad waves, which the wave table copies bound.
