@@ -1,7 +1,11 @@
 # The bump feed points come from the power grid stage (flow/bump_feeds.tcl); the rebuilt check holds the
 # committed copy to the one the flow writes.
-include = ["signoff/export_unit.limits.toml", "signoff/export_unit.sources.toml"]
+# IR is signed off on the workload with the higher drop: -D workload=mbist runs the other.
+include = ["signoff/export_unit.limits.toml", "signoff/export_unit.sources.toml", "signoff/power_$workload.toml"]
 design = "designs/export_unit.json"
+
+[vars]
+workload = "export"
 
 [files]
 synth = "build/export_unit/synth.v"
@@ -165,9 +169,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own scan chains are stitched in the layout flow; the RTL ties their scan_out low and passes the slices' chains through, gated with test_mode"
 
-# POWER
-[power]
-workload = "test=workload"
 
 [[allow]]
 what = "unread_input"

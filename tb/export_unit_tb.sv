@@ -1133,6 +1133,9 @@ module export_unit_tb;
     wait_quiet(20000, "waves outstanding at the MBIST start");
     while (own_count == 0 && cycle < watchdog_cycles) @(posedge clk);
     note($sformatf("MBIST owns the memories from cycle %0d", own_start));
+    // the power window covers the March elements on every memory and ends well before the last one
+    $display("FIGURE mbist_start_ns %0d", longint'($realtime));
+    $display("FIGURE mbist_end_ns %0d", longint'($realtime + (MARCH_OPERATIONS - 400) * 2.0 * clk_half));
     if (inject) begin
       macro_fault_pkg::fault_path = "u_slice2.u_bank1.u_macro";
       macro_fault_pkg::fault_bit = 77;
