@@ -175,6 +175,15 @@ $(eval $(call closing_rules,export_unit))
 .PHONY: export_slice-views
 export_slice-views: $(SLICE_VIEWS)
 
+# SLICE FEED POINTS
+# The slice's IR run is fed where the top's straps land on its pins; signoff/export_slice.sources.toml is the
+# committed copy, which the slice's rebuilt check holds to this one.
+$(BUILD)/export_unit/slice_sources.toml: $(BUILD)/export_unit/pdn.odb flow/slice_feeds.tcl
+	$(call run_pnr,export_unit,slice_feeds,flow/slice_feeds.tcl)
+
+.PHONY: slice-feeds
+slice-feeds: $(BUILD)/export_unit/slice_sources.toml
+
 # TARGETS
 .PHONY: all synth floorplan place check gds ci-flow clean-flow
 all: gds
@@ -209,9 +218,14 @@ clean-flow:
 # Every level to GDS, the sign-off command on each, then the project's own checks. The slice runs first,
 # since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
-signoff: gds
+# Each level is judged whole on the export workload, then on MBIST for power and IR alone.
+signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \
+	  signoff run signoff/export_slice.toml -D workload=mbist --only power,ir -j 8 \
+	    --out $(BUILD)/signoff/export_slice_mbist || status=1; \
 	  signoff run signoff/export_unit.toml -j 8 || status=1; \
-	  $(MAKE) check own-checks || status=1; \
+	  signoff run signoff/export_unit.toml -D workload=mbist --only power,ir -j 8 \
+	    --out $(BUILD)/signoff/export_unit_mbist || status=1; \
+	  $(MAKE) check own-checks ir-maps || status=1; \
 	  exit $$status

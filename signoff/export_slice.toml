@@ -1,5 +1,11 @@
-include = "signoff/export_slice.limits.toml"
+# The feed points are where the top's straps land on the slice's pins (flow/slice_feeds.tcl); the rebuilt
+# check holds the committed copy to the one the top's grid gives. IR is signed off on the workload with the
+# higher drop: -D workload=mbist runs the other.
+include = ["signoff/export_slice.limits.toml", "signoff/export_slice.sources.toml", "signoff/power_$workload.toml"]
 design = "designs/export_slice.json"
+
+[vars]
+workload = "export"
 
 [files]
 synth = "build/export_slice/synth.v"
@@ -61,11 +67,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; the RTL declares the ports and ties scan_out low"
 
-# POWER
-[power]
-workload = "test=workload"
 
 [[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice's reset arrives already bypassed by the top in test mode and the slice has no clock gate, so nothing inside reads test_mode; the port keeps the slice's test interface whole"
+
+[[rebuilt]]
+committed = "signoff/export_slice.sources.toml"
+built = "build/export_unit/slice_sources.toml"
