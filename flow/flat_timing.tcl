@@ -58,6 +58,21 @@ if {[llength $slices] != 4} {
 }
 puts "flat timing: slices [join $slices {, }]"
 
+
+# SCENES
+# Function keeps the corners' own scenes; shift and MBIST get scenes of their own over the same libraries.
+set modes {func shift mbist}
+foreach mode $modes {
+  set_mode $mode
+  if {$mode ne "func"} {
+    define_scene ${mode}_slow -mode $mode -liberty [concat $kit(slow_libs) $kit(macro_libs)]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $kit(fast_libs) $kit(macro_libs)]
+  }
+}
+
+# PARASITICS
+# Read once every scene stands, since a scene defined later times its wires as zero, and ahead of the
+# constraints, whose port delays count from the mean register arrival.
 if {$slice_spef ne ""} {
   foreach slice $slices {
     read_spef -path $slice $slice_spef
@@ -68,10 +83,9 @@ if {$unit_spef ne ""} {
 }
 
 # CONSTRAINTS
-# Port delays count from the mean register arrival once the tree stands. CLK_PERIOD_PS replaces the core
-# period of function and MBIST in copies of their constraints, to see the run fail on a tight clock.
+# CLK_PERIOD_PS replaces the core period of function and MBIST in copies of their constraints, to see the
+# run fail on a tight clock.
 set ::clock_tree_built 1
-set modes {func shift mbist}
 foreach mode $modes {
   set sdc constraints/export_unit_$mode.sdc
   if {[info exists ::env(CLK_PERIOD_PS)] && $mode ne "shift"} {
@@ -90,10 +104,6 @@ foreach mode $modes {
   set_mode $mode
   read_sdc $sdc
   set_propagated_clock [all_clocks]
-  if {$mode ne "func"} {
-    define_scene ${mode}_slow -mode $mode -liberty [concat $kit(slow_libs) $kit(macro_libs)]
-    define_scene ${mode}_fast -mode $mode -liberty [concat $kit(fast_libs) $kit(macro_libs)]
-  }
 }
 set_mode func
 
