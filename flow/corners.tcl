@@ -30,15 +30,15 @@ proc read_modes {} {
   global kit design
   set_mode func
   read_constraints
-  tighten_strip_share
   foreach mode {shift mbist} {
     set_mode $mode
     read_sdc constraints/${design}_$mode.sdc
-    if {$mode eq "mbist"} {
-      tighten_strip_share
-    }
     define_scene ${mode}_slow -mode $mode -liberty [concat $kit(slow_libs) $kit(macro_libs) [slice_lib SLICE_LIB]]
     define_scene ${mode}_fast -mode $mode -liberty [concat $kit(fast_libs) $kit(macro_libs) [slice_lib SLICE_LIB_FAST]]
+  }
+  foreach mode {func mbist} {
+    set_mode $mode
+    hold_boundary_shares
   }
   set_mode func
 }

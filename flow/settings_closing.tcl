@@ -8,9 +8,8 @@ set settings(clock_cluster_diameter) 40
 set settings(memory_clock_buffer) BUFx12f_ASAP7_75t_L
 
 # REPAIR
-# Hold is aimed past zero because flat timing of a slice in the top reads worse than the slice alone:
-# 14 ps worse on the memory address paths in mbist and shift at the fast corner (runs/own_checks.txt, flat
-# timing of the layouts of f904ec1 and a9a457f), so the slice keeps twice the top's margin.
+# Hold is aimed past zero because a block's hold can read a few ps worse in flat timing than alone. The
+# slice, copied four times and closed before the top, keeps twice the top's margin.
 set settings(setup_margin) 10
 set settings(export_slice,hold_margin) 20
 set settings(export_unit,hold_margin) 10

@@ -1,15 +1,38 @@
 # SHARE MARGINS (layout repairs only)
-# The top's constraints give rbN_* the render backend's 400 ps outside the unit, which leaves a path from
-# a slice's drain register to the port 570 ps of the period. Of that the slice holds 300 ps inside and the
-# strip 150 ps (plan, Slice boundary; design review R13), but the top alone can't see where the slice's
-# part ends, and flat timing of the layout of f904ec1 found 243 ps in the strip. The top's repairs are
-# therefore aimed at 520 ps outside the strip's end: the period less the 30 ps of uncertainty, the strip's
-# 150 ps and the slice's 300 ps. Sign-off and flat timing read the constraints as written.
-proc tighten_strip_share {} {
+# Every path across a slice's edge has 550 ps of the period outside the slice, or 150 ps in the strip for
+# rbN_* (plan, Slice boundary; design review R13). The top's constraints can't hold that split, because
+# the slice's part is hidden in its timing view, and flat timing of the layout of 1827afd found the top
+# taking 622 ps to a slice input, 619 ps from a slice output and 276 ps in the strip. Once the tree stands,
+# the top's repairs therefore see each share as a path delay bound: 550 ps from a top register to a slice
+# input, and the slice's own clock-to-pin delay plus 550 ps through a slice output (for rbN_* that is the
+# strip's 150 ps plus the render backend's 400 ps, which the output delay takes off again). The bounds
+# ignore clock latency, as the shares do. Sign-off and flat timing read the constraints as written.
+proc hold_boundary_shares {} {
   global design
   if {$design ne "export_unit"} {
     return
   }
-  set ports [get_ports {rb*_valid rb*_color* rb*_mask* rb*_wave* rb*_tile*}]
-  set_output_delay {*}[at_mean_arrival clk] -max 520 $ports
+  set inputs {}
+  set outputs {}
+  foreach slice [get_cells u_slice?] {
+    set clock [get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise]
+    foreach pin [get_pins [get_full_name $slice]/*] {
+      set port [lindex [split [get_full_name $pin] /] end]
+      if {[regexp {^(clk|scan_|test_mode|rb_ready)} $port]} {
+        continue
+      }
+      if {[get_property $pin direction] eq "input"} {
+        lappend inputs $pin
+        continue
+      }
+      set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+      lappend outputs [list $pin [expr {$arrival - $clock}]]
+    }
+  }
+  set_max_delay 550 -ignore_clock_latency -to $inputs
+  foreach output $outputs {
+    lassign $output pin delay
+    set_max_delay [format %.1f [expr {$delay + 550}]] -ignore_clock_latency -through $pin
+  }
+  puts [format "stage: share bounds on %d slice inputs and %d slice outputs" [llength $inputs] [llength $outputs]]
 }
