@@ -28,6 +28,9 @@ include model/model.mk
 # The project's own sign-off scripts.
 include tb/own_checks.mk
 
+# Formal proofs of the ingress and crossbar.
+include tb/formal/formal.mk
+
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes. Each stage waits on a stamp of sums that
 # is rewritten only when the sums change, since file dates move whenever the checkout is laid anew.
@@ -218,7 +221,26 @@ clean-flow:
 # Every level to GDS, the sign-off command on each, then the project's own checks. The slice runs first,
 # since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
-# Each level is judged whole on the export workload, then on MBIST for power and IR alone.
+# IR MAPS
+# One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
+# typical corner's 0.7 V. The scale ends at the level's share of the drop limit.
+IR_SUPPLY := 0.7
+export_slice_IR_LIMIT := 0.6
+export_unit_IR_LIMIT := 1.8
+.PHONY: ir-maps
+ir-maps:
+	@mkdir -p $(BUILD)/ir_maps
+	@for level in export_slice export_unit; do \
+	  limit=$$( [ $$level = export_slice ] && echo $(export_slice_IR_LIMIT) || echo $(export_unit_IR_LIMIT) ); \
+	  for workload in export mbist; do \
+	    run=$(BUILD)/signoff/$$level; [ $$workload = mbist ] && run=$(BUILD)/signoff/$${level}_mbist; \
+	    for net in VDD VSS; do \
+	      python3 flow/ir_map.py $$run/ir/$$net.voltage.csv $$net --supply $(IR_SUPPLY) --limit $$limit \
+	        $(BUILD)/ir_maps/$${level}_$${workload}_$$net.png || exit 1; \
+	    done; \
+	  done; \
+	done
+
 signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \

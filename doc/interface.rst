@@ -209,7 +209,10 @@ drain).
 Head latency is counted for an export whose wave is eligible when it is accepted: every earlier wave of
 its tile has drained, every earlier quad of its wave has left, and the slice's drain holds no other quad.
 With ``rbN_ready`` high from the acceptance on, such an export transfers on ``rbN`` at most 12 cycles
-after the edge that accepted it, and 7 cycles after it without contention at the ingress. Contention at the
+after the edge that accepted it if no earlier export of its port is waiting, and 7 cycles after it without
+contention at the ingress. If an earlier export of its port is still waiting, so that it is accepted into the
+skid register, the transfer comes at most 15 cycles after that edge. This misses the requirement's limit of
+12 cycles and is an open item of the design. Contention at the
 ingress includes exports of other ports for the same slice, a lookup of the other port that shares the
 wave table copy, and an earlier export of the same port that has not yet been granted.
 

@@ -250,16 +250,28 @@ export in the skid register first waits for its port's held export to be granted
 the held export. The earlier count of three grants and one pair-conflict cycle (11 cycles) therefore no
 longer bounds the worst case by construction.
 
-This is an open weakness. The longest head latency that the bench has measured is 11 cycles over all twelve
-runs at commit eb45b6d (12 in ``+test=hotspot`` before the arbitration change below), and no proof exists that
-an export waiting in the skid register meets 12.
+A proof of the four ports, the wave table copies and the crossbar settles the count (``make proof-skid``
+and its neighbours, k-induction with every slice ready, no notice queued and MBIST idle). It follows one
+export that meets the head latency condition at its acceptance from there to its grant, and the limit of 12
+cycles leaves 6 edges for that, since the lane takes one edge and the slice five more.
 
-The priority of a full skid register alone worked against a port with one export. In a simulation of the four
-ingress ports and the crossbar by themselves (lookups always granted, ``in_ready`` high), two ports that
-presented an export for slice 0 in every cycle kept a third port's single export for slice 0 from being
-granted for 300 cycles. With the losing port joining the first class, the same simulation grants it two cycles
-after acceptance. That simulation is not part of the repository, and the testbench has no run with this
-pattern yet.
+- An export that goes straight into the holding register is granted within 6 edges, so it meets 12 cycles.
+- An export that lands in the skid register can take 9 edges, so up to 15 cycles, which misses the limit.
+  The proof finds that case at 9 and rules out 10; at 8 it gives a trace. The held export ahead of it loses
+  its slice to the other urgent ports in turn, the skid export's own lookup comes only once it is held, and
+  then younger exports of other ports for its slice win the round robin, because the urgent class has no
+  age order.
+
+The longest head latency that the testbench has measured is 11 cycles over all twelve runs; its traffic
+does not build the case above. We keep this miss open: a fix needs an arbitration that gives the held
+export a bounded turn and the older export precedence at its slice together, and its own proof.
+
+The priority of a full skid register alone worked against a port with one export: two ports that presented
+an export for one slice in every cycle kept a third port's single export for that slice waiting for 300
+cycles or more. With a port that lost the last cycle joining the first class, the testbench's hotspot run
+(two arrangements, two streaming ports and a third with a single export every 20 to 40 cycles) grants every
+single export within 9 cycles of acceptance to its transfer on ``rbN``. On a copy of the crossbar with the
+full skid register as the only first class, the same run fails with a port starved for 524 cycles.
 
 Memories and their access schedule
 ----------------------------------
