@@ -17,7 +17,7 @@ define run_flat_timing
 	@status=0; BUILD=$(BUILD) OUT_DIR=$(1) TIMING_THREADS=$(OWN_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) $(2) \
 	  $(PNR) -exit -no_splash -threads $(OWN_THREADS) -log $(1)/flat_timing.log flow/flat_timing.tcl \
 	  > /dev/null 2>&1 || status=$$?; echo $$status > $(1)/exit_status
-	@grep -E "^(flat timing|scene|func_|shift_|mbist_|boundary|top to|slice to|rbN_ready|FLAT TIMING)|^Error|^\[ERROR" \
+	@grep -E "^(flat timing|scene|func_|shift_|mbist_|registers|top  |u_slice|clock |boundary|top to|slice to|rbN_ready|FLAT TIMING)|^Error|^\[ERROR" \
 	  $(1)/flat_timing.log || true
 endef
 
