@@ -145,6 +145,58 @@ foreach row $table {
   puts [format "%-12s %12s %12s %12s %12s" {*}$row]
 }
 
+# CLOCK ARRIVAL AT THE REGISTERS
+# Insertion delay and skew of clk over the registers of both levels together, which neither level's own
+# report covers: the latest arrival over the slow scenes and the earliest over the fast ones. The top's tree
+# is balanced against the slices' insertion delay, so each slice's mean arrival must lie within 30 ps of the
+# top's, the window that sign-off holds port registers to at each level.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {![get_property $pin is_register_clock] || [lsearch [get_name [get_property $pin clocks]] clk] < 0} {
+    continue
+  }
+  set name [get_full_name $pin]
+  set group [expr {[regexp {^(u_slice\d+)/} $name -> slice] ? $slice : "top"}]
+  dict lappend arrivals $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+if {![dict exists $arrivals top] || [dict size $arrivals] != 5} {
+  puts "flat timing: registers of clk found in [join [dict keys $arrivals] {, }], not in the top and four slices"
+  set failed 1
+}
+puts ""
+puts [format "%-9s %9s %26s %26s" "registers" count "slow min/mean/max ps" "fast min/mean/max ps"]
+set means {}
+foreach group [lsort [dict keys $arrivals]] {
+  set points [dict get $arrivals $group]
+  set row [list $group [llength $points]]
+  foreach index {0 1} corner {slow fast} {
+    set values [lmap point $points {lindex $point $index}]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set means $group $corner $mean
+    lappend row [format "%7.1f/%7.1f/%7.1f" [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  }
+  puts [format "%-9s %9d %26s %26s" {*}$row]
+}
+foreach corner {slow fast} {
+  set all {}
+  dict for {group points} $arrivals {
+    lappend all {*}[lmap point $points {lindex $point [expr {$corner eq "slow" ? 0 : 1}]}]
+  }
+  puts [format "clock %s: insertion %.1f to %.1f ps, skew %.1f ps over %d registers" $corner \
+    [tcl::mathfunc::min {*}$all] [tcl::mathfunc::max {*}$all] \
+    [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}] [llength $all]]
+  dict for {group corners} $means {
+    if {$group eq "top"} {
+      continue
+    }
+    set offset [expr {[dict get $corners $corner] - [dict get $means top $corner]}]
+    if {abs($offset) > 30.0} {
+      puts [format "flat timing: %s's mean register arrival is %+.1f ps from the top's at the %s corner" $group $offset $corner]
+      set failed 1
+    }
+  }
+}
+
 # SLICE BOUNDARY
 # Every setup path of the core clock in function at SS that crosses a slice pin is cut where it enters
 # or leaves the slice. The wire across the edge counts to the top, since the slice's port buffer sits at
