@@ -6,6 +6,8 @@ set settings(clock_cluster_size) 24
 set settings(clock_cluster_diameter) 40
 # A memory clock pin loads about 25 fF.
 set settings(memory_clock_buffer) BUFx12f_ASAP7_75t_L
+# One buffer ahead of each slice's clock pin at the top.
+set settings(export_unit,slice_clock_buffer) BUFx4_ASAP7_75t_L
 
 # REPAIR
 # Hold is aimed past zero because a block's hold can read a few ps worse in flat timing than alone. The
