@@ -7,10 +7,11 @@
 # shares do:
 # - from a top register to a slice input, the 550 ps share;
 # - through a slice output, the slice's own clock-to-pin delay plus 550 ps (for rbN_* that is the strip's
-#   150 ps plus the render backend's 400 ps, which the output delay takes off again);
-# - from rbN_ready to the slice's rb_ready, the render backend's 400 ps plus the strip's 150 ps.
+#   150 ps plus the render backend's 400 ps, which the output delay takes off again).
 # Each bound keeps 20 ps in hand, because flat timing of the layout of 9380da4 read the strip 15 ps longer
-# than the view-based repairs had left it. Sign-off and flat timing read the constraints as written.
+# than the view-based repairs had left it. The path from rbN_ready to the slice gets no bound: its input
+# delay counts from the registers' mean clock arrival, which the repairs only estimate. Sign-off and flat
+# timing read the constraints as written.
 proc hold_boundary_shares {} {
   global design
   if {$design ne "export_unit"} {
@@ -18,17 +19,12 @@ proc hold_boundary_shares {} {
   }
   set margin 20
   set inputs {}
-  set ready_pins {}
   set outputs {}
   foreach slice [get_cells u_slice?] {
     set clock [get_property [get_pins [get_full_name $slice]/clk] arrival_max_rise]
     foreach pin [get_pins [get_full_name $slice]/*] {
       set port [lindex [split [get_full_name $pin] /] end]
-      if {[regexp {^(clk|scan_|test_mode)} $port]} {
-        continue
-      }
-      if {$port eq "rb_ready"} {
-        lappend ready_pins $pin
+      if {[regexp {^(clk|scan_|test_mode|rb_ready)} $port]} {
         continue
       }
       if {[get_property $pin direction] eq "input"} {
@@ -40,11 +36,9 @@ proc hold_boundary_shares {} {
     }
   }
   set_max_delay [expr {550 - $margin}] -ignore_clock_latency -to $inputs
-  set_max_delay [expr {550 - $margin}] -ignore_clock_latency -from [get_ports rb*_ready] -to $ready_pins
   foreach output $outputs {
     lassign $output pin delay
     set_max_delay [format %.1f [expr {$delay + 550 - $margin}]] -ignore_clock_latency -through $pin
   }
-  puts [format "stage: share bounds on %d slice inputs, %d rb_ready pins and %d slice outputs" \
-    [llength $inputs] [llength $ready_pins] [llength $outputs]]
+  puts [format "stage: share bounds on %d slice inputs and %d slice outputs" [llength $inputs] [llength $outputs]]
 }
