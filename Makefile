@@ -249,5 +249,5 @@ signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	  signoff run signoff/export_unit.toml -j 8 || status=1; \
 	  signoff run signoff/export_unit.toml -D workload=mbist --only power,ir -j 8 \
 	    --out $(BUILD)/signoff/export_unit_mbist || status=1; \
-	  $(MAKE) check own-checks ir-maps || status=1; \
+	  $(MAKE) -k check own-checks ir-maps proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
 	  exit $$status

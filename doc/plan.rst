@@ -264,7 +264,16 @@ cycles leaves 6 edges for that, since the lane takes one edge and the slice five
 
 The longest head latency that the testbench has measured is 11 cycles over all twelve runs; its traffic
 does not build the case above. We keep this miss open: a fix needs an arbitration that gives the held
-export a bounded turn and the older export precedence at its slice together, and its own proof.
+export a bounded turn and the older export precedence at its slice together, and its own proof. Trials on
+copies of the RTL, each with a flag on an export whose slice was idle at its acceptance, did not get there:
+
+- Ranking flagged exports first, and a port whose skid register holds one next, still failed at 6 edges,
+  because every higher-class grant moves the round-robin pointer and younger exports overtake the held one.
+- Ordering that class by the skid export's age met 6 edges for 12 steps but starved an urgent port.
+- Adding an age-out class removed the starvation, but aged exports then delayed the held export again; the
+  bounded check held for 14 steps and induction did not close. That variant also failed ``+test=reset_core``.
+- In every failing trace the skid export's own lookup, issued only once it is held, cost one cycle. Looking
+  it up while it still waits in the skid register needs a second kept record and was not tried.
 
 The priority of a full skid register alone worked against a port with one export: two ports that presented
 an export for one slice in every cycle kept a third port's single export for that slice waiting for 300

@@ -68,3 +68,50 @@ hold slack +10.5 ps, shift setup +3.72 ns, clock skew 12.2 ps, port skew 6.7 ps,
 0.33% (fed over all the slice's M6 pins; the top's straps are not modelled at this level), DRC 0 markers beyond
 the stock rules on 46 of 228 windows, 0 router violations, utilization 56.3%, power 42.5 mW on the workload run,
 no wire on M7 to M9.
+
+Route-3, signoff-3 and signoff-4
+--------------------------------
+
+Route-3 rebuilt the slice from the RTL of eb45b6d with its ports held to the 300 ps inside share (c3508ef) and
+20 ps of hold margin (08c3f65). It reached GDS in nine minutes, with setup +41.1 ps and hold +18.2 ps in the
+flow and 0 router violations; a second build from the same inputs gave the same DEF.
+
+Signoff-3 (whole run at 9380da4 on that layout, recorded) passed every check except two that failed only on
+their pending rows: gate simulation, whose memory fault run now finds its fault on both netlists, and record,
+which that run wrote. Signoff-4 (e962c73, same layout) fed IR where the top's straps land on the slice's pins
+(374 VDD and 396 VSS points, flow/slice_feeds.tcl) and passed 28 checks; it failed only record, on the two
+MBIST window figures that the bench now prints and runs/signoff.csv did not yet hold. A recorded run follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-2 (a9a457f)
+     - signoff-3 and 4
+   * - setup, func SS
+     - +62.6 ps
+     - +45.7 ps
+   * - hold, FF
+     - +10.5 ps
+     - +17.1 ps
+   * - clock latency, skew, port skew
+     - 
+     - 164.1 ps, 15.8 ps, 8.8 ps
+   * - IR drop, export workload
+     - 0.33%, all M6 pins
+     - 0.387% (all M6 pins, signoff-3); see ir.rst for the landing points
+   * - power, export workload
+     - 42.5 mW
+     - 42.7 mW (27.2 mW of it the memories' estimate)
+   * - utilization
+     - 56.3%
+     - 56.7%
+   * - mutants
+     - 24 of 30
+     - 26 of 30 and 16 of 20 in control
+   * - DRC
+     - 0 beyond stock rules
+     - 0 beyond stock rules (46 of 228 windows, 22,394 stock markers)
+
+Survivors of signoff-3's mutant draw are in ``slice_tile_order``, ``slice_wave_state``, ``slice_quad_alloc`` and
+one MBIST collar's write enable; better tests for them are open work.

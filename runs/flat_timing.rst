@@ -1,0 +1,90 @@
+Flat timing across the levels
+=============================
+
+``make flat-timing`` links the top's final netlist with the four slices' and reads each level's SPEF
+(``read_spef -path`` for each slice), then times every mode at SS and FF with the top's constraints. It also
+cuts each setup path across a slice pin into the shares of the plan (Slice boundary) and, from this session
+on, lists clk's arrival at the registers of both levels.
+
+Parasitics fault
+----------------
+
+The first run on the layout of 8a2a5d4 read hold -58.7 ps in shift and -48.7 ps in MBIST at SS, on paths
+from the export inputs into the ingress registers::
+
+    shift_slow            327.0          0.0        -58.7      -3955.3
+    mbist_slow             64.9          0.0        -48.7      -1454.8
+
+The capture clock arrived at 263 ps in shift at SS against 417 ps in function. The script read the SPEF
+files before it defined the shift and MBIST scenes, so those scenes timed every wire as zero. It now defines
+every scene first, reads the parasitics into all of them, and reads the constraints last (1827afd). The
+same layout then reads hold +8.8 ps at SS and +10.6 ps at FF in every mode. The -3.5 ps of hold in MBIST and
+shift that the previous run of the script reported (layout of f904ec1) came from the same fault, and so did
+the 14 ps gap between the slice alone and in the top that the slice's hold margin had been raised for.
+
+Boundary shares
+---------------
+
+With the 300 ps inside share held by the slice's own constraints (c3508ef), the inside parts fell from 312
+and 318 ps to 229 and 202 ps. The top's parts still overran, since the top's repairs see only the slice's
+timing view. The top's repairs then got each share as a path delay bound after the tree (9380da4), and with
+20 ps in hand and rbN_ready included (4eb687f).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part (share)
+     - 8a2a5d4
+     - 9380da4
+     - 4eb687f
+   * - top to slice, top (550 ps)
+     - 622.5
+     - 497.1
+     - see below
+   * - slice to top, top (550 ps)
+     - 618.8
+     - 485.7
+     -
+   * - slice to rbN, inside (300 ps)
+     - 229.0
+     - 224.6
+     -
+   * - slice to rbN, strip (150 ps)
+     - 276.3
+     - 164.6
+     -
+   * - rbN_ready to slice, strip (150 ps)
+     - 146.8
+     - 184.5
+     -
+   * - worst setup, func SS
+     - +16.2
+     - +13.2
+     -
+   * - worst hold, FF
+     - +10.6
+     - +12.2
+     -
+
+Clock arrival at the registers
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - SS insertion, skew
+     - slices' mean against the top's, SS
+     - FF skew
+   * - 8a2a5d4
+     - 377.5 to 423.9 ps, 46.4 ps
+     - -17.1 to -32.4 ps
+     - 17.4 ps
+   * - 9380da4
+     - 380.0 to 427.6 ps, 47.6 ps
+     - -18.2 to -31.7 ps
+     - 19.6 ps
+
+The top's tree balances each slice by its timing view, and the slices' registers come out ahead of the
+top's by more than the 30 ps that sign-off allows port registers at each level. 4eb687f puts a buffer ahead
+of each slice's clock pin.

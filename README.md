@@ -63,7 +63,9 @@ Everything is rebuilt from this checkout with `make`:
 | `make synth`, `make place` | both levels through synthesis or placement |
 | `make gds` | both levels to GDS, the slice first and the top over its views |
 | `make signoff` | every level from a clean build to GDS, then the sign-off command and the project's own checks |
-| `make own-checks` | four-state simulation, memory test on the netlists, flat timing |
+| `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
+| `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs (`proof-skid` is the open latency item and fails) |
+| `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
 | `make check`, `make check-cases` | the floorplan and scan check on each level, and its cases that must fail |
 | `make model` | the two protocol models (needs the Debian package rumur; not in CI) |
 | `bash .ci/run` | what CI runs on every landing |
@@ -78,8 +80,8 @@ The project needs these installed tools:
   level off.
 - Synthesis, place and route, the simulator and the equivalence checker named in [tools/README.rst](tools/README.rst),
   which also gives their versions and the steps each one runs. Everything that names them lives in `tools/`.
-- OpenROAD (pictures from DEF), KLayout (GDS merge), Verilator, Yosys, and the ASAP7 platform of
-  OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
+- OpenROAD (pictures from DEF), KLayout (GDS merge), Verilator, Yosys, SymbiYosys with the yices solver
+  (the wait proofs), and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`).
 
 ## Layout of the repository
 
