@@ -1108,7 +1108,9 @@ module export_unit_tb;
   endtask
 
   // TEST: MBIST
-  task automatic run_mbist(input bit inject, input int expected_bit, input bit with_traffic);
+  // A fault sticks read bit fault_bit at 0 in every macro whose path ends in fault ("" for none).
+  task automatic run_mbist(input string fault, input int fault_bit, input logic [21:0] expected,
+                           input bit with_traffic);
     logic [25:0] status;
     logic [31:0] rdata;
     longint done_cycle;
@@ -1136,9 +1138,9 @@ module export_unit_tb;
     // the power window covers the March elements on every memory and ends well before the last one
     $display("FIGURE mbist_start_ns %0d", longint'($realtime));
     $display("FIGURE mbist_end_ns %0d", longint'($realtime + (MARCH_OPERATIONS - 400) * 2.0 * clk_half));
-    if (inject) begin
-      macro_fault_pkg::fault_path = "u_slice2.u_bank1.u_macro";
-      macro_fault_pkg::fault_bit = 77;
+    if (fault.len() > 0) begin
+      macro_fault_pkg::fault_path = fault;
+      macro_fault_pkg::fault_bit = fault_bit;
     end
     apb_expect(REG_STATUS, 32'h30, "STATUS while MBIST runs");
     polls = 0;
@@ -1157,13 +1159,13 @@ module export_unit_tb;
                        done_cycle - own_start, MARCH_OPERATIONS));
     if (status[1] !== 1'b0 || status[2] !== 1'b0)
       report($sformatf("MBIST_STATUS 0x%07h: aborted or busy with done", status));
-    if (expected_bit < 0) begin
+    if (expected == '0) begin
       if (status[3] !== 1'b0 || status[25:4] !== '0)
         report($sformatf("MBIST failed on a fault-free unit: fail bits %b", status[25:4]));
     end
     else begin
-      if (status[3] !== 1'b1 || status[25:4] !== 22'(1 << expected_bit))
-        report($sformatf("MBIST fail bits %b, expected only bit %0d", status[25:4], expected_bit));
+      if (status[3] !== 1'b1 || status[25:4] !== expected)
+        report($sformatf("MBIST fail bits %b with a fault in %s, expected %b", status[25:4], fault, expected));
     end
     apb_expect(REG_STATUS, 32'h10, "STATUS while the MBIST result is held");
     launch_low_expected = 0;
@@ -1178,11 +1180,17 @@ module export_unit_tb;
 
   task automatic test_mbist(input bit inject);
     tap_basics();
-    run_mbist(inject, inject ? 11 : -1, 1);
-    // the next run clears the sticky fail bits first, so it reports only its own result
+    if (inject)
+      run_mbist("u_slice2.u_bank1.u_macro", 77, 22'(1 << 11), 1);
+    else
+      run_mbist("", 0, '0, 1);
+    // Every collar must see a read bit stuck in its own macro. The fault-free run after it must clear
+    // the sticky fail bits and report only its own result.
     if (inject) begin
       tap_idle(2);
-      run_mbist(0, -1, 0);
+      run_mbist("u_macro", 13, '1, 0);
+      tap_idle(2);
+      run_mbist("", 0, '0, 0);
     end
     // the wave table holds March data now, so a stray tag must still be dropped
     push_export(1, 77, fresh_tile(1));
@@ -1195,10 +1203,11 @@ module export_unit_tb;
   // TEST: ORDER
   // The first quads of a wave park behind an earlier wave of the tile, and the rest follows once it
   // is eligible, at a sweep of offsets.
-  task automatic order_park_then_eligible(input int offset);
+  task automatic order_park_then_eligible(input int offset, input int slice = -1, input int kept = 0);
     launch_plan p;
     int tile;
-    tile = fresh_tile(offset % 4);
+    bit drained;
+    tile = fresh_tile(slice < 0 ? offset % 4 : slice);
     p = plan(tile, 4, 1);
     p.label = 1001;
     p.hold = 1;
@@ -1213,8 +1222,33 @@ module export_unit_tb;
     release_wave(1001, 1);
     wait_cycles(offset);
     release_wave(1002, 0);
-    wait_quiet(2000, "park then eligible");
+    if (kept == 0)
+      wait_quiet(2000, "park then eligible");
+    else
+      wait_outstanding(kept, 2000, "park then eligible", drained);
     label_tag.delete();
+  endtask
+
+  // The case above with the parking wave in every wave slot of one slice. Held 1-quad waves of a tile of
+  // their own take the slots below it, one more each round. The rest of the wave comes once its parked
+  // quads have drained.
+  task automatic order_park_then_eligible_slots(input int slice);
+    launch_plan p;
+    int filler_tile;
+    filler_tile = fresh_tile(slice);
+    for (int fillers = 0; fillers < SLICE_WAVES - 1; fillers++) begin
+      if (fillers > 0) begin
+        p = plan(filler_tile, 1, slice);
+        p.label = 9300 + fillers;
+        p.hold = 1;
+        launch_queue.push_back(p);
+        wait_label(9300 + fillers);
+      end
+      order_park_then_eligible(40, slice, fillers);
+    end
+    for (int fillers = 1; fillers < SLICE_WAVES - 1; fillers++)
+      release_wave(9300 + fillers, slice);
+    wait_quiet(2000, "park then eligible in every wave slot");
   endtask
 
   // Exports of a wave whose tag was freed by launch_done in the previous cycle, on the same port.
@@ -1384,6 +1418,31 @@ module export_unit_tb;
     release_wave(5100, 1);
     wait_quiet(3000, "park and unpark");
     label_tag.delete();
+  endtask
+
+  // until only the kept waves are outstanding and no quad is in the unit
+  task automatic wait_outstanding(input int kept, input int limit, input string what, output bit drained);
+    int waited;
+    waited = 0;
+    drained = 0;
+    while (waited <= limit) begin
+      bit busy;
+      busy = launch_queue.size() > 0 || launch_presenting || model.outstanding.size() > kept ||
+             model.retired_early.size() > 0;
+      for (int port = 0; port < 4; port++)
+        if (port_queue[port].size() > 0 || port_presenting[port])
+          busy = 1;
+      for (int slice = 0; slice < 4; slice++)
+        if (model.slice_pending[slice] > 0)
+          busy = 1;
+      if (!busy) begin
+        drained = 1;
+        return;
+      end
+      @(posedge clk);
+      waited++;
+    end
+    report($sformatf("%s did not drain within %0d cycles", what, limit));
   endtask
 
   task automatic wait_quiet_ports(input int limit);
@@ -1718,6 +1777,100 @@ module export_unit_tb;
     end
   endtask
 
+  // Every tile entry is freed by the retirement of a lone wave of its tile, and with fillers of a tile of
+  // their own below them the waves sit in the upper wave slots. The tiles then come back one wave at a
+  // time, and each such wave is the oldest of its tile, so it must drain without waiting.
+  task automatic tile_entries_again(input int slice, input int fillers);
+    localparam int FIRST = 7500;
+    launch_plan p;
+    int tiles [$];
+    int count;
+    int filler_tile;
+    bit drained;
+    count = fillers > 0 ? 27 : 28;
+    filler_tile = fresh_tile(slice);
+    for (int i = 0; i < fillers; i++) begin
+      p = plan(filler_tile, 1, slice);
+      p.label = FIRST + 100 + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    for (int t = 0; t < count; t++) begin
+      tiles.push_back(fresh_tile(slice));
+      p = plan(tiles[t], 1 + t % 3, (slice + t) % 4);
+      p.label = FIRST + t;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    wait_label(FIRST + count - 1);
+    note($sformatf("slice %0d holds %0d waves of %0d tiles", slice, model.slice_waves[slice], count + (fillers > 0)));
+    for (int t = 0; t < count; t++)
+      release_wave(FIRST + t, (slice + t) % 4);
+    wait_outstanding(fillers, 2000, "lone waves of every tile entry", drained);
+
+    // AGAIN, ONE WAVE AT A TIME
+    foreach (tiles[t]) begin
+      launch_queue.push_back(plan(tiles[t], 1, (slice + t) % 4));
+      wait_outstanding(fillers, 200, $sformatf("a wave of tile 0x%0h launched after the tile had drained", tiles[t]),
+                       drained);
+      if (!drained)
+        break;
+    end
+    for (int i = 0; i < fillers; i++)
+      release_wave(FIRST + 100 + i, slice);
+    wait_quiet(2000, "tile entries taken again");
+    label_tag.delete();
+  endtask
+
+  // Quads of one tile park one at a time until the quad store is nearly full, and between any two of them
+  // a wave of another tile streams through the slice, so that streaming and parked quads meet at every
+  // fill level. Reservations of every wave leave room for the streaming wave's launch.
+  task automatic fill_levels_with_stream(input int slice);
+    localparam int FIRST = 7600;
+    localparam int WAVES = 15;
+    launch_plan p;
+    int tile;
+    int stream_tile;
+    int parked;
+    int waited;
+    bit busy;
+    tile = fresh_tile(slice);
+    stream_tile = fresh_tile(slice);
+    for (int i = 0; i < WAVES; i++) begin
+      p = plan(tile, i == 0 ? 1 : (i == 1 ? 15 : 16), (slice + i) % 4);
+      p.label = FIRST + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    wait_label(FIRST + WAVES - 1);
+    parked = 0;
+    for (int i = 1; i < WAVES; i++)
+      for (int q = 0; q < (i == 1 ? 15 : 16); q++) begin
+        launch_queue.push_back(plan(stream_tile, 8, (slice + 2) % 4));
+        waited = 0;
+        do begin
+          @(posedge clk);
+          waited++;
+          busy = launch_queue.size() > 0 || launch_presenting || model.slice_pending[slice] > parked;
+          for (int port = 0; port < 4; port++)
+            if (port_queue[port].size() > 0 || port_presenting[port])
+              busy = 1;
+        end while (busy && waited < 300);
+        if (busy)
+          report($sformatf("slice %0d: a streaming wave with %0d quads parked did not drain within 300 cycles",
+                           slice, parked));
+        release_wave(FIRST + i, (slice + i) % 4, 1);
+        while (port_queue[(slice + i) % 4].size() > 0 || port_presenting[(slice + i) % 4])
+          @(posedge clk);
+        wait_cycles(6);
+        parked++;
+      end
+    note($sformatf("slice %0d holds %0d parked quads, with a streaming wave between any two", slice, parked));
+    release_wave(FIRST, slice);
+    wait_quiet(3000, "fill levels with a stream");
+    label_tag.delete();
+  endtask
+
   task automatic full_slices();
     for (int slice = 0; slice < 4; slice++) begin
       full_slice_chain(slice);
@@ -1730,6 +1883,7 @@ module export_unit_tb;
     int reuses;
     for (int offset = 0; offset < 10; offset++)
       order_park_then_eligible(offset);
+    order_park_then_eligible_slots(3);
     reuse_newest = 1;
     order_tag_reuse_chain();
     reuse_newest = 0;
@@ -1797,6 +1951,9 @@ module export_unit_tb;
   endtask
 
   task automatic test_backpressure();
+    // tile entries taken for the first time since the reset, then again
+    tile_entries_again(2, 0);
+    tile_entries_again(2, SLICE_WAVES - 27);
     // eligible traffic on every slice while the render backends stop for 300 cycles
     random_traffic(100, 4, 16, 10);
     wait_cycles(100);
@@ -1809,6 +1966,7 @@ module export_unit_tb;
     // 32 tile entries, and waves retired by quads read out ahead of rb2
     freeze_and_fill(4'b0100, 1, 40, 40, 32 + DRAIN_HELD, "one wave a tile");
     full_slices();
+    fill_levels_with_stream(1);
     // parked first quads with random stalls
     for (int s = 0; s < 4; s++)
       rb_stall_percent[s] = 50;
@@ -2404,7 +2562,7 @@ module export_unit_tb;
     // presetn in mid-MBIST: the run goes on
     tap_idle(2);
     fork
-      run_mbist(0, -1, 0);
+      run_mbist("", 0, '0, 0);
       begin
         wait_cycles(1500);
         @(negedge pclk);
@@ -2494,8 +2652,9 @@ module export_unit_tb;
     void'(random_word());
     case (test_name)
       "workload": watchdog_cycles = 12000;
-      "mbist", "mbist_fault": watchdog_cycles = 40000;
-      "order", "reset_core", "reset_side": watchdog_cycles = 60000;
+      "mbist": watchdog_cycles = 40000;
+      "mbist_fault": watchdog_cycles = 50000;
+      "order", "backpressure", "reset_core", "reset_side": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     $display("export_unit_tb: test %s seed %0d", test_name, seed);
