@@ -175,3 +175,69 @@ column.
      - 0 beyond the stock rules (316 windows)
      -
      - top_signoff.rst
+   * - route-3
+     - c3508ef
+     - slice
+     - GDS (flow figures)
+     - +41.1
+     - 0
+     - +18.2
+     - none
+     - 0 router violations
+     - 5,460.7 (cells)
+     - slice_signoff.rst
+   * - signoff-3
+     - 9380da4 (layout of route-3)
+     - slice
+     - whole sign-off run, recorded
+     - +45.7
+     - 0
+     - +17.1
+     - none
+     - 0 beyond the stock rules (46 windows)
+     - 5,460.7 (cells)
+     - slice_signoff.rst
+   * - signoff-4
+     - e962c73 (layout of route-3)
+     - slice
+     - whole sign-off run, IR fed at the top's landings
+     - +45.7
+     - 0
+     - +17.1
+     - none
+     - 0 beyond the stock rules (46 windows)
+     - 5,460.7 (cells)
+     - slice_signoff.rst
+   * - route-3
+     - 8a2a5d4
+     - top
+     - GDS; rbN_* repaired at 520 ps outside
+     - +0.7 (flow)
+     - 0
+     - +12.5
+     - none
+     - 0 router violations
+     - 96,473 with the slices
+     - flat_timing.rst
+   * - route-4
+     - 9380da4
+     - top
+     - GDS; share bounds in the repairs
+     - +13.2 (flat timing)
+     - 0
+     - +12.2 (flat timing)
+     - none
+     - 0 router violations
+     - 96,305 with the slices
+     - flat_timing.rst
+   * - route-5
+     - e962c73
+     - top
+     - GDS; bounds with 20 ps in hand, slice clock buffers
+     - +1.2 (flat timing)
+     - 0
+     - +12.9 (flat timing)
+     - none
+     - 0 router violations
+     - 96,191 with the slices
+     - flat_timing.rst

@@ -27,8 +27,10 @@ Boundary shares
 
 With the 300 ps inside share held by the slice's own constraints (c3508ef), the inside parts fell from 312
 and 318 ps to 229 and 202 ps. The top's parts still overran, since the top's repairs see only the slice's
-timing view. The top's repairs then got each share as a path delay bound after the tree (9380da4), and with
-20 ps in hand and rbN_ready included (4eb687f).
+timing view. The top's repairs then got each share as a path delay bound after the tree (9380da4), and then
+20 ps in hand (e962c73). A bound from rbN_ready to the slice's pin could not be set: that input's delay counts
+from the registers' mean clock arrival, which the repairs read before the wires are estimated, and the bound
+came out 177 ps short (-445 ps after the tree), so that path is left to its own constraint.
 
 .. list-table::
    :header-rows: 1
@@ -36,35 +38,35 @@ timing view. The top's repairs then got each share as a path delay bound after t
    * - part (share)
      - 8a2a5d4
      - 9380da4
-     - 4eb687f
+     - e962c73
    * - top to slice, top (550 ps)
      - 622.5
      - 497.1
-     - see below
+     - 492.7
    * - slice to top, top (550 ps)
      - 618.8
      - 485.7
-     -
+     - 455.1
    * - slice to rbN, inside (300 ps)
      - 229.0
      - 224.6
-     -
+     - 223.6
    * - slice to rbN, strip (150 ps)
      - 276.3
      - 164.6
-     -
+     - 146.0
    * - rbN_ready to slice, strip (150 ps)
      - 146.8
      - 184.5
-     -
+     - 185.9 (open)
    * - worst setup, func SS
      - +16.2
      - +13.2
-     -
+     - +1.2
    * - worst hold, FF
      - +10.6
      - +12.2
-     -
+     - +12.9
 
 Clock arrival at the registers
 ------------------------------
@@ -84,7 +86,13 @@ Clock arrival at the registers
      - 380.0 to 427.6 ps, 47.6 ps
      - -18.2 to -31.7 ps
      - 19.6 ps
+   * - e962c73
+     - 413.5 to 446.6 ps, 33.1 ps
+     - +5.3 to +16.8 ps
+     - 24.9 ps
 
-The top's tree balances each slice by its timing view, and the slices' registers come out ahead of the
-top's by more than the 30 ps that sign-off allows port registers at each level. 4eb687f puts a buffer ahead
-of each slice's clock pin.
+The top's tree balances each slice by its timing view, and the slices' registers came out ahead of the
+top's by more than the 30 ps that sign-off allows port registers at each level. e962c73 puts a BUFx4 ahead of
+each slice's clock pin once the tree stands, which moves the slices 23 to 48 ps later at SS and 11 to 17 ps
+at FF. Its worst setup path is an export input into a skid register (+1.2 ps); the earlier layouts' worst
+paths had 13 to 16 ps. The cause of that loss has not been traced.
