@@ -470,6 +470,13 @@ Clock domains, resets and crossings
      - ``trst_n`` directly, with no synchronizer
      - TAP state machine, instruction register, data registers, MBIST start bit
 
+Both synchronizers take the pin in test mode through a bypass of four library cells (an inverter, two OR
+gates and an AND) rather than a plain select. Synthesis had made the select one gate with a consensus term,
+through which the reset pin still reached every flop behind the synchronizer while ``test_mode`` was low, so
+the crossing check of the top's whole sign-off run on the layout of e962c73 found ``rst_n`` reaching 4,234
+endpoints and ``presetn`` 61, nearly all through that gate. With the cells kept, the pin's branch is a
+constant 1 outside test mode.
+
 The core uses synchronous resets because the kit's scan flops have none of their own. The slice's
 ``rst_n`` pin is the synchronized core reset (active low, synchronous), and its fan-out is timed as an
 ordinary ``clk`` path. Each reset must be held low for at least four cycles of its own clock, with that

@@ -3,13 +3,17 @@ include tools/own_checks.mk
 .PHONY: own-checks four-state four-state-bad mbist-netlist flat-timing flat-timing-tight
 own-checks: four-state four-state-bad mbist-netlist flat-timing flat-timing-tight
 
+# The reset synchronizers hold a few library cells, whose models come from the platform.
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+
 four-state:
-	@OWN_SIM="$(OWN_SIM_RTL)" tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state $(RTL)
+	@OWN_SIM="$(OWN_SIM_RTL)" tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state $(RTL) $(KIT_CELL_MODELS)
 
 # The bad copy leaves pslverr out of the APB bridge's reset, which the testbench does not see.
 four-state-bad:
 	@mkdir -p $(OWN_CHECKS)
-	@if OWN_SIM="$(OWN_SIM_RTL)" tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state_bad bad $(RTL) > $(OWN_CHECKS)/four_state_bad.txt; then \
+	@if OWN_SIM="$(OWN_SIM_RTL)" tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state_bad bad $(RTL) $(KIT_CELL_MODELS) > $(OWN_CHECKS)/four_state_bad.txt; then \
 	  cat $(OWN_CHECKS)/four_state_bad.txt; echo "four state: passed a bad input"; exit 1; fi
 	@grep -E "^  \w+: control output pslverr .* [1-9][0-9]* unknown" $(OWN_CHECKS)/four_state_bad.txt \
 	  || { cat $(OWN_CHECKS)/four_state_bad.txt; echo "four state: failed without an unknown pslverr"; exit 1; }
