@@ -1,6 +1,8 @@
 name,figure,value
 export_slice,bench_cycles,4913
 export_slice,bench_head_latency_cycles,7
+export_slice,bench_mbist_end_ns,13066
+export_slice,bench_mbist_start_ns,10906
 export_slice,bench_quads_per_cycle,4
 export_slice,cell_area_um2,5460.66
 export_slice,core_area_um2,21366.6
