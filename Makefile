@@ -92,6 +92,10 @@ $(BUILD)/$(1)/final.png: $(BUILD)/$(1)/final.def flow/picture.tcl
 	@$$($(1)_ENV) PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -exit -no_splash \
 	  -log $(BUILD)/$(1)/logs/picture_final.log flow/picture.tcl > /dev/null 2>&1
 
+$(BUILD)/$(1)/final_small.png: $(BUILD)/$(1)/final.def flow/picture.tcl
+	@$$($(1)_ENV) PICTURE_STAGE=final PICTURE_WIDTH=800 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash \
+	  -log $(BUILD)/$(1)/logs/picture_small.log flow/picture.tcl > /dev/null 2>&1
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-scan $(1)-gplace $(1)-place $(1)-check $(1)-equivalence
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-floorplan: $(BUILD)/$(1)/floorplan.odb

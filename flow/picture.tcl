@@ -22,4 +22,10 @@ foreach control {Nets/Power Nets/Ground Layers/M1 Layers/M2 Layers/M3 Layers/M4 
 set die [[ord::get_db_block] getDieArea]
 set die_width [expr {[$die dx] / double([[ord::get_db_block] getDefUnits])}]
 set resolution [expr {max($die_width / 4000.0, 0.12)}]
-save_image -resolution $resolution {*}$options $::env(OUT_DIR)/$stage.png
+set picture $::env(OUT_DIR)/$stage.png
+# The pictures kept in runs/ are about 800 pixels wide.
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set resolution [expr {$die_width / $::env(PICTURE_WIDTH)}]
+  set picture $::env(OUT_DIR)/${stage}_small.png
+}
+save_image -resolution $resolution {*}$options $picture
