@@ -14,40 +14,48 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Status: not signed off.** The slice passed every check of a whole sign-off run (run signoff-2) except its memory fault run on
-the netlists, which the memory models then fixed, and its record of figures; mutants now pass too. The top
-([picture](runs/export_unit_layout.png)) is routed with positive setup and hold in the flow; its first whole
-sign-off run passed equivalence, the netlist checks, gate simulation, LVS, placement and DRC on their own items
-before it was recorded without its timing, power and IR checks ([runs/top_signoff.rst](runs/top_signoff.rst)).
-That layout predates the last arbitration change in the crossbar, so the top must be rebuilt before its next
-run. Open items, each with its figure and reason, are in
-[signoff/pending](signoff/pending). The RTL is not frozen yet.
+**Status: not signed off.** The slice is signed off: its whole run on the layout of route-3 (run signoff-5,
+commit e962c73) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four slices
+with positive setup and hold; its whole sign-off run on the final layout is recorded in
+[runs/top_signoff.rst](runs/top_signoff.rst). Two items are open, each with its figure in
+[signoff/pending](signoff/pending):
+
+- An export that lands in its port's skid register can take up to 15 cycles to its render backend port,
+  against the 12-cycle limit (proved by `make proof-skid-worst`; exports that go straight into the holding
+  register are proved within 12).
+- Flat timing holds every boundary share but one: the strip from `rbN_ready` to the slice takes 180.4 ps of
+  its 150 ps (slack +129 ps).
+
+**RTL freeze: commit 656e87e.** Its last change, the reset synchronizers' test bypass built of library cells,
+came from the top's crossing check. From here on an RTL change needs a reason from a report, a review or a
+failing test; the open latency item above is such a reason.
 
 ## Targets and results
 
 Figures name the run in [runs/README.rst](runs/README.rst) and the commit that made them. Timing is at the
 slow corner with 5% derates (10% on the memories, which have only a typical view, so every path through a
-memory is an estimate) and 30 ps setup uncertainty; hold is at the fast corner with 8 ps.
+memory is an estimate) and 30 ps setup uncertainty; hold is at the fast corner with 8 ps. Power and IR rest on
+the requirements' per-access estimates for the memories, so they are estimates too.
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| core clock 1.0 GHz, setup at SS | +62.6 ps (sign-off) | +21.7 ps (flow, after routing) | slice signoff-2 a9a457f; top route-2 f904ec1 |
-| hold at FF | +10.5 ps (sign-off) | +12.8 ps (flow) | same |
-| modes func, shift, mbist timed | all three, both corners | all three in the flow | same |
-| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench, eb45b6d |
-| head latency at most 12 cycles | | 11, longest over all runs; not proven for an export in a skid register | bench, eb45b6d |
-| SLVT at most 25% of cells | 4.7% | 11.4% | floorplan check, f904ec1 |
-| slice about 1.6:1 at 54% | 1.60:1, 184.8 x 115.6 um, sized at 54%, 55.7% once placed | | floorplan check, f904ec1 |
-| channels between slices at most 12 um | | 11.93 um | floorplan check, f904ec1 |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, f904ec1 |
-| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%) | floorplan check, f904ec1 |
-| static IR at most 0.6% (slice) and 1.8% (top) of the 3% at 1.25 x peak | 0.33% at the workload's power, fed over all M6 pins, not scaled by 1.25 (estimate) | not yet measured at the bumps | slice signoff-2 |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, f904ec1 layout |
-| DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows, LVS clean | slice signoff-2 a9a457f; signoff-top-1 f904ec1 |
-| router violations | 0 | 0 | route-2 f904ec1 |
-| mutants (26 of 30, 14 of 20 in control) | pass | pass | CI's function runs, eb45b6d |
-| coverage 90% of lines and branches | 100% / 100% | 98.5% / 94.9%; coverage passes in the top's whole run | bench at 24fa5d7; top whole run at f904ec1 |
-| cells (planned) | 32,710 synthesized (33,000) | about 36,000 of its own (36,000) | sizing.rst |
+| sign-off verdict | SIGNOFF PASS | TOP_VERDICT | slice signoff-5 e962c73; top signoff-top-2 f8c0b2f |
+| core clock 1.0 GHz, setup at SS | +45.7 ps | TOP_SETUP | same |
+| hold at FF | +17.1 ps | TOP_HOLD | same |
+| modes func, shift, mbist at SS and FF | all six scenes | all six scenes | same |
+| flat timing of both levels | +2.4 ps setup, +12.7 ps hold in every mode; one share over (above) | | `make flat-timing`, route-6 656e87e |
+| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench, 2fca690 |
+| head latency at most 12 cycles | | 11 measured over all runs; 15 proved possible from a skid register | bench 2fca690; `make proof-skid-worst` |
+| SLVT at most 25% of cells | 8.4% | 8.1% | floorplan check, route-6 |
+| slice about 1.6:1 at 54% | 1.60:1, 184.9 x 115.6 um, sized at 54%, 56.7% once routed | | floorplan check; signoff-5 |
+| channels between slices at most 12 um | | 11.88 um | floorplan check, route-6 |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, route-6 |
+| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%); 42 of 42 shift | floorplan check, `make scan-shift`, route-6 |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | TOP_IR | signoff-5, slice MBIST run; top runs of f8c0b2f |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, route-6 |
+| DRC and LVS | 0 markers beyond the stock rules, LVS clean | TOP_DRC | signoff-5; signoff-top-2 |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 with the tests of 2fca690 | 29 of 30, 17 of 20 | partial runs at 2fca690 |
+| coverage 90% of lines and branches | 100% / 100% | 98.5% / 94.9% | signoff-5; partial run at 2fca690 |
 
 Own scripts that stand beside the sign-off command: the floorplan and scan check (`make check`), the scan shift
 simulation (`make scan-shift`), the four-state run (`make four-state`), the memory test on the netlists
