@@ -227,7 +227,8 @@ clean-flow:
 .PHONY: signoff
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
-# typical corner's 0.7 V. The scale ends at the level's share of the drop limit.
+# typical corner's 0.7 V. The scale ends at the level's share of the drop limit. The top's maps leave out
+# the one node at which the sign-off run loads each slice (see runs/ir.rst).
 IR_SUPPLY := 0.7
 export_slice_IR_LIMIT := 0.6
 export_unit_IR_LIMIT := 1.8
@@ -239,7 +240,9 @@ ir-maps:
 	  for workload in export mbist; do \
 	    run=$(BUILD)/signoff/$$level; [ $$workload = mbist ] && run=$(BUILD)/signoff/$${level}_mbist; \
 	    for net in VDD VSS; do \
+	      exclude=$$( [ $$level = export_unit ] && echo '^u_slice[0-3]$$' || echo '^$$' ); \
 	      python3 flow/ir_map.py $$run/ir/$$net.voltage.csv $$net --supply $(IR_SUPPLY) --limit $$limit \
+	        --exclude "$$exclude" \
 	        $(BUILD)/ir_maps/$${level}_$${workload}_$$net.png || exit 1; \
 	    done; \
 	  done; \

@@ -852,6 +852,11 @@ of about 781 x 193 um it has 15 columns of 3 bumps. M9 runs vertically, so a VDD
 runs under every bump column, and each bump lands as a set of feed points on its own rail's strap. A
 script reads the outline and the bump origin and writes the feed points.
 
+M9 has 0.4 ohm a square, so the pair fills the 16 um landing: two 7 um straps with 2 um between them, and
+each bump feeds its strap at points 2 um apart over the landing. M8 runs at its widest, 2 um. With 1.6 um
+straps on both, the top's MBIST run on the layout of 656e87e dropped 1.80% of VSS at the top's own cells,
+against the top's 1.8% share.
+
 Budgets
 -------
 

@@ -44,8 +44,13 @@ proc bump_feeds {file} {
         if {abs($centre - $x) > $landing || $bottom > $y - $landing || $top < $y + $landing} {
           continue
         }
-        for {set offset [expr {-$landing + 1}]} {$offset < $landing} {set offset [expr {$offset + 2}]} {
-          dict lappend points $net [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
+        # Points 2 um apart over the part of the strap that lies under the landing.
+        set low [expr {max($left, $x - $landing) + 1}]
+        set high [expr {min($right, $x + $landing) - 1}]
+        for {set across $low} {$across <= $high + 1e-6} {set across [expr {$across + 2}]} {
+          for {set offset [expr {-$landing + 1}]} {$offset < $landing} {set offset [expr {$offset + 2}]} {
+            dict lappend points $net [format {["M9", %.3f, %.3f]} $across [expr {$y + $offset}]]
+          }
         }
         set found 1
       }

@@ -1,6 +1,7 @@
 """Draws the static IR drop of one supply net from the sign-off run's voltage table as a PNG map."""
 import argparse
 import csv
+import re
 import struct
 import sys
 import zlib
@@ -40,16 +41,20 @@ def main():
     parser.add_argument("--limit", type=float, required=True, help="drop limit, % of the supply")
     parser.add_argument("--bin", type=float, default=2.0, help="square of the die that one cell of the map covers, um")
     parser.add_argument("--width", type=int, default=800, help="least picture width, pixels")
+    parser.add_argument("--exclude", help="instances to leave out, by a regular expression on the name")
     parser.add_argument("output")
     args = parser.parse_args()
 
     points = []
     with open(args.table, newline="") as source:
         reader = csv.DictReader(source)
-        needed = {"X location", "Y location", "Voltage"}
+        needed = {"Instance", "X location", "Y location", "Voltage"}
         if reader.fieldnames is None or not needed <= set(reader.fieldnames):
             sys.exit(f"ir map: {args.table} lacks the columns {sorted(needed)}")
+        skip = re.compile(args.exclude) if args.exclude else None
         for line, record in enumerate(reader, start=2):
+            if skip and skip.search(record["Instance"] or ""):
+                continue
             try:
                 x = float(record["X location"])
                 y = float(record["Y location"])
