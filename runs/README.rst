@@ -241,3 +241,36 @@ column.
      - 0 router violations
      - 96,191 with the slices
      - flat_timing.rst
+   * - signoff-5
+     - e962c73 (layout of route-3)
+     - slice
+     - whole sign-off run, recorded: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +17.1
+     - none
+     - 0 beyond the stock rules (46 windows)
+     - 5,460.7 (cells)
+     - slice_signoff.rst
+   * - route-6
+     - 656e87e
+     - top
+     - GDS; reset bypass of library cells
+     - +2.4 (flat timing)
+     - 0
+     - +12.7 (flat timing)
+     - none
+     - 0 router violations
+     - 96,096 with the slices
+     - flat_timing.rst
+   * - signoff-top-2
+     - f8c0b2f (layout of route-6)
+     - top
+     - whole sign-off run, stopped after its function and logic checks
+     - not reached
+     -
+     -
+     -
+     - not reached
+     -
+     - top_signoff.rst

@@ -39,34 +39,50 @@ came out 177 ps short (-445 ps after the tree), so that path is left to its own 
      - 8a2a5d4
      - 9380da4
      - e962c73
+     - 656e87e (route-6)
+     - e653a20 (route-7)
    * - top to slice, top (550 ps)
      - 622.5
      - 497.1
      - 492.7
+     - 481.9
+     - 488.2
    * - slice to top, top (550 ps)
      - 618.8
      - 485.7
      - 455.1
+     - 467.6
+     - 457.6
    * - slice to rbN, inside (300 ps)
      - 229.0
      - 224.6
      - 223.6
+     - 223.6
+     - 224.5
    * - slice to rbN, strip (150 ps)
      - 276.3
      - 164.6
      - 146.0
+     - 145.6
+     - 147.4
    * - rbN_ready to slice, strip (150 ps)
      - 146.8
      - 184.5
      - 185.9 (open)
+     - 180.4 (open)
+     - 204.7 (open)
    * - worst setup, func SS
      - +16.2
      - +13.2
      - +1.2
+     - +2.4
+     - -23.8
    * - worst hold, FF
      - +10.6
      - +12.2
      - +12.9
+     - +12.7
+     - +12.5
 
 Clock arrival at the registers
 ------------------------------
@@ -90,9 +106,25 @@ Clock arrival at the registers
      - 413.5 to 446.6 ps, 33.1 ps
      - +5.3 to +16.8 ps
      - 24.9 ps
+   * - 656e87e (route-6)
+     - 376.0 to 424.4 ps, 48.4 ps
+     - +19.2 to +24.5 ps
+     - 27.4 ps
+   * - e653a20 (route-7)
+     - 350.1 to 404.9 ps, 54.7 ps
+     - +20.4 to +31.8 ps (two slices over 30 ps)
+     - 35.0 ps
 
 The top's tree balances each slice by its timing view, and the slices' registers came out ahead of the
 top's by more than the 30 ps that sign-off allows port registers at each level. e962c73 puts a BUFx4 ahead of
 each slice's clock pin once the tree stands, which moves the slices 23 to 48 ps later at SS and 11 to 17 ps
 at FF. Its worst setup path is an export input into a skid register (+1.2 ps); the earlier layouts' worst
 paths had 13 to 16 ps. The cause of that loss has not been traced.
+
+Route-7 changed only the top's grid (wider M8 and M9), yet its tree came out 27 ps faster at SS (the top's
+registers at 363 ps against 390 ps) while the slices kept theirs, so two slices lie 31 ps behind. Its worst
+setup path in flat timing is again an export input into a skid register, now at -23.8 ps. The constraints
+count an input's delay from the mean arrival over all the registers that the timer sees. In flat timing that
+mean takes in the slices' 26,820 registers and lies about 21 ps after the top's own, so the top's inputs lose
+that much against the top's own view. The fixed clock buffer ahead of each slice does not follow such a shift
+of the top's tree; a buffer sized from the top's measured insertion would.

@@ -43,3 +43,47 @@ Not reached when recorded: crossings, macros, grid, routing, power, ir, corners,
 electrical, sdc, constrained, exceptions, levels, goals and record. The other FAIL lines in the excerpt are
 pending rows under which nothing failed; the pending list now drops them. The layout also predates the
 arbitration change of commit eb45b6d, so the top has to be rebuilt before its next whole run.
+
+This pass: signoff-top-2 and the runs on route-7
+------------------------------------------------
+
+The top was rebuilt four times in this pass (route-3 to route-6, runs/flat_timing.rst). Signoff-top-2 ran the
+command whole on route-6 (RTL of e962c73 then, layout rebuilt at 656e87e). Its first attempt, on the RTL of
+e962c73, failed ``crossings``: with ``test_mode`` low, ``rst_n`` reached 4,234 endpoints and ``presetn`` 61
+through the reset synchronizers' bypass, which synthesis had made one OA222 with a consensus term::
+
+    fail reset/rst_n: rst_n reaches u_slice0.rst_n, which is no flip-flop, ... and 4224 more
+    fail reset/presetn: presetn to u_control.u_apb_bridge.attached: stage 1 of 2 ... must feed one
+         flip-flop of its own clock and nothing else
+
+656e87e builds the bypass of four library cells (plan, Clocks and resets), and the rebuilt route-6 passed
+``crossings`` (17 of 17). These checks of signoff-top-2 passed on route-6 before it was stopped:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - note
+   * - lock, rebuilt, design, size, structure
+     - pass
+     - 30 unread inputs, each allowed with its reason
+   * - bench, coverage
+     - pass
+     - 17 items; lines 98.5%, branches 94.9%
+   * - mutants
+     - pass
+     - 29 of 30 and 17 of 20 in control; survivors in the slice's park pick, the APB reset bypass in test
+       mode, the tracker's notice queue and two crossbar queue conditions
+   * - equiv, rtl, gatesim
+     - pass
+     - compared with scan_en and test_mode at 0
+   * - crossings, placement, grid
+     - pass
+     -
+
+It was stopped at 51 minutes, before its power, IR, timing and DRC checks had reported, because the MBIST IR run on
+the same layout had failed (runs/ir.rst) and the grid was changed. Route-7 (e653a20)
+is that grid: 7 um M9 straps filling each bump's landing and 2 um M8 straps. On route-7 the layout and timing
+checks, power and IR on both workloads, and DRC were run as separate partial runs (below); the function
+checks do not depend on the layout and stand from signoff-top-2.

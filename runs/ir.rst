@@ -1,0 +1,82 @@
+Static IR on both workloads
+===========================
+
+The requirements allow 3% of the supply at 1.25 times peak power, which is 2.4% at peak. The plan gives the top
+1.8% (bumps to the slices' pins and to its own cells) and the slice 0.6% (its pins to its cells). Peak is the
+higher of full-rate export (``+test=workload``) and concurrent MBIST on all 22 memories (``+test=mbist``,
+counted from ``mbist_start_ns`` to ``mbist_end_ns``, which the bench prints once the March runs on every
+memory). The sign-off command's power and IR checks run each workload from its own included file
+(``-D workload=mbist`` for the second). Memory power is the requirements' estimate per access cycle, so every
+figure here is an estimate.
+
+Feed points
+-----------
+
+- The top is fed at the bumps: 15 x 3 bumps at 50 um, each a set of points 2 um apart on its rail's M9
+  strap within its 16 um landing (flow/bump_feeds.tcl, committed as signoff/export_unit.sources.toml).
+- The slice is fed where the top's M7 straps land on its M6 pins, taken over u_slice0 (374 VDD and 396 VSS
+  points, flow/slice_feeds.tcl, committed as signoff/export_slice.sources.toml). The other slices sit at
+  other offsets under the same 10.8 um strap pitch.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, workload
+     - power
+     - worst drop
+     - share
+     - run
+   * - slice, export
+     - 42.7 mW (27.2 mW memories)
+     - 2.74 mV, 0.392% (VSS; VDD 0.374%)
+     - 0.6%
+     - signoff-5, e962c73
+   * - slice, MBIST
+     - 40.0 mW (27.3 mW memories)
+     - 2.74 mV, 0.392% (VSS; VDD 0.374%)
+     - 0.6%
+     - slice MBIST run at 1827afd, layout of route-3
+   * - top, MBIST, 1.6 um M8 and M9 straps
+     - 194.9 mW (170.8 mW the four slices)
+     - 27.2 mV, 3.89% at u_slice3's load node; 12.6 mV, 1.80% at the top's own cells (VSS)
+     - 1.8%
+     - top MBIST run, route-6 (f8c0b2f)
+   * - top, export, route-7 grid
+     - 206.7 mW
+     - 19.5 mV, 2.79% at u_slice3's load node; 10.3 mV, 1.465% at the top's own cells (VSS; VDD 1.251%)
+     - 1.8%
+     - partial run, route-7 (e653a20)
+   * - top, MBIST, route-7 grid
+     - 195.0 mW
+     - 19.5 mV, 2.79% at u_slice3's load node; 8.4 mV, 1.204% at the top's own cells (VSS; VDD 0.833%)
+     - 1.8%
+     - partial run, route-7 (e653a20)
+
+At the slice both workloads give the same worst points, (4.7, 72.5) um for VDD and (149.4, 47.5) um for VSS,
+because the memories' estimated power dominates and is the same in both. Export is the higher workload at
+the top, and the configurations take it by default.
+
+At the top each slice counts with the 42.69 mW of its own sign-off run, and the sign-off run puts that power
+on one node at the slice's centre (``u_slice0`` to ``u_slice3`` at y 58.3 um in ``ir/VSS.voltage.csv``).
+The slice draws it through its 374 VDD and 396 VSS strap landings, so the drop that the run reports at that
+node is not a voltage that any cell sees, and its IR check fails on it (2.79% against 1.8% on route-7). That
+item stays open with a reason that starts with 'tool:'. The figure that stands in for it is the worst drop
+over the top's own cells in the same run (``flow/ir_map.py --exclude '^u_slice[0-3]$'``): 1.465% on route-7.
+It is pessimistic near the slices, whose loads still sit on one node each. Added to the slice's own 0.392%,
+the unit's worst drop is about 1.86% at peak, inside the 2.4% that the requirements allow at peak.
+
+The MBIST run of route-6 (1.6 um straps on M8 and M9, the pairs 3.5 um off their bumps) read 1.80% at the top's
+own cells, at the strip's north edge over the crossbar, 35 to 45 um from the nearest bump row. Route-7 fills
+each 16 um landing with a 7 um M9 strap, widens M8 to 2 um and centres the pairs, which takes the top's own
+cells from 1.80% to 1.20% on MBIST.
+
+Maps
+----
+
+``make ir-maps`` draws each rail of each level on both workloads from the runs' voltage tables
+(flow/ir_map.py): each 2 um square shows its worst drop, on a scale from dark blue (none) to red at the level's
+share, white above it; black squares hold no cell pin. The maps of this pass are the ``ir_*.png`` files beside
+this record.

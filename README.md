@@ -16,15 +16,20 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 **Status: not signed off.** The slice is signed off: its whole run on the layout of route-3 (run signoff-5,
 commit e962c73) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four slices
-with positive setup and hold; its whole sign-off run on the final layout is recorded in
-[runs/top_signoff.rst](runs/top_signoff.rst). Two items are open, each with its figure in
-[signoff/pending](signoff/pending):
+(route-7, e653a20). Its whole sign-off run on route-6 passed every function and logic check before it was
+stopped for a change of the grid, and route-7's layout, timing, power, IR and DRC checks ran as partial runs
+([runs/top_signoff.rst](runs/top_signoff.rst)); no single whole run of the top has finished yet. Open items,
+each with its figure in [signoff/pending](signoff/pending):
 
 - An export that lands in its port's skid register can take up to 15 cycles to its render backend port,
   against the 12-cycle limit (proved by `make proof-skid-worst`; exports that go straight into the holding
   register are proved within 12).
-- Flat timing holds every boundary share but one: the strip from `rbN_ready` to the slice takes 180.4 ps of
-  its 150 ps (slack +129 ps).
+- The sign-off command's IR check at the top loads each slice's whole power on one node at the slice's
+  centre and fails there (2.79%); this row starts with 'tool:'. The top's own cells drop 1.465% at most,
+  which is the figure that stands in for it ([runs/ir.rst](runs/ir.rst)).
+- Flat timing of route-7 misses setup by 23.8 ps on export inputs, finds two slices' registers 31 ps after
+  the top's, and finds the strip from `rbN_ready` 204.7 ps long against 150 ps
+  ([runs/flat_timing.rst](runs/flat_timing.rst)).
 
 **RTL freeze: commit 656e87e.** Its last change, the reset synchronizers' test bypass built of library cells,
 came from the top's crossing check. From here on an RTL change needs a reason from a report, a review or a
