@@ -274,3 +274,14 @@ column.
      - not reached
      -
      - top_signoff.rst
+   * - route-7, signoff-top-3
+     - e653a20
+     - top
+     - GDS; 7 um M9 and 2 um M8 straps; partial sign-off runs, DRC stopped
+     - -1.05 (sign-off, 2 endpoints)
+     - -1.2
+     - met (sign-off); +12.5 (flat timing)
+     - none
+     - 0 router violations; DRC not finished
+     - 96,292 with the slices
+     - top_signoff.rst, ir.rst

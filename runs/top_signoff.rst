@@ -87,3 +87,38 @@ the same layout had failed (runs/ir.rst) and the grid was changed. Route-7 (e653
 is that grid: 7 um M9 straps filling each bump's landing and 2 um M8 straps. On route-7 the layout and timing
 checks, power and IR on both workloads, and DRC were run as separate partial runs (below); the function
 checks do not depend on the layout and stand from signoff-top-2.
+
+Route-7 (e653a20) was judged by partial runs from a clean clone of that commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - layout and timing
+     - lock, rebuilt, design, size, structure, equiv, rtl, gatesim, grid, placement, crossings, lvs, macros
+     - pass
+   * - layout and timing
+     - parasitics, electrical, corners
+     - pass
+   * - layout and timing
+     - slack
+     - fails setup by 1.05 ps at 2 of 18,795 endpoints, in function and MBIST at SS:
+       ``exp3_valid`` into ``g_port[3].u_ingress.skid_color[163]`` (TNS -1.2 ps); hold passes
+   * - layout and timing
+     - routing, clocks, sdc, constrained, exceptions, levels
+     - not reported when the run was stopped at 80 minutes so that the session could land
+   * - power and IR, export
+     - power, ir
+     - power passes (206.7 mW with each slice at its own 42.69 mW); ir fails only at the slices' load nodes
+       (VDD 2.79%, VSS 2.62%), runs/ir.rst
+   * - power and IR, MBIST
+     - power, ir
+     - power passes (195.0 mW); ir fails the same way (VDD 2.79%, VSS 2.61%)
+   * - drc
+     - drc
+     - stopped at 80 of 316 windows so that the session could land; no result
+
+The flow reads route-7 at setup +0.9 ps and hold +12.5 ps after routing with 0 router violations; flat timing
+reads -23.8 ps of setup (runs/flat_timing.rst).

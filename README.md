@@ -17,8 +17,9 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 **Status: not signed off.** The slice is signed off: its whole run on the layout of route-3 (run signoff-5,
 commit e962c73) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four slices
 (route-7, e653a20). Its whole sign-off run on route-6 passed every function and logic check before it was
-stopped for a change of the grid, and route-7's layout, timing, power, IR and DRC checks ran as partial runs
-([runs/top_signoff.rst](runs/top_signoff.rst)); no single whole run of the top has finished yet. Open items,
+stopped for a change of the grid. On route-7 the logic and layout checks, power and IR ran as partial runs,
+and DRC was stopped before it finished ([runs/top_signoff.rst](runs/top_signoff.rst)); no whole run of the
+top has finished yet. Open items,
 each with its figure in [signoff/pending](signoff/pending):
 
 - An export that lands in its port's skid register can take up to 15 cycles to its render backend port,
@@ -27,7 +28,8 @@ each with its figure in [signoff/pending](signoff/pending):
 - The sign-off command's IR check at the top loads each slice's whole power on one node at the slice's
   centre and fails there (2.79%); this row starts with 'tool:'. The top's own cells drop 1.465% at most,
   which is the figure that stands in for it ([runs/ir.rst](runs/ir.rst)).
-- Flat timing of route-7 misses setup by 23.8 ps on export inputs, finds two slices' registers 31 ps after
+- Sign-off timing of route-7 misses setup by 1.05 ps at two export inputs into a skid register. Flat timing
+  of route-7 misses setup by 23.8 ps on such inputs, finds two slices' registers 31 ps after
   the top's, and finds the strip from `rbN_ready` 204.7 ps long against 150 ps
   ([runs/flat_timing.rst](runs/flat_timing.rst)).
 
@@ -44,21 +46,21 @@ the requirements' per-access estimates for the memories, so they are estimates t
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | TOP_VERDICT | slice signoff-5 e962c73; top signoff-top-2 f8c0b2f |
-| core clock 1.0 GHz, setup at SS | +45.7 ps | TOP_SETUP | same |
-| hold at FF | +17.1 ps | TOP_HOLD | same |
-| modes func, shift, mbist at SS and FF | all six scenes | all six scenes | same |
-| flat timing of both levels | +2.4 ps setup, +12.7 ps hold in every mode; one share over (above) | | `make flat-timing`, route-6 656e87e |
+| sign-off verdict | SIGNOFF PASS | not signed off: no whole run has finished (see Status) | slice signoff-5 e962c73; top signoff-top-2 f8c0b2f and partial runs on route-7 e653a20 |
+| core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | -1.05 ps at 2 endpoints (sign-off slack, route-7); -23.8 ps in flat timing (above) | slice signoff-5; top partial run on route-7 e653a20 |
+| hold at FF | +17.1 ps (sign-off) | met (sign-off slack, route-7); +12.5 ps in flat timing | same |
+| modes func, shift, mbist at SS and FF | all six scenes (sign-off) | all six scenes (flow and flat timing) | same |
+| flat timing of both levels | | route-6: setup +2.4 ps, hold +12.7 ps, one share over; route-7: setup -23.8 ps, hold +12.5 ps (above) | `make flat-timing`, 656e87e and e653a20 |
 | throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench, 2fca690 |
 | head latency at most 12 cycles | | 11 measured over all runs; 15 proved possible from a skid register | bench 2fca690; `make proof-skid-worst` |
-| SLVT at most 25% of cells | 8.4% | 8.1% | floorplan check, route-6 |
+| SLVT at most 25% of cells | 8.4% | 6.2% | floorplan check, route-7 |
 | slice about 1.6:1 at 54% | 1.60:1, 184.9 x 115.6 um, sized at 54%, 56.7% once routed | | floorplan check; signoff-5 |
-| channels between slices at most 12 um | | 11.88 um | floorplan check, route-6 |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, route-6 |
-| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%); 42 of 42 shift | floorplan check, `make scan-shift`, route-6 |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | TOP_IR | signoff-5, slice MBIST run; top runs of f8c0b2f |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, route-6 |
-| DRC and LVS | 0 markers beyond the stock rules, LVS clean | TOP_DRC | signoff-5; signoff-top-2 |
+| channels between slices at most 12 um | | 11.88 um | floorplan check, route-7 |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, route-7 |
+| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%); 42 of 42 shift | floorplan check, `make scan-shift`, route-7 |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.465% (export) and 1.204% (MBIST); the check fails at the slices' load nodes (tool row) | signoff-5, slice MBIST run; top partial runs on route-7 |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, route-7 |
+| DRC and LVS | 0 markers beyond the stock rules, LVS clean | LVS clean on route-7; DRC not finished on route-7 (stopped at 80 of 316 windows), 0 beyond the stock rules on f904ec1's layout | signoff-5; partial runs on route-7; signoff-top-1 |
 | mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 with the tests of 2fca690 | 29 of 30, 17 of 20 | partial runs at 2fca690 |
 | coverage 90% of lines and branches | 100% / 100% | 98.5% / 94.9% | signoff-5; partial run at 2fca690 |
 
