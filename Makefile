@@ -232,17 +232,18 @@ clean-flow:
 IR_SUPPLY := 0.7
 export_slice_IR_LIMIT := 0.6
 export_unit_IR_LIMIT := 1.8
+export_unit_IR_EXCLUDE := ^u_slice[0-3]$$
 .PHONY: ir-maps
 ir-maps:
 	@mkdir -p $(BUILD)/ir_maps
 	@for level in export_slice export_unit; do \
 	  limit=$$( [ $$level = export_slice ] && echo $(export_slice_IR_LIMIT) || echo $(export_unit_IR_LIMIT) ); \
+	  exclude=; [ $$level = export_unit ] && exclude='$(export_unit_IR_EXCLUDE)'; \
 	  for workload in export mbist; do \
 	    run=$(BUILD)/signoff/$$level; [ $$workload = mbist ] && run=$(BUILD)/signoff/$${level}_mbist; \
 	    for net in VDD VSS; do \
-	      exclude=$$( [ $$level = export_unit ] && echo '^u_slice[0-3]$$' || echo '^$$' ); \
 	      python3 flow/ir_map.py $$run/ir/$$net.voltage.csv $$net --supply $(IR_SUPPLY) --limit $$limit \
-	        --exclude "$$exclude" \
+	        $${exclude:+--exclude "$$exclude"} \
 	        $(BUILD)/ir_maps/$${level}_$${workload}_$$net.png || exit 1; \
 	    done; \
 	  done; \
