@@ -285,3 +285,47 @@ column.
      - 0 router violations; DRC not finished
      - 96,292 with the slices
      - top_signoff.rst, ir.rst
+   * - flat-1 to flat-5
+     - 8a2a5d4 to e653a20
+     - both
+     - flat timing (make flat-timing) of the layouts above
+     - +16.2, +13.2, +1.2, +2.4, -23.8
+     - 0, 0, 0, 0, -750.4
+     - +10.6, +12.2, +12.9, +12.7, +12.5
+     -
+     -
+     -
+     - flat_timing.rst
+   * - ir-slice-mbist
+     - 1827afd (layout of route-3)
+     - slice
+     - power and IR on MBIST
+     -
+     -
+     -
+     -
+     -
+     - 40.0 mW, 0.392%
+     - ir.rst
+   * - ir-top-mbist-1
+     - 2fca690 (layout of route-6)
+     - top
+     - power and IR on MBIST; IR fails (3.89% at a slice's load node, 1.80% at the top's cells)
+     -
+     -
+     -
+     -
+     -
+     - 194.9 mW
+     - ir.rst
+   * - ci-3
+     - 656e87e and later docs
+     - both
+     - .ci/run on a clean clone, empty HOME, beside other runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 17.4 minutes
