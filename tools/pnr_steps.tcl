@@ -9,8 +9,8 @@ proc balance_clock_tree {max_skew} {
 
 # Repair on the routed database: each round repairs on extracted wires, routes the touched nets again,
 # and is taken back if it loses.
-proc repair_on_routes {rounds hold_margin bottom top} {
-  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+proc repair_on_routes {rounds setup_margin hold_margin bottom top} {
+  repair_routed_timing -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
     -route_args [list -bottom_routing_layer $bottom -top_routing_layer $top]
 }
 
