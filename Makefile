@@ -116,7 +116,7 @@ define closing_rules
 $(1)_CLOSING_INPUTS := flow/corners.tcl flow/settings_closing.tcl flow/share_margins.tcl constraints/$(1)_shift.sdc \
   constraints/$(1)_mbist.sdc $$($(1)_LAYOUT_INPUTS)
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/cts.sum,$(BUILD)/$(1)/placed.odb flow/cts.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/cts.sum,$(BUILD)/$(1)/placed.odb flow/cts.tcl $$($(1)_CTS_INPUTS) $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/grt.sum,$(BUILD)/$(1)/cts.odb flow/grt.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/route.sum,$(BUILD)/$(1)/grt.odb flow/route.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/route.odb flow/eco.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
@@ -166,9 +166,17 @@ $(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slic
 $(SLICE_VIEWS) &: $(BUILD)/export_slice/views.sum
 	$(foreach corner,slow typical fast,$(call run_closing,export_slice,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
 
+# The slice's mean clock insertion, measured on its routed layout at several slews at the clock pin, one
+# corner a session; the top's tree sizes the delay ahead of each slice's clock pin from it.
+SLICE_INSERTION := $(foreach corner,slow fast,$(BUILD)/export_slice/clock_insertion_$(corner).txt)
+$(eval $(call content_stamp,$(BUILD)/export_slice/insertion.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef $(BUILD)/export_slice/views_func.sdc flow/slice_insertion.tcl flow/settings_closing.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(SLICE_INSERTION) &: $(BUILD)/export_slice/insertion.sum $(SLICE_VIEWS)
+	$(foreach corner,slow fast,$(call run_closing,export_slice,insertion_$(corner),flow/slice_insertion.tcl,VIEW_CORNER=$(corner)))
+
 export_unit_BLACKBOXES := export_slice
 export_unit_LAYOUT_ENV := SLICE_LEF=$(BUILD)/export_slice/export_slice.lef SLICE_LIB=$(BUILD)/export_slice/export_slice_slow.lib \
-  SLICE_LIB_FAST=$(BUILD)/export_slice/export_slice_fast.lib
+  SLICE_LIB_FAST=$(BUILD)/export_slice/export_slice_fast.lib SLICE_INSERTION=$(BUILD)/export_slice/clock_insertion_slow.txt
+export_unit_CTS_INPUTS := $(SLICE_INSERTION) flow/slice_clocks.tcl
 export_unit_VIEWS := $(SLICE_VIEWS)
 export_unit_GDS_INPUTS := $(BUILD)/export_slice/final.gds $(BUILD)/export_slice/export_slice.lef
 export_unit_GDS_LEFS := $(BUILD)/export_slice/export_slice.lef

@@ -85,29 +85,20 @@ global_connect
 detailed_placement
 balance_clock_tree $settings(clock_skew)
 
-# SLICE CLOCK PINS
-# The tree builder balances each slice by its timing view, and flat timing of the layout of 9380da4 found
-# the slices' registers 17 to 32 ps ahead of the top's at the slow corner (3 to 9 ps at the fast one). A
-# buffer ahead of each slice's clock pin takes up most of that.
-if {$design eq "export_unit"} {
-  foreach slice [get_cells u_slice?] {
-    set name [get_full_name $slice]
-    set inst [$block findInst $name]
-    set pin_box [[$inst findITerm clk] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-    set y [expr {[[$inst getBBox] yMax] / double($dbu) + 1.0}]
-    insert_buffer -buffer_cell $settings(export_unit,slice_clock_buffer) -load_pins [get_pins $name/clk] \
-      -buffer_name clkslice_$name -net_name clkslice_net_$name -location [list $x $y]
-    puts [format "slice clock: %s behind %s at (%.1f, %.1f)" $name $settings(export_unit,slice_clock_buffer) $x $y]
-  }
-}
-
 # REPAIR
 # Port delays count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1
 read_modes
 set_propagated_clock [all_clocks]
+
+# SLICE CLOCK PINS
+# The delay ahead of each slice's clock pin is chosen from the tree as it stands (flow/slice_clocks.tcl).
+if {$design eq "export_unit"} {
+  source flow/slice_clocks.tcl
+  balance_slice_clocks [read_slice_insertion $::env(SLICE_INSERTION)]
+}
 estimate_parasitics -placement
+hold_ready_strips
 report_stage cts_built
 repair_design
 repair_test_nets

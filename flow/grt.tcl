@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment $settings($design,signal_layers) $settings(layer_adjustment)
 global_route -congestion_report_file $out/grt_congestion.rpt
 estimate_parasitics -global_routing
+hold_ready_strips
 report_stage grt_built
 
 # REPAIR
