@@ -9,19 +9,6 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# BUMP COLUMNS
-# The package's bumps form a checkerboard at a fixed pitch, centred on the die. Each column has an M9
-# pair, VSS west and VDD east, that fills the bumps' 16 um landing: M9 has 0.4 ohm a square, and the
-# MBIST run of route-6 dropped 1.80% of VSS at the top's own cells with 1.6 um straps.
-set die [$block getDieArea]
-set die_width [expr {[$die dx] / double([$block getDefUnits])}]
-set columns [expr {int(floor($die_width / $settings(bump_pitch)))}]
-set first_column [expr {($die_width - ($columns - 1) * $settings(bump_pitch)) / 2}]
-set m9_width 7.0
-set m9_spacing 2.0
-# A strap's offset places its centre.
-set m9_offset [expr {$first_column - $m9_width / 2 - $m9_spacing / 2 - [lindex [core_box] 0]}]
-
 # CORE GRID
 # Rails and M5/M6 straps as in the slice, over the strip and the wave tables. M7 straps run over the
 # whole unit and join the slices' M6 pins; M8 and M9 carry the supply from the bumps.
@@ -33,8 +20,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 # M8 is at its widest (the rules' 2.0 um).
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $settings(bump_pitch) \
-  -offset $m9_offset
+# M9 is a mesh of 2 um straps, VSS and VDD in turn, 1.04 um apart, so that every bump's 16 um landing
+# covers two or three straps of its own net. M9 has 0.4 ohm a square (route-6's MBIST run dropped 1.80% of
+# VSS at the top's own cells with 1.6 um straps), the rules allow an M9 wire 2 um wide at most (M9.W.5,
+# which route-7's 7 um straps under each bump column broke) and space wires of 1 um and wider 1 um apart.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
