@@ -45,6 +45,11 @@ module export_unit_tb;
     forever #5.015 pclk = ~pclk;
   end
 
+  longint pclk_edges = 0;
+
+  always @(posedge pclk)
+    pclk_edges++;
+
   initial begin
     #7.1;
     forever #20.05 tck = ~tck;
@@ -636,7 +641,7 @@ module export_unit_tb;
     else report("launch_ready or launch_done_valid unknown");
   assert property (@(posedge clk) checks_on && rst_n |-> !$isunknown(scan_out))
     else report("scan_out unknown");
-  assert property (@(posedge clk) checks_on |-> scan_out == '0)
+  assert property (@(posedge clk) checks_on && !test_mode |-> scan_out == '0)
     else report("scan_out not 0 in function");
   assert property (@(posedge pclk) !presetn |-> !pready)
     else report("pready high in APB reset");
@@ -2516,7 +2521,30 @@ module export_unit_tb;
   endtask
 
   // TEST: APB AND TAP RESETS
+  // pclk edges from the release of presetn to the end of a read presented at once
+  task automatic first_access_after_presetn(input bit mode, output int edges);
+    logic [31:0] rdata;
+    bit error;
+    longint start;
+    @(negedge pclk);
+    test_mode = mode;
+    presetn = 0;
+    repeat (5) @(posedge pclk);
+    #2;
+    presetn = 1;
+    start = pclk_edges;
+    apb(0, REG_ID, 0, rdata, error, 1);
+    #1;
+    edges = int'(pclk_edges - start);
+    if (error || rdata !== ID_VALUE)
+      report($sformatf("first access after presetn with test_mode %0d: ID 0x%0h, pslverr %0d", mode, rdata, error));
+    @(negedge pclk);
+    test_mode = 0;
+  endtask
+
   task automatic test_reset_side();
+    int function_edges;
+    int test_edges;
     logic [31:0] rdata;
     logic [63:0] dr;
     logic [25:0] status;
@@ -2544,6 +2572,16 @@ module export_unit_tb;
     write_ctrl(32'h3);
     wait_random_done();
     check_registers();
+
+    // presetn in test mode
+    // test_mode takes presetn past the synchronizer's two flops, so the same first read completes two pclk
+    // edges sooner than in function.
+    first_access_after_presetn(0, function_edges);
+    first_access_after_presetn(1, test_edges);
+    note($sformatf("first read after presetn: %0d pclk edges in function, %0d with test_mode", function_edges, test_edges));
+    if (test_edges != function_edges - 2)
+      report($sformatf("presetn with test_mode high: first read took %0d pclk edges, %0d in function",
+                       test_edges, function_edges));
 
     // trst_n in mid-traffic and mid-access, then a TAP access from the first tck cycle
     random_traffic(200, 1, 16, 20);
