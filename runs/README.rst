@@ -285,13 +285,46 @@ column.
      - 0 router violations; DRC not finished
      - 96,292 with the slices
      - top_signoff.rst, ir.rst
-   * - flat-1 to flat-5
-     - 8a2a5d4 to e653a20
+   * - signoff-top-3
+     - 7b0973b (layout of route-7)
+     - top
+     - whole sign-off run, stopped at power once route-9 was built; DRC fails M9.W.5 (30 markers)
+     - not reached
+     -
+     -
+     -
+     - M9.W.5: 30 (7 um M9 straps); none else beyond the stock rules (316 windows)
+     -
+     - top_signoff.rst
+   * - route-8
+     - 58f852e
+     - top
+     - GDS; slice clock pins sized from measured insertion, rbN_ready strip bound, ECO setup margin
+     - +16.2 (flow, core clock); +15.7 (flat timing)
+     - 0
+     - +13.0 (flow and flat timing)
+     - none over real capacity (326 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 router violations
+     - not kept (its build folder became route-9)
+     - flat_timing.rst
+   * - route-9
+     - 628220d
+     - top
+     - GDS; M9 as a mesh of 2 um straps
+     - +9.6 (flow, core clock); +9.9 (flat timing)
+     - 0
+     - +12.8 (flow and flat timing)
+     - none over real capacity (326 gcell edges over the adjusted capacity, all with free tracks)
+     - 0 router violations
+     - 96,284 with the slices
+     - top_signoff.rst, flat_timing.rst
+   * - flat-1 to flat-7
+     - 8a2a5d4 to 628220d
      - both
-     - flat timing (make flat-timing) of the layouts above
-     - +16.2, +13.2, +1.2, +2.4, -23.8
-     - 0, 0, 0, 0, -750.4
-     - +10.6, +12.2, +12.9, +12.7, +12.5
+     - flat timing (make flat-timing) of the layouts above; flat-6 and flat-7 (route-8, route-9) pass
+     - +16.2, +13.2, +1.2, +2.4, -23.8, +15.7, +9.9
+     - 0, 0, 0, 0, -750.4, 0, 0
+     - +10.6, +12.2, +12.9, +12.7, +12.5, +13.0, +12.8
      -
      -
      -

@@ -28,9 +28,13 @@ Boundary shares
 With the 300 ps inside share held by the slice's own constraints (c3508ef), the inside parts fell from 312
 and 318 ps to 229 and 202 ps. The top's parts still overran, since the top's repairs see only the slice's
 timing view. The top's repairs then got each share as a path delay bound after the tree (9380da4), and then
-20 ps in hand (e962c73). A bound from rbN_ready to the slice's pin could not be set: that input's delay counts
-from the registers' mean clock arrival, which the repairs read before the wires are estimated, and the bound
-came out 177 ps short (-445 ps after the tree), so that path is left to its own constraint.
+20 ps in hand (e962c73). A bound from rbN_ready to the slice's pin could not be set at first: that input's
+delay counts from the registers' mean clock arrival, which the repairs read before the wires are estimated,
+and the bound came out 177 ps short (-445 ps after the tree). Route-7 then read 204.7 ps in that strip, on
+a hold buffer, the port buffer and two BUFx2 that the top's own slack (+124 ps) had left there. From
+58f852e the bound is set in the tree, global route and ECO stages once the clocks are propagated and the
+wires estimated: 130 ps from the port's arrival, with the slice's setup time at the pin (75 to 80 ps) added
+back, since a path delay bound at a timing check takes it off. The strip fell to 86 to 88 ps.
 
 .. list-table::
    :header-rows: 1
@@ -41,48 +45,64 @@ came out 177 ps short (-445 ps after the tree), so that path is left to its own 
      - e962c73
      - 656e87e (route-6)
      - e653a20 (route-7)
+     - 58f852e (route-8)
+     - 628220d (route-9)
    * - top to slice, top (550 ps)
      - 622.5
      - 497.1
      - 492.7
      - 481.9
      - 488.2
+     - 452.5
+     - 476.3
    * - slice to top, top (550 ps)
      - 618.8
      - 485.7
      - 455.1
      - 467.6
      - 457.6
+     - 451.1
+     - 435.1
    * - slice to rbN, inside (300 ps)
      - 229.0
      - 224.6
      - 223.6
      - 223.6
      - 224.5
+     - 224.7
+     - 224.0
    * - slice to rbN, strip (150 ps)
      - 276.3
      - 164.6
      - 146.0
      - 145.6
      - 147.4
+     - 145.6
+     - 142.6
    * - rbN_ready to slice, strip (150 ps)
      - 146.8
      - 184.5
      - 185.9 (open)
      - 180.4 (open)
      - 204.7 (open)
+     - 86.4
+     - 88.4
    * - worst setup, func SS
      - +16.2
      - +13.2
      - +1.2
      - +2.4
      - -23.8
+     - +15.7
+     - +9.9
    * - worst hold, FF
      - +10.6
      - +12.2
      - +12.9
      - +12.7
      - +12.5
+     - +13.0
+     - +12.8
 
 Clock arrival at the registers
 ------------------------------
@@ -114,6 +134,14 @@ Clock arrival at the registers
      - 350.1 to 404.9 ps, 54.7 ps
      - +20.4 to +31.8 ps (two slices over 30 ps)
      - 35.0 ps
+   * - 58f852e (route-8)
+     - 346.8 to 371.7 ps, 24.9 ps
+     - -9.4 to -4.2 ps
+     - 23.1 ps
+   * - 628220d (route-9)
+     - 352.4 to 377.3 ps, 24.9 ps
+     - -10.7 to -7.0 ps
+     - 19.7 ps
 
 The top's tree balances each slice by its timing view, and the slices' registers came out ahead of the
 top's by more than the 30 ps that sign-off allows port registers at each level. e962c73 puts a BUFx4 ahead of
@@ -128,3 +156,22 @@ count an input's delay from the mean arrival over all the registers that the tim
 mean takes in the slices' 26,820 registers and lies about 21 ps after the top's own, so the top's inputs lose
 that much against the top's own view. The fixed clock buffer ahead of each slice does not follow such a shift
 of the top's tree; a buffer sized from the top's measured insertion would.
+
+Measured slice insertion (route-8 and route-9)
+----------------------------------------------
+
+From 58f852e the delay ahead of each slice's clock pin is chosen on the tree as it stands
+(``flow/slice_clocks.tcl``). The routed slice's mean register insertion is measured at SS for pin slews
+from 0 to 80 ps (157.6 to 174.4 ps, ``flow/slice_insertion.tcl``), and the top reads it at the slew that
+its tree gives at each slice's clock pin. The method was first run on route-7's routed top, where it read
+the slices +21.8 to +33.1 ps late against +20.4 to +31.8 ps in this script, so it is good to about 2 ps.
+Without a slew term it had read 8 ps less.
+
+After the tree, the top tries no buffer, BUFx2, BUFx4 and two chains of two ahead of each slice and keeps
+the chain that brings the slice's mean nearest the top's. On route-8's tree every slice kept no buffer
+(-11.6 to +0.6 ps at placement), since a single BUFx2 adds about 40 ps there. Flat timing of the routed
+layout then read -9.4 to -4.2 ps, and the clock's skew over all 35,403 registers fell from 54.7 to 24.9 ps
+at SS. With the slices' registers beside the top's, the input delays that count from the mean over every
+register no longer lie 21 ps late, and the worst setup path (an export input into a skid register) went from
+-23.8 to +15.7 ps. Route-9 changed only M9 of the grid and reads +9.9 ps, the flow's own +9.6 ps.
+

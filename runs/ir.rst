@@ -13,7 +13,9 @@ Feed points
 -----------
 
 - The top is fed at the bumps: 15 x 3 bumps at 50 um, each a set of points 2 um apart on its rail's M9
-  strap within its 16 um landing (flow/bump_feeds.tcl, committed as signoff/export_unit.sources.toml).
+  straps within its 16 um landing (flow/bump_feeds.tcl, committed as signoff/export_unit.sources.toml).
+  From route-9 M9 is a mesh of 2 um straps, so each landing covers two or three straps of its rail (440 VDD
+  and 392 VSS points).
 - The slice is fed where the top's M7 straps land on its M6 pins, taken over u_slice0 (374 VDD and 396 VSS
   points, flow/slice_feeds.tcl, committed as signoff/export_slice.sources.toml). The other slices sit at
   other offsets under the same 10.8 um strap pitch.
@@ -54,6 +56,16 @@ Results
      - 19.5 mV, 2.79% at u_slice3's load node; 8.4 mV, 1.204% at the top's own cells (VSS; VDD 0.833%)
      - 1.8%
      - partial run, route-7 (e653a20)
+   * - top, export, route-9 mesh
+     - 206.7 mW
+     - 18.4 mV, 2.62% at u_slice0's load node; 10.1 mV, 1.439% at the top's own cells (VSS; VDD 1.211%)
+     - 1.8%
+     - signoff-top-4, route-9 (628220d)
+   * - top, MBIST, route-9 mesh
+     - 195.0 mW
+     - 18.3 mV, 2.62% at u_slice0's load node; 8.4 mV, 1.206% at the top's own cells (VSS; VDD 0.866%)
+     - 1.8%
+     - partial run, route-9 (a822fee)
 
 At the slice both workloads give the same worst points, (4.7, 72.5) um for VDD and (149.4, 47.5) um for VSS,
 because the memories' estimated power dominates and is the same in both. Export is the higher workload at
@@ -64,14 +76,19 @@ on one node at the slice's centre (``u_slice0`` to ``u_slice3`` at y 58.3 um in 
 The slice draws it through its 374 VDD and 396 VSS strap landings, so the drop that the run reports at that
 node is not a voltage that any cell sees, and its IR check fails on it (2.79% against 1.8% on route-7). That
 item stays open with a reason that starts with 'tool:'. The figure that stands in for it is the worst drop
-over the top's own cells in the same run (``flow/ir_map.py --exclude '^u_slice[0-3]$'``): 1.465% on route-7.
-It is pessimistic near the slices, whose loads still sit on one node each. Added to the slice's own 0.392%,
-the unit's worst drop is about 1.86% at peak, inside the 2.4% that the requirements allow at peak.
+over the top's own cells in the same run (``flow/ir_map.py --exclude '^u_slice[0-3]$'``): 1.465% on route-7
+and 1.439% on route-9. It is pessimistic near the slices, whose loads still sit on one node each. Added to
+the slice's own 0.392%, the unit's worst drop is about 1.83% at peak on route-9, inside the 2.4% that the
+requirements allow at peak. The route-9 runs tried the check again with the same command (1.6d), which
+still loads each slice on one node and fails there (2.60% VDD, 2.62% VSS).
 
 The MBIST run of route-6 (1.6 um straps on M8 and M9, the pairs 3.5 um off their bumps) read 1.80% at the top's
 own cells, at the strip's north edge over the crossbar, 35 to 45 um from the nearest bump row. Route-7 fills
 each 16 um landing with a 7 um M9 strap, widens M8 to 2 um and centres the pairs, which takes the top's own
-cells from 1.80% to 1.20% on MBIST.
+cells from 1.80% to 1.20% on MBIST. Route-7's single 7 um M9 straps broke the rule that M9 wires are 2 um
+wide at most (M9.W.5). Route-9's mesh of 2 um straps every 6.08 um gives each rail more M9 than route-7 over
+the whole die and reads 1.439% (export) and 1.206% (MBIST) at the top's own cells, both in the strip
+over the crossbar.
 
 Maps
 ----
