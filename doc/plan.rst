@@ -792,8 +792,10 @@ The unit has three clocks, asynchronous to each other. It has no clock gates, si
 do the gating, and no latches.
 
 - ``clk`` enters at the center of the north edge. The top's tree drives its own flops and the four slice
-  clock pins, balanced against the slice's insertion delay taken from the slice's timing view, so that the
-  paths between crossbar and slice see only the skew that flat timing confirms.
+  clock pins. The timing view gives only the earliest and latest paths of the slice's tree, so the slice's
+  mean register insertion is measured on the routed slice at several pin slews, and once the top's tree
+  stands each slice pin gets the buffer chain (none included) that brings the slice's mean nearest the
+  top's. The paths between crossbar and slice then see only the skew that flat timing confirms.
 - The memories' clock pins are taken off the net before the tree is built and hang on the register tree.
   Each memory gets a buffer of its own beside its clock pin, fed from the net of the nearest leaf buffer,
   so it is clocked at the registers' level. Left to the tree builder, the memories would get a tree of
@@ -848,14 +850,15 @@ supply pins are on M4. The slice's supply pins are its M6 straps.
 The top adds M8 and M9 straps over the whole unit, joined to the slices' M6 pins by via stacks through M7.
 VDD and VSS bumps form a checkerboard at 50 um pitch over the unit, fixed by the package, with VDD where the
 row and column indices add up to an even number. The grid is centred on the die, and over the flow's die
-of about 781 x 193 um it has 15 columns of 3 bumps. M9 runs vertically, so a VDD and VSS pair of M9 straps
-runs under every bump column, and each bump lands as a set of feed points on its own rail's strap. A
-script reads the outline and the bump origin and writes the feed points.
+of about 781 x 193 um it has 15 columns of 3 bumps. M9 runs vertically as a mesh of 2 um straps, VDD and
+VSS in turn, 1.04 um apart, every 6.08 um, so every bump's 16 um landing covers two or three straps of its
+own rail, and each bump lands as a set of feed points 2 um apart on those straps. A script reads the
+outline, the bump origin and the straps and writes the feed points.
 
-M9 has 0.4 ohm a square, so the pair fills the 16 um landing: two 7 um straps with 2 um between them, and
-each bump feeds its strap at points 2 um apart over the landing. M8 runs at its widest, 2 um. With 1.6 um
-straps on both, the top's MBIST run on the layout of 656e87e dropped 1.80% of VSS at the top's own cells,
-against the top's 1.8% share.
+M9 has 0.4 ohm a square, and its wires may be 2 um wide at most and must stand 1 um apart at that width.
+The mesh gives each rail 16 um of M9 in every 50 um. M8 runs at its widest, 2 um. With 1.6 um straps on
+both, the top's MBIST run on the layout of 656e87e dropped 1.80% of VSS at the top's own cells, against the
+top's 1.8% share; the mesh drops 1.44% there at peak (signoff-top-4, route-9).
 
 Budgets
 -------

@@ -318,6 +318,28 @@ column.
      - 0 router violations
      - 96,284 with the slices
      - top_signoff.rst, flat_timing.rst
+   * - signoff-top-4
+     - a822fee (layout of route-9, 628220d)
+     - top
+     - whole sign-off run, recorded: SIGNOFF FAIL (constraint audit stopped; levels; ir open)
+     - +7.2 (sign-off, all scenes)
+     - 0
+     - +12.5 (sign-off)
+     - none
+     - 0 beyond the stock rules (316 windows); routing check 0 violations
+     - 7,956.7 (cells), 150,921 die
+     - top_signoff.rst
+   * - mutants-top-5
+     - 586702a (bench with the test for mutant 23)
+     - top
+     - partial run, mutants only: 29 of 30, 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst
    * - flat-1 to flat-7
      - 8a2a5d4 to 628220d
      - both

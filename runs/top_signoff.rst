@@ -122,3 +122,118 @@ Route-7 (e653a20) was judged by partial runs from a clean clone of that commit:
 
 The flow reads route-7 at setup +0.9 ps and hold +12.5 ps after routing with 0 router violations; flat timing
 reads -23.8 ps of setup (runs/flat_timing.rst).
+
+Signoff-top-3: the whole run on route-7
+---------------------------------------
+
+Signoff-top-3 ran the command whole on route-7 from a clean clone of 7b0973b (``-j 8 --record``). Lock,
+rebuilt, size, design, structure, equiv, bench, coverage, rtl, gatesim, mutants, LVS and grid passed. DRC
+failed on a rule that no stock block breaks::
+
+    FAIL  drc          3 of 4 items passed, 3455 s
+            fail rule/M9.W.5: 30 of 'Max. width of M9 : 2000nm' at (435.84, 96.66) in export_unit,
+            (385.84, 96.66) in export_unit, (394.84, 96.66) in export_unit and 27 more; stock blocks have none
+
+The cause is route-7's grid: one 7 um M9 strap for each rail under each bump column, where the rules allow
+M9 wires 2 um wide at most. The run was stopped at its power check once route-9 had been built with a new
+M9, so its timing, power and IR checks did not report.
+
+Route-8 and route-9
+-------------------
+
+Route-8 (58f852e) answered the three timing items of route-7:
+
+- The ECO stage's last repair now aims 5 ps past zero in setup at the top, since sign-off's extraction had
+  read route-7 2 ps below the flow.
+- The delay ahead of each slice's clock pin is chosen from the routed slice's measured insertion
+  (runs/flat_timing.rst). Every slice now takes no buffer, and flat timing finds the slices' registers 4 to
+  11 ps ahead of the top's, against 20 to 32 ps behind on route-7.
+- The top's repairs bound the rbN_ready strip, which fell from 204.7 to 86 to 88 ps.
+
+Route-9 (628220d) lays M9 as one mesh of 2 um straps, VSS and VDD in turn, 1.04 um apart (the spacing rule
+for M9 of 1 um and wider), every 6.08 um over the die. Three stripe commands with 2 um straps at each bump
+were tried first, but pdngen kept only some of the straps when several stripe commands shared M9. With the
+mesh, each bump's 16 um landing covers two or three straps of its net (440 VDD and 392 VSS feed points), and
+each rail has 16 um of M9 in every 50 um against 7 um on route-7. Everything below M9 and the slices is as
+on route-8. The flow reads route-9 at setup +9.6 ps on the core clock (+6.2 ps on the share bounds, which
+only the layout repairs see), hold +12.8 ps and 0 router violations.
+
+Signoff-top-4: the whole run on route-9
+---------------------------------------
+
+Signoff-top-4 ran the command whole on route-9 from a clean clone of a822fee (``-j 8 --record``). Its
+verdict is SIGNOFF FAIL, on the checks below; every other check passed or was open on its pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - note
+   * - lock, rebuilt, size, design, structure, equiv, rtl, gatesim, crossings
+     - pass
+     - crossings 17 of 17; equivalence with scan_en and test_mode at 0
+   * - bench, coverage, goals
+     - pass
+     - lines 98.5%, branches 95.1%; 4.000 quads a cycle; head latency 11 cycles at most over all runs
+   * - mutants
+     - pass
+     - 28 of 30 and 17 of 20 in control (this run's bench); 29 of 30 with the test of 586702a, below
+   * - placement, macros, grid, routing, lvs, drc
+     - pass
+     - routing: 0 of 61,399 nets open, 0 shorts, 0 rule violations; DRC: 0 markers beyond the 17 rules that
+       stock blocks break (316 of 1,580 windows)
+   * - parasitics, electrical, corners, slack
+     - pass
+     - setup +7.2 ps (``exp2_valid`` into a skid register, function and MBIST at SS), hold +12.5 ps (FF),
+       recovery and removal met, in all nine scenes
+   * - power
+     - pass
+     - 206.7 mW, each slice at the 42.69 mW of its own run
+   * - ir
+     - open
+     - fails only at the slices' load nodes (2.60% VDD, 2.62% VSS), the 'tool:' row; the top's own cells
+       1.439% (runs/ir.rst)
+   * - sdc, constrained, exceptions, clocks
+     - error
+     - not judged: the command's constraint audit was stopped (below)
+   * - levels
+     - fail
+     - the slice's run signoff-5 predates the reset bypass of 656e87e in ``rtl/reset_sync.sv``, which the
+       slice's design file lists; the slice was run whole again (below)
+
+The constraint audit times each port's paths from the constraints as read, in every mode at SS. At the
+slice it took 0.5 s a port (677 ports, twice). At the top it had reached 190 of the 2,627 ports of its first
+pass in function mode after 45 minutes, about 11 s a port, which puts the three modes at about two days.
+It was stopped there so that the run could finish and report the rest, and the four checks that read it
+ended in error. Why each port takes twenty times longer at the top has not been found; the input delays of
+both levels count from the registers' mean clock arrival in the same way. These four items are open in
+signoff/pending. Flat timing (runs/flat_timing.rst) stands in for the clock arrival part of ``clocks``:
+the top's port registers lie within 6.7 ps of their mean arrival in the flow's final timing, and the registers of both
+levels within 24.9 ps.
+
+The timer itself answers each port's paths in milliseconds: on route-9, ``find_timing_paths`` from
+``exp0_color[3]``, ``rb0_ready``, ``launch_valid`` and ``psel`` took 0 to 3 ms each in the place-and-route
+tool, and all 20,903 setup ends took 0.5 s. Its own ``check_setup`` on the same layout, in every mode, finds
+the 30 unread inputs that the configuration allows and the three reset inputs, which are bounded by
+``set_max_delay`` in place of an input delay. In shift mode it also finds seven endpoints with no check:
+``u_slice0/rst_n`` to ``u_slice3/rst_n``, the first stage of the bridge's core reset synchronizer and two
+``settle[0]`` registers. These were not judged by the command, and ``constrained`` may fail on them once the
+audit runs.
+
+The record line of the run::
+
+    SIGNOFF FAIL export_unit (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions,
+    levels; open: ir; not applicable: frozen, antenna, faults, record
+
+Mutant 23 (the APB reset synchronizer's test bypass held off) survived this run's bench. 586702a adds a
+test for it, and a partial run of the mutants on that bench catches 29 of 30 and 17 of 20. The other four
+survivors were analysed on mutated copies of the RTL and have no test:
+
+- 98, 101 and 108 act only when a slice's notice queue in the crossbar holds more than one entry. A slice's
+  ``note_ready`` is high whenever a notice is pending, so the queue never holds more than one: a probe
+  over all twelve bench runs found no exception, and coverage never reaches ``rtl/unit_crossbar.sv:92``.
+  The notice hold and the queue's deeper entries are logic that no input reaches.
+- 11 makes slot 7's parked list of slice 3 sit out while slot 15 is chosen, which slows two lists in
+  exactly those slots from one quad a cycle to two in three, in the same order. Neither specification states
+  a drain rate for several parked lists, so no test holds it.
