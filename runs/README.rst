@@ -340,6 +340,28 @@ column.
      -
      -
      - top_signoff.rst
+   * - signoff-6
+     - 7d4e9d6 (layout of route-3, rebuilt identical)
+     - slice
+     - whole sign-off run on the current RTL, recorded: SIGNOFF PASS
+     - +45.7
+     - 0
+     - +17.1
+     - none
+     - 0 beyond the stock rules
+     - 5,460.7 (cells)
+     - slice_signoff.rst
+   * - levels-top-4
+     - 06030c0
+     - top
+     - partial run, levels only, after signoff-6: pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst
    * - flat-1 to flat-7
      - 8a2a5d4 to 628220d
      - both

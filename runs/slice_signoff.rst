@@ -115,3 +115,14 @@ MBIST window figures that the bench now prints and runs/signoff.csv did not yet 
 
 Survivors of signoff-3's mutant draw are in ``slice_tile_order``, ``slice_wave_state``, ``slice_quad_alloc`` and
 one MBIST collar's write enable; better tests for them are open work.
+
+Signoff-6: the current RTL
+--------------------------
+
+The top's ``levels`` check failed in signoff-top-4 because signoff-5 predates the reset bypass of 656e87e in
+``rtl/reset_sync.sv``, which the slice's design file lists. The slice was run whole again from a clean clone
+of 7d4e9d6 (``-j 8 --record``) over the same layout: the flow rebuilds route-3 bit for bit (its GDS, DEF,
+netlist, SPEF, LEF and three timing views compared equal by checksum). It gives SIGNOFF PASS, 28 checks,
+with the figures of signoff-5: setup +45.7 ps, hold +17.1 ps, IR 0.392%, 42.7 mW, lines and branches 100%,
+mutants 29 of 30 and 18 of 20 in control. The constraint audit that the top could not finish took 11
+minutes here.

@@ -200,7 +200,8 @@ verdict is SIGNOFF FAIL, on the checks below; every other check passed or was op
    * - levels
      - fail
      - the slice's run signoff-5 predates the reset bypass of 656e87e in ``rtl/reset_sync.sv``, which the
-       slice's design file lists; the slice was run whole again (below)
+       slice's design file lists; after the slice's whole run on the current RTL (signoff-6, SIGNOFF PASS),
+       a partial run of levels passes
 
 The constraint audit times each port's paths from the constraints as read, in every mode at SS. At the
 slice it took 0.5 s a port (677 ports, twice). At the top it had reached 190 of the 2,627 ports of its first

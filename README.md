@@ -14,28 +14,29 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 [doc/design_review.rst](doc/design_review.rst).
 
-**Status: not signed off.** The slice is signed off: its whole run on the layout of route-3 (run signoff-5,
-commit e962c73) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four slices
-(route-7, e653a20). Its whole sign-off run on route-6 passed every function and logic check before it was
-stopped for a change of the grid. On route-7 the logic and layout checks, power and IR ran as partial runs,
-and DRC was stopped before it finished ([runs/top_signoff.rst](runs/top_signoff.rst)); no whole run of the
-top has finished yet. Open items,
-each with its figure in [signoff/pending](signoff/pending):
+**Status: not signed off.** The slice is signed off: its whole run on the current RTL (run signoff-6, a clean
+clone of 7d4e9d6, over the layout of route-3, which the flow rebuilds bit for bit) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four slices
+(route-9, 628220d). Its whole sign-off run (signoff-top-4, a822fee) ends SIGNOFF FAIL: timing in all nine
+scenes, DRC, LVS, routing, power and every function and logic check pass, IR fails only at the slices' load
+nodes, the constraint audit behind sdc, constrained, exceptions and clocks was stopped after 45 minutes of
+what would have taken about two days, and levels failed because the slice's run then predated the RTL
+freeze. With the slice run again (signoff-6), a partial run of the top's levels check passes
+([runs/top_signoff.rst](runs/top_signoff.rst)). Open items, each with its figure in
+[signoff/pending](signoff/pending):
 
 - An export that lands in its port's skid register can take up to 15 cycles to its render backend port,
   against the 12-cycle limit (proved by `make proof-skid-worst`; exports that go straight into the holding
   register are proved within 12).
 - The sign-off command's IR check at the top loads each slice's whole power on one node at the slice's
-  centre and fails there (2.79%); this row starts with 'tool:'. The top's own cells drop 1.465% at most,
+  centre and fails there (2.62%); this row starts with 'tool:'. The top's own cells drop 1.439% at most,
   which is the figure that stands in for it ([runs/ir.rst](runs/ir.rst)).
-- Sign-off timing of route-7 misses setup by 1.05 ps at two export inputs into a skid register. Flat timing
-  of route-7 misses setup by 23.8 ps on such inputs, finds two slices' registers 31 ps after
-  the top's, and finds the strip from `rbN_ready` 204.7 ps long against 150 ps
-  ([runs/flat_timing.rst](runs/flat_timing.rst)).
+- The sign-off command's constraint audit, which sdc, constrained, exceptions and clocks read, took about
+  11 s a port at the top against 0.5 s at the slice, about two days for the three modes. It was stopped,
+  and the cause is not found. Flat timing stands in for the clock arrival part.
 
 **RTL freeze: commit 656e87e.** Its last change, the reset synchronizers' test bypass built of library cells,
 came from the top's crossing check. From here on an RTL change needs a reason from a report, a review or a
-failing test; the open latency item above is such a reason.
+failing test; the open latency item above is such a reason. No RTL has changed since.
 
 ## Targets and results
 
@@ -46,23 +47,23 @@ the requirements' per-access estimates for the memories, so they are estimates t
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | not signed off: no whole run has finished (see Status) | slice signoff-5 e962c73; top signoff-top-2 f8c0b2f and partial runs on route-7 e653a20 |
-| core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | -1.05 ps at 2 endpoints (sign-off slack, route-7); -23.8 ps in flat timing (above) | slice signoff-5; top partial run on route-7 e653a20 |
-| hold at FF | +17.1 ps (sign-off) | met (sign-off slack, route-7); +12.5 ps in flat timing | same |
-| modes func, shift, mbist at SS and FF | all six scenes (sign-off) | all six scenes (flow and flat timing) | same |
-| flat timing of both levels | | route-6: setup +2.4 ps, hold +12.7 ps, one share over; route-7: setup -23.8 ps, hold +12.5 ps (above) | `make flat-timing`, 656e87e and e653a20 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: sdc, constrained, exceptions and clocks not judged (audit stopped), levels (slice run older than the freeze; passes in a partial run after signoff-6), ir open (tool row) | slice signoff-6 7d4e9d6; top signoff-top-4 on route-9 (628220d, run at a822fee) |
+| core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +7.2 ps (sign-off); +9.9 ps in flat timing | slice signoff-6; top signoff-top-4, `make flat-timing` on route-9 |
+| hold at FF | +17.1 ps (sign-off) | +12.5 ps (sign-off); +12.8 ps in flat timing | same |
+| modes func, shift, mbist at SS and FF | all six scenes (sign-off) | all six scenes (sign-off and flat timing) | same |
+| flat timing of both levels | | passes: setup +9.9 ps, hold +12.8 ps, every boundary share met, slices' registers 7.0 to 10.7 ps ahead of the top's, skew 24.9 ps over 35,403 registers | `make flat-timing`, route-9 |
 | throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench, 2fca690 |
 | head latency at most 12 cycles | | 11 measured over all runs; 15 proved possible from a skid register | bench 2fca690; `make proof-skid-worst` |
-| SLVT at most 25% of cells | 8.4% | 6.2% | floorplan check, route-7 |
-| slice about 1.6:1 at 54% | 1.60:1, 184.9 x 115.6 um, sized at 54%, 56.7% once routed | | floorplan check; signoff-5 |
-| channels between slices at most 12 um | | 11.88 um | floorplan check, route-7 |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, route-7 |
-| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%); 42 of 42 shift | floorplan check, `make scan-shift`, route-7 |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.465% (export) and 1.204% (MBIST); the check fails at the slices' load nodes (tool row) | signoff-5, slice MBIST run; top partial runs on route-7 |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, route-7 |
-| DRC and LVS | 0 markers beyond the stock rules, LVS clean | LVS clean on route-7; DRC not finished on route-7 (stopped at 80 of 316 windows), 0 beyond the stock rules on f904ec1's layout | signoff-5; partial runs on route-7; signoff-top-1 |
-| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 with the tests of 2fca690 | 29 of 30, 17 of 20 | partial runs at 2fca690 |
-| coverage 90% of lines and branches | 100% / 100% | 98.5% / 94.9% | signoff-5; partial run at 2fca690 |
+| SLVT at most 25% of cells | 8.4% | 6.2% | floorplan check, route-9 |
+| slice about 1.6:1 at 54% | 1.60:1, 184.9 x 115.6 um, sized at 54%, 56.7% once routed | | floorplan check; signoff-6 |
+| channels between slices at most 12 um | | 11.88 um | floorplan check, route-9 |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, route-9 |
+| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%); 42 of 42 shift | floorplan check, `make scan-shift`, route-9 |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.439% (export) and 1.206% (MBIST); the check fails at the slices' load nodes (tool row) | signoff-6, slice MBIST run; signoff-top-4 and a partial MBIST run on route-9 |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, route-9 |
+| DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows, LVS clean | signoff-6; signoff-top-4 |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 (survivors analysed in runs/top_signoff.rst) | slice signoff-6; top partial run at 586702a |
+| coverage 90% of lines and branches | 100% / 100% | 98.5% / 95.1% | signoff-6; signoff-top-4 |
 
 Own scripts that stand beside the sign-off command: the floorplan and scan check (`make check`), the scan shift
 simulation (`make scan-shift`), the four-state run (`make four-state`), the memory test on the netlists
