@@ -220,7 +220,9 @@ the 30 unread inputs that the configuration allows and the three reset inputs, w
 ``set_max_delay`` in place of an input delay. In shift mode it also finds seven endpoints with no check:
 ``u_slice0/rst_n`` to ``u_slice3/rst_n``, the first stage of the bridge's core reset synchronizer and two
 ``settle[0]`` registers. These were not judged by the command, and ``constrained`` may fail on them once the
-audit runs.
+audit runs. An early run of the same command (``--early``) on the top's synthesized netlist, which has no
+timing view of the slice and no parasitics, passes sdc, constrained and exceptions in 99 s (4f2aa67), so
+the slice's timing view or the parasitics are where to look first.
 
 The record line of the run::
 

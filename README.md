@@ -32,7 +32,9 @@ freeze. With the slice run again (signoff-6), a partial run of the top's levels 
   which is the figure that stands in for it ([runs/ir.rst](runs/ir.rst)).
 - The sign-off command's constraint audit, which sdc, constrained, exceptions and clocks read, took about
   11 s a port at the top against 0.5 s at the slice, about two days for the three modes. It was stopped,
-  and the cause is not found. Flat timing stands in for the clock arrival part.
+  and the cause is not found; an early run of sdc, constrained and exceptions on the top's synthesized
+  netlist, without the slice's timing view or parasitics, passes in 99 s. Flat timing stands in for the
+  clock arrival part.
 
 **RTL freeze: commit 656e87e.** Its last change, the reset synchronizers' test bypass built of library cells,
 came from the top's crossing check. From here on an RTL change needs a reason from a report, a review or a
