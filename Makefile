@@ -165,12 +165,14 @@ SLICE_VIEWS := $(BUILD)/export_slice/export_slice.lef $(foreach corner,slow typi
 $(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slice/final.odb flow/views.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
 $(SLICE_VIEWS) &: $(BUILD)/export_slice/views.sum
 	$(foreach corner,slow typical fast,$(call run_closing,export_slice,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
+# The views' constraints are written by the same sessions.
+$(BUILD)/export_slice/views_func.sdc: $(SLICE_VIEWS)
 
 # The slice's mean clock insertion, measured on its routed layout at several slews at the clock pin, one
 # corner a session; the top's tree sizes the delay ahead of each slice's clock pin from it.
 SLICE_INSERTION := $(foreach corner,slow fast,$(BUILD)/export_slice/clock_insertion_$(corner).txt)
 $(eval $(call content_stamp,$(BUILD)/export_slice/insertion.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef $(BUILD)/export_slice/views_func.sdc flow/slice_insertion.tcl flow/settings_closing.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
-$(SLICE_INSERTION) &: $(BUILD)/export_slice/insertion.sum $(SLICE_VIEWS)
+$(SLICE_INSERTION) &: $(BUILD)/export_slice/insertion.sum
 	$(foreach corner,slow fast,$(call run_closing,export_slice,insertion_$(corner),flow/slice_insertion.tcl,VIEW_CORNER=$(corner)))
 
 export_unit_BLACKBOXES := export_slice
