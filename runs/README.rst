@@ -362,6 +362,50 @@ column.
      -
      -
      - top_signoff.rst
+   * - timing-top-8
+     - 58f852e (layout of route-8)
+     - top
+     - partial run, timing only; stopped after 20 minutes, before it reported, once route-7's DRC called for a new grid
+     - not reached
+     -
+     -
+     -
+     -
+     -
+     - none
+   * - ir-top-mbist-3
+     - a822fee (layout of route-9)
+     - top
+     - partial run, power and IR on MBIST: power passes (195.0 mW), IR open on its tool row (2.59% VDD, 2.62% VSS at the slices' nodes; 1.206% at the top's own cells)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir.rst
+   * - bench-top-9
+     - 586702a's bench on route-9
+     - top
+     - partial run, bench and gatesim (rtl as a prerequisite): 17 of 17 and 24 of 24 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst
+   * - slice-extra
+     - f2104a2's work tree (layout of route-3)
+     - slice
+     - whole run started by ``make -n signoff``, whose recipe calls make and so runs the command; SIGNOFF PASS, record 19 of 19 within 2%; stopped at the next level
+     - +45.7
+     - 0
+     - +17.1
+     -
+     -
+     -
+     - none
    * - flat-1 to flat-7
      - 8a2a5d4 to 628220d
      - both
@@ -406,3 +450,14 @@ column.
      -
      -
      - 8 passed, 0 failed in 17.4 minutes
+   * - ci-4
+     - efcf7f9
+     - both
+     - .ci/run on a clean clone, empty HOME, beside a sign-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 14.4 minutes

@@ -161,7 +161,9 @@ only the layout repairs see), hold +12.8 ps and 0 router violations.
 Signoff-top-4: the whole run on route-9
 ---------------------------------------
 
-Signoff-top-4 ran the command whole on route-9 from a clean clone of a822fee (``-j 8 --record``). Its
+Signoff-top-4 ran the command whole on route-9 from a clean clone of a822fee (``-j 8 --record``). Two
+earlier starts on 628220d were stopped within three minutes: the first by mistake, the second to drop the
+slack row from the pending list, since the flow read route-9's setup at +9.6 ps. Its
 verdict is SIGNOFF FAIL, on the checks below; every other check passed or was open on its pending row.
 
 .. list-table::
