@@ -1,7 +1,6 @@
 source flow/common.tcl
 
 load_stage floorplan
-set block [ord::get_db_block]
 
 # SUPPLY NETS
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -71,7 +71,6 @@ proc slice_clock_offset {name insertion} {
 
 # Puts a chain of buffers of the given masters between the slice's clock pin and its net.
 proc slice_clock_chain {name masters x y} {
-  set block [ord::get_db_block]
   set index 0
   foreach master $masters {
     insert_buffer -buffer_cell $master -load_pins [get_pins $name/clk] \

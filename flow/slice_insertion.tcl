@@ -4,7 +4,7 @@ source flow/settings_closing.tcl
 # CLOCK INSERTION OF THE ROUTED SLICE
 # The mean arrival of clk at the slice's registers, counted from its clock pin, at the slow and the fast
 # corner, each in a session of its own like the timing views. The top sizes the delay ahead of each slice's
-# clock pin from it, so that the slices' registers are clocked with the top's own (flow/cts.tcl). The
+# clock pin from it, so that the slices' registers are clocked with the top's own (flow/slice_clocks.tcl). The
 # timing view gives only the earliest and latest paths of the slice's tree, not their mean.
 set corner $::env(VIEW_CORNER)
 set kit_corner [dict get {slow SS fast FF} $corner]
