@@ -24,3 +24,8 @@ top_layer = "M6"
 
 [power]
 macro_mw = { fakeram7_64x256 = 3.0, fakeram7_256x32 = 1.0 }
+
+[[goal]]
+figure = "die_area_um2"
+min = 21300
+max = 22100

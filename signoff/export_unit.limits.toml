@@ -74,3 +74,7 @@ min = 3.9
 [[goal]]
 figure = "bench_max_head_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 155000
