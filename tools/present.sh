@@ -1,0 +1,6 @@
+#!/bin/bash
+missing=0
+for tool in gatesyn laypnr poppy eqcheck; do
+  command -v "$tool" >/dev/null || { echo "missing tool: $tool"; missing=1; }
+done
+exit $missing
