@@ -78,3 +78,17 @@ define run_closing
 	@grep -E "^(stage|memory clock):" $(BUILD)/$(1)/logs/$(2).log | grep -v "_slow\|_fast" || true
 
 endef
+
+# VIEWS CHECK
+# The top's hand-off views in a small wrapper design, timed against the port budgets.
+VIEWS_CHECK_THREADS := 2
+
+# $(1) output folder, $(2) further environment (CHECK_CASE for a case of the check)
+define run_views_check
+	@mkdir -p $(1)
+	@status=0; DESIGN=views_wrapper OUT_DIR=$(1) VIEWS_DIR=$(VIEWS)/export_unit PNR_STEPS=$(PNR_STEPS_FILE) \
+	  PNR_THREADS=$(VIEWS_CHECK_THREADS) $(2) \
+	  $(PNR) -exit -no_splash -threads $(VIEWS_CHECK_THREADS) -log $(1)/check.log flow/check_views.tcl \
+	  > /dev/null 2>&1 || status=$$?; \
+	  grep -E "^(PASS|FAIL|NOTE|views check|VIEWS CHECK)|^Error|^\[ERROR" $(1)/check.log; test $$status = 0
+endef
