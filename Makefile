@@ -161,10 +161,12 @@ KIT_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
 # SLICE VIEWS
 # The routed slice leaves its abstract and a timing view for each corner, each written in a session of
 # its own. The top is synthesized with the slice as a black box and laid out over those views.
-SLICE_VIEWS := $(BUILD)/export_slice/export_slice.lef $(foreach corner,slow typical fast,$(BUILD)/export_slice/export_slice_$(corner).lib)
-$(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slice/final.odb flow/views.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
-$(SLICE_VIEWS) &: $(BUILD)/export_slice/views.sum
-	$(foreach corner,slow typical fast,$(call run_closing,export_slice,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
+VIEW_CORNERS := slow typical fast
+SLICE_VIEWS := $(BUILD)/export_slice/export_slice.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_slice/export_slice_$(corner).lib)
+# The sessions also keep each clock's mean register arrival, from which the hand-off constraints are written.
+SLICE_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_slice/clock_arrival_$(corner).txt)
+$(SLICE_VIEWS) $(SLICE_ARRIVALS) &: $(BUILD)/export_slice/views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_slice,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
 # The views' constraints are written by the same sessions.
 $(BUILD)/export_slice/views_func.sdc: $(SLICE_VIEWS)
 
@@ -189,6 +191,9 @@ $(eval $(call level_rules,export_unit,unit))
 $(eval $(call closing_rules,export_slice))
 $(eval $(call closing_rules,export_unit))
 
+# The views' stamp needs the slice's layout inputs, which the level's rules above define.
+$(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef flow/views.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+
 .PHONY: export_slice-views
 export_slice-views: $(SLICE_VIEWS)
 
@@ -200,6 +205,86 @@ $(BUILD)/export_unit/slice_sources.toml: $(BUILD)/export_unit/pdn.odb flow/slice
 
 .PHONY: slice-feeds
 slice-feeds: $(BUILD)/export_unit/slice_sources.toml
+
+# HAND-OFF VIEWS
+# Both levels as shader engine integration takes them, in $(VIEWS)/LEVEL: the merged GDS, the abstract, a
+# timing view a corner, the final netlist and parasitics, the constraints of each mode at the ports, and
+# each clock's mean register arrival. The kit's rule file has one extraction corner, so each level has one
+# SPEF. manifest.txt gives every file's size and SHA-256.
+VIEWS := $(BUILD)/views
+MODES := func shift mbist
+
+# The top's abstract and timing views are written like the slice's, one corner a session, each over the
+# slice's view of the same corner.
+UNIT_VIEWS := $(BUILD)/export_unit/export_unit.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_unit/export_unit_$(corner).lib)
+UNIT_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_unit/clock_arrival_$(corner).txt)
+$(eval $(call content_stamp,$(BUILD)/export_unit/views.sum,$(BUILD)/export_unit/final.odb $(BUILD)/export_unit/final.spef flow/views.tcl $(export_unit_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(UNIT_VIEWS) $(UNIT_ARRIVALS) &: $(BUILD)/export_unit/views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_unit,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner) SLICE_VIEW_LIB=$(BUILD)/export_slice/export_slice_$(corner).lib))
+
+.PHONY: export_unit-views
+export_unit-views: $(UNIT_VIEWS)
+
+# $(1) level
+define handoff_rules
+$(1)_HANDOFF := $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef $(VIEW_CORNERS:%=_%.lib) .v .spef $(MODES:%=_%.sdc) _clock_arrival.txt)
+$(1)_HANDOFF_INPUTS := $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/$(1).lef \
+  $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(1)_%.lib) $(VIEW_CORNERS:%=$(BUILD)/$(1)/clock_arrival_%.txt) \
+  $(MODES:%=constraints/$(1)_%.sdc) flow/handoff_sdc.tcl
+
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/handoff.sum,$$($(1)_HANDOFF_INPUTS),))
+$$($(1)_HANDOFF) &: $(BUILD)/$(1)/handoff.sum
+	@echo "hand-off views of $(1)"
+	@rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1)
+	@cp $(BUILD)/$(1)/final.gds $(VIEWS)/$(1)/$(1).gds
+	@cp $(BUILD)/$(1)/$(1).lef $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(1)_%.lib) $(VIEWS)/$(1)/
+	@cp $(BUILD)/$(1)/final.v $(VIEWS)/$(1)/$(1).v
+	@cp $(BUILD)/$(1)/final.spef $(VIEWS)/$(1)/$(1).spef
+	@{ echo "# clock corner mean register arrival after the clock port (ps)"; \
+	  for corner in $(VIEW_CORNERS); do sed "s/ / $$$$corner /" $(BUILD)/$(1)/clock_arrival_$$$$corner.txt; done; } \
+	  > $(VIEWS)/$(1)/$(1)_clock_arrival.txt
+	@for mode in $(MODES); do \
+	  tclsh flow/handoff_sdc.tcl constraints/$(1)_$$$$mode.sdc $(BUILD)/$(1)/clock_arrival_slow.txt \
+	    $(BUILD)/$(1)/clock_arrival_fast.txt $(VIEWS)/$(1)/$(1)_$$$$mode.sdc; \
+	done
+endef
+
+$(eval $(call handoff_rules,export_slice))
+$(eval $(call handoff_rules,export_unit))
+
+HANDOFF := $(export_slice_HANDOFF) $(export_unit_HANDOFF)
+$(VIEWS)/manifest.txt: $(HANDOFF)
+	@cd $(VIEWS) && { echo "# file bytes sha256"; \
+	  for file in $(HANDOFF:$(VIEWS)/%=%); do echo "$$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -d ' ' -f 1)"; done; } \
+	  > manifest.txt.tmp && mv manifest.txt.tmp manifest.txt
+	@echo "hand-off views listed in $(VIEWS)/manifest.txt"
+
+.PHONY: views
+views: $(VIEWS)/manifest.txt
+
+# The top's abstract and slow timing view in a wrapper that registers a few of its ports from outside,
+# placed and timed against the unit's port budgets, with the pin sides and supply pins of the abstract.
+# Each case in tests/cases/views_*.tcl spoils a copy of one view, and the check must fail on it.
+VIEWS_CHECK := $(BUILD)/views_check
+.PHONY: check-views check-views-cases views-check-case
+check-views: $(export_unit_HANDOFF)
+	$(call run_views_check,$(VIEWS_CHECK))
+
+check-views-cases: $(export_unit_HANDOFF)
+	@mkdir -p $(VIEWS_CHECK)
+	@for case in tests/cases/views_*.tcl; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if $(MAKE) --no-print-directory views-check-case CHECK_CASE=$$case > $(VIEWS_CHECK)/case.log 2>&1; then \
+	    echo "$$case: the check passed a bad view"; exit 1; \
+	  fi; \
+	  grep -q "^$$expect" $(VIEWS_CHECK)/case.log \
+	    || { echo "$$case: no '$$expect' line"; cat $(VIEWS_CHECK)/case.log; exit 1; }; \
+	  echo "$$case: failed as expected ($$expect)"; \
+	done
+
+# One case on the views as they stand, so that the loop above builds nothing.
+views-check-case:
+	$(call run_views_check,$(VIEWS_CHECK)/case,CHECK_CASE=$(CHECK_CASE))
 
 # TARGETS
 .PHONY: all synth floorplan place check gds ci-flow clean-flow

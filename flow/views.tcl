@@ -11,6 +11,11 @@ foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
 foreach lib [concat [kit_libs $kit_corner] $kit(macro_libs)] {
   read_liberty $lib
 }
+# The top reads the slice's views of the same corner.
+if {[info exists ::env(SLICE_LEF)]} {
+  read_lef $::env(SLICE_LEF)
+  read_liberty $::env(SLICE_VIEW_LIB)
+}
 read_db $out/final.odb
 
 # CONSTRAINTS
@@ -38,4 +43,16 @@ write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
 }
+
+# CLOCK ARRIVAL
+# The port budgets count from the mean arrival of each clock at the level's registers. The hand-off
+# constraints give them at the ports, so the mean is kept for each clock and corner.
+set arrival [open $out/clock_arrival_$corner.txt w]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set mean [mean_clock_arrival $name]
+  puts $arrival [format "%s %.2f" $name $mean]
+  puts [format "stage: %s views %s mean arrival of %s %.1f ps" $design $corner $name $mean]
+}
+close $arrival
 puts "stage: $design views $corner written"

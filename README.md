@@ -84,6 +84,8 @@ Everything is rebuilt from this checkout with `make`:
 | `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
 | `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs (`proof-skid` is the open latency item and fails) |
 | `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
+| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
+| `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
 | `make check`, `make check-cases` | the floorplan and scan check on each level, and its cases that must fail |
 | `make model` | the two protocol models (needs the Debian package rumur; not in CI) |
 | `bash .ci/run` | what CI runs on every landing |
