@@ -780,6 +780,9 @@ a 75 um strip routed with no overflow. The floorplan check holds the strip betwe
   beside them, and APB, TAP and MBIST controller at the west end.
 - On the north edge the ``exp*`` pins sit at the center, each ``rbN_*`` group straight above slice N's
   ``rb_*`` pins, and ``launch_*`` beside the ingress. APB, JTAG, scan and resets are on the west edge.
+- The edge between two drain groups is 155.4 um (the slice pitch less one group), and the export pins,
+  the core clock and the launch pins need 162.3 um at the pin step of 0.128 um. The launch pins therefore
+  interleave with the east end of the ``rb1_*`` group, over about 10 um.
 - The crossbar outputs run horizontally in the strip on M4 and M6, about 600 wires on each side of the
   center. The drains cross the strip vertically on M5, about 75 um, with a buffer at each port and no
   register.
