@@ -173,14 +173,14 @@ $(BUILD)/export_slice/views_func.sdc: $(SLICE_VIEWS)
 # The slice's mean clock insertion, measured on its routed layout at several slews at the clock pin, one
 # corner a session; the top's tree sizes the delay ahead of each slice's clock pin from it.
 SLICE_INSERTION := $(foreach corner,slow fast,$(BUILD)/export_slice/clock_insertion_$(corner).txt)
-$(eval $(call content_stamp,$(BUILD)/export_slice/insertion.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef $(BUILD)/export_slice/views_func.sdc flow/slice_insertion.tcl flow/settings_closing.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(eval $(call content_stamp,$(BUILD)/export_slice/insertion.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef $(BUILD)/export_slice/views_func.sdc flow/slice_insertion.tcl flow/timing_session.tcl flow/settings_closing.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
 $(SLICE_INSERTION) &: $(BUILD)/export_slice/insertion.sum
 	$(foreach corner,slow fast,$(call run_closing,export_slice,insertion_$(corner),flow/slice_insertion.tcl,VIEW_CORNER=$(corner)))
 
 export_unit_BLACKBOXES := export_slice
 export_unit_LAYOUT_ENV := SLICE_LEF=$(BUILD)/export_slice/export_slice.lef SLICE_LIB=$(BUILD)/export_slice/export_slice_slow.lib \
   SLICE_LIB_FAST=$(BUILD)/export_slice/export_slice_fast.lib SLICE_INSERTION=$(BUILD)/export_slice/clock_insertion_slow.txt
-export_unit_CTS_INPUTS := $(SLICE_INSERTION) flow/slice_clocks.tcl
+export_unit_CTS_INPUTS := $(SLICE_INSERTION) flow/slice_clocks.tcl flow/timing_session.tcl
 export_unit_VIEWS := $(SLICE_VIEWS)
 export_unit_GDS_INPUTS := $(BUILD)/export_slice/final.gds $(BUILD)/export_slice/export_slice.lef
 export_unit_GDS_LEFS := $(BUILD)/export_slice/export_slice.lef
@@ -192,7 +192,7 @@ $(eval $(call closing_rules,export_slice))
 $(eval $(call closing_rules,export_unit))
 
 # The views' stamp needs the slice's layout inputs, which the level's rules above define.
-$(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef flow/views.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(eval $(call content_stamp,$(BUILD)/export_slice/views.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef flow/views.tcl flow/timing_session.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
 
 .PHONY: export_slice-views
 export_slice-views: $(SLICE_VIEWS)
@@ -218,7 +218,7 @@ MODES := func shift mbist
 # slice's view of the same corner.
 UNIT_VIEWS := $(BUILD)/export_unit/export_unit.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_unit/export_unit_$(corner).lib)
 UNIT_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_unit/clock_arrival_$(corner).txt)
-$(eval $(call content_stamp,$(BUILD)/export_unit/views.sum,$(BUILD)/export_unit/final.odb $(BUILD)/export_unit/final.spef flow/views.tcl $(export_unit_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(eval $(call content_stamp,$(BUILD)/export_unit/views.sum,$(BUILD)/export_unit/final.odb $(BUILD)/export_unit/final.spef flow/views.tcl flow/timing_session.tcl $(export_unit_LAYOUT_INPUTS),$(PNR_VERSION)))
 $(UNIT_VIEWS) $(UNIT_ARRIVALS) &: $(BUILD)/export_unit/views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_unit,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner) SLICE_VIEW_LIB=$(BUILD)/export_slice/export_slice_$(corner).lib))
 

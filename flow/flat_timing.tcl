@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/timing_session.tcl
 
 set build $::env(BUILD)
 set out $::env(OUT_DIR)
@@ -151,10 +152,7 @@ foreach row $table {
 # is balanced against the slices' insertion delay, so each slice's mean arrival must lie within 30 ps of the
 # top's, the window that sign-off holds port registers to at each level.
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {![get_property $pin is_register_clock] || [lsearch [get_name [get_property $pin clocks]] clk] < 0} {
-    continue
-  }
+foreach pin [clk_register_pins] {
   set name [get_full_name $pin]
   set group [expr {[regexp {^(u_slice\d+)/} $name -> slice] ? $slice : "top"}]
   dict lappend arrivals $group [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]

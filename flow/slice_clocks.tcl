@@ -7,18 +7,16 @@
 # own mean insertion, measured on the routed slice (flow/slice_insertion.tcl), and that sum is brought
 # nearest to the mean arrival at the top's own registers, at the slow corner.
 
+source flow/timing_session.tcl
+
 # Mean arrival of clk, at the slow corner, over the top's own registers.
 proc top_register_arrival {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
+  set arrivals [lmap pin [clk_register_pins] {
     if {[string match u_slice* [get_full_name $pin]]} {
       continue
     }
-    if {![get_property $pin is_register_clock] || [lsearch [get_name [get_property $pin clocks]] clk] < 0} {
-      continue
-    }
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
+    get_property $pin arrival_max_rise
+  }]
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings_closing.tcl
+source flow/timing_session.tcl
 
 # CLOCK INSERTION OF THE ROUTED SLICE
 # The mean arrival of clk at the slice's registers, counted from its clock pin, at the slow and the fast
@@ -7,15 +8,8 @@ source flow/settings_closing.tcl
 # clock pin from it, so that the slices' registers are clocked with the top's own (flow/slice_clocks.tcl). The
 # timing view gives only the earliest and latest paths of the slice's tree, not their mean.
 set corner $::env(VIEW_CORNER)
-set kit_corner [dict get {slow SS fast FF} $corner]
 set_thread_count $::env(PNR_THREADS)
-read_lef $kit(tech_lef)
-foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
-  read_lef $lef
-}
-foreach lib [concat [kit_libs $kit_corner] $kit(macro_libs)] {
-  read_liberty $lib
-}
+read_corner [dict get {slow SS fast FF} $corner]
 read_db $out/final.odb
 set ::clock_tree_built 1
 # The views' constraints: the port's driving cell left out, as the top gives its own driver.
@@ -30,13 +24,7 @@ set property [expr {$corner eq "slow" ? "arrival_max_rise" : "arrival_min_rise"}
 set file [open $out/clock_insertion_$corner.txt w]
 foreach slew $settings(slice_insertion_slews) {
   set_input_transition $slew [get_ports clk]
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    if {![get_property $pin is_register_clock] || [lsearch [get_name [get_property $pin clocks]] clk] < 0} {
-      continue
-    }
-    lappend arrivals [get_property $pin $property]
-  }
+  set arrivals [lmap pin [clk_register_pins] {get_property $pin $property}]
   if {[llength $arrivals] == 0} {
     puts "slice insertion: no register of clk found"
     exit 1

@@ -1,16 +1,9 @@
 source flow/common.tcl
+source flow/timing_session.tcl
 
-# One corner a session: with several loaded, every view takes the slow corner's clock to output.
 set corner $::env(VIEW_CORNER)
-set kit_corner [dict get {slow SS typical TT fast FF} $corner]
 set_thread_count $::env(PNR_THREADS)
-read_lef $kit(tech_lef)
-foreach lef [concat $kit(cell_lefs) $kit(macro_lefs)] {
-  read_lef $lef
-}
-foreach lib [concat [kit_libs $kit_corner] $kit(macro_libs)] {
-  read_liberty $lib
-}
+read_corner [dict get {slow SS typical TT fast FF} $corner]
 # The top reads the slice's views of the same corner.
 if {[info exists ::env(SLICE_LEF)]} {
   read_lef $::env(SLICE_LEF)
