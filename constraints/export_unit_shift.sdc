@@ -74,11 +74,13 @@ set_output_delay {*}$jtag -min 0 [get_ports tdo]
 
 # ASYNCHRONOUS RESETS
 set reset_bound 1000
-# test_mode bypasses the core reset synchronizer, so rst_n reaches every core flop. The tester changes it only
-# between patterns, never while the clock shifts, and half a shift period is kept.
+# test_mode bypasses the core reset synchronizer, so rst_n reaches the slices' reset pins and the core's
+# reset logic as data. The tester drives it from the shift clock and changes it only between patterns.
+set_input_delay {*}$core -max 2000 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+# rst_n also reaches the APB side's synchronizer of the core reset, where the bound of one core period
+# between the clocks (held data) does not apply. Half a shift period bounds every path from the pin.
 set_max_delay 5000 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n is held steady by the tester while the clock shifts, so it has no hold check.
-set_false_path -hold -from [get_ports rst_n]
 # test_mode bypasses the APB reset synchronizer too, so presetn reaches the bridge flops. The tester holds it
 # high while the clock shifts.
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports presetn]
