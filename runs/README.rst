@@ -461,3 +461,25 @@ column.
      -
      -
      - 8 passed, 0 failed in 14.4 minutes
+   * - audit-probe
+     - a822fee
+     - top
+     - the constraint audit's steps timed in a timer session over signoff-top-4's database (route-9)
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6.7 to 11.1 s an input port, 0.15 to 0.20 s without path pessimism removal; constraint_audit.rst
+   * - early-top-route9
+     - 939c346
+     - top
+     - the command's early run on route-9's final DEF, with the shift constraints of that commit
+     -
+     -
+     -
+     -
+     -
+     -
+     - sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 in 745 s; constraint_audit.rst

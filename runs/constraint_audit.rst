@@ -1,0 +1,103 @@
+Top: the constraint audit
+=========================
+
+The sign-off command's ``sdc``, ``constrained``, ``exceptions`` and ``clocks`` checks read one constraint
+audit a mode, run in the timer at SS over the routed database, its parasitics and the slice's slow timing
+view. In signoff-top-4 (route-9) the audit of function mode had traced 190 of the top's 2,627 ports after
+45 minutes and was stopped. At the slice the same audit takes about 0.5 s a port.
+
+What the audit does
+-------------------
+
+Its script and log are in the run's ``timing/MODE/SS`` folder. After the census between each two clocks
+(every endpoint, from all registers of a clock) it traces each port on its own, once before the path
+exceptions are applied and once after, with one ``find_timing_paths -from PORT`` for each input and one
+``-to PORT`` for each output. An early run traces the bits of a bus together, which is why the early run on
+the synthesized top finished in 99 s.
+
+Measurement
+-----------
+
+We loaded what the audit loads in a timer session of our own (one thread): the SS libraries and the slice's
+slow view, the database and SS parasitics of signoff-top-4, and the function mode's constraints with the
+path exceptions held back, as in the audit's first pass. Then we timed the census and single ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - top, as signed off
+     - top, path pessimism removal off
+     - slice (its own run's database)
+   * - first full timing update
+     - 151 s
+     - 24 s
+     - 35 s
+   * - clock infos / tags / tag groups
+     - 17,408 / 39,944 / 28,974
+     - 14 / 5,160 / 93
+     - 13,416 / 28,224 / 24,392
+   * - paths held by the timer
+     - 37,658,055
+     - 849,280
+     - 4,928,831
+   * - census, clk to clk (19,906 ends)
+     - 44.4 s
+     - not timed
+     - not timed
+   * - census, each other clock pair
+     - 6.8 to 8.7 s
+     - not timed
+     - not timed
+   * - one input port, ``-from`` (``exp0_color[3]``, ``exp0_valid``, ``rb0_ready``, ``launch_valid``)
+     - 6.7, 9.1, 11.1, 9.0 s
+     - 0.15, 0.19, 0.20, 0.17 s
+     - about 0.5 s a port (the command's own run)
+   * - one output port, ``-to`` (``rb0_color[3]``, ``exp0_ready``)
+     - 0.01 s or less
+     - 0.00 s
+     -
+
+Reading the input delays from the clock alone instead of the reference pin (``-clock clk`` with no
+``-reference_pin``) changed nothing: 8.5, 11.9, 12.1 and 7.8 s for the same four inputs, and the same tag
+count. The constraints' exceptions were held back throughout, so no exception multiplies the searches. The
+audit's facts file from signoff-top-4 holds no loop. ``report_disabled_edges`` on route-9 lists, in every
+mode, only arcs that the mode's constants disable (96,596 to 97,368) and the library's preset and clear arcs
+(1,680), and no loop cut.
+
+Cause
+-----
+
+Each input port's trace costs as much as a walk over every path that the timer holds, whatever the size of
+the port's own cone: ``exp0_color[3]`` reaches two register pins and still took 6.7 s. With clock path
+pessimism removal on, the timer keeps a clock info for each launching register's clock path (17,408 at the
+top) and keeps every path that lies within the removable pessimism of the worst at its pin. At the top the
+clock reaches the registers through about 350 ps of tree at SS, against about 160 ps in the slice, so that
+window is about twice as wide, and the timer holds 7.6 times the slice's paths. Without pessimism removal the
+same traces take 0.15 to 0.20 s.
+
+The design and its constraints hold nothing that the audit trips over: no loop, no input ahead of its
+reference pin, no exception that multiplies searches. The time goes into the command's own method of
+tracing each of the 1,326 data inputs alone through a full filtered search. At about 9 s a port, each pass
+of a mode takes about 3.3 hours, and the two passes of the three modes about 20 hours, beyond the time-out
+that ``patience`` could reasonably give and beyond any session. The four rows therefore start with 'tool:'.
+
+Stand-in
+--------
+
+- The command's early run on the routed top (``--early build/export_unit/final.def``), which reads the same
+  constraints in every mode and corner with ideal clocks and no parasitics, and traces each bus together.
+  On route-9 with the shift constraints of this pass it passes ``sdc`` (31 of 31), ``constrained`` (26 of
+  26) and ``exceptions`` (3 of 3) in 745 s, noting that ``presetn``, ``rst_n`` and ``trst_n`` are timed by
+  ``set_max_delay`` alone, with no port budget (early-top-route9).
+- The flow's ``check_setup`` in every mode on the routed top, with both corners' parasitics. Before this
+  pass, shift mode listed seven endpoints with no check: ``u_slice0/rst_n`` to ``u_slice3/rst_n``, the APB
+  side's synchronizer of the core reset (``u_control.u_apb_bridge.u_core_reset_sync.meta``) and the two
+  ``settle[0]`` registers of the MBIST controller and the register file. Each is reached in shift only from
+  ``rst_n``, through the core reset synchronizer's test bypass, and ``rst_n`` had only a ``set_max_delay``
+  there. The shift constraints now time ``rst_n`` as an input of the shift clock (2 ns of the 10 ns period,
+  minimum 0) and keep the 5 ns bound on every path from the pin, so that the APB side's synchronizer is not
+  held to the one-period bound between the clocks. ``check_setup`` then lists only the 30 inputs that the
+  interface leaves unread, in every mode, and every path through ``rst_n`` in shift meets setup and hold
+  (worst hold +151.8 ps at FF).
+- Flat timing (runs/flat_timing.rst) for the clock arrival part of ``clocks``.
