@@ -344,6 +344,8 @@ ir-maps:
 	  done; \
 	done
 
+# Named apart from MAKE, so that make -n prints this recipe instead of running it.
+SIGNOFF_MAKE = $(MAKE)
 signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \
@@ -352,5 +354,5 @@ signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	  signoff run signoff/export_unit.toml -j 8 || status=1; \
 	  signoff run signoff/export_unit.toml -D workload=mbist --only power,ir -j 8 \
 	    --out $(BUILD)/signoff/export_unit_mbist || status=1; \
-	  $(MAKE) -k check own-checks ir-maps proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
+	  $(SIGNOFF_MAKE) -k check own-checks ir-maps proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
 	  exit $$status
