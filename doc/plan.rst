@@ -968,32 +968,7 @@ estimates is an estimate too.
 Layout results
 --------------
 
-The slice has been taken through placement, clock tree, routing and the ECO stage to GDS, and through the
-sign-off run. It passed every check on its own items except mutants (24 of 30 caught, against at least
-85%), the memory fault run on its netlists and the run record. The top has been routed only in trials
-and has no sign-off figures yet.
-
-.. list-table::
-   :header-rows: 1
-
-   * - slice figure
-     - target
-     - sign-off run
-   * - setup slack, SS
-     - at least 0
-     - +62.6 ps
-   * - hold slack
-     - at least 0
-     - +10.5 ps
-   * - static IR drop
-     - 0.6% (the slice's share)
-     - 0.33%, fed over all of the slice's M6 pins (the top's straps are not modelled at this level)
-   * - DRC
-     - none beyond a stock block's
-     - 0
-   * - utilization
-     - 54%
-     - 56.3%
-   * - power on the workload run
-     -
-     - 42.5 mW
+Both levels are routed to GDS and run through the sign-off command. We keep their figures in one place, the
+table of targets in the repository's README, where each figure names the run and commit that made it, and
+the run records beside it give the causes and fixes. This section gave the slice's first sign-off figures
+and went stale as the layouts changed, so it no longer repeats them.
