@@ -970,5 +970,4 @@ Layout results
 
 Both levels are routed to GDS and run through the sign-off command. We keep their figures in one place, the
 table of targets in the repository's README, where each figure names the run and commit that made it, and
-the run records beside it give the causes and fixes. This section gave the slice's first sign-off figures
-and went stale as the layouts changed, so it no longer repeats them.
+the run records beside it give the causes and fixes.
