@@ -159,12 +159,13 @@ A launch that breaks a rule is accepted and handled as follows:
 Exports
 -------
 
-Each ingress port holds up to two exports, one in its holding register and one in a skid register.
-``expN_ready`` is a register. It is high in a cycle when, in the cycle before, the holding register was
-empty or its export moved on, so a port accepts one export per cycle when its slice keeps up. An export
-accepted while the held one waits for its grant goes into the skid register, and ``expN_ready`` then stays
-low until the held export has moved on. ``expN_ready`` is low in core reset and while MBIST owns the
-memories.
+Each ingress port holds one export, in its holding register. ``expN_ready`` is a register. It is high in a
+cycle only when the holding register will be free at the edge that ends the cycle: empty, or holding an
+export that moves on at that edge. An accepted export therefore never waits behind another export of its
+port. A port accepts one export per cycle while each export it accepts moves on in the cycle after its
+acceptance. When an accepted export has to wait for its slice or its wave table lookup, ``expN_ready`` is
+low from the cycle after the acceptance up to the cycle in which that export moves on, and high again in
+that cycle. ``expN_ready`` is low in core reset and while MBIST owns the memories.
 
 An export is matched to its wave by tag, through the wave table copy of its port (ports 0 and 1 share one
 copy, 2 and 3 the other). It is dropped when the tag has no admitted wave in that copy, or when its tile
@@ -209,12 +210,9 @@ drain).
 Head latency is counted for an export whose wave is eligible when it is accepted: every earlier wave of
 its tile has drained, every earlier quad of its wave has left, and the slice's drain holds no other quad.
 With ``rbN_ready`` high from the acceptance on, such an export transfers on ``rbN`` at most 12 cycles
-after the edge that accepted it if no earlier export of its port is waiting, and 7 cycles after it without
-contention at the ingress. If an earlier export of its port is still waiting, so that it is accepted into the
-skid register, the transfer comes at most 15 cycles after that edge. This misses the requirement's limit of
-12 cycles and is an open item of the design. Contention at the
-ingress includes exports of other ports for the same slice, a lookup of the other port that shares the
-wave table copy, and an earlier export of the same port that has not yet been granted.
+after the edge that accepted it, and 7 cycles after it without contention at the ingress. Contention at
+the ingress includes exports of other ports for the same slice and a lookup of the other port that shares
+the wave table copy.
 
 Resets
 ------
@@ -387,8 +385,8 @@ Shared resources
    * - requests that meet
      - outcome
    * - several ports with exports for one slice
-     - round-robin grant per slice among the ports' held exports, and a port with an export in its skid
-       register goes first; order between ports is free, order within a port is kept
+     - round-robin grant per slice, an export held since an earlier cycle going before one accepted at
+       the last edge; order between ports is free, order within a port is kept
    * - both ports of a copy need a wave table lookup in one cycle
      - one waits a cycle
    * - a lookup and an admitted record on one wave table copy

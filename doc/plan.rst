@@ -87,13 +87,14 @@ beyond the wave's count has no slot and is discarded as surplus.
 Ingress and wave table
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The export pins of a port load only its holding register and a skid register, so a port holds up to two
-exports. Grants and lookups are decided in their own cycle from the holding registers, and an export enters
-arbitration in the cycle after its acceptance. ``expN_ready`` is a flop, set for the next cycle when the
-holding register is empty or its export moves on, and gated with the core reset and with MBIST ownership of
-the memories. An export accepted while the held one loses its arbitration waits in the skid register, and
-the port is then not ready until the holding register has emptied. No slice's ready reaches ``expN_ready``
-across the strip.
+Each port has one holding register, and its export pins load only that register. The register takes the
+pins in every cycle in which the port is ready, and ``expN_valid`` sets only its valid bit, so the valid
+does not fan out to the payload enables. ``expN_ready`` is a flop, gated with the core reset and with MBIST
+ownership of the memories. It is set only when the holding register is certain to be free at the next
+edge, either empty or holding an export that is already granted for that cycle. An accepted export
+therefore never waits behind another export of its port. Grants are decided a cycle ahead (see Crossbar),
+which lets the ready of a port that has just accepted an export follow whether that export moves in the
+next cycle. No slice's ready reaches ``expN_ready`` across the strip.
 
 Ports 0 and 1 look tags up in ``u_wave_table0``, ports 2 and 3 in ``u_wave_table1``, and the address comes
 from a holding register through the lookup select. Each port keeps the last record it read. A port looks up
@@ -101,6 +102,23 @@ whenever its kept record is invalid or holds another tag (model decision M3). Th
 wave slot, which travels with the quad to the slice. A quad is marked ``drop`` when its tag has no valid bit
 in the copy or its tile differs from the record. A dropped quad carries slot 0, and the slice discards it at
 its input and counts it.
+
+One lookup per copy fits in a cycle. When both ports of a pair need one, the port with priority goes
+first. Priority is set a cycle ahead: a port that counts on the lookup for a grant in that cycle takes it,
+and otherwise the port that did not look up last. Two ports that start their waves in turn therefore each
+find the lookup free. A grant needs the export's record in the cycle after it, so a grant is decided only
+when the record is certain:
+
+- the port will keep the record after the next edge, counting the lookup granted in this cycle, or
+- the next cycle's lookup will go to the port, because it did not look up last or the other port of the
+  pair cannot need a lookup then. For a held export the other port counts as unable only when it is not
+  ready, so that no pin reaches the held exports' grants.
+
+An admission or retirement of a tag in the cycle of the grant still spoils a kept record that the grant
+counted on. The port then looks the tag up again in that cycle if the other port leaves it the lookup, and
+the quad is dropped otherwise. Retirement of a tag that is still exported means a surplus quad, which is
+dropped either way. Admission can meet only an export accepted no later than its launch's transfer, whose
+tag an earlier lookup had found without an admitted wave.
 
 Lookups win over writes. An admitted record waits in a three-entry write buffer, which every returning
 lookup also searches, newest entry first, so that an export presented in the cycle after its launch finds
@@ -117,17 +135,33 @@ nothing that the SRAM still holds after a reset or an MBIST run can match an exp
 Crossbar
 ~~~~~~~~
 
-The crossbar steers by ``tile[1:0]``. Each slice has its own round-robin arbiter over the held exports of
-the four ports. A port whose skid register is full goes first, because the export waiting there is delayed
-by every grant its port loses. A port that requested and lost in the previous cycle joins that first class,
-so that two ports streaming into one slice cannot hold back a third port's single export. One lookup per copy fits in a cycle, and when both ports of a pair need one,
-they take turns. The crossbar output register sits at the center of the strip. It carries color,
-mask, wave slot and drop (280 bits), because the slice takes wave and tile for ``rb_*`` from its own wave
-state.
+The crossbar steers by ``tile[1:0]``. Each slice's grant for a cycle is decided in the cycle before and held
+in a flop, from the holding registers as they will be after the edge: the exports that stay held and the
+new exports being accepted. A held export whose record is certain goes before any new export, and within
+each class the ports rank in round-robin order after the slice's last grant.
 
-Each slice's lane holds a two-entry queue of granted exports ahead of the center output register. The
-grant for the next cycle needs only one free entry after this edge, so the slice's ``in_ready`` never
-reaches the grant. A granted export's record arrives in the cycle after its grant and stays in its entry
+- The held class is decided from registers alone.
+- A new export is granted when its record is certain and no held export, and no new export ranked ahead
+  of it, asks for its slice. When the first new export in that order has no certain record, the slice
+  takes nothing in that cycle, because the other ports' tag compares come too late to pass it over.
+- A new export that is not granted is a held export in the next cycle, so ports streaming into one slice
+  take turns and a port's single export ranks ahead of their new exports.
+
+A port's pins reach its own ready through its tag compare. They reach another port's ready only where its new
+export may rank ahead at the same slice or, within a pair, may need the next lookup, and they never reach a
+held export's grant. Each such path passes about eight gates. Synthesis of the top estimates -0.2 ps before
+any repair on the worst input path (``exp1_valid`` to another port's ready) and -5.8 ps on the worst internal
+one (a retiring tag through the kept record compare and the lookup choice to a ready). The ingress with skid
+registers had +76 ps on its worst input path in the same estimate. The layout estimate of that synthesis still
+finds the latest path in the ``rb_valid`` feedthrough, as before, but the ingress has not been placed yet.
+
+The crossbar output register sits at the center of the strip. It carries color, mask, wave slot and drop
+(280 bits), because the slice takes wave and tile for ``rb_*`` from its own wave state.
+
+Each slice's lane holds a three-entry queue of granted exports ahead of the center output register. A
+grant is decided before its cycle's pop is known, so it counts the queue without that pop and with that
+cycle's own push, and the slice's ``in_ready`` never reaches the grant. The third entry keeps one grant a
+cycle at that count. A granted export's record arrives in the cycle after its grant and stays in its entry
 until the entry leaves.
 
 The slice must take a wave's notice before any quad of that wave can arrive (model decision M1). A quad of a
@@ -218,8 +252,8 @@ edge that accepts it at ``expN``:
      - export accepted into the port's holding register
      - top
    * - 1
-     - export granted from the holding register into its slice's lane, and the wave table copy reads the
-       tag unless the kept record serves
+     - export granted from the holding register into its slice's lane by a grant decided in the cycle of
+       its acceptance, and the wave table copy reads the tag unless the kept record serves
      - top
    * - 2
      - crossbar output register at the center
@@ -244,43 +278,52 @@ The bank write and read are inside this count, so pipelining cannot buy slack on
 loop and the stream decision must fit between edges 3 and 4.
 
 Contention at the ingress is any other export that the eligible one waits for: exports of other ports for
-the same slice, a lookup of the other port of the pair, and an earlier export of the same port that has not
-yet been granted. The held export waits for its slice's round robin and its turn at the wave table. An
-export in the skid register first waits for its port's held export to be granted and then waits again as
-the held export. The earlier count of three grants and one pair-conflict cycle (11 cycles) therefore no
-longer bounds the worst case by construction.
+the same slice and a lookup of the other port of the pair. An export never waits behind an earlier export
+of its own port, because a port is ready only when its holding register will be free.
 
 A proof of the four ports, the wave table copies and the crossbar settles the count (``make proof-skid``
-and its neighbours, k-induction with every slice ready, no notice queued and MBIST idle). It follows one
-export that meets the head latency condition at its acceptance from there to its grant, and the limit of 12
-cycles leaves 6 edges for that, since the lane takes one edge and the slice five more.
+and its neighbours, k-induction with every slice ready, no notice queued and MBIST idle). It bounds the wait
+of every export from its acceptance to its grant, and separately follows one export that meets the head
+latency condition at its acceptance. The limit of 12 cycles leaves 6 edges for that, since the lane takes
+one edge and the slice five more. The proof also checks that a port is ready only when its holding
+register will be free, and that each granted export's record is at its port in the cycle after the grant.
 
-- An export that goes straight into the holding register is granted within 6 edges, so it meets 12 cycles.
-- An export that lands in the skid register can take 9 edges, so up to 15 cycles, which misses the limit.
-  The proof finds that case at 9 and rules out 10; at 8 it gives a trace. The held export ahead of it loses
-  its slice to the other urgent ports in turn, the skid export's own lookup comes only once it is held, and
-  then younger exports of other ports for its slice win the round robin, because the urgent class has no
-  age order.
+.. list-table::
+   :header-rows: 1
 
-The longest head latency that the testbench has measured is 11 cycles over all twelve runs; its traffic
-does not build the case above. We keep this miss open: a fix needs an arbitration that gives the held
-export a bounded turn and the older export precedence at its slice together, and its own proof. Trials on
-copies of the RTL, each with a flag on an export whose slice was idle at its acceptance, did not get there:
+   * - target
+     - bound
+     - result
+   * - ``proof-skid``, ``proof-skid-holding``
+     - 6 edges, head latency limit
+     - proved, depth 14, induction succeeds at step 9
+   * - ``proof-skid-worst``
+     - 5 edges, every export
+     - proved, depth 14, induction succeeds at step 9
+   * - ``proof-skid-tight``
+     - 4 edges, every export
+     - fails with a trace at step 7, as required
 
-- Ranking flagged exports first, and a port whose skid register holds one next, still failed at 6 edges,
-  because every higher-class grant moves the round-robin pointer and younger exports overtake the held one.
-- Ordering that class by the skid export's age met 6 edges for 12 steps but starved an urgent port.
-- Adding an age-out class removed the starvation, but aged exports then delayed the held export again; the
-  bounded check held for 14 steps and induction did not close. That variant also failed ``+test=reset_core``.
-- In every failing trace the skid export's own lookup, issued only once it is held, cost one cycle. Looking
-  it up while it still waits in the skid register needs a second kept record and was not tried.
+Every export is therefore granted within 5 edges, and an eligible one leaves within 11 cycles. In the
+trace at 4 edges, three ports accept the first quad of a new wave for one idle slice in the same cycle,
+among them both ports of one pair. The other port of the followed export's pair ranks first without a
+certain record, so the slice idles for a cycle. That port, the third port and a fourth port whose export
+arrives a cycle later then rank ahead of the followed export in round-robin order.
 
-The priority of a full skid register alone worked against a port with one export: two ports that presented
-an export for one slice in every cycle kept a third port's single export for that slice waiting for 300
-cycles or more. With a port that lost the last cycle joining the first class, the testbench's hotspot run
-(two arrangements, two streaming ports and a third with a single export every 20 to 40 cycles) grants every
-single export within 9 cycles of acceptance to its transfer on ``rbN``. On a copy of the crossbar with the
-full skid register as the only first class, the same run fails with a port starved for 524 cycles.
+The longest head latency that the testbench measures over all twelve runs is 11 cycles (``+test=hotspot``).
+In its hotspot run (two arrangements, two streaming ports and a third with a single export every 20 to 40
+cycles) every single export reaches ``rbN`` within 9 cycles of its acceptance, and the third port's ready
+never falls.
+
+Earlier ingress designs missed either timing or the limit. A first design decided grants and lookups a
+cycle ahead from every port's pins with each port's tag compare in the path, and placement missed by
+134 ps on 14 gates from ``exp3_valid`` to another port's ready. It was replaced by a holding register and a
+skid register per port with grants from the holding registers only. An export in the skid register then
+waited for its port's held export and again at its own slice, up to 9 edges (15 cycles), and three trials
+that changed only the arbiter's priority classes did not bound it. The present ingress decides a cycle
+ahead again, but the held exports' grants come from registers alone, a port's tag compare reaches only its
+own ready, and a new export without a certain record idles its slice for a cycle instead of being passed
+over. No export waits behind two arbitrations.
 
 Memories and their access schedule
 ----------------------------------
@@ -357,8 +400,8 @@ Streaming quads do not touch it, which is why in-order traffic runs at one quad 
      - ``WAVES_PER_SLICE`` x Q / L per slice
      - wave slots
 
-The figure of four quads a cycle also needs the four ports to address four different slices in a cycle. Grants
-act only on a port's held export, so a port whose held export lost its slice's arbitration waits with it. With
+The figure of four quads a cycle also needs the four ports to address four different slices in a cycle. A port
+holds one export, so a port whose export lost its slice's arbitration waits with it. With
 each quad's slice drawn at random, head-of-line blocking lowers a 4 x 4 input-queued switch to about 0.66 per
 port at saturation, 2.6 quads a cycle.
 
@@ -383,7 +426,7 @@ parked in-order traffic would fall to half a quad a cycle, so the rate also show
      - at least 3.9, and 7
    * - one slice parking and unparking at once
      - ``+test=order``
-     - 0.536 in and 0.504 out per cycle
+     - 0.516 in and 0.500 out per cycle
      - 0.5 each way
    * - 16-quad waves, 400-cycle shader latency
      - ``+test=lifetime``
@@ -394,9 +437,9 @@ parked in-order traffic would fall to half a quad a cycle, so the rate also show
      - 3.124 quads a cycle for the unit
      - about Q, below 4
    * - longest head latency over all twelve runs
-     - ``+test=hotspot``, four ports on one slice
-     - 12 cycles
-     - at most 12
+     - ``+test=hotspot``
+     - 11 cycles
+     - at most 12, proved at most 11
 
 Sizing
 ------
@@ -683,9 +726,9 @@ other, and for every chain to stay in one clock domain (*Logic BIST architecture
 
 Balance across the levels sets a ratio of flops. With F the scanned flops of a slice and T those of the
 top, chain lengths are F / 8 and T / 10, and they are within 10% of each other only when T is between
-1.14 F and 1.38 F. At the 6,700 registers of the flow's slice the top needs 7,610 to 9,210, and it has
-8,575 with the skid registers. If the top falls outside this range, we change the split of chains in
-``export_pkg``.
+1.14 F and 1.38 F. At the 6,700 registers of the flow's slice the top needs 7,610 to 9,210. It had 8,575
+with the skid registers, and the third lane entry per slice that replaced them adds 54 registers in
+synthesis. If the top falls outside this range, we change the split of chains in ``export_pkg``.
 
 The chains are stitched by location after the first global placement of each level, and the floorplan
 check walks every chain. They are 837 to 858 flops long, a spread of 2.5%. The scan shift simulation

@@ -325,17 +325,27 @@ module export_unit
   assign launch_done_wave = done_wave;
 
   // INGRESS PORTS
-  logic [PORTS-1:0]                   hold_valid;
   logic [PORTS-1:0][COLOR_BITS-1:0]   hold_color;
   logic [PORTS-1:0][MASK_BITS-1:0]    hold_mask;
   logic [PORTS-1:0][WAVE_BITS-1:0]    hold_wave;
   logic [PORTS-1:0][TILE_BITS-1:0]    hold_tile;
   logic [PORTS-1:0]                   hold_grant;
   logic [PORTS-1:0]                   port_busy;
-  logic [PORTS-1:0]                   skid_full;
+  logic [PORTS-1:0]                   held_stays;
+  logic [PORTS-1:0][1:0]              held_slice;
+  logic [PORTS-1:0]                   held_sure;
+  logic [PORTS-1:0]                   held_grant_next;
+  logic [PORTS-1:0]                   new_accept;
+  logic [PORTS-1:0][1:0]              new_slice;
+  logic [PORTS-1:0]                   new_sure;
+  logic [PORTS-1:0]                   new_free;
+  logic [PORTS-1:0]                   lookup_claim;
+  logic [PORTS-1:0]                   may_need_next;
+  logic [PORTS-1:0]                   held_need_next;
+  logic [PORTS-1:0]                   held_lookup_sure;
+  logic [PORTS-1:0]                   new_lookup_sure;
   logic [PORTS-1:0]                   lookup_need;
   logic [PORTS-1:0]                   lookup_grant;
-  logic [PORTS-1:0]                   record_ready;
   logic [PORTS-1:0]                   record_hit;
   logic [PORTS-1:0][TILE_BITS-1:0]    record_tile;
   logic [PORTS-1:0][WAVE_SLOT_BITS-1:0] record_slot;
@@ -358,17 +368,27 @@ module export_unit
       .exp_mask     (exp_mask[p]),
       .exp_wave     (exp_wave[p]),
       .exp_tile     (exp_tile[p]),
-      .hold_valid   (hold_valid[p]),
       .hold_color   (hold_color[p]),
       .hold_mask    (hold_mask[p]),
       .hold_wave    (hold_wave[p]),
       .hold_tile    (hold_tile[p]),
       .hold_grant   (hold_grant[p]),
       .busy         (port_busy[p]),
-      .skid_full    (skid_full[p]),
+      .held_stays   (held_stays[p]),
+      .held_slice   (held_slice[p]),
+      .held_sure    (held_sure[p]),
+      .held_grant_next(held_grant_next[p]),
+      .new_accept   (new_accept[p]),
+      .new_slice    (new_slice[p]),
+      .new_sure     (new_sure[p]),
+      .new_free     (new_free[p]),
+      .lookup_claim (lookup_claim[p]),
       .lookup_need  (lookup_need[p]),
       .lookup_grant (lookup_grant[p]),
-      .record_ready (record_ready[p]),
+      .may_need_next(may_need_next[p]),
+      .held_need_next(held_need_next[p]),
+      .held_lookup_sure(held_lookup_sure[p]),
+      .new_lookup_sure(new_lookup_sure[p]),
       .return_mine  (return_valid[p/2] && (return_port[p/2] == p[0])),
       .return_wave  (return_wave[p/2]),
       .return_hit   (return_hit[p/2]),
@@ -398,6 +418,12 @@ module export_unit
     .lookup_need  (lookup_need[1:0]),
     .lookup_wave  ({hold_wave[1], hold_wave[0]}),
     .lookup_grant (lookup_grant[1:0]),
+    .port_ready   (exp_ready[1:0]),
+    .may_need_next(may_need_next[1:0]),
+    .held_need_next(held_need_next[1:0]),
+    .lookup_claim (lookup_claim[1:0]),
+    .held_lookup_sure(held_lookup_sure[1:0]),
+    .new_lookup_sure(new_lookup_sure[1:0]),
     .return_valid (return_valid[0]),
     .return_port  (return_port[0]),
     .return_wave  (return_wave[0]),
@@ -444,6 +470,12 @@ module export_unit
     .lookup_need  (lookup_need[3:2]),
     .lookup_wave  ({hold_wave[3], hold_wave[2]}),
     .lookup_grant (lookup_grant[3:2]),
+    .port_ready   (exp_ready[3:2]),
+    .may_need_next(may_need_next[3:2]),
+    .held_need_next(held_need_next[3:2]),
+    .lookup_claim (lookup_claim[3:2]),
+    .held_lookup_sure(held_lookup_sure[3:2]),
+    .new_lookup_sure(new_lookup_sure[3:2]),
     .return_valid (return_valid[1]),
     .return_port  (return_port[1]),
     .return_wave  (return_wave[1]),
@@ -503,10 +535,15 @@ module export_unit
     .hold_mask    (hold_mask),
     .hold_wave    (hold_wave),
     .hold_tile    (hold_tile),
-    .hold_valid   (hold_valid),
-    .record_ready (record_ready),
-    .skid_full    (skid_full),
     .hold_grant   (hold_grant),
+    .held_stays   (held_stays),
+    .held_slice   (held_slice),
+    .held_sure    (held_sure),
+    .held_grant_next(held_grant_next),
+    .new_accept   (new_accept),
+    .new_slice    (new_slice),
+    .new_sure     (new_sure),
+    .new_free     (new_free),
     .record_hit   (record_hit),
     .record_tile  (record_tile),
     .record_slot  (record_slot),

@@ -1,4 +1,4 @@
-// Export crossbar: round-robin grant per slice, record check and the center output register.
+// Export crossbar: round-robin grants decided a cycle ahead, record check and the center output register.
 module unit_crossbar
   import export_pkg::*;
 #(
@@ -12,10 +12,16 @@ module unit_crossbar
   input  logic [PORTS-1:0][MASK_BITS-1:0]                       hold_mask,
   input  logic [PORTS-1:0][WAVE_BITS-1:0]                       hold_wave,
   input  logic [PORTS-1:0][TILE_BITS-1:0]                       hold_tile,
-  input  logic [PORTS-1:0]                                      hold_valid,
-  input  logic [PORTS-1:0]                                      record_ready,
-  input  logic [PORTS-1:0]                                      skid_full,
   output logic [PORTS-1:0]                                      hold_grant,
+
+  input  logic [PORTS-1:0]                                      held_stays,
+  input  logic [PORTS-1:0][1:0]                                 held_slice,
+  input  logic [PORTS-1:0]                                      held_sure,
+  output logic [PORTS-1:0]                                      held_grant_next,
+  input  logic [PORTS-1:0]                                      new_accept,
+  input  logic [PORTS-1:0][1:0]                                 new_slice,
+  input  logic [PORTS-1:0]                                      new_sure,
+  output logic [PORTS-1:0]                                      new_free,    // slice open to its new export
 
   input  logic [PORTS-1:0]                                      record_hit,
   input  logic [PORTS-1:0][TILE_BITS-1:0]                       record_tile,
@@ -35,7 +41,7 @@ module unit_crossbar
 );
 
   localparam int PORT_BITS = $clog2(PORTS);
-  localparam int DEPTH = 2;            // granted exports per slice ahead of the output register
+  localparam int DEPTH = 3;            // granted exports per slice ahead of the output register
 
   typedef struct packed {
     logic [PORT_BITS-1:0]      port;
@@ -47,8 +53,9 @@ module unit_crossbar
   } entry_t;
 
   // QUEUE STATE
-  // Each slice has a two-entry queue of granted exports. A grant needs a free entry before this
-  // cycle's pop, so the slice's in_ready never reaches the grant.
+  // Each slice has a three-entry queue of granted exports. A grant is decided in the cycle before it,
+  // so it needs a free entry after that cycle's push without counting that cycle's pop, and the slice's
+  // in_ready never reaches the grant. The third entry keeps one grant a cycle at that count.
   entry_t [SLICES-1:0][DEPTH-1:0]                    queue_entry;
   logic [SLICES-1:0][DEPTH-1:0][COLOR_BITS-1:0]    queue_color;
   logic [SLICES-1:0][DEPTH-1:0][MASK_BITS-1:0]     queue_mask;
@@ -99,39 +106,75 @@ module unit_crossbar
   end
 
   // GRANT
-  // Requests come from the ports' holding registers only, so an export enters arbitration in the
-  // cycle after its acceptance and no port pin reaches the arbiter. A port whose skid register is
-  // full goes first, because the export waiting there is delayed by every grant its port loses. A port
-  // that lost the last cycle joins that first class too, so that two streaming ports with full skid
-  // registers cannot starve a third port's single export.
-  logic [SLICES-1:0][PORTS-1:0] request;
-  logic [SLICES-1:0][PORTS-1:0] urgent;
-  logic [SLICES-1:0][PORTS-1:0] contender;
-  logic [PORTS-1:0]             requesting;
-  logic [PORTS-1:0]             waited;          // requested last cycle and lost
+  // The grants of a cycle are decided in the cycle before and registered, from the holding registers as
+  // they will be after the edge, so that each port can set expN_ready exactly. A held export whose
+  // record is certain goes before a new one, and within each class ports rank in round-robin order after
+  // the slice's last grant. A new export that ranks first without a certain record leaves the slice idle
+  // for that cycle, because the other ports' tag compares come too late to pass it over.
+  logic [SLICES-1:0][PORTS-1:0]            grant_held;    // decided last cycle for this one
+  logic [SLICES-1:0][PORT_BITS-1:0]        last_next;
+  logic [SLICES-1:0]                       lane_room;
+  logic [SLICES-1:0][PORTS-1:0]            held_rank;
+  logic [SLICES-1:0][PORTS-1:0]            held_win;
+  logic [SLICES-1:0]                       slot_free;     // no held export takes the slice
+  logic [SLICES-1:0][PORTS-1:0][PORTS-1:0] ahead;         // port q ranks before port p
+  logic [SLICES-1:0][PORTS-1:0]            new_win;
 
   always_comb begin
-    requesting = '0;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        request[s][p] = hold_valid[p] && (hold_tile[p][1:0] == s[1:0]) && record_ready[p];
-        urgent[s][p] = request[s][p] && (skid_full[p] || waited[p]);
-        requesting[p] = requesting[p] | request[s][p];
-      end
-      contender[s] = (|urgent[s]) ? urgent[s] : request[s];
-      grant[s] = '0;
-      if ((queue_count[s] < 2'(DEPTH)) && !mbist_own) begin
-        for (int k = PORTS; k >= 1; k--) begin
-          if (contender[s][PORT_BITS'(32'(last_port[s]) + k)]) begin
-            grant[s] = '0;
-            grant[s][PORT_BITS'(32'(last_port[s]) + k)] = 1'b1;
-          end
-        end
-      end
-    end
     hold_grant = '0;
     for (int s = 0; s < SLICES; s++) begin
+      grant[s] = mbist_own ? '0 : grant_held[s];
       hold_grant = hold_grant | grant[s];
+    end
+  end
+
+  // HELD CLASS
+  // Decided from registers alone, so that no pin reaches a held export's grant.
+  always_comb begin
+    held_grant_next = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      last_next[s] = last_port[s];
+      for (int p = 0; p < PORTS; p++) begin
+        if (grant[s][p]) last_next[s] = PORT_BITS'(p);
+        held_rank[s][p] = held_stays[p] && (held_slice[p] == s[1:0]) && held_sure[p];
+      end
+      lane_room[s] = (3'(queue_count[s]) + 3'(|grant[s])) < 3'(DEPTH);
+      held_win[s] = '0;
+      for (int k = PORTS; k >= 1; k--) begin
+        if (held_rank[s][PORT_BITS'(32'(last_next[s]) + k)]) begin
+          held_win[s] = '0;
+          held_win[s][PORT_BITS'(32'(last_next[s]) + k)] = lane_room[s] && !mbist_own;
+        end
+      end
+      slot_free[s] = lane_room[s] && !mbist_own && !(|held_rank[s]);
+      held_grant_next = held_grant_next | held_win[s];
+    end
+  end
+
+  // NEW CLASS
+  // Each port's slice decodes once, and the other ports' ranks at every slice are formed before the
+  // port's own slice selects among them, so that each pin passes a few gates on its way to a ready.
+  logic [SLICES-1:0][PORTS-1:0] new_rank;
+  logic [SLICES-1:0][PORTS-1:0] open_to;       // no held export, and no new export ranked ahead
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      for (int q = 0; q < PORTS; q++) begin
+        new_rank[s][q] = new_accept[q] && (new_slice[q] == s[1:0]);
+        for (int p = 0; p < PORTS; p++) begin
+          ahead[s][q][p] = (PORT_BITS'(q - 32'(last_next[s]) - 1) < PORT_BITS'(p - 32'(last_next[s]) - 1));
+        end
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        open_to[s][p] = slot_free[s];
+        for (int q = 0; q < PORTS; q++) begin
+          if ((q != p) && new_rank[s][q] && ahead[s][q][p]) open_to[s][p] = 1'b0;
+        end
+        new_win[s][p] = new_rank[s][p] && new_sure[p] && open_to[s][p];
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      new_free[p] = open_to[new_slice[p]][p];
     end
   end
 
@@ -159,14 +202,8 @@ module unit_crossbar
 
   // REGISTERS
   always_ff @(posedge clk) begin
-    if (reset)
-      waited <= '0;
-    else
-      waited <= requesting & ~hold_grant;
-  end
-
-  always_ff @(posedge clk) begin
     if (reset) begin
+      grant_held <= '0;
       last_port <= '0;
       queue_count <= '0;
       queue_entry <= '0;
@@ -174,11 +211,9 @@ module unit_crossbar
       in_slot <= '0;
       in_drop <= '0;
     end else begin
+      grant_held <= held_win | new_win;
+      last_port <= last_next;
       for (int s = 0; s < SLICES; s++) begin
-        for (int p = 0; p < PORTS; p++) begin
-          if (grant[s][p]) last_port[s] <= PORT_BITS'(p);
-        end
-
         for (int e = 0; e < DEPTH; e++) begin
           if (queue_push[s] && (2'(e) == queue_count[s] - 2'(queue_pop[s]))) begin
             queue_entry[s][e] <= granted_entry[s];

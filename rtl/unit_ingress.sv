@@ -1,4 +1,4 @@
-// One export ingress port: holding register, skid register and the port's kept wave table record.
+// One export ingress port: holding register, exact ready and the port's kept wave table record.
 module unit_ingress
   import export_pkg::*;
 (
@@ -13,18 +13,29 @@ module unit_ingress
   input  logic [WAVE_BITS-1:0]                 exp_wave,
   input  logic [TILE_BITS-1:0]                 exp_tile,
 
-  output logic                                 hold_valid,
   output logic [COLOR_BITS-1:0]                hold_color,
   output logic [MASK_BITS-1:0]                 hold_mask,
   output logic [WAVE_BITS-1:0]                 hold_wave,
   output logic [TILE_BITS-1:0]                 hold_tile,
   input  logic                                 hold_grant,      // the held export moves at this edge
-  output logic                                 busy,            // an export held or in the skid register
-  output logic                                 skid_full,
+  output logic                                 busy,            // an export held
+
+  output logic                                 held_stays,      // the held export stays after this edge
+  output logic [1:0]                           held_slice,
+  output logic                                 held_sure,       // record certain for a grant next cycle
+  input  logic                                 held_grant_next,
+  output logic                                 new_accept,      // a new export is accepted at this edge
+  output logic [1:0]                           new_slice,
+  output logic                                 new_sure,
+  input  logic                                 new_free,        // granted next cycle if its record is certain
+  output logic                                 lookup_claim,    // counts on a lookup next cycle
 
   output logic                                 lookup_need,     // the held export needs a lookup now
   input  logic                                 lookup_grant,
-  output logic                                 record_ready,    // its record is at the port next cycle
+  output logic                                 may_need_next,   // may need a lookup next cycle
+  output logic                                 held_need_next,  // the held export stays and needs one
+  input  logic                                 held_lookup_sure, // a lookup next cycle would be granted
+  input  logic                                 new_lookup_sure,
 
   input  logic                                 return_mine,     // this port's lookup comes back now
   input  logic [WAVE_BITS-1:0]                 return_wave,
@@ -42,62 +53,38 @@ module unit_ingress
   input  logic [SLICES-1:0][WAVE_BITS-1:0]     clear_wave
 );
 
-  // HOLDING AND SKID REGISTERS
-  // Grants and lookups act on the held export only, so the port pins reach nothing but these
-  // registers. A new export can arrive while the held one has its first arbitration. If that
-  // arbitration is lost, the new export waits in the skid register, and the port is not ready
-  // again until the holding register has emptied.
-  logic                  accept;
-  logic                  hold_free;
-  logic                  room;
-  logic                  skid_valid;
-  logic [COLOR_BITS-1:0] skid_color;
-  logic [MASK_BITS-1:0]  skid_mask;
-  logic [WAVE_BITS-1:0]  skid_wave;
-  logic [TILE_BITS-1:0]  skid_tile;
+  // HOLDING REGISTER
+  // room is set only when the holding register is certain to be free at the next edge: empty, or its
+  // export granted for that cycle. An accepted export therefore never waits behind another one of its
+  // port. The pins load the register whenever the port is ready, so that exp_valid reaches only the
+  // valid bit and the next-cycle view below, and not the payload enables.
+  logic room;
+  logic accept;
+  logic hold_valid;
 
   assign exp_ready = room && !reset && !mbist_own;
   assign accept = exp_valid && exp_ready;
-  assign hold_free = !hold_valid || hold_grant;
-  assign busy = hold_valid || skid_valid;
-  assign skid_full = skid_valid;
-
-  always_ff @(posedge clk) begin
-    if (reset) room <= 1'b0;
-    else room <= hold_free;
-  end
+  assign busy = hold_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       hold_valid <= 1'b0;
       hold_wave <= '0;
       hold_tile <= '0;
-      skid_valid <= 1'b0;
-      skid_wave <= '0;
-      skid_tile <= '0;
     end else begin
-      if (hold_free) begin
-        hold_valid <= skid_valid || accept;
-        hold_wave <= skid_valid ? skid_wave : exp_wave;
-        hold_tile <= skid_valid ? skid_tile : exp_tile;
-      end
-      skid_valid <= !hold_free && (skid_valid || accept);
-      if (!hold_free && accept) begin
-        skid_wave <= exp_wave;
-        skid_tile <= exp_tile;
+      hold_valid <= accept || (hold_valid && !hold_grant);
+      if (exp_ready) begin
+        hold_wave <= exp_wave;
+        hold_tile <= exp_tile;
       end
     end
   end
 
   // Payload registers carry no reset.
   always_ff @(posedge clk) begin
-    if (hold_free) begin
-      hold_color <= skid_valid ? skid_color : exp_color;
-      hold_mask <= skid_valid ? skid_mask : exp_mask;
-    end
-    if (!hold_free && accept) begin
-      skid_color <= exp_color;
-      skid_mask <= exp_mask;
+    if (exp_ready) begin
+      hold_color <= exp_color;
+      hold_mask <= exp_mask;
     end
   end
 
@@ -145,9 +132,8 @@ module unit_ingress
     end
   end
 
-  // LOOKUP AND RECORD READINESS
-  // The held export can be granted now when its record will be at the port in the next cycle: kept
-  // after this edge, or read from the memory at this edge.
+  // LOOKUP NOW
+  // The held export needs a lookup in this cycle when its record will not be kept after this edge.
   logic                 kept_next_valid;
   logic [WAVE_BITS-1:0] kept_next_wave;
   logic                 record_match;
@@ -157,7 +143,39 @@ module unit_ingress
   assign record_match = kept_next_valid && (kept_next_wave == hold_wave);
 
   assign lookup_need = hold_valid && !record_match && !mbist_own;
-  assign record_ready = record_match || lookup_grant;
+
+  // NEXT CYCLE
+  // The record that the port will keep after the next edge is known now: the lookup granted in this
+  // cycle returns then, and otherwise the record kept after this edge stays. An admission or retirement
+  // of its tag in the next cycle can still spoil it. The held export then looks the tag up again if it
+  // gets the lookup, and its quad is dropped otherwise. A held export and a new one are presented
+  // apart, so that the pins reach only the new export's terms. Both compares of the pins run beside the
+  // lookup choice, which joins only through the select.
+  logic stays;
+  logic held_match;
+  logic pin_match;
+
+  assign stays = hold_valid && !hold_grant;
+  assign held_match = lookup_grant || record_match;
+  assign pin_match = lookup_grant ? (exp_wave == hold_wave)
+                                  : (kept_next_valid && (kept_next_wave == exp_wave));
+
+  assign held_stays = stays;
+  assign held_slice = hold_tile[1:0];
+  assign held_sure = held_match || held_lookup_sure;
+  assign new_accept = accept;
+  assign new_slice = exp_tile[1:0];
+  assign new_sure = pin_match || new_lookup_sure;
+
+  assign held_need_next = stays && !held_match;
+  assign may_need_next = accept || held_need_next;
+  assign lookup_claim = (accept && !pin_match && new_lookup_sure) || (held_need_next && held_lookup_sure);
+
+  always_ff @(posedge clk) begin
+    if (reset) room <= 1'b0;
+    else if (accept) room <= new_sure && new_free;
+    else room <= !stays || held_grant_next;
+  end
 
   // RECORD FOR THE GRANTED EXPORT
   assign record_hit = return_mine ? return_hit : (kept_valid && kept_hit);

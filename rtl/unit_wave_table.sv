@@ -11,6 +11,12 @@ module unit_wave_table
   input  logic [1:0]                           lookup_need,     // the held exports of the pair
   input  logic [1:0][WAVE_BITS-1:0]            lookup_wave,
   output logic [1:0]                           lookup_grant,
+  input  logic [1:0]                           port_ready,      // the ports' expN_ready
+  input  logic [1:0]                           may_need_next,   // may need a lookup next cycle
+  input  logic [1:0]                           held_need_next,  // the held export stays and needs one
+  input  logic [1:0]                           lookup_claim,    // counts on a lookup next cycle
+  output logic [1:0]                           held_lookup_sure, // a lookup next cycle would be granted
+  output logic [1:0]                           new_lookup_sure,
 
   output logic                                 return_valid,    // a lookup issued last cycle
   output logic                                 return_port,
@@ -71,24 +77,41 @@ module unit_wave_table
 
   // LOOKUP ARBITRATION
   // The lookup of this cycle is chosen from the held exports, which are registers, and reads at this
-  // edge. Both ports of the copy asking at once alternate, and lookups always beat the write buffer.
-  logic                 favor;
+  // edge. When both ports ask, the port with priority goes first. Priority is set a cycle ahead: a port
+  // that counts on the lookup for a grant in that cycle takes it, and otherwise the port that did not
+  // look up last. Lookups always beat the write buffer.
+  logic                 priority_port;
+  logic                 reserve_port;
+  logic                 reserve_next;
   logic                 lookup_valid;
   logic [WAVE_BITS-1:0] lookup_tag;
 
-  assign lookup_grant[0] = lookup_need[0] && (!lookup_need[1] || !favor);
-  assign lookup_grant[1] = lookup_need[1] && (!lookup_need[0] || favor);
+  assign lookup_grant[0] = lookup_need[0] && (!lookup_need[1] || !priority_port);
+  assign lookup_grant[1] = lookup_need[1] && (!lookup_need[0] || priority_port);
   assign lookup_valid = |lookup_need;
   assign lookup_tag = lookup_grant[1] ? lookup_wave[1] : lookup_wave[0];
 
+  // A port is sure of a lookup next cycle when it holds the reserve or the other port cannot need one.
+  // For a held export the other port counts as idle only when it is not ready, so that no pin reaches
+  // the held exports' grants.
+  assign reserve_next = lookup_valid ? !lookup_grant[1] : reserve_port;
+  assign new_lookup_sure[0] = !reserve_next || !may_need_next[1];
+  assign new_lookup_sure[1] = reserve_next || !may_need_next[0];
+  assign held_lookup_sure[0] = !reserve_next || (!port_ready[1] && !held_need_next[1]);
+  assign held_lookup_sure[1] = reserve_next || (!port_ready[0] && !held_need_next[0]);
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      favor <= 1'b0;
+      priority_port <= 1'b0;
+      reserve_port <= 1'b0;
       return_valid <= 1'b0;
       return_port <= 1'b0;
       return_wave <= '0;
     end else begin
-      if (&lookup_need) favor <= !favor;
+      reserve_port <= reserve_next;
+      if (lookup_claim[0]) priority_port <= 1'b0;
+      else if (lookup_claim[1]) priority_port <= 1'b1;
+      else priority_port <= reserve_next;
       return_valid <= lookup_valid;
       return_port <= lookup_grant[1];
       return_wave <= lookup_tag;

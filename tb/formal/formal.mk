@@ -22,25 +22,26 @@ proof-skid:
 	  || { echo "skid bound: no proof at the head latency limit"; exit 1; }
 	@echo "skid bound: proved at the head latency limit"
 
-# The same limit for an export that goes straight into the holding register.
+# The same limit for an export that goes straight into the holding register, which every export now does.
 proof-skid-holding:
 	$(call run_skid_bound,holding)
 	@test "$$(cat $(FORMAL_DIR)/skid_bound_holding.exit)" = 0 && grep -q "^PASS" $(FORMAL_DIR)/skid_bound_holding/status \
 	  || { echo "skid bound: no proof at the head latency limit from the holding register"; exit 1; }
 	@echo "skid bound: proved at the head latency limit from the holding register"
 
-# Longest wait that the proof finds, 9 edges, for every export and for one that meets the condition.
+# Longest wait that the proof finds, 5 edges, for every export, the ones that meet the condition included.
+# Every export goes straight into its port's holding register, so this is the longest wait of any export.
 proof-skid-worst:
 	$(call run_skid_bound,worst)
 	@test "$$(cat $(FORMAL_DIR)/skid_bound_worst.exit)" = 0 && grep -q "^PASS" $(FORMAL_DIR)/skid_bound_worst/status \
-	  || { echo "skid bound: no proof at 9 edges"; exit 1; }
-	@echo "skid bound: proved at 9 edges"
+	  || { echo "skid bound: no proof at 5 edges"; exit 1; }
+	@echo "skid bound: proved at 5 edges for every export"
 
-# One edge below the longest wait, the bound must fail with a trace.
+# One edge below the longest wait, the bound on every export must fail with a trace.
 proof-skid-tight:
 	$(call run_skid_bound,tight)
-	@test "$$(cat $(FORMAL_DIR)/skid_bound_tight.exit)" != 0 || { echo "skid bound: passed at 8 edges"; exit 1; }
+	@test "$$(cat $(FORMAL_DIR)/skid_bound_tight.exit)" != 0 || { echo "skid bound: passed at 4 edges"; exit 1; }
 	@grep -q "^FAIL" $(FORMAL_DIR)/skid_bound_tight/status \
-	  && grep -qE "failed assertion skid_bound.*head_bound" $(FORMAL_DIR)/skid_bound_tight.log \
-	  || { echo "skid bound: no counterexample on the head bound at 8 edges"; exit 1; }
-	@echo "skid bound: failed as expected at 8 edges"
+	  && grep -qE "failed assertion skid_bound.*wait_bound" $(FORMAL_DIR)/skid_bound_tight.log \
+	  || { echo "skid bound: no counterexample on the wait bound at 4 edges"; exit 1; }
+	@echo "skid bound: failed as expected at 4 edges"

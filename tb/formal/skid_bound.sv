@@ -9,7 +9,8 @@ module skid_bound
   parameter int WAIT_BOUND = 6,
   // The same bound for an export that meets the head latency condition at its acceptance.
   parameter int HEAD_BOUND = 6,
-  // Follows only an export that goes straight into the holding register.
+  // Follows only an export that goes straight into the holding register. Every export does, since a
+  // port is ready only when its holding register will be free (ready_exact), so this leaves all in.
   parameter bit HOLDING_ONLY = 0
 ) (
   input  logic                                      clk,
@@ -67,11 +68,21 @@ module skid_bound
   logic [PORTS-1:0][WAVE_BITS-1:0]      hold_wave;
   logic [PORTS-1:0][TILE_BITS-1:0]      hold_tile;
   logic [PORTS-1:0]                     hold_grant;
-  logic [PORTS-1:0]                     port_busy;
-  logic [PORTS-1:0]                     skid_full;
+  logic [PORTS-1:0]                     held_stays;
+  logic [PORTS-1:0][1:0]                held_slice;
+  logic [PORTS-1:0]                     held_sure;
+  logic [PORTS-1:0]                     held_grant_next;
+  logic [PORTS-1:0]                     new_accept;
+  logic [PORTS-1:0][1:0]                new_slice;
+  logic [PORTS-1:0]                     new_sure;
+  logic [PORTS-1:0]                     new_free;
+  logic [PORTS-1:0]                     lookup_claim;
+  logic [PORTS-1:0]                     may_need_next;
+  logic [PORTS-1:0]                     held_need_next;
+  logic [PORTS-1:0]                     held_lookup_sure;
+  logic [PORTS-1:0]                     new_lookup_sure;
   logic [PORTS-1:0]                     lookup_need;
   logic [PORTS-1:0]                     lookup_grant;
-  logic [PORTS-1:0]                     record_ready;
   logic [PORTS-1:0]                     record_hit;
   logic [PORTS-1:0][TILE_BITS-1:0]      record_tile;
   logic [PORTS-1:0][WAVE_SLOT_BITS-1:0] record_slot;
@@ -94,17 +105,27 @@ module skid_bound
       .exp_mask     (exp_mask[p]),
       .exp_wave     (exp_wave[p]),
       .exp_tile     (exp_tile[p]),
-      .hold_valid   (hold_valid[p]),
       .hold_color   (hold_color[p]),
       .hold_mask    (hold_mask[p]),
       .hold_wave    (hold_wave[p]),
       .hold_tile    (hold_tile[p]),
       .hold_grant   (hold_grant[p]),
-      .busy         (port_busy[p]),
-      .skid_full    (skid_full[p]),
+      .busy         (hold_valid[p]),
+      .held_stays   (held_stays[p]),
+      .held_slice   (held_slice[p]),
+      .held_sure    (held_sure[p]),
+      .held_grant_next(held_grant_next[p]),
+      .new_accept   (new_accept[p]),
+      .new_slice    (new_slice[p]),
+      .new_sure     (new_sure[p]),
+      .new_free     (new_free[p]),
+      .lookup_claim (lookup_claim[p]),
       .lookup_need  (lookup_need[p]),
       .lookup_grant (lookup_grant[p]),
-      .record_ready (record_ready[p]),
+      .may_need_next(may_need_next[p]),
+      .held_need_next(held_need_next[p]),
+      .held_lookup_sure(held_lookup_sure[p]),
+      .new_lookup_sure(new_lookup_sure[p]),
       .return_mine  (return_valid[p/2] && (return_port[p/2] == p[0])),
       .return_wave  (return_wave[p/2]),
       .return_hit   (return_hit[p/2]),
@@ -138,6 +159,12 @@ module skid_bound
       .lookup_need  (lookup_need[2*c +: 2]),
       .lookup_wave  ({hold_wave[2*c+1], hold_wave[2*c]}),
       .lookup_grant (lookup_grant[2*c +: 2]),
+      .port_ready   (exp_ready[2*c +: 2]),
+      .may_need_next(may_need_next[2*c +: 2]),
+      .held_need_next(held_need_next[2*c +: 2]),
+      .lookup_claim (lookup_claim[2*c +: 2]),
+      .held_lookup_sure(held_lookup_sure[2*c +: 2]),
+      .new_lookup_sure(new_lookup_sure[2*c +: 2]),
       .return_valid (return_valid[c]),
       .return_port  (return_port[c]),
       .return_wave  (return_wave[c]),
@@ -180,10 +207,15 @@ module skid_bound
     .hold_mask    (hold_mask),
     .hold_wave    (hold_wave),
     .hold_tile    (hold_tile),
-    .hold_valid   (hold_valid),
-    .record_ready (record_ready),
-    .skid_full    (skid_full),
     .hold_grant   (hold_grant),
+    .held_stays   (held_stays),
+    .held_slice   (held_slice),
+    .held_sure    (held_sure),
+    .held_grant_next(held_grant_next),
+    .new_accept   (new_accept),
+    .new_slice    (new_slice),
+    .new_sure     (new_sure),
+    .new_free     (new_free),
     .record_hit   (record_hit),
     .record_tile  (record_tile),
     .record_slot  (record_slot),
@@ -199,10 +231,11 @@ module skid_bound
   );
 
   // PORT OCCUPANCY AND AGE
-  // Exports accepted and not yet granted, oldest first, each with the edges since its acceptance.
-  // The count is kept apart from the port's own registers.
+  // Exports accepted and not yet granted, and the edges since the held one's acceptance. The count is
+  // kept apart from the port's own registers, so that it would also count an export accepted into a
+  // holding register that is not free.
   logic [PORTS-1:0][1:0]                  waiting;
-  logic [PORTS-1:0][1:0][AGE_BITS-1:0]    age;
+  logic [PORTS-1:0][AGE_BITS-1:0]         age;
   logic [PORTS-1:0]                       accept;
 
   assign accept = exp_valid & exp_ready;
@@ -217,14 +250,11 @@ module skid_bound
       age <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        logic [1:0]                 kept;
-        logic [1:0][AGE_BITS-1:0]   next_age;
+        logic [1:0] kept;
         kept = waiting[p] - 2'(hold_grant[p]);
-        next_age[0] = hold_grant[p] ? older(age[p][1]) : older(age[p][0]);
-        next_age[1] = hold_grant[p] ? '0 : older(age[p][1]);
-        if (accept[p]) next_age[kept[0]] = '0;
         waiting[p] <= kept + 2'(accept[p]);
-        age[p] <= next_age;
+        if (kept == 2'd0) age[p] <= '0;
+        else age[p] <= older(age[p]);
       end
     end
   end
@@ -236,20 +266,10 @@ module skid_bound
   // sits in a port. Any other tag may be admitted or retired in any cycle. An export beyond its wave's
   // quad count can still meet its tag's retirement, and that error case is left out.
   for (genvar p = 0; p < PORTS; p++) begin : g_tags
-    logic [WAVE_BITS-1:0] skid_wave;
-
-    assign skid_wave = g_port[p].u_ingress.skid_wave;
-
     always_comb begin
-      if (!reset) begin
-        if (hold_valid[p]) begin
-          assume (!(admit_valid && (admit_wave == hold_wave[p])));
-          for (int s = 0; s < SLICES; s++) assume (!(clear_valid[s] && (clear_wave[s] == hold_wave[p])));
-        end
-        if (skid_full[p]) begin
-          assume (!(admit_valid && (admit_wave == skid_wave)));
-          for (int s = 0; s < SLICES; s++) assume (!(clear_valid[s] && (clear_wave[s] == skid_wave)));
-        end
+      if (!reset && hold_valid[p]) begin
+        assume (!(admit_valid && (admit_wave == hold_wave[p])));
+        for (int s = 0; s < SLICES; s++) assume (!(clear_valid[s] && (clear_wave[s] == hold_wave[p])));
       end
     end
   end
@@ -283,17 +303,45 @@ module skid_bound
   end
 
   // PORT PROPERTIES
+  // An accepted export never waits behind another export of its port: the port is ready only when its
+  // holding register is empty or its export moves at that edge.
   for (genvar p = 0; p < PORTS; p++) begin : g_port_check
     always_comb begin
       if (!reset) begin
-        occupancy: assert (waiting[p] <= 2'd2);
+        occupancy: assert (waiting[p] <= 2'd1);
         hold_tracks: assert (hold_valid[p] == (waiting[p] != 2'd0));
-        skid_tracks: assert (skid_full[p] == (waiting[p] == 2'd2));
-        ready_tracks: assert (!exp_ready[p] || (waiting[p] != 2'd2));
-        grant_tracks: assert (!hold_grant[p] || (waiting[p] != 2'd0));
+        ready_exact: assert (!exp_ready[p] || !hold_valid[p] || hold_grant[p]);
+        grant_tracks: assert (!hold_grant[p] || hold_valid[p]);
         if (waiting[p] != 2'd0) begin
-          wait_bound: assert (age[p][0] < AGE_BITS'(WAIT_BOUND));
+          wait_bound: assert (age[p] < AGE_BITS'(WAIT_BOUND));
         end
+      end
+    end
+  end
+
+  // RECORD ON TIME
+  // A grant is decided a cycle ahead on the promise of the export's record, so the record must be at
+  // the port in the cycle after the grant: kept, or returning from a lookup of that cycle's edge.
+  logic [PORTS-1:0]                 port_granted;
+  logic [PORTS-1:0][WAVE_BITS-1:0]  port_granted_wave;
+
+  always_ff @(posedge clk) begin
+    if (reset) port_granted <= '0;
+    else port_granted <= hold_grant;
+    port_granted_wave <= hold_wave;
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_record_check
+    logic returning;
+    logic kept;
+
+    assign returning = return_valid[p/2] && (return_port[p/2] == p[0])
+                       && (return_wave[p/2] == port_granted_wave[p]);
+    assign kept = g_port[p].u_ingress.kept_valid && (g_port[p].u_ingress.kept_wave == port_granted_wave[p]);
+
+    always_comb begin
+      if (!reset && port_granted[p]) begin
+        record_on_time: assert (returning || kept);
       end
     end
   end
@@ -312,15 +360,13 @@ module skid_bound
 
   // TRACKED EXPORT
   // The head latency limit counts an export whose slice has nothing else in flight at its acceptance:
-  // no export for that slice in any port's holding or skid register, in the crossbar's queue or in its
-  // output register. An earlier export of the same port for another slice may still be waiting. One
-  // such export, chosen freely, is followed to its grant.
+  // no export for that slice in any port's holding register, in the crossbar's queue or in its output
+  // register. One such export, chosen freely, is followed to its grant.
   localparam int PORT_BITS = $clog2(PORTS);
 
   logic [SLICES-1:0]       slice_busy;
   logic                    tracking;
   logic [PORT_BITS-1:0]    track_port;
-  logic                    track_ahead;
   logic [AGE_BITS-1:0]     track_age;
 
   always_comb begin
@@ -329,10 +375,6 @@ module skid_bound
       for (int q = 0; q < PORTS; q++) begin
         if (hold_valid[q] && (hold_tile[q][1:0] == s[1:0])) slice_busy[s] = 1'b1;
       end
-      if (g_port[0].u_ingress.skid_valid && (g_port[0].u_ingress.skid_tile[1:0] == s[1:0])) slice_busy[s] = 1'b1;
-      if (g_port[1].u_ingress.skid_valid && (g_port[1].u_ingress.skid_tile[1:0] == s[1:0])) slice_busy[s] = 1'b1;
-      if (g_port[2].u_ingress.skid_valid && (g_port[2].u_ingress.skid_tile[1:0] == s[1:0])) slice_busy[s] = 1'b1;
-      if (g_port[3].u_ingress.skid_valid && (g_port[3].u_ingress.skid_tile[1:0] == s[1:0])) slice_busy[s] = 1'b1;
     end
   end
 
@@ -340,21 +382,16 @@ module skid_bound
     if (reset) begin
       tracking <= 1'b0;
       track_port <= '0;
-      track_ahead <= 1'b0;
       track_age <= '0;
     end else if (tracking) begin
       track_age <= older(track_age);
-      if (hold_grant[track_port]) begin
-        if (track_ahead) track_ahead <= 1'b0;
-        else tracking <= 1'b0;
-      end
+      if (hold_grant[track_port]) tracking <= 1'b0;
     end else begin
       for (int p = PORTS - 1; p >= 0; p--) begin
         if (pick[p] && accept[p] && !slice_busy[exp_tile[p][1:0]]
             && (!HOLDING_ONLY || (waiting[p] - 2'(hold_grant[p])) == 2'd0)) begin
           tracking <= 1'b1;
           track_port <= PORT_BITS'(p);
-          track_ahead <= (waiting[p] - 2'(hold_grant[p])) != 2'd0;
           track_age <= '0;
         end
       end
@@ -363,6 +400,7 @@ module skid_bound
 
   always_comb begin
     if (!reset && tracking) begin
+      tracked_held: assert (hold_valid[track_port]);
       head_bound: assert (track_age < AGE_BITS'(HEAD_BOUND));
     end
   end
