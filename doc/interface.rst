@@ -419,9 +419,9 @@ output leaves a register through its port buffer alone, and every input but ``rb
 register through its port buffer alone. The input registers have no reset. The registered ``rst_n``
 qualifies the valids instead. S is ``WAVE_SLOT_BITS`` (7) and K is ``SLICE_SCAN_CHAINS`` (8).
 
-``rb_ready`` is the one exception. It is the load enable of the drain output register, because a
-registered ready cannot move one quad a cycle while ``rb_valid`` and the payload come straight from a flop
-and ``rbN_ready`` is free to change. Its path inside the slice is therefore the port buffer and the enable
+``rb_ready`` is the one exception. It is the load enable of the drain output register, which also loads
+whenever it is empty, so ``rb_valid`` never waits for ``rb_ready``. A registered ready cannot move one quad
+a cycle while ``rb_valid`` and the payload come straight from a flop and ``rbN_ready`` is free to change. Its path inside the slice is therefore the port buffer and the enable
 of that register.
 
 .. list-table::

@@ -54,8 +54,8 @@ admission, so a launch is never taken and then refused.
 The launch is registered at the port and admitted in the next cycle. An accepted launch must be admitted
 then, because its first export may arrive in that cycle. ``launch_ready`` is a register too, so when it is
 set it has not yet seen two launches: the one held for admission and the one being accepted. It is set
-only when every slice, and both wave table copies, can take both of them as 16-quad waves on top of
-everything already admitted:
+only when every slice, and both wave table copies, can take both of them and the launch that the new ready
+lets in, three in all, as 16-quad waves on top of everything already admitted:
 
 - a free wave slot and 16 unreserved quad slots in the slice for each,
 - room in the slice's notice queue and in the copy's write buffer, three entries each,
@@ -183,9 +183,9 @@ The slice registers every input at its pins and drives every output straight fro
 its register through the port buffer alone. ``rst_n`` is sampled at its pin, and that sample resets the
 rest of the slice, which gives the reset tree a whole cycle. A second sample qualifies the registered
 valids, so a pin sample counts as a transfer only when the slice is out of reset and its ready was high.
-``rb_ready`` is the exception. It is the load enable of the drain output register, because a registered
-ready cannot keep one quad a cycle moving while the output comes straight from a flop and ``rb_ready`` is
-free to change. ``note_room`` leaves reset high, since every tile entry is then free.
+``rb_ready`` is the exception. The drain output register loads when ``rb_ready`` is high or the register
+is empty (``rb_valid`` low), so ``rb_valid`` never waits for ``rb_ready``. A registered ready cannot keep
+one quad a cycle moving while the output comes straight from a flop and ``rb_ready`` is free to change. ``note_room`` leaves reset high, since every tile entry is then free.
 
 **Tile order.** A notice for a tile without an entry takes a free entry, and its wave is eligible at once.
 A notice for a tile with outstanding waves is linked behind the tile's last wave. If its seq is not the last
