@@ -171,7 +171,11 @@ An export is matched to its wave by tag, through the wave table copy of its port
 copy, 2 and 3 the other). It is dropped when the tag has no admitted wave in that copy, or when its tile
 differs from the launch's. A dropped export is accepted, takes no quad slot, never appears at ``rbN``, sets
 ``ERROR.drop`` and counts in ``DROPS`` of slice ``expN_tile[1:0]``. An export beyond its wave's quad count
-is discarded by the slice, sets ``ERROR.surplus`` and counts in ``DROPS`` too.
+is discarded and counts in ``DROPS`` too. When it leaves the crossbar no later than the cycle after its
+wave's ``launch_done`` pulse, the slice discards it, and it sets ``ERROR.surplus`` and also counts in
+``QUADS_IN``. Otherwise its wave slot may already hold the slice's next wave, so it is dropped at its
+lookup or in the crossbar lane and sets ``ERROR.drop``. A checker accepts either bit for a surplus export,
+because the choice depends on how long the export waits inside the unit.
 
 All quads of one wave must come through the port ``launch_array`` names. An export of a wave through
 another port is matched against the other copy and is dropped there, unless that copy holds the tag by

@@ -167,6 +167,22 @@ until the entry leaves.
 The slice must take a wave's notice before any quad of that wave can arrive (model decision M1). A quad of a
 new wave therefore waits at the head of its slice's lane while that wave's notice is still queued.
 
+A lane entry carries the wave slot and not the tag. A surplus quad that still waits in the lane when its
+wave retires would therefore enter the slice as a quad of the next wave admitted into that slot, take
+that wave's count and leave on ``rb_*`` with its tag and tile. In the cycle after ``launch_done`` pulses
+for a slice, every entry of its lane and its center output register that holds the retired slot is marked
+``drop``, so the quad sets ``ERROR.drop`` rather than ``ERROR.surplus``. No quad of a live wave is caught:
+
+- every quad of the retiring wave has entered the slice,
+- the slot can be admitted again in that cycle at the earliest, and the new wave's first record reaches
+  the lane a cycle later,
+- a record that arrives in that cycle was read after the tag was cleared, so it misses and drops its quad
+  anyway.
+
+A quad that leaves the center register in that cycle or earlier reaches the slice before the new wave's
+notice, and the slice discards it as surplus. The compare takes 7 bits per entry against a copy of the
+tracker's retire register held in the lane, so it starts from flops at both ends.
+
 Slice
 ~~~~~
 

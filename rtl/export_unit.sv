@@ -259,6 +259,7 @@ module export_unit
   logic [1:0][1:0]                                        buffer_level;
   logic [1:0]                                             buffer_empty;
   logic [SLICES-1:0][WAVE_BITS-1:0]                       done_wave;
+  logic [SLICES-1:0][WAVE_SLOT_BITS-1:0]                  done_slot;
   logic [SLICES-1:0]                                      note_valid;
   logic [SLICES-1:0]                                      note_ready;
   logic [SLICES-1:0][WAVE_BITS-1:0]                       note_wave;
@@ -292,6 +293,7 @@ module export_unit
     .launch_array     (launch_array),
     .launch_done_valid(done_valid),
     .launch_done_wave (done_wave),
+    .launch_done_slot (done_slot),
     .launch_enable    (launch_enable),
     .mbist_hold       (mbist_hold),
     .check_wave       (check_wave),
@@ -549,6 +551,8 @@ module export_unit
     .record_slot  (record_slot),
     .notice_live  (notice_live),
     .notice_wave  (notice_wave),
+    .clear_valid  (done_valid),
+    .clear_slot   (done_slot),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_color     (in_color),

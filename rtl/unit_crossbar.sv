@@ -30,6 +30,9 @@ module unit_crossbar
   input  logic [SLICES-1:0][NOTICE_DEPTH-1:0]                   notice_live,
   input  logic [SLICES-1:0][NOTICE_DEPTH-1:0][WAVE_BITS-1:0]    notice_wave,
 
+  input  logic [SLICES-1:0]                                     clear_valid,     // launch_done of the slice
+  input  logic [SLICES-1:0][WAVE_SLOT_BITS-1:0]                 clear_slot,
+
   output logic [SLICES-1:0]                                     in_valid,
   input  logic [SLICES-1:0]                                     in_ready,
   output logic [SLICES-1:0][COLOR_BITS-1:0]                     in_color,
@@ -69,6 +72,31 @@ module unit_crossbar
   logic [SLICES-1:0]                               queue_push;
   logic [SLICES-1:0][1:0]                          count_next;
 
+  // RETIRED SLOT
+  // A lane carries the wave slot and not the tag. In the cycle after launch_done, every entry and the
+  // output register that hold the retired slot are dropped, so that a surplus quad is not taken for the
+  // slot's next wave. That wave's first record reaches the lane a cycle later, and a record that
+  // arrives now was read after the tag was cleared and misses anyway.
+  logic [SLICES-1:0]                               cleared_valid;
+  logic [SLICES-1:0][WAVE_SLOT_BITS-1:0]           cleared_slot;
+  logic [SLICES-1:0]                               out_stale;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cleared_valid <= '0;
+      cleared_slot <= '0;
+    end else begin
+      cleared_valid <= clear_valid;
+      cleared_slot <= clear_slot;
+    end
+  end
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      out_stale[s] = cleared_valid[s] && (in_slot[s] == cleared_slot[s]);
+    end
+  end
+
   // RECORD CHECK
   // A quad is dropped when its tag has no admitted wave or its tile is not the launch's. The record
   // arrives in the cycle after the grant and is kept in the entry if the entry cannot leave then.
@@ -78,7 +106,8 @@ module unit_crossbar
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        entry_drop[s][e] = queue_entry[s][e].drop;
+        entry_drop[s][e] = queue_entry[s][e].drop
+                           || (cleared_valid[s] && (queue_entry[s][e].slot == cleared_slot[s]));
         entry_slot[s][e] = queue_entry[s][e].slot;
         if (queue_entry[s][e].fresh) begin
           entry_drop[s][e] = !record_hit[queue_entry[s][e].port]
@@ -234,8 +263,12 @@ module unit_crossbar
           in_valid[s] <= 1'b1;
           in_slot[s] <= entry_drop[s][0] ? '0 : entry_slot[s][0];
           in_drop[s] <= entry_drop[s][0];
-        end else if (in_ready[s]) begin
-          in_valid[s] <= 1'b0;
+        end else begin
+          if (in_ready[s]) in_valid[s] <= 1'b0;
+          if (out_stale[s]) begin
+            in_slot[s] <= '0;
+            in_drop[s] <= 1'b1;
+          end
         end
       end
     end

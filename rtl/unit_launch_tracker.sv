@@ -17,6 +17,7 @@ module unit_launch_tracker
   input  logic [ARRAY_BITS-1:0]                                 launch_array,
   output logic [SLICES-1:0]                                     launch_done_valid,
   output logic [SLICES-1:0][WAVE_BITS-1:0]                      launch_done_wave,
+  output logic [SLICES-1:0][WAVE_SLOT_BITS-1:0]                 launch_done_slot,
 
   input  logic                                                  launch_enable,
   input  logic                                                  mbist_hold,
@@ -137,6 +138,7 @@ module unit_launch_tracker
 
   assign launch_done_valid = done_valid;
   assign launch_done_wave = done_wave;
+  assign launch_done_slot = done_slot;
 
   // LOWEST FREE WAVE SLOT
   // Two levels of eight keep the search shallow: first the group, then the slot in it.

@@ -31,6 +31,7 @@ module skid_bound
   input  logic [WAVE_SLOT_BITS-1:0]                 admit_slot,
   input  logic [SLICES-1:0]                         clear_valid,
   input  logic [SLICES-1:0][WAVE_BITS-1:0]          clear_wave,
+  input  logic [SLICES-1:0][WAVE_SLOT_BITS-1:0]     clear_slot,
   input  logic [1:0][63:0]                          ram_rdata      // memory read data, never steers a grant
 );
 
@@ -221,6 +222,8 @@ module skid_bound
     .record_slot  (record_slot),
     .notice_live  (notice_live),
     .notice_wave  (notice_wave),
+    .clear_valid  (clear_valid),
+    .clear_slot   (clear_slot),
     .in_valid     (in_valid),
     .in_ready     (in_ready),
     .in_color     (in_color),
