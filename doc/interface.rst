@@ -211,6 +211,12 @@ quad count). A slice whose quads park and unpark at once moves half a quad a cyc
 are reserved at launch, so each slice moves at most 256 quads per mean wave lifetime (launch to last
 drain).
 
+Several parked lists drain at the full rate of the slice. While two or more waves of a slice have parked
+quads and are eligible (every earlier wave of their tiles has drained), nothing streams on the slice and
+``rbN_ready`` is high, ``rbN`` transfers one quad in every cycle, with no idle cycle when the drain turns
+from one list to the next. A lone eligible list drains one quad every other cycle, because a list that has
+just been walked sits out the next choice.
+
 Head latency is counted for an export whose wave is eligible when it is accepted: every earlier wave of
 its tile has drained, every earlier quad of its wave has left, and the slice's drain holds no other quad.
 With ``rbN_ready`` high from the acceptance on, such an export transfers on ``rbN`` at most 12 cycles

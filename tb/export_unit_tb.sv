@@ -200,6 +200,7 @@ module export_unit_tb;
     logic [7:0] wave;
     logic [13:0] tile;
     longint earliest;
+    int follow;           // edges after the watched acceptance, -1 for none
   } export_item;
 
   launch_plan launch_queue[$];
@@ -288,6 +289,7 @@ module export_unit_tb;
     item.wave = 8'(tag);
     item.tile = 14'(tile);
     item.earliest = 0;
+    item.follow = -1;
     return item;
   endfunction
 
@@ -370,6 +372,12 @@ module export_unit_tb;
   int reuse_next_cycle = 0;              // launches of a tag in the cycle after its launch_done
   int launches_admitted[4];
 
+  // one export followed from its acceptance to its transfer, by the serial in its color
+  longint watch_serial = -1;
+  longint watch_accept = -1;
+  longint watch_transfer = -1;
+  bit watch_head = 0;                    // eligible wave, idle slice and rb_ready high at acceptance
+
   function automatic void clear_window(longint from, longint to);
     window_from = from;
     window_to = to;
@@ -403,6 +411,8 @@ module export_unit_tb;
     for (int s = 0; s < 4; s++) begin
       model.observe_rb(s, rb_valid[s], rb_ready[s], {rb_color[s], rb_mask[s], rb_wave[s], rb_tile[s]});
       if (rb_valid[s] && rb_ready[s]) begin
+        if (watch_serial >= 0 && rb_color[s][255:224] == 32'(watch_serial))
+          watch_transfer = cycle;
         model.drain(s, rb_color[s], rb_mask[s], int'(rb_wave[s]), int'(rb_tile[s]));
         if (cycle >= window_from && cycle < window_to)
           window_transfers[s]++;
@@ -469,6 +479,12 @@ module export_unit_tb;
         if (earlier_accept_edge[p] >= cycle - 4)
           contended = 1;
         slice = int'(exp_tile[p][1:0]);
+        if (watch_serial >= 0 && exp_color[p][255:224] == 32'(watch_serial)) begin
+          watch_accept = cycle;
+          watch_head = model.slice_pending_before[slice] == 0 && rb_ready[slice] &&
+                       model.outstanding.exists(int'(exp_wave[p])) &&
+                       model.tile_order[int'(exp_tile[p])][0] == model.outstanding[int'(exp_wave[p])];
+        end
         kind = model.export_accept(p, exp_color[p], exp_mask[p], int'(exp_wave[p]), int'(exp_tile[p]),
                                    rb_ready[slice], contended);
         if (kind == 0 && cycle >= window_from && cycle < window_to)
@@ -519,7 +535,9 @@ module export_unit_tb;
     launch_valid <= launch_presenting;
     for (int port = 0; port < 4; port++) begin
       if (!port_presenting[port] && port_queue[port].size() > 0 &&
-          port_queue[port][0].earliest <= cycle + 1) begin
+          port_queue[port][0].earliest <= cycle + 1 &&
+          (port_queue[port][0].follow < 0 ||
+           (watch_accept >= 0 && watch_accept + port_queue[port][0].follow <= cycle + 1))) begin
         item = port_queue[port].pop_front();
         port_presenting[port] = 1;
         exp_color[port] <= item.color;
@@ -1467,6 +1485,104 @@ module export_unit_tb;
     wait_cycles(20);
   endtask
 
+  // Parked lists in the given wave slots of one slice, each behind a 1-quad wave of its tile in the lowest
+  // slots, become eligible together when those waves drain. With rb_ready high the slice must then move
+  // one quad a cycle until every list has drained. Held waves of a tile of their own take the other slots.
+  task automatic order_parked_lists_rate(input int slice, input int list_slots[$]);
+    launch_plan p;
+    int lists;
+    int filler_tile;
+    int filler_count;
+    launch_plan list_plans[$];
+    int list_tags[$];
+    int list_slot;
+    bit listed;
+    int tile;
+    longint first;
+    longint last;
+    int moved;
+    int idle;
+    int waited;
+    lists = list_slots.size();
+    filler_tile = fresh_tile(slice);
+    filler_count = 0;
+    list_slot = 0;
+
+    // LAUNCHES IN SLOT ORDER
+    for (int slot = 0; slot <= list_slots[lists - 1]; slot++) begin
+      if (slot < lists) begin
+        tile = fresh_tile(slice);
+        p = plan(tile, 1, slot % 4);
+        p.label = 9500 + slot;
+        p.hold = 1;
+        launch_queue.push_back(p);
+        p = plan(tile, 16, (slot + 1) % 4);
+        p.label = 9600 + slot;
+        p.hold = 1;
+        list_plans.push_back(p);
+      end
+      else if (list_slot < lists && slot == list_slots[list_slot]) begin
+        launch_queue.push_back(list_plans.pop_front());
+        list_slot++;
+      end
+      else begin
+        p = plan(filler_tile, 1, slice);
+        p.label = 9700 + filler_count;
+        p.hold = 1;
+        launch_queue.push_back(p);
+        filler_count++;
+      end
+    end
+    wait_launches(200);
+    wait_cycles(4);
+    for (int i = 0; i < lists; i++)
+      list_tags.push_back(label_tag[9600 + i]);
+
+    // PARK, THEN RELEASE THE FIRST WAVES TOGETHER
+    for (int i = 0; i < lists; i++)
+      release_wave(9600 + i, (i + 1) % 4);
+    wait_quiet_ports(400);
+    for (int i = 0; i < lists; i++)
+      release_wave(9500 + i, i % 4);
+
+    // DRAIN
+    first = -1;
+    last = -1;
+    moved = 0;
+    idle = 0;
+    waited = 0;
+    while (moved < 16 * lists && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      listed = 0;
+      foreach (list_tags[i])
+        if (int'(rb_wave[slice]) == list_tags[i])
+          listed = 1;
+      if (rb_valid[slice] && rb_ready[slice] && listed) begin
+        if (first < 0)
+          first = cycle;
+        last = cycle;
+        moved++;
+      end
+      else if (first >= 0) begin
+        idle++;
+      end
+      if (!rb_ready[slice])
+        report($sformatf("parked lists rate: rb%0d_ready fell during the case", slice));
+    end
+    note($sformatf("RATE %0d parked lists of slice %0d in slots %p: %0d quads from edge %0d to %0d, %0d idle cycles",
+                   lists, slice, list_slots, moved, first, last, idle));
+    if (moved != 16 * lists)
+      report($sformatf("parked lists rate: %0d of %0d parked quads left rb%0d", moved, 16 * lists, slice));
+    else if (idle > 0)
+      report($sformatf("parked lists rate: rb%0d moved %0d parked quads of %0d eligible lists in %0d cycles (one a cycle)",
+                       slice, moved, lists, last - first + 1));
+    for (int i = 0; i < filler_count; i++)
+      release_wave(9700 + i, slice);
+    wait_quiet(2000, "parked lists rate");
+    label_tag.delete();
+  endtask
+
   // Two eligible waves of different tiles on one slice while rb_ready is low: the first fills the drain
   // and the streaming queue, the second streams its first quads behind it and parks the rest. Its
   // parked quads must wait for its quads still in the queue.
@@ -1914,6 +2030,9 @@ module export_unit_tb;
     order_parked_against_stream();
     for (int slice = 0; slice < 4; slice++)
       order_park_and_unpark(slice);
+    order_parked_lists_rate(3, '{7, 15});
+    order_parked_lists_rate(1, '{2, 5});
+    order_parked_lists_rate(0, '{3, 9, 30});
     print_head_latency();
   endtask
 
@@ -2022,6 +2141,7 @@ module export_unit_tb;
     hotspot_third_port(0, 0, 2, 1);
     hotspot_third_port(3, 1, 2, 3);
     hotspot_rate_small_waves();
+    hotspot_skid_latency();
     print_head_latency();
   endtask
 
@@ -2144,6 +2264,81 @@ module export_unit_tb;
     clear_window(t0 + 100, t0 + 4 * WAVES_PER_PORT - 50);
     wait_quiet(4 * WAVES_PER_PORT + 2000, "4-quad waves");
     note($sformatf("RATE 4-quad waves: %0.3f quads a cycle", window_rate(-1)));
+  endtask
+
+  // The exports follow the acceptances of the ingress proof's counterexample at 8 edges. Where the trace
+  // reuses a tag on another tile, which would drop the export, a launched wave of its own stands in. Port
+  // 3's export for slice 2 waits behind the other ports' exports for that slice, and meanwhile port 3 is
+  // offered the first quad of an eligible wave for the idle slice 3. Later exports are offered relative to
+  // that acceptance, so slice 3 holds nothing else when it happens.
+  task automatic hotspot_skid_latency();
+    localparam int EXPORTS = 20;
+    localparam int WAVES = 18;
+    localparam int WATCHED = 9;
+    localparam int WATCHED_STEP = 4;
+    int export_port [EXPORTS] = '{0, 1, 3, 0, 1, 2, 3, 0, 2, 3, 1, 2, 0, 1, 0, 2, 1, 2, 2, 2};
+    int export_slice [EXPORTS] = '{0, 1, 2, 2, 2, 0, 2, 3, 2, 3, 3, 0, 1, 3, 3, 3, 3, 1, 3, 3};
+    int export_wave [EXPORTS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 13, 16, 17, 17};
+    int export_step [EXPORTS] = '{2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 5, 5, 6, 7, 8, 8, 9, 9, 10, 11};
+    int wave_quads [WAVES];
+    launch_plan p;
+    longint t0;
+    export_item item;
+    int latency;
+
+    // LAUNCHES
+    for (int w = 0; w < WAVES; w++)
+      wave_quads[w] = 0;
+    foreach (export_wave[i])
+      wave_quads[export_wave[i]]++;
+    for (int w = 0; w < WAVES; w++)
+      foreach (export_wave[i])
+        if (export_wave[i] == w) begin
+          p = plan(fresh_tile(export_slice[i]), wave_quads[w], export_port[i]);
+          p.label = 7000 + w;
+          p.hold = 1;
+          launch_queue.push_back(p);
+          break;
+        end
+    wait_label(7000 + WAVES - 1);
+    wait_quiet_ports(200);
+
+    // EXPORTS
+    t0 = cycle + 10;
+    foreach (export_wave[i]) begin
+      item = held_items[7000 + export_wave[i]].pop_front();
+      if (export_step[i] <= WATCHED_STEP) begin
+        item.earliest = t0 + export_step[i];
+      end
+      else begin
+        item.earliest = 0;
+        item.follow = export_step[i] - WATCHED_STEP;
+      end
+      if (i == WATCHED)
+        watch_serial = longint'(item.color[255:224]);
+      port_queue[export_port[i]].push_back(item);
+    end
+    wait_quiet(2000, "skid latency");
+
+    // CHECKS
+    if (watch_accept < 0 || watch_transfer < 0) begin
+      report("skid latency: the watched export on port 3 was not accepted or never left rb3");
+    end
+    else begin
+      latency = int'(watch_transfer - watch_accept);
+      note($sformatf("skid latency: port 3 accepted the watched export at edge %0d, rb3 transferred it at %0d, %0d cycles",
+                     watch_accept, watch_transfer, latency));
+      // Every export that meets the condition is held to the limit by the head latency check, so a design
+      // that accepts the watched export later, behind another quad for slice 3, is judged there.
+      if (!watch_head)
+        note("skid latency: the watched export did not meet the head latency condition at its acceptance");
+      else if (latency > 12)
+        report($sformatf("skid latency: head latency %0d cycles for the export accepted while its port's earlier export waited (limit 12)",
+                         latency));
+    end
+    watch_serial = -1;
+    label_tag.delete();
+    print_head_latency();
   endtask
 
   // TEST: LONG SHADER LATENCY
