@@ -300,4 +300,12 @@ module unit_crossbar
     end
   end
 
+  // NOTICE QUEUE CHECK
+  // Every slice holds note_ready high while a notice is pending, so no notice waits behind another. The
+  // queue's deeper entries and the lane heads' notice hold rest on this.
+  for (genvar s = 0; s < SLICES; s++) begin : g_notice_check
+    assert property (@(posedge clk) disable iff (reset) notice_live[s][NOTICE_DEPTH-1:1] == '0)
+      else $error("slice %0d notice queue holds a second entry (notice_live %b)", s, notice_live[s]);
+  end
+
 endmodule
