@@ -483,3 +483,69 @@ column.
      -
      -
      - sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3 in 745 s; constraint_audit.rst
+   * - route-10
+     - 939c346
+     - top
+     - GDS; route-9's placement, new tree onward (shift constraints with rst_n on the shift clock)
+     - +6.5 (flow); +29.9 (flat timing, flat-10)
+     - 0
+     - +12.8 (flow and flat timing)
+     - 389 gcell edges over the adjusted capacity, router 0 violations
+     - 0 router violations
+     - 96,329 with the slices
+     - flat_timing.rst
+   * - route-11
+     - fca263c (uncommitted until then)
+     - top
+     - GDS; the ingress with one holding register and grants decided a cycle ahead
+     - +7.8 (flow); placement +77.8
+     - 0
+     - +11.3 (flow)
+     - not read
+     - 0 router violations
+     - not kept (its build folder became route-12)
+     - none
+   * - route-12
+     - cb3fa5a
+     - top
+     - GDS; route-11 with the lane drop of a retired slot
+     - +8.5 (flow); +24.5 (flat timing, flat-12)
+     - 0
+     - +13.1 (flow); +12.7 (flat timing)
+     - 839 gcell edges over the adjusted capacity, router 0 violations
+     - 0 router violations
+     - 96,422 with the slices
+     - top_signoff.rst, flat_timing.rst
+   * - own-12
+     - cb3fa5a
+     - both
+     - floorplan checks, four-state, MBIST netlist, flat timing, scan shift on route-12, each with its failing case
+     -
+     -
+     -
+     -
+     -
+     -
+     - all pass, failing cases fail; own_checks.txt
+   * - bench-tb
+     - eb118df and cb46446 (bench and assertion); a8aa55c (RTL before the ingress change)
+     - top
+     - --only bench on the new bench: current RTL and the RTL before fca263c; notice check with slice 2's note_ready held low
+     - 17 of 17 (current); 16 of 17 on a8aa55c, hotspot 13 cycles of head latency; every run fails the notice assertion when note_ready is held low
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst
+   * - proof-12
+     - cb46446
+     - top
+     - make proof-skid, -holding, -worst and -tight
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6 edges proved by k-induction (proof-skid, -holding), 5 edges proved for every export (-worst), a trace at 4 (-tight)
