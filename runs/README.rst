@@ -549,3 +549,14 @@ column.
      -
      -
      - 6 edges proved by k-induction (proof-skid, -holding), 5 edges proved for every export (-worst), a trace at 4 (-tight)
+   * - views-12
+     - cb3fa5a
+     - both
+     - make views, check-views and check-views-cases on route-12
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32 of 32 items of the views check pass; both spoiled views fail it; views.txt
