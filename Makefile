@@ -317,8 +317,8 @@ clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, then the project's own checks. The slice runs first,
-# since the top's run needs the slice's passing run on the same GDS.
+# Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
+# The slice runs first, since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
@@ -354,5 +354,6 @@ signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	  signoff run signoff/export_unit.toml -j 8 || status=1; \
 	  signoff run signoff/export_unit.toml -D workload=mbist --only power,ir -j 8 \
 	    --out $(BUILD)/signoff/export_unit_mbist || status=1; \
-	  $(SIGNOFF_MAKE) -k check own-checks ir-maps proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
+	  $(SIGNOFF_MAKE) -k check own-checks ir-maps views check-views check-views-cases \
+	    proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
 	  exit $$status
