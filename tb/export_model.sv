@@ -69,6 +69,11 @@ package export_model;
     int unsigned stall_cycles[4];
     int unsigned drops[4];
     bit [4:0] error_bits;
+    // A surplus export sets ERROR.surplus and counts in QUADS_IN when the slice discards it, or sets
+    // ERROR.drop when the crossbar drops it, and which one depends on its wait inside the unit. These
+    // count the exports whose outcome is still open, since the last clear of ERROR and of the counters.
+    int surplus_open;
+    int unsigned quads_in_open[4];
     bit count_enable;
     bit launch_enable;
 
@@ -141,13 +146,71 @@ package export_model;
         present_since[s] = 0;
       end
       clear_counters();
-      error_bits = '0;
+      clear_error_bits();
       count_enable = 1;
       launch_enable = 1;
     endfunction
 
+    function void clear_error_bits();
+      error_bits = '0;
+      surplus_open = 0;
+    endfunction
+
+    // ERROR as read, if the open surplus exports allow it
+    function bit error_allowed(logic [4:0] value);
+      logic [1:0] added;
+      if ($isunknown(value))
+        return 0;
+      if (surplus_open == 0)
+        return value == error_bits;
+      if ({value[4], value[1:0]} != {error_bits[4], error_bits[1:0]} || (value[3:2] & error_bits[3:2]) != error_bits[3:2])
+        return 0;
+      added = value[3:2] & ~error_bits[3:2];
+      // each open export sets one of the two bits, and may set one that is already set
+      if (value[3:2] == 2'b00)
+        return 0;
+      if (added == 2'b11)
+        return surplus_open >= 2;
+      return 1;
+    endfunction
+
+    // the read settles every open outcome
+    function void error_settle(logic [4:0] value);
+      error_bits = value;
+      surplus_open = 0;
+    endfunction
+
+    function bit quads_in_allowed(int slice, logic [31:0] value);
+      return !$isunknown(value) && value - quads_in[slice] <= quads_in_open[slice];
+    endfunction
+
+    function void quads_in_settle(int slice, logic [31:0] value);
+      quads_in[slice] = value;
+      quads_in_open[slice] = 0;
+    endfunction
+
+    // An export of an eligible wave meets the head latency condition when no earlier quad of its wave
+    // waits and no quad of another eligible wave of its slice is still to leave.
+    function bit head_condition(int slice, int tag, int tile);
+      wave_state wave;
+      if (!outstanding.exists(tag) || outstanding[tag].tile != tile || outstanding[tag].slice != slice)
+        return 0;
+      wave = outstanding[tag];
+      if (tile_order[tile].size() == 0 || tile_order[tile][0] != wave || wave.waiting.size() > 0)
+        return 0;
+      foreach (retired_early[i])
+        if (retired_early[i].slice == slice)
+          return 0;
+      foreach (outstanding[t])
+        if (outstanding[t] != wave && outstanding[t].slice == slice && outstanding[t].waiting.size() > 0 &&
+            tile_order[outstanding[t].tile][0] == outstanding[t])
+          return 0;
+      return 1;
+    endfunction
+
     function void clear_counters();
       for (int s = 0; s < 4; s++) begin
+        quads_in_open[s] = 0;
         quads_in[s] = 0;
         quads_out[s] = 0;
         waves_retired[s] = 0;
@@ -259,12 +322,11 @@ package export_model;
         return 1;
       end
       wave = outstanding[tag];
-      // a surplus export is taken into the slice and discarded there, so it counts in both
       if (wave.accepted == wave.quads) begin
-        error_bits[3] = 1;
+        surplus_open++;
         if (count_enable) begin
           drops[slice]++;
-          quads_in[slice]++;
+          quads_in_open[slice]++;
         end
         return 2;
       end

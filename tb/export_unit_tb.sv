@@ -212,6 +212,7 @@ module export_unit_tb;
   bit port_presenting[4];
 
   int label_tag[int];
+  longint label_cycle[int];             // edge at which the labelled launch was taken
 
   // TAGS AND TILES
   bit tag_busy[256];
@@ -377,6 +378,18 @@ module export_unit_tb;
   longint watch_accept = -1;
   longint watch_transfer = -1;
   bit watch_head = 0;                    // eligible wave, idle slice and rb_ready high at acceptance
+  bit watch_condition = 0;               // the interface's head latency condition at acceptance
+  longint watch_present = -1;            // first edge with the watched export on rbN
+
+  // an export that must never leave the unit, by its serial
+  longint banned_serial = -1;
+
+  // a launch presented in the cycle after the launch_done pulse of a tag
+  int relaunch_after_tag = -1;
+  launch_plan relaunch_plan;
+
+  // render backends that raise rbN_ready only after they see rbN_valid
+  bit rb_after_valid[4];
 
   function automatic void clear_window(longint from, longint to);
     window_from = from;
@@ -410,9 +423,14 @@ module export_unit_tb;
   function automatic void observe_outputs();
     for (int s = 0; s < 4; s++) begin
       model.observe_rb(s, rb_valid[s], rb_ready[s], {rb_color[s], rb_mask[s], rb_wave[s], rb_tile[s]});
+      if (rb_valid[s] && watch_present < 0 && watch_serial >= 0 && rb_color[s][255:224] == 32'(watch_serial))
+        watch_present = cycle;
       if (rb_valid[s] && rb_ready[s]) begin
         if (watch_serial >= 0 && rb_color[s][255:224] == 32'(watch_serial))
           watch_transfer = cycle;
+        if (banned_serial >= 0 && rb_color[s][255:224] == 32'(banned_serial))
+          report($sformatf("rb%0d carried the surplus export as a quad of wave %0d tile 0x%0h", s, rb_wave[s],
+                           rb_tile[s]));
         model.drain(s, rb_color[s], rb_mask[s], int'(rb_wave[s]), int'(rb_tile[s]));
         if (cycle >= window_from && cycle < window_to)
           window_transfers[s]++;
@@ -423,6 +441,10 @@ module export_unit_tb;
         model.done_pulse(lane, int'(launch_done_wave[8*lane +: 8]));
         tag_done_cycle[launch_done_wave[8*lane +: 8]] = cycle;
         give_tag(int'(launch_done_wave[8*lane +: 8]));
+        if (relaunch_after_tag == int'(launch_done_wave[8*lane +: 8])) begin
+          launch_queue.push_front(relaunch_plan);
+          relaunch_after_tag = -1;
+        end
       end
   endfunction
 
@@ -449,8 +471,10 @@ module export_unit_tb;
       end
       else if (launch_pool_tag)
         give_tag(int'(launch_wave));
-      if (launch_current.label != 0)
+      if (launch_current.label != 0) begin
         label_tag[launch_current.label] = int'(launch_wave);
+        label_cycle[launch_current.label] = cycle;
+      end
       schedule_exports(launch_current, int'(launch_wave), cycle);
       launch_presenting = 0;
     end
@@ -484,6 +508,7 @@ module export_unit_tb;
           watch_head = model.slice_pending_before[slice] == 0 && rb_ready[slice] &&
                        model.outstanding.exists(int'(exp_wave[p])) &&
                        model.tile_order[int'(exp_tile[p])][0] == model.outstanding[int'(exp_wave[p])];
+          watch_condition = rb_ready[slice] && model.head_condition(slice, int'(exp_wave[p]), int'(exp_tile[p]));
         end
         kind = model.export_accept(p, exp_color[p], exp_mask[p], int'(exp_wave[p]), int'(exp_tile[p]),
                                    rb_ready[slice], contended);
@@ -548,7 +573,9 @@ module export_unit_tb;
       exp_valid[port] <= port_presenting[port];
     end
     for (int s = 0; s < 4; s++) begin
-      if (rb_force_low[s] || rb_low_until[s] > cycle + 1)
+      if (rb_after_valid[s])
+        rb_ready[s] <= rb_valid[s] && !rb_ready[s];
+      else if (rb_force_low[s] || rb_low_until[s] > cycle + 1)
         rb_ready[s] <= 0;
       else if (rb_stall_percent[s] > 0)
         rb_ready[s] <= (random_range(0, 99) >= rb_stall_percent[s]);
@@ -736,22 +763,42 @@ module export_unit_tb;
   endtask
 
   task automatic check_registers(input logic [4:0] status_low = 0);
+    logic [31:0] rdata;
     for (int s = 0; s < 4; s++) begin
-      apb_expect(REG_QUADS_IN + 12'(32 * s), model.quads_in[s], $sformatf("QUADS_IN%0d", s));
+      if (model.quads_in_open[s] == 0)
+        apb_expect(REG_QUADS_IN + 12'(32 * s), model.quads_in[s], $sformatf("QUADS_IN%0d", s));
+      else begin
+        apb_read(REG_QUADS_IN + 12'(32 * s), rdata);
+        if (!model.quads_in_allowed(s, rdata))
+          report($sformatf("QUADS_IN%0d reads 0x%08h, expected 0x%08h plus up to %0d surplus exports", s, rdata,
+                           model.quads_in[s], model.quads_in_open[s]));
+        model.quads_in_settle(s, rdata);
+      end
       apb_expect(REG_QUADS_OUT + 12'(32 * s), model.quads_out[s], $sformatf("QUADS_OUT%0d", s));
       apb_expect(REG_WAVES_RETIRED + 12'(32 * s), model.waves_retired[s], $sformatf("WAVES_RETIRED%0d", s));
       apb_expect(REG_STALL_CYCLES + 12'(32 * s), model.stall_cycles[s], $sformatf("STALL_CYCLES%0d", s));
       apb_expect(REG_DROPS + 12'(32 * s), model.drops[s], $sformatf("DROPS%0d", s));
     end
-    apb_expect(REG_ERROR, 32'(model.error_bits), "ERROR");
+    check_error_register("ERROR");
     apb_expect(REG_STATUS, 32'(status_low), "STATUS");
     apb_expect(REG_CTRL, {30'b0, model.count_enable, model.launch_enable}, "CTRL");
     apb_expect(REG_ID, ID_VALUE, "ID");
   endtask
 
+  // ERROR as the model allows it, with each open surplus export as surplus or drop
+  task automatic check_error_register(input string what);
+    logic [31:0] rdata;
+    apb_read(REG_ERROR, rdata);
+    if (rdata[31:5] !== '0 || !model.error_allowed(rdata[4:0]))
+      report($sformatf("%s (0x%03h) reads 0x%08h, expected 0x%08h%s", what, REG_ERROR, rdata, model.error_bits,
+                       model.surplus_open > 0 ? $sformatf(" with %0d surplus exports as surplus or drop", model.surplus_open) : ""));
+    else
+      model.error_settle(rdata[4:0]);
+  endtask
+
   task automatic clear_errors();
     apb_write(REG_ERROR, 32'h1f);
-    model.error_bits = '0;
+    model.clear_error_bits();
     apb_expect(REG_ERROR, 0, "ERROR after W1C");
   endtask
 
@@ -2036,6 +2083,153 @@ module export_unit_tb;
     print_head_latency();
   endtask
 
+  // Slice 0 has room for exactly three 16-quad waves, in wave slots (45 held 1-quad waves) or in quad
+  // slots (13 held 16-quad waves), and nothing retires. Four 16-quad launches for slice 0 come back to
+  // back. The first three must be taken and admitted, and launch_ready must be low for the fourth until
+  // a wave retires. The exports of the three are held until then, so that no slot comes back early.
+  task automatic admission_at_room(input bit by_quads);
+    localparam int FIRST = 6200;
+    launch_plan p;
+    int holder_tile;
+    int holders;
+    int taken;
+    bit drained;
+    holder_tile = fresh_tile(0);
+    holders = by_quads ? (SLICE_QUADS - 48) / 16 : SLICE_WAVES - 3;
+    for (int i = 0; i < holders; i++) begin
+      p = plan(holder_tile, by_quads ? 16 : 1, i % 4);
+      p.label = FIRST + 100 + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      label_port[FIRST + 100 + i] = p.array;
+    end
+    wait_label(FIRST + 100 + holders - 1);
+    wait_cycles(8);
+    if (model.slice_waves[0] != holders || model.slice_reserved[0] != (by_quads ? SLICE_QUADS - 48 : holders))
+      report($sformatf("room edge: slice 0 holds %0d waves and %0d reserved quads, the case needs %0d waves",
+                       model.slice_waves[0], model.slice_reserved[0], holders));
+    for (int i = 0; i < 4; i++) begin
+      p = plan(fresh_tile(0), 16, i);
+      p.label = FIRST + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      label_port[FIRST + i] = p.array;
+    end
+    wait_cycles(60);
+    taken = launched_in(FIRST, 4);
+    note($sformatf("ROOM %s: slice 0 took %0d of four back-to-back 16-quad launches with room for three",
+                   by_quads ? "48 unreserved quad slots" : "3 free wave slots", taken));
+    if (taken != 3 || !label_launched(FIRST + 2) || !launch_presenting)
+      report($sformatf("room edge (%s): %0d of four launches taken while three fit and nothing retired (three, then launch_ready low)",
+                       by_quads ? "quad slots" : "wave slots", taken));
+
+    // Each taken wave must drain all its quads, and the fourth goes in once the first retires.
+    for (int i = 0; i < 3; i++)
+      if (label_launched(FIRST + i)) begin
+        release_wave(FIRST + i, label_port[FIRST + i]);
+        label_port.delete(FIRST + i);
+      end
+    release_launched(FIRST, 4, 400);
+    wait_outstanding(holders, 1000, "launches taken at the edge of room", drained);
+    release_launched(FIRST + 100, holders, 10);
+    wait_quiet(3000, "room edge holders");
+    label_tag.delete();
+  endtask
+
+  // Ports 0 and 1 present exports of tags with no admitted wave in every cycle, so that wave table copy 0
+  // looks up in every cycle and its write buffer cannot drain. Four launches for array 0 come back to back
+  // meanwhile. Three records fit in the buffer, so launch_ready must hold the fourth off while the stream
+  // lasts, and the waves' exports on port 0 after the stream must find every record. A lost record drops
+  // the exports of slice 0, which the register check counts.
+  task automatic admission_buffer_full();
+    localparam int FIRST = 6210;
+    localparam int STREAM = 90;
+    launch_plan p;
+    int stray_tags [$];
+    int stray_tiles [3];
+    int taken;
+    for (int i = 0; i < 6; i++) begin
+      stray_tags.push_back(free_tags.pop_back());
+      tag_busy[stray_tags[i]] = 1;
+    end
+    for (int s = 1; s < 4; s++)
+      stray_tiles[s - 1] = fresh_tile(s);
+    for (int i = 0; i < STREAM; i++)
+      push_export(i % 2, stray_tags[i % 6], stray_tiles[i % 3]);
+    while (!port_presenting[1])
+      @(posedge clk);
+    wait_cycles(6);
+    for (int i = 0; i < 4; i++) begin
+      p = plan(fresh_tile(0), 6, 0);
+      p.label = FIRST + i;
+      launch_queue.push_back(p);
+    end
+    while (port_queue[1].size() > 0)
+      @(posedge clk);
+    taken = launched_in(FIRST, 4);
+    note($sformatf("ROOM wave table buffer: %0d of four launches for array 0 taken while ports 0 and 1 looked up stray tags",
+                   taken));
+    if (taken > 3)
+      report($sformatf("room edge (write buffer): %0d launches for array 0 taken while copy 0 looked up in every cycle (three records fit)",
+                       taken));
+    wait_label(FIRST + 3, 200);
+    wait_quiet(2000, "launches against a full write buffer");
+    // DROPS of slice 0 stays at the model's count only if every record was found
+    foreach (stray_tags[i])
+      give_tag(stray_tags[i]);
+    check_registers();
+    label_tag.delete();
+  endtask
+
+  // A render backend that raises rbN_ready only in the cycle after it sees rbN_valid, and lowers it after
+  // each transfer. The idle slice must still present an eligible quad on rbN, since the drain output
+  // register also loads while empty, within the head latency limit of its acceptance, and the transfer
+  // follows one edge after. Then random traffic on four such backends.
+  task automatic ready_after_valid();
+    localparam int FIRST = 6220;
+    launch_plan p;
+    int port;
+    int waited;
+    for (int slice = 0; slice < 4; slice++) begin
+      rb_after_valid[slice] = 1;
+      port = (slice + 1) % 4;
+      p = plan(fresh_tile(slice), 5, port);
+      p.label = FIRST + slice;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      wait_label(FIRST + slice);
+      wait_cycles(4);
+      watch_accept = -1;
+      watch_present = -1;
+      watch_transfer = -1;
+      watch_serial = longint'(held_items[FIRST + slice][0].color[255:224]);
+      release_wave(FIRST + slice, port);
+      waited = 0;
+      while (watch_transfer < 0 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      note($sformatf("READY AFTER VALID rb%0d: accepted at edge %0d, first on rb%0d at %0d, transferred at %0d",
+                     slice, watch_accept, slice, watch_present, watch_transfer));
+      if (watch_accept < 0 || watch_present < 0)
+        report($sformatf("ready after valid: rb%0d_valid never rose for an eligible quad while rb%0d_ready was low",
+                         slice, slice));
+      else if (watch_present - watch_accept > 12)
+        report($sformatf("ready after valid: the eligible quad reached rb%0d_valid %0d cycles after its acceptance (limit 12)",
+                         slice, watch_present - watch_accept));
+      else if (watch_transfer != watch_present + 1)
+        report($sformatf("ready after valid: rb%0d transferred at edge %0d for a quad presented at %0d",
+                         slice, watch_transfer, watch_present));
+      watch_serial = -1;
+      wait_quiet(500, "a backend that waits for valid");
+    end
+    random_traffic(80, 1, 16, 20);
+    wait_random_done();
+    for (int slice = 0; slice < 4; slice++)
+      rb_after_valid[slice] = 0;
+    label_tag.delete();
+  endtask
+
   // TEST: BACK-PRESSURE
   task automatic freeze_and_fill(input int slice_mask, input int quads, input int tiles, input int waves,
                                  input int limit, input string what);
@@ -2091,6 +2285,10 @@ module export_unit_tb;
     freeze_and_fill(4'b0100, 1, 40, 40, 32 + DRAIN_HELD, "one wave a tile");
     full_slices();
     fill_levels_with_stream(1);
+    admission_at_room(0);
+    admission_at_room(1);
+    admission_buffer_full();
+    ready_after_valid();
     // parked first quads with random stalls
     for (int s = 0; s < 4; s++)
       rb_stall_percent[s] = 50;
@@ -2142,6 +2340,7 @@ module export_unit_tb;
     hotspot_third_port(3, 1, 2, 3);
     hotspot_rate_small_waves();
     hotspot_skid_latency();
+    hotspot_parked_latency();
     print_head_latency();
   endtask
 
@@ -2341,6 +2540,114 @@ module export_unit_tb;
     print_head_latency();
   endtask
 
+  // Ports 1 and 2 send the quads of two 16-quad waves that wait behind a held first wave of their tiles,
+  // so they park in slice 0, and offset cycles after they start port 3 presents the first quad of an
+  // eligible wave for slice 0. No quad of an eligible wave is in slice 0 then, so that quad meets the head
+  // latency condition and must leave rb0 within 12 cycles. In the walking variant an eligible wave's
+  // parked list drains at the same time, the condition does not hold, and the figure is only recorded.
+  int parked_inputs_longest = 0;
+
+  task automatic hotspot_parked_inputs(input int offset, input bit walking);
+    localparam int FIRST = 6230;
+    launch_plan p;
+    int tile_b;
+    int tile_c;
+    int tile_a;
+    int head_a;
+    int latency;
+    int waited;
+    tile_b = fresh_tile(0);
+    tile_c = fresh_tile(0);
+    tile_a = fresh_tile(0);
+    p = plan(tile_b, 1, 1);
+    p.label = FIRST;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(tile_c, 1, 2);
+    p.label = FIRST + 1;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(tile_b, 16, 1);
+    p.label = FIRST + 2;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(tile_c, 16, 2);
+    p.label = FIRST + 3;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    p = plan(fresh_tile(0), 2, 3);
+    p.label = FIRST + 4;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    if (walking) begin
+      p = plan(tile_a, 1, 0);
+      p.label = FIRST + 5;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      p = plan(tile_a, 16, 0);
+      p.label = FIRST + 6;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    wait_label(walking ? FIRST + 6 : FIRST + 4);
+    wait_quiet_ports(200);
+
+    // the eligible list starts to walk just before the parking quads come
+    if (walking) begin
+      release_wave(FIRST + 6, 0);
+      wait_quiet_ports(200);
+      head_a = label_tag[FIRST + 5];
+      release_wave(FIRST + 5, 0);
+      waited = 0;
+      while (model.outstanding.exists(head_a) && waited < 100) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    release_wave(FIRST + 2, 1);
+    release_wave(FIRST + 3, 2);
+    wait_cycles(offset);
+    watch_accept = -1;
+    watch_transfer = -1;
+    watch_condition = 0;
+    watch_serial = longint'(held_items[FIRST + 4][0].color[255:224]);
+    release_wave(FIRST + 4, 3);
+    waited = 0;
+    while (watch_transfer < 0 && waited < 300) begin
+      @(posedge clk);
+      waited++;
+    end
+    latency = int'(watch_transfer - watch_accept);
+    note($sformatf("HEAD beside parking quads%s, offset %0d: accepted at edge %0d, rb0 at %0d, %0d cycles, condition %0s",
+                   walking ? " and a walking list" : "", offset, watch_accept, watch_transfer, latency,
+                   watch_condition ? "met" : "not met"));
+    if (watch_accept < 0 || watch_transfer < 0)
+      report($sformatf("head beside parking quads: the eligible export on port 3 (offset %0d) never left rb0", offset));
+    else if (!walking) begin
+      if (!watch_condition)
+        report($sformatf("head beside parking quads: the export at offset %0d did not meet the head latency condition, the case needs it",
+                         offset));
+      else if (latency > 12)
+        report($sformatf("head beside parking quads: head latency %0d cycles at offset %0d (limit 12)", latency, offset));
+      if (latency > parked_inputs_longest)
+        parked_inputs_longest = latency;
+    end
+    watch_serial = -1;
+    release_wave(FIRST, 1);
+    release_wave(FIRST + 1, 2);
+    wait_quiet(2000, "head beside parking quads");
+    label_tag.delete();
+  endtask
+
+  task automatic hotspot_parked_latency();
+    int offsets [8] = '{0, 1, 2, 3, 5, 8, 13, 20};
+    foreach (offsets[i])
+      hotspot_parked_inputs(offsets[i], 0);
+    note($sformatf("HEAD beside parking quads: longest %0d cycles over %0d offsets", parked_inputs_longest, 8));
+    for (int offset = 0; offset <= 12; offset += 4)
+      hotspot_parked_inputs(offset, 1);
+  endtask
+
   // TEST: LONG SHADER LATENCY
   task automatic test_lifetime();
     localparam int LATENCY = 400;
@@ -2376,11 +2683,169 @@ module export_unit_tb;
   // TEST: ERROR INJECTION
   task automatic expect_errors(input logic [4:0] bits, input string what);
     logic [31:0] rdata;
-    if (model.error_bits !== bits)
+    if (!model.error_allowed(bits))
       report($sformatf("%s: the model expects ERROR 0x%02h, the case was built for 0x%02h", what, model.error_bits, bits));
     apb_read(REG_ERROR, rdata);
     if (rdata !== 32'(bits))
       report($sformatf("%s: ERROR reads 0x%02h, expected 0x%02h", what, rdata, bits));
+    model.error_settle(bits);
+  endtask
+
+  // Wave T (tag 7, 4 quads) holds a wave slot of slice 0 with every lower slot busy, and port 0 sends its
+  // four quads and a fifth export. Slice 0 takes quads slowly then, because waves that wait behind held
+  // first waves of their tiles park their quads from ports 1 to parkers while three eligible lists walk.
+  // When T retires, wave U of a new tag and tile is launched in the cycle after launch_done and takes T's
+  // slot. U must leave rb0 with its own four quads, and the fifth export of T must be discarded, as
+  // surplus or as a drop. T's exports start offset cycles after the parking quads, and the fifth follows
+  // the fourth by delay cycles, so that over the sweep it is granted just before T's record is cleared
+  // and still waits in the lane when U's notice goes out.
+  task automatic surplus_slot_reuse(input int parkers, input int offset, input int delay);
+    localparam int lists = 3;
+    localparam int FIRST = 6100;
+    localparam int T_TAG = 7;
+    launch_plan p;
+    int tiles [3];
+    int tile_a;
+    int tag_u;
+    int tile_u;
+    int u_quads;
+    int u_other;
+    int waited;
+    longint done_at;
+    longint fourth_at;
+    logic [31:0] rdata;
+    int drops_before;
+    if (model.slice_waves[0] != 0)
+      report($sformatf("surplus across slot reuse: slice 0 holds %0d waves at the start, the case needs none",
+                       model.slice_waves[0]));
+    drops_before = model.drops[0];
+
+    // LAUNCHES IN SLOT ORDER
+    for (int i = 0; i < 3; i++) begin
+      tiles[i] = fresh_tile(0);
+      p = plan(tiles[i], 1, i + 1);
+      p.label = FIRST + i;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < 3; i++) begin
+        p = plan(tiles[i], 16, i + 1);
+        p.label = FIRST + 30 + 3 * j + i;
+        p.hold = 1;
+        launch_queue.push_back(p);
+      end
+    p = plan(fresh_tile(0), 4, 0);
+    p.tag = T_TAG;
+    p.exports = 5;
+    p.label = FIRST + 6;
+    p.hold = 1;
+    launch_queue.push_back(p);
+    for (int k = 0; k < lists; k++) begin
+      tile_a = fresh_tile(0);
+      p = plan(tile_a, 1, 3);
+      p.label = FIRST + 10 + k;
+      p.hold = 1;
+      launch_queue.push_back(p);
+      p = plan(tile_a, 16, 1 + k % 3);
+      p.label = FIRST + 13 + k;
+      p.hold = 1;
+      launch_queue.push_back(p);
+    end
+    wait_label(FIRST + 13 + lists - 1);
+    wait_quiet_ports(200);
+    for (int k = 0; k < lists; k++)
+      release_wave(FIRST + 13 + k, 1 + k);
+    wait_quiet_ports(200);
+
+    // U goes in the cycle after T's launch_done
+    tile_u = fresh_tile(0);
+    relaunch_plan = plan(tile_u, 4, 0);
+    relaunch_plan.label = FIRST + 9;
+    relaunch_after_tag = T_TAG;
+    banned_serial = longint'(held_items[FIRST + 6][4].color[255:224]);
+
+    // WALK, PARKING QUADS AND T
+    for (int k = 0; k < lists; k++)
+      release_wave(FIRST + 10 + k, 3);
+    waited = 0;
+    while (model.outstanding.exists(label_tag[FIRST + 10 + lists - 1]) && waited < 100) begin
+      @(posedge clk);
+      waited++;
+    end
+    for (int j = 0; j < 2; j++)
+      for (int i = 0; i < parkers; i++)
+        release_wave(FIRST + 30 + 3 * j + i, i + 1);
+    wait_cycles(offset);
+    release_wave(FIRST + 6, 0, 4);
+    while (port_queue[0].size() > 0 || port_presenting[0])
+      @(posedge clk);
+    fourth_at = cycle;
+    wait_cycles(delay);
+    watch_accept = -1;
+    watch_serial = banned_serial;
+    release_wave(FIRST + 6, 0);
+
+    // U ON RB0
+    u_quads = 0;
+    u_other = 0;
+    waited = 0;
+    tag_u = -1;
+    done_at = -1;
+    while (done_at < 0 && waited < 600) begin
+      @(posedge clk);
+      waited++;
+      if (tag_u < 0 && label_tag.exists(FIRST + 9))
+        tag_u = label_tag[FIRST + 9];
+      if (tag_u >= 0 && rb_valid[0] && rb_ready[0] && int'(rb_wave[0]) == tag_u) begin
+        if (int'(rb_tile[0]) == tile_u)
+          u_quads++;
+        else
+          u_other++;
+      end
+      if (tag_u >= 0 && launch_done_valid[0] && int'(launch_done_wave[7:0]) == tag_u)
+        done_at = cycle;
+    end
+    // the last quad of U may still wait on rb0 after launch_done
+    while (rb_valid[0] && int'(rb_wave[0]) == tag_u && waited < 700) begin
+      @(posedge clk);
+      waited++;
+      if (rb_valid[0] && rb_ready[0] && int'(rb_wave[0]) == tag_u)
+        u_quads++;
+    end
+    note($sformatf("SURPLUS ports %0d offset %0d delay %0d: fourth export of T taken by edge %0d, fifth at %0d, launch_done of T at %0d, U (tag %0d) taken at %0d, its launch_done at %0d, %0d quads of U on rb0",
+                   parkers, offset, delay, fourth_at, watch_accept, tag_done_cycle[T_TAG], tag_u,
+                   label_cycle.exists(FIRST + 9) ? label_cycle[FIRST + 9] : -1,
+                   done_at, u_quads));
+    if (relaunch_after_tag >= 0 || tag_u < 0)
+      report($sformatf("surplus across slot reuse (ports %0d offset %0d delay %0d): U was not launched after T's launch_done", parkers, offset, delay));
+    else if (label_cycle[FIRST + 9] != tag_done_cycle[T_TAG] + 1)
+      report($sformatf("surplus across slot reuse (ports %0d offset %0d delay %0d): U was taken at edge %0d, not in the cycle after T's launch_done (edge %0d)",
+                       parkers, offset, delay, label_cycle[FIRST + 9], tag_done_cycle[T_TAG]));
+    if (u_quads != 4 || u_other != 0)
+      report($sformatf("surplus across slot reuse (ports %0d offset %0d delay %0d): wave U left rb0 with %0d quads of its tile and %0d of another (launched with 4)",
+                       parkers, offset, delay, u_quads, u_other));
+    relaunch_after_tag = -1;
+    watch_serial = -1;
+    for (int j = 0; j < 2; j++)
+      for (int i = parkers; i < 3; i++)
+        release_wave(FIRST + 30 + 3 * j + i, i + 1);
+    for (int i = 0; i < 3; i++)
+      release_wave(FIRST + i, i + 1);
+    wait_quiet(2000, "surplus across slot reuse");
+    banned_serial = -1;
+    if (model.drops[0] - drops_before != 1)
+      report($sformatf("surplus across slot reuse (ports %0d offset %0d delay %0d): the model counts %0d drops in slice 0 for one surplus export",
+                       parkers, offset, delay, model.drops[0] - drops_before));
+    apb_read(REG_ERROR, rdata);
+    note($sformatf("SURPLUS ports %0d offset %0d delay %0d: ERROR 0x%02h (%s)", parkers, offset, delay, rdata,
+                   rdata[3:2] == 2'b01 ? "drop" : rdata[3:2] == 2'b10 ? "surplus" : "other"));
+    if (rdata[31:5] !== '0 || !model.error_allowed(rdata[4:0]))
+      report($sformatf("surplus across slot reuse (ports %0d offset %0d delay %0d): ERROR reads 0x%08h, expected surplus or drop alone",
+                       parkers, offset, delay, rdata));
+    apb_expect(REG_DROPS, model.drops[0], "DROPS0 after a surplus export across slot reuse");
+    clear_errors();
+    label_tag.delete();
   endtask
 
   task automatic test_errors();
@@ -2474,6 +2939,11 @@ module export_unit_tb;
     wait_quiet(1000, "surplus");
     expect_errors(5'b01000, "surplus export");
     clear_errors();
+
+    // a surplus export still in the crossbar when its wave slot is admitted again
+    for (int parkers = 1; parkers <= 3; parkers++)
+      for (int delay = 5; delay <= 10; delay++)
+        surplus_slot_reuse(parkers, 12, delay);
 
     // seq errors, and seqs that are fine
     tile = fresh_tile(0);
@@ -2871,6 +3341,7 @@ module export_unit_tb;
       rb_stall_percent[s] = 0;
       rb_low_until[s] = 0;
       rb_force_low[s] = 0;
+      rb_after_valid[s] = 0;
       window_transfers[s] = 0;
       window_accepts[s] = 0;
       last_accept_edge[s] = -100;
@@ -2887,7 +3358,7 @@ module export_unit_tb;
       "workload": watchdog_cycles = 12000;
       "mbist": watchdog_cycles = 40000;
       "mbist_fault": watchdog_cycles = 50000;
-      "order", "backpressure", "reset_core", "reset_side": watchdog_cycles = 60000;
+      "order", "backpressure", "reset_core", "reset_side", "errors": watchdog_cycles = 60000;
       default: watchdog_cycles = 40000;
     endcase
     $display("export_unit_tb: test %s seed %0d", test_name, seed);
