@@ -5,13 +5,14 @@ The specification of the export ordering unit was reviewed before any RTL, by wo
 through it: area and pins against the floorplan, timing budgets across the slice boundary, clocks and
 power, and the design's own hazards. Each finding below has its failing case, and the specification
 carries the fix. After those fixes a second review of the specification worked six more cases (S1 to S6).
-All six are taken into the design.
+All six are taken into the design. When the ingress and crossbar were restructured to meet the head latency
+limit, a third review worked cases through the changed part of the specification (T1 to T5).
 
 The column "covered by" names the testbench run (``+test=NAME``) or the check that covers each row. The
 testbench has twelve runs: ``workload``, ``mbist``, ``mbist_fault``, ``order``, ``backpressure``,
 ``hotspot``, ``lifetime``, ``errors``, ``reset_core``, ``reset_side``, and ``random`` with ``+seed=1`` and
-``+seed=2``. In every run the scoreboard checks the order rules and the data. All twelve pass on the RTL in
-Verilator and in the four-state simulator.
+``+seed=2``. In every run the scoreboard checks the order rules and the data. All twelve pass on the RTL of
+the restructured ingress in Verilator, through the sign-off command's bench check.
 
 First review
 ------------
@@ -235,3 +236,71 @@ Second review
        release.
      - ``reset_side``: after ``trst_n`` with ``tms`` high, the first ``tms`` 0 enters Run-Test/Idle and
        IDCODE reads from the first edges.
+
+Review of the restructured ingress and crossbar
+-----------------------------------------------
+
+The reviewer had the requirements and the changed sections of the specification only (launch and
+admission, ingress and wave table, crossbar, slice, pipeline and latency), and reported only faults shown
+with a case. Where the RTL already behaved correctly and the text was at fault, the text was corrected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 37 20
+
+   * - id
+     - severity
+     - failing case
+     - outcome
+     - covered by
+   * - T1
+     - serious as written
+     - Slice 0 with exactly three free wave slots takes launches A to D back to back. Read literally, the
+       ready counted the held and the accepted launch only, so D was accepted with no slot left. The same
+       held for the copy's three-entry write buffer under a lookup in every cycle.
+     - The RTL counts three launches: the held one, the accepted one and the one that the new ready lets
+       in. The specification now says so.
+     - ``backpressure``: four launches at exactly three free slots, at exactly 48 unreserved quad slots,
+       and into a full write buffer; exactly three are taken and all drain. A copy of the RTL that counts
+       one launch too few fails it.
+   * - T2
+     - serious as claimed
+     - Head latency broken by other traffic at the slice: a streaming backlog ahead of the eligible quad,
+       or parking quads of other ports while an eligible list walks.
+     - Both cases have other quads in the slice's drain, which the interface's head latency condition
+       excludes (*Export ordering unit: interface*, Rates and latency). With parking quads of two other
+       ports and nothing else in the drain, the eligible quad transfers within 9 cycles. With a list
+       walking as well it took up to 15 cycles, outside the condition.
+     - ``hotspot``: eight offsets of the eligible quad against two parking ports (7 to 9 cycles), the
+       walking variant recorded only.
+   * - T3
+     - serious as written
+     - With ``rb_ready`` as the only load enable of the drain output register, a render backend that raises
+       ready only after valid deadlocks the drain.
+     - The register also loads when empty, as the RTL does, so ``rb_valid`` never waits for ``rb_ready``. The
+       specification and the interface now say so.
+     - ``backpressure``: every render backend raises ready only after it sees valid, for a directed quad on
+       each slice and 80 random waves. A copy of the RTL that loads only on ready fails it.
+   * - T4
+     - minor
+     - A surplus export of a retired wave, still in the lane when its slot is admitted again, enters the
+       slice as a quad of the new wave, because the lane carries the slot and not the tag.
+     - Taken. In the cycle after ``launch_done`` every lane entry and the centre output register that hold
+       the retired slot are dropped (``ERROR.drop``). The interface allows either error bit for a surplus
+       export.
+     - ``errors``: 18 rounds of a fifth export of a 4-quad wave with the slot reused at once; the new wave
+       drains exactly its own quads. The case did not reproduce the fault on the RTL before the fix: its
+       closest round left the surplus quad in the centre register one cycle too early.
+   * - T5
+     - not a fault
+     - After MBIST, a valid bit still set meets an all-zero record.
+     - A start request waits until no wave is outstanding (S4), so every valid bit has been cleared by
+       retirement before MBIST takes the memories.
+     - ``mbist``: start requested with waves outstanding.
+
+The reviewer also worked these cases without finding a fault: four ports to four slices at one grant a
+cycle, both ports of a pair starting new waves in one cycle, the ingress proof's counterexample, the lane
+queue counted without its pop, an export in the cycle after its launch, a tag admitted again before its old
+record is written, a late lookup returning at a retirement or admission, tag reuse while the last quad waits
+on ``rb_*``, a notice in its predecessor's retire cycle, one idle port of a pair, and reset release.
+
