@@ -61,15 +61,15 @@ First review
      - serious
      - All four ports sent to slice 0. The eligible quad on port 0 sat behind an ungranted export in a
        two-entry skid buffer and was granted 7 cycles after acceptance, 15 to 16 cycles in all.
-     - Grants and lookups act only on each port's holding register. A skid register behind it takes an
-       export that arrives while the held one waits, and a port with a full skid register is granted
-       first. ``expN_ready`` is a register. The read data and drain output registers are one, so the path
-       is 7 cycles uncontended. Open: an export in the skid register waits behind its port's held export,
-       so the old worst case of 11 cycles no longer holds by construction, and no bound of 12 is proven
-       for it. The skid priority alone held back a port's single export while two other ports streamed
-       into its slice; a port that lost the last grant now joins the first class.
-     - ``hotspot``: four ports on one slice; longest head latency over all runs 11 cycles (commit eb45b6d).
-       No bench run streams two ports into a slice against a third port's single export yet.
+     - Each port has one holding register, and ``expN_ready`` is a flop that is set only when that register
+       is certain to be free at the next edge, so no accepted export waits behind another of its port.
+       Grants are decided a cycle ahead from registered state and the incoming exports. A proof bounds the
+       wait of every export from acceptance to grant at 5 edges (k-induction), so an eligible export
+       reaches ``rbN`` within 11 cycles. An earlier ingress with a skid register missed the limit (15
+       cycles proved possible), and priority changes alone did not mend it.
+     - ``make proof-skid`` and its neighbours; ``hotspot``: four ports on one slice, third-port single
+       exports against two streaming ports, and the earlier proof's counterexample as a directed case
+       (13 cycles on the skid register RTL, within the limit now).
    * - R5
      - serious
      - Quads q0 and q1 of wave W+1 parked, then W+1 became eligible and q2 and q3 streamed past them. q3
