@@ -560,3 +560,47 @@ column.
      -
      -
      - 32 of 32 items of the views check pass; both spoiled views fail it; views.txt
+   * - signoff-top-5
+     - cb3fa5a (layout of route-12)
+     - top
+     - whole sign-off run: SIGNOFF FAIL (electrical: exp3_valid without a port buffer; levels; record); ir and the audit open on their tool rows
+     - +20.6 (sign-off, all scenes)
+     - 0
+     - +12.9 (sign-off)
+     - none
+     - 0 beyond the stock rules (316 windows)
+     - 8,094 (cells), 150,921 die
+     - top_signoff.rst, export_unit_signoff.txt
+   * - mutants-13
+     - 82ed4bd (bench with the review cases)
+     - top
+     - --only bench,coverage,mutants
+     - 30 of 30, 16 of 20 in control (survivors 96, 99, 107, 108)
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst
+   * - route-13
+     - e8eb7c6
+     - top (slice rebuilt from the floorplan, bit for bit)
+     - GDS; every input's port buffer held from global placement on
+     - -17.9 (flow, on its own rb3 strip bound); placement +54.6
+     - -17.9
+     - +13.0 (flow)
+     - not read
+     - 0 router violations
+     - not read
+     - top_signoff.rst
+   * - own-13
+     - e8eb7c6
+     - both
+     - floorplan checks, four-state, MBIST netlist, flat timing, scan shift on route-13
+     - flat timing +12.7 setup, +13.0 hold, but the rb3 strip reads 152.0 of 150 ps
+     -
+     -
+     -
+     -
+     -
+     - flat timing fails (pending row flat_timing); the rest pass and their failing cases fail; own_checks.txt

@@ -101,3 +101,13 @@ Stand-in
   interface leaves unread, in every mode, and every path through ``rst_n`` in shift meets setup and hold
   (worst hold +151.8 ps at FF).
 - Flat timing (runs/flat_timing.rst) for the clock arrival part of ``clocks``.
+
+The audit in signoff-top-5
+--------------------------
+
+Signoff-top-5 (route-12, cb3fa5a) ran the audits one mode at a time. The shift audit finished in 39
+minutes, both passes over every port, since scan shift holds ``scan_en`` at 1 and the timer then keeps far
+fewer paths. Its facts name only ``presetn`` and ``trst_n`` as inputs without an input delay, which the
+constraints bound by ``set_max_delay``; ``rst_n`` now has its delay on the shift clock. The MBIST and
+function audits were stopped after about two minutes and one minute, so that the run could report the
+rest, and the four checks stayed open on their tool rows.

@@ -242,3 +242,72 @@ survivors were analysed on mutated copies of the RTL and have no test:
 - 11 makes slot 7's parked list of slice 3 sit out while slot 15 is chosen, which slows two lists in
   exactly those slots from one quad a cycle to two in three, in the same order. Neither specification states
   a drain rate for several parked lists, so no test holds it.
+
+The restructured ingress: route-10 to route-13 and signoff-top-5
+----------------------------------------------------------------
+
+Route-10 (939c346) kept route-9's placement and rebuilt the tree onward with the shift constraints that
+time ``rst_n`` on the shift clock (runs/constraint_audit.rst). The flow read it at setup +6.5 ps and hold
++12.8 ps, and flat timing passed at +29.9 ps. It served as the fallback while the ingress was rebuilt.
+
+The ingress and crossbar were then restructured (fca263c): one holding register per port, an exact ready
+flop and grants decided a cycle ahead, so that no accepted export waits behind two arbitrations. Route-11
+placed it at +77.8 ps and closed at +7.8 ps in the flow. A review of the changed specification found a
+surplus export that could enter the slice as a quad of the next wave in its slot, and cb3fa5a drops such
+lane entries. Route-12 is that RTL: setup +8.5 ps and hold +13.1 ps in the flow, 0 router violations, and
+flat timing +24.5 ps with every boundary share met (strip 142.7 of 150 ps).
+
+Signoff-top-5 ran the command whole on route-12 from a clean clone of cb3fa5a (``-j 8``, not recorded). Its
+verdict is SIGNOFF FAIL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - note
+   * - lock, rebuilt, size, structure, design, equiv, rtl, gatesim, crossings, grid
+     - pass
+     - crossings 17 of 17
+   * - bench, coverage, goals
+     - pass
+     - this commit's bench: lines 98.6%, branches 95.1%, 4.000 quads a cycle, head latency 11 at most
+   * - mutants
+     - pass
+     - 29 of 30 and 16 of 20 in control (this commit's bench); 30 of 30 with the bench of 82ed4bd (below)
+   * - placement, macros, lvs, drc, power, parasitics
+     - pass
+     - DRC 0 markers beyond the 17 rules that stock blocks break (316 of 1,580 windows); power 207.2 mW
+   * - slack, corners
+     - pass
+     - setup +20.6 ps (SS), hold +12.9 ps (FF), in all nine scenes
+   * - electrical
+     - fail
+     - ``port_buffers: 1 ports meet logic with no buffer or pad between: exp3_valid``
+   * - levels
+     - fail
+     - the slice's passing run (slice-extra) lists the top's RTL among its inputs, which changed since
+   * - record
+     - fail
+     - synthesis cells 39,224 against the recorded 37,940; the run was not made with ``--record``
+   * - ir
+     - open
+     - the tool row: 2.59% (VDD) and 2.62% (VSS) at the slices' load nodes
+   * - sdc, constrained, exceptions, clocks
+     - open
+     - the tool rows. The shift audit finished in 39 minutes, both passes over every port. The MBIST and
+       function audits were stopped after about two minutes and one minute, so that the run could end
+
+The port buffer of ``exp3_valid`` was on the netlist after global placement, as a rebuffer that timing
+repair had put in its place, and repair at placement then took it off: ``exp3_valid`` fans out to the
+ingress's ready and grant logic of every port. From e8eb7c6 the top holds each input's buffer from global
+placement on, and repairs buffer the net behind it.
+
+Route-13 is that flow (e8eb7c6). Its slice was rebuilt from the floorplan on because the build folder was
+copied, and came out bit for bit as before (final.odb equal; the GDS differs only in its date). The top
+placed at +54.6 ps, but after routing the flow reads -17.9 ps on one of its own boundary bounds: the strip
+path from ``u_slice3/rb_valid`` to ``rb3_valid`` runs through two repair buffers, the core reset gate and
+two more buffers, 148.3 ps against the share of 150 ps less the flow's margin, and the ECO did not mend it.
+Flat timing on route-13 reads the same path at 152.0 ps and fails the strip share (own-13). The
+command's timing on route-13 is in the partial run partial-13 below. Route-13's strip path is the next work
+on the layout, ahead of the release run.
