@@ -9,15 +9,17 @@ them on ``rb0`` to ``rb3``, one quad a cycle per render backend channel. Inside,
 logic fills a strip along the north edge. The functions of every port and register are given in *Export
 ordering unit: interface*, and the design behind them in *Export ordering unit: specification*.
 
-The layout handed over is that of route-9 (commit 628220d), over four copies of the slice of route-3. Every
-figure here names the run of the run table that made it. The slice is signed off (signoff-6, SIGNOFF PASS).
-The unit is not signed off. Its whole sign-off run, signoff-top-4, ends SIGNOFF FAIL, and its open items are
-listed at the end.
+The layout described here is that of route-13 (commit e8eb7c6), over four copies of the slice of route-3,
+which the flow rebuilds bit for bit. Every figure names the run of the run table that made it. The slice is
+signed off (signoff-slice-7, SIGNOFF PASS). The unit is not signed off: its last whole sign-off run,
+signoff-top-5 on route-12, ends SIGNOFF FAIL, route-13 mends what failed there but misses one strip share
+in flat timing, and the open items are listed at the end. Route-12 and route-13 share the floorplan, the
+pins and the power grid.
 
 Outline and pins
 ----------------
 
-The die of route-9 is 780.678 x 193.320 um (150,921 um\ :sup:`2`), with its origin at the lower left corner
+The die of route-13 is 780.678 x 193.320 um (150,921 um\ :sup:`2`), with its origin at the lower left corner
 in R0. Pins are on the north and west edges only. The east and south edges have none.
 
 .. list-table::
@@ -40,7 +42,7 @@ in R0. Pins are on the north and west edges only. The east and south edges have 
      - 16.72 x 42.0
 
 Signals are routed on M2 to M7, with M7 only over the slices, and M8 and M9 carry the unit's power grid over
-the whole outline. The unit leaves no layer free for chip-level wiring over it. The pins of route-9 are these:
+the whole outline. The unit leaves no layer free for chip-level wiring over it. The pins of route-13 are these:
 
 .. list-table::
    :header-rows: 1
@@ -127,32 +129,39 @@ Clocks
 The unit has three clocks, asynchronous to each other: ``clk`` at 1.0 GHz (100 MHz in scan shift), ``pclk``
 at 100 MHz and ``tck`` at 25 MHz. It has no clock gates and no latches. ``clk`` drives one tree from the
 north pin to the top's registers and to the four slices' clock pins. Each slice's pin takes the buffer chain
-that brings its registers' mean arrival nearest the top's, and on route-9 every slice kept none.
+that brings its registers' mean arrival nearest the top's. On route-13 ``u_slice2`` is behind one
+``BUFx4_ASAP7_75t_L`` and the other slices take no buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` pin to the registers, over all 35,403 registers of both levels (flat-7)
-     - skew (flat-7)
-     - mean arrival at the registers that the port budgets count from (route-9)
+     - ``clk`` pin to the registers, over all 35,493 registers of both levels (own-13)
+     - skew (own-13)
+     - mean arrival at the top's registers, written with the views (views-13)
    * - SS, 0.63 V, 100 C
-     - 352.4 to 377.3 ps, latest arrival
-     - 24.9 ps
-     - 347.3 ps
+     - 360.5 to 408.4 ps, latest arrival
+     - 47.9 ps
+     - 327.6 ps
+   * - TT
+     - not measured
+     - not measured
+     - 247.6 ps
    * - FF
-     - 184.5 to 204.2 ps, earliest arrival
-     - 19.7 ps
-     - 210.9 ps
+     - 191.9 to 211.7 ps, earliest arrival
+     - 19.8 ps
+     - 202.5 ps
 
 Flat timing takes the latest arrival at SS and the earliest at FF, with the 5% derates. The mean that the
-budgets count from lies midway between early and late. The slices' registers lie 7.0 to 10.7 ps ahead of the
-top's at SS (flat-7), and the registers behind every port lie within 6.7 ps of the mean at SS and 6.1 ps at
-FF (route-9). The chip's ``clk`` tree must treat the pin as a sink with this insertion, so that the
+budgets count from lies midway between early and late. At SS the mean arrival of ``u_slice2``'s registers is
+20.0 ps after the top's and the other slices' lie 0.9 to 9.8 ps ahead of it (own-13), which sets the skew
+above. The registers behind every port lie within 10.8 ps of the flow's mean of 354.3 ps at SS and within
+6.8 ps of 212.6 ps at FF (route-13). The views' means are taken in one-corner sessions and differ from the
+flow's, which time both corners together. The chip's ``clk`` tree must treat the pin as a sink with this insertion, so that the
 neighbours' registers are clocked with the unit's.
 
 In scan shift, ``clk`` runs at 100 MHz through the same pin and the same tree, with ``test_mode`` and
-``scan_en`` high. Shift timing passes with +271.1 ps of setup at SS and +12.8 ps of hold at FF (flat-7).
+``scan_en`` high. Shift timing passes with +182.4 ps of setup at SS and +13.0 ps of hold at FF (own-13).
 Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
 
 Resets
@@ -217,7 +226,7 @@ needs a buffer near the pin. Setup uncertainty is 30 ps and hold uncertainty 8 p
    * - ``expN_valid``, ``expN_color``, ``expN_mask``, ``expN_wave``, ``expN_tile``
      - 550 ps
      - 550 ps
-     - the port's holding and skid registers, through the port buffer
+     - the port's holding register, through the port buffer
    * - ``expN_ready``
      - 550 ps
      - 550 ps
@@ -266,9 +275,10 @@ Inside, ``rst_n`` is bounded at 2 ns from its pin to the synchronizer and the po
 the tester holds it steady), and ``presetn`` and ``trst_n`` at 1 ns to their own flops. ``test_mode`` and
 ``scan_en`` are constant in each mode (see Test).
 
-The export inputs have the least margin. The worst setup path of signoff-top-4 runs from ``exp2_valid`` into
-a skid register with +7.2 ps at SS in function and MBIST, and the unit's worst hold is +12.5 ps at FF. The
-drain crosses the strip as its own share of the slice's boundary budget, measured in flat-7:
+The export inputs have the least margin. The worst setup path of partial-13 runs from ``exp3_valid`` through
+the ready logic into port 1's ready flop with +16.1 ps at SS, and the unit's worst hold is +12.2 ps at FF
+(signoff-top-5 on route-12: +20.6 ps and +12.9 ps). The drain crosses the strip as its own share of the
+slice's boundary budget, measured in own-13:
 
 .. list-table::
    :header-rows: 1
@@ -278,19 +288,19 @@ drain crosses the strip as its own share of the slice's boundary budget, measure
      - strip (share 150 ps)
      - outside the unit
    * - slice to ``rbN_*``
-     - 224.0 ps
-     - 142.6 ps
+     - 230.4 ps
+     - 152.0 ps (``rb3_valid``), over the share and open
      - 400 ps
    * - ``rbN_ready`` to the slice
-     - 202.8 ps
-     - 88.4 ps
+     - 200.8 ps
+     - 105.5 ps
      - 400 ps
 
 Power
 -----
 
 The package fixes VDD and VSS bumps in a checkerboard at 50 um pitch over the unit. The grid was designed
-for the checkerboard centred on the die, which over route-9 gives 15 columns of 3 bumps. Bump (column c,
+for the checkerboard centred on the die, which over route-13 gives 15 columns of 3 bumps. Bump (column c,
 row r) lies at (40.339 + 50 c, 46.660 + 50 r) um from the unit's origin and is VDD where c + r is even. The
 unit's origin must therefore fall 40.339 um west and 46.660 um south of a VDD bump of the package's grid,
 with the unit in R0. Each bump lands on a square of 16 um.
@@ -409,7 +419,7 @@ follows:
 #. Write 0 into ``MBIST_CTRL``. The status reads 0 again, and launches and exports resume.
 
 The result stays readable until ``start`` is cleared. A core reset during a run aborts it, and a TAP reset
-stops it without a result. Clean and faulted runs pass on the routed netlists of route-9 with four routed
+stops it without a result. Clean and faulted runs pass on the routed netlists of route-13 with four routed
 slices (``make mbist-netlist``).
 
 Every ``clk`` flop outside the reset synchronizers is a scan flop. The unit has 42 chains, each within one
@@ -426,12 +436,12 @@ level and one clock domain:
      - 837 or 838
    * - top, 10 chains
      - ``scan_in[41:32]``, ``scan_out[41:32]``
-     - 857 or 858
+     - 866 or 867
 
-The lengths are those of route-9 and lie within 2.5% of each other. A load takes 858 shift cycles, 8.58 us at
+The lengths are those of route-13 and lie within 3.6% of each other. A load takes 867 shift cycles, 8.67 us at
 100 MHz. ``scan_en`` has a buffer tree of its own, and ``test_mode`` makes both reset synchronizers
 transparent, so ``rst_n`` and ``presetn`` must be held high while the clock shifts. The scan shift
-simulation passes on all 42 chains of the routed unit, 1,780 cycles (route-9, ``make scan-shift``).
+simulation passes on all 42 chains of the routed unit, 1,798 cycles (own-13, ``make scan-shift``).
 
 Not scanned, 112 flops of the top:
 
@@ -464,9 +474,9 @@ Estimates
   64x256 bank, 1.0 mW for each 256x32 descriptor memory and 1.5 mW for each 256x64 wave table copy), so
   every power and IR figure above is an estimate.
 - The memories have no layout. The GDS holds them as empty cells, and DRC saw them only as their LEF pins.
-  DRC of signoff-top-4 covered 316 of the die's 1,580 windows.
-- Parasitics come from one set of RC rules at every corner. Signoff-top-4 read the same wire capacitance,
-  127.4 pF, at SS, TT and FF.
+  DRC of signoff-top-5 covered 316 of the die's 1,580 windows.
+- Parasitics come from one set of RC rules at every corner. Signoff-top-5 read the same wire capacitance,
+  124.2 pF, at SS, TT and FF.
 
 Open items
 ----------
@@ -479,24 +489,27 @@ The unit is not signed off. Each open item of the pending list stands with its f
    * - item
      - figure
      - run
-   * - head latency from a skid register
-     - an export that meets the head latency condition but lands in its port's skid register can reach
-       ``rbN`` 15 cycles after acceptance, against the limit of 12. Exports that go straight into the
-       holding register are proved within 12, and the bench's longest head latency is 11 cycles.
-     - ``make proof-skid-worst``
+   * - strip share of ``rb3_valid``
+     - flat timing of route-13 reads the strip from ``u_slice3/rb_valid`` to ``rb3_valid`` at 152.0 ps
+       against the share of 150 ps. The unit's own port budget of 400 ps is met, with +16.1 ps or more in
+       the sign-off run. Route-12 passed at 142.7 ps.
+     - own-13
    * - IR at the top
      - the sign-off command loads each slice's whole power on one node at its centre and fails there with
-       2.60% (VDD, ``u_slice1``) and 2.62% (VSS, ``u_slice0``) against 1.8%. The top's own cells drop
-       1.439% (export) and 1.206% (MBIST), which stands in for it.
-     - signoff-top-4, ir-top-mbist-3
+       2.59% (VDD, ``u_slice1``) and 2.62% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in
+       (Power above).
+     - signoff-top-5
    * - constraint audit (the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks)
-     - not judged. The audit took about 11 s a port at the top (190 of 2,627 ports after 45 minutes) and
-       was stopped. Flat timing stands in for clock arrival, with port registers within 6.7 ps of their
-       mean and all registers within 24.9 ps.
-     - signoff-top-4, flat-7
+     - the command's audit traces each data input alone, 6.7 to 11.1 s a port in function mode, about 20
+       hours in all, and was stopped in function and MBIST mode; in shift mode it finished in 39 minutes.
+       The command's early run on the routed top passes sdc, constrained and exceptions in every mode, the
+       flow's ``check_setup`` finds only the 30 unread inputs, and flat timing gives the clock arrival.
+     - signoff-top-5, early-top-route9, own-13
 
-Signoff-top-4 also failed its ``levels`` check, because the slice's passing run then predated the RTL
-freeze. After signoff-6 a partial run of that check passes (levels-top-4).
+Signoff-top-5 also failed its ``electrical`` check on ``exp3_valid``, which had lost its port buffer, its
+``levels`` check, because the slice's passing run listed the top's RTL before the ingress change, and its
+``record`` check, because it was not run with ``--record``. Route-13 mends the first (partial-13), a run of
+``levels`` passes after signoff-slice-7 (levels-13), and the record is renewed with the next whole run.
 
 Hand-off views
 --------------

@@ -604,3 +604,47 @@ column.
      -
      -
      - flat timing fails (pending row flat_timing); the rest pass and their failing cases fail; own_checks.txt
+   * - signoff-slice-7
+     - e8eb7c6 (slice rebuilt from the floorplan, bit for bit)
+     - slice
+     - whole sign-off run: SIGNOFF PASS, 30 passed
+     - +45.7 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     - none
+     - 0 beyond the stock rules
+     - 5,460.7 (cells), 21,692 die
+     - export_slice_signoff.txt
+   * - partial-13
+     - e8eb7c6 (route-13)
+     - top
+     - --only rebuilt, placement, routing, macros, grid, electrical, slack, corners, rtl, lvs
+     - +16.1 (sign-off, all scenes)
+     - 0
+     - +12.2 (sign-off)
+     -
+     - LVS clean; electrical 19 of 19 (every port buffered)
+     -
+     - top_signoff.rst
+   * - levels-13
+     - e8eb7c6
+     - top
+     - --only levels, after signoff-slice-7
+     -
+     -
+     -
+     -
+     -
+     -
+     - pass
+   * - views-13
+     - e8eb7c6
+     - both
+     - make views, check-views and check-views-cases on route-13
+     -
+     -
+     -
+     -
+     -
+     -
+     - 32 of 32 items of the views check pass; both spoiled views fail it; views.txt

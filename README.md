@@ -11,34 +11,42 @@ JTAG TAP and the memory test controller).
 ![routed slice](runs/export_slice_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the reviews of the plan are in
+[doc/design_review.rst](doc/design_review.rst), and the notes for the engineers who place the unit are in
+[doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The slice is signed off: its whole run on the current RTL (run signoff-6, a clean
-clone of 7d4e9d6, over the layout of route-3, which the flow rebuilds bit for bit) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four slices
-(route-9, 628220d). Its whole sign-off run (signoff-top-4, a822fee) ends SIGNOFF FAIL: timing in all nine
-scenes, DRC, LVS, routing, power and every function and logic check pass, IR fails only at the slices' load
-nodes, the constraint audit behind sdc, constrained, exceptions and clocks was stopped after 45 minutes of
-what would have taken about two days, and levels failed because the slice's run then predated the RTL
-freeze. With the slice run again (signoff-6), a partial run of the top's levels check passes
-([runs/top_signoff.rst](runs/top_signoff.rst)). Open items, each with its figure in
-[signoff/pending](signoff/pending):
+**Status: not signed off, and not yet released.** The slice is signed off: its whole run on the current RTL
+(signoff-slice-7, a clean clone of e8eb7c6, over the slice's layout, which the flow rebuilt bit for bit from
+the floorplan) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four
+slices. Its last whole run, signoff-top-5 on route-12 (cb3fa5a), ends SIGNOFF FAIL on three items, each
+since answered: one input without a port buffer (`exp3_valid`), mended in e8eb7c6 and passing in partial-13
+on route-13; `levels`, which passes on route-13 once the slice was run again; and `record`, because that run
+was not made with `--record` after the ingress change moved the cell count. Timing, DRC, LVS, routing, power,
+crossings and every function and logic check passed. Route-13 (e8eb7c6) passes the command's timing,
+electrical, LVS and grid checks (partial-13), but flat timing reads its `rb3_valid` strip at 152.0 ps against
+the 150 ps share. No run of `make signoff` from a clean clone has been made on the current commit.
 
-- An export that lands in its port's skid register can take up to 15 cycles to its render backend port,
-  against the 12-cycle limit (proved by `make proof-skid-worst`; exports that go straight into the holding
-  register are proved within 12).
-- The sign-off command's IR check at the top loads each slice's whole power on one node at the slice's
-  centre and fails there (2.62%); this row starts with 'tool:'. The top's own cells drop 1.439% at most,
-  which is the figure that stands in for it ([runs/ir.rst](runs/ir.rst)).
-- The sign-off command's constraint audit, which sdc, constrained, exceptions and clocks read, took about
-  11 s a port at the top against 0.5 s at the slice, about two days for the three modes. It was stopped,
-  and the cause is not found; an early run of sdc, constrained and exceptions on the top's synthesized
-  netlist, without the slice's timing view or parasitics, passes in 99 s. Flat timing stands in for the
-  clock arrival part.
+Open items, each with its figure in [signoff/pending](signoff/pending):
 
-**RTL freeze: commit 656e87e.** Its last change, the reset synchronizers' test bypass built of library cells,
-came from the top's crossing check. From here on an RTL change needs a reason from a report, a review or a
-failing test; the open latency item above is such a reason. No RTL has changed since.
+- Flat timing on route-13: the strip from `u_slice3/rb_valid` to `rb3_valid` is 2 ps over its share
+  (own-13); route-12 passed with 142.7 ps ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- Rows that start with 'tool:', where the sign-off command cannot serve the top:
+  - IR: the check loads each slice's whole power on one node at the slice's centre and fails there (2.62%).
+    The top's own cells stand in ([runs/ir.rst](runs/ir.rst)).
+  - sdc, constrained, exceptions and clocks: the command's constraint audit traces each of the top's 1,326
+    data inputs alone with a search that walks every path the timer holds, 6.7 to 11.1 s a port in function
+    mode and about 20 hours in all ([runs/constraint_audit.rst](runs/constraint_audit.rst)). Its shift audit
+    finishes in 39 minutes. The command's early run on the routed top, the flow's `check_setup` in every
+    mode and flat timing stand in.
+
+The head latency limit is met by construction since fca263c: each port has one holding register with an
+exact ready flop, and grants are decided a cycle ahead, so no accepted export waits behind two
+arbitrations. `make proof-skid` proves every export granted within 5 edges of its acceptance (k-induction),
+so an eligible export reaches its render backend port within 11 cycles against the limit of 12.
+
+**RTL freeze: commit 656e87e.** Later RTL changes, each with its reason in its commit: fca263c (the ingress
+and crossbar, from the failing latency proof), cb3fa5a (a lane drop of a retired wave slot, from the review of
+that change) and cb46446 (an assertion on the notice queue, which no netlist holds).
 
 ## Targets and results
 
@@ -49,23 +57,24 @@ the requirements' per-access estimates for the memories, so they are estimates t
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL: sdc, constrained, exceptions and clocks not judged (audit stopped), levels (slice run older than the freeze; passes in a partial run after signoff-6), ir open (tool row) | slice signoff-6 7d4e9d6; top signoff-top-4 on route-9 (628220d, run at a822fee) |
-| core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +7.2 ps (sign-off); +9.9 ps in flat timing | slice signoff-6; top signoff-top-4, `make flat-timing` on route-9 |
-| hold at FF | +17.1 ps (sign-off) | +12.5 ps (sign-off); +12.8 ps in flat timing | same |
-| modes func, shift, mbist at SS and FF | all six scenes (sign-off) | all six scenes (sign-off and flat timing) | same |
-| flat timing of both levels | | passes: setup +9.9 ps, hold +12.8 ps, every boundary share met, slices' registers 7.0 to 10.7 ps ahead of the top's, skew 24.9 ps over 35,403 registers | `make flat-timing`, route-9 |
-| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench, 2fca690 |
-| head latency at most 12 cycles | | 11 measured over all runs; 15 proved possible from a skid register | bench 2fca690; `make proof-skid-worst` |
-| SLVT at most 25% of cells | 8.4% | 6.2% | floorplan check, route-9 |
-| slice about 1.6:1 at 54% | 1.60:1, 184.9 x 115.6 um, sized at 54%, 56.7% once routed | | floorplan check; signoff-6 |
-| channels between slices at most 12 um | | 11.88 um | floorplan check, route-9 |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | floorplan check, route-9 |
-| scan chains within 10% | 837 to 838 | 837 to 858 over all 42 chains (2.5%); 42 of 42 shift | floorplan check, `make scan-shift`, route-9 |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.439% (export) and 1.206% (MBIST); the check fails at the slices' load nodes (tool row) | signoff-6, slice MBIST run; signoff-top-4 and a partial MBIST run on route-9 |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | `make mbist-netlist`, route-9 |
-| DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows, LVS clean | signoff-6; signoff-top-4 |
-| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 | 29 of 30, 17 of 20 (survivors analysed in runs/top_signoff.rst) | slice signoff-6; top partial run at 586702a |
-| coverage 90% of lines and branches | 100% / 100% | 98.5% / 95.1% | signoff-6; signoff-top-4 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on route-12: electrical (one port buffer), levels, record; ir and the constraint audit open on 'tool:' rows. On route-13 the port buffer, levels, timing, electrical, LVS and grid pass | slice signoff-slice-7 (e8eb7c6); top signoff-top-5 (cb3fa5a, route-12), partial-13 and levels-13 (e8eb7c6, route-13) |
+| core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +20.6 ps on route-12 (sign-off); +16.1 ps on route-13 (sign-off) | signoff-slice-7; signoff-top-5; partial-13 |
+| hold at FF | +17.1 ps (sign-off) | +12.9 ps on route-12 (sign-off); +12.2 ps on route-13 (sign-off) | same |
+| modes func, shift, mbist at SS and FF | all six scenes (sign-off) | all nine scenes with TT (sign-off) | same |
+| flat timing of both levels | | route-12 passes (setup +24.5 ps, hold +12.7 ps, strip 142.7 of 150 ps, skew 33.7 ps over 35,493 registers); route-13 fails the rb3 strip share (152.0 of 150 ps), setup +12.7 ps, hold +13.0 ps | own-12, own-13 (`make flat-timing`) |
+| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench of 82ed4bd |
+| head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles; bench 11 at most over all runs, 9 with two ports parking at the slice | proof-12 (cb46446); signoff-top-5, bench of 82ed4bd |
+| SLVT at most 25% of cells | 8.4% | 3.3% | own-13 |
+| slice about 1.6:1 at 54% | 1.60:1, 184.9 x 115.6 um, sized at 54%, 55.8% placed | | own-13 |
+| channels between slices at most 12 um | | 11.88 um | own-13 |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | own-13 |
+| scan chains within 10% | 837 to 838 | 837 to 867 over all 42 chains (3.6%); 42 of 42 shift | own-13 (`make check`, `make scan-shift`) |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells TOP_IR; the check fails at the slices' load nodes (tool row) | signoff-slice-7 and the slice MBIST run; ir-export-13, ir-mbist-13 |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | own-13 (`make mbist-netlist`) |
+| DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows (route-12), LVS clean (route-12, route-13) | signoff-slice-7; signoff-top-5, partial-13 |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 | 30 of 30, 16 of 20 (survivors in runs/top_signoff.rst) | signoff-slice-7; mutants-13 (82ed4bd) |
+| coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.1% | signoff-slice-7; signoff-top-5 |
+| die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | signoff-slice-7; signoff-top-5 |
 
 Own scripts that stand beside the sign-off command: the floorplan and scan check (`make check`), the scan shift
 simulation (`make scan-shift`), the four-state run (`make four-state`), the memory test on the netlists
