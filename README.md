@@ -89,9 +89,9 @@ Everything is rebuilt from this checkout with `make`:
 |---|---|
 | `make synth`, `make place` | both levels through synthesis or placement |
 | `make gds` | both levels to GDS, the slice first and the top over its views |
-| `make signoff` | every level from a clean build to GDS, then the sign-off command and the project's own checks |
+| `make signoff` | every level from a clean build to GDS, then the sign-off command on each level, the project's own checks and the hand-off views |
 | `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
-| `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs (`proof-skid` is the open latency item and fails) |
+| `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs: the head latency limit and 5 edges proved, 4 edges failing with a trace |
 | `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
 | `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
 | `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
@@ -99,7 +99,15 @@ Everything is rebuilt from this checkout with `make`:
 | `make model` | the two protocol models (needs the Debian package rumur; not in CI) |
 | `bash .ci/run` | what CI runs on every landing |
 
-Stages rerun when the content of their inputs changes. Build outputs go to `build/`.
+Stages rerun when the content of their inputs changes. Build outputs go to `build/`, which may be a link to
+a larger disk. The sign-off configurations in `signoff/` read `build/`, so keep `BUILD` at its default for
+anything that the sign-off command reads.
+
+On 15 cores, `make signoff` from an empty build takes about six hours: the slice to GDS in about 25 minutes
+and its sign-off run in about 35, the top to GDS in about 15 minutes and its sign-off run in about 2.5 hours,
+of which DRC takes about 50 minutes, and then the own checks. The top's run needs up to 36 GB of memory. Its
+constraint audit in function and MBIST mode does not finish (see the open items above) and holds the run
+until the command's time-out.
 
 ## Tools
 
