@@ -103,11 +103,11 @@ Stages rerun when the content of their inputs changes. Build outputs go to `buil
 a larger disk. The sign-off configurations in `signoff/` read `build/`, so keep `BUILD` at its default for
 anything that the sign-off command reads.
 
-On 15 cores, `make signoff` from an empty build takes about six hours: the slice to GDS in about 25 minutes
-and its sign-off run in about 35, the top to GDS in about 15 minutes and its sign-off run in about 2.5 hours,
-of which DRC takes about 50 minutes, and then the own checks. The top's run needs up to 36 GB of memory. Its
-constraint audit in function and MBIST mode does not finish (see the open items above) and holds the run
-until the command's time-out.
+On 15 cores the slice reaches GDS in about 10 minutes and its sign-off run takes about 35, the top reaches
+GDS in about 15 minutes and its sign-off run takes about 2.5 hours, of which DRC is about 50 minutes, and the
+own checks and views take about 20 minutes more. The top's run needs up to 36 GB of memory. Its constraint
+audit in function and MBIST mode does not finish (see the open items above) and holds the run until the
+command's own time-out, which these figures leave out (signoff-top-5 stopped those two audits by hand).
 
 ## Tools
 
