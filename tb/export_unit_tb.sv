@@ -1534,7 +1534,9 @@ module export_unit_tb;
 
   // Parked lists in the given wave slots of one slice, each behind a 1-quad wave of its tile in the lowest
   // slots, become eligible together when those waves drain. With rb_ready high the slice must then move
-  // one quad a cycle until every list has drained. Held waves of a tile of their own take the other slots.
+  // one quad a cycle until every list has drained, and the lists take turns in round robin, so a list with
+  // quads left waits for at most one quad of each other list. Held waves of a tile of their own take the
+  // other slots.
   task automatic order_parked_lists_rate(input int slice, input int list_slots[$]);
     launch_plan p;
     int lists;
@@ -1550,6 +1552,10 @@ module export_unit_tb;
     int moved;
     int idle;
     int waited;
+    int list_index;
+    int list_last [$];                  // the list's last quad as a count of the case's transfers
+    int turn_wait;
+    int turn_longest;
     lists = list_slots.size();
     filler_tile = fresh_tile(slice);
     filler_count = 0;
@@ -1582,8 +1588,10 @@ module export_unit_tb;
     end
     wait_launches(200);
     wait_cycles(4);
-    for (int i = 0; i < lists; i++)
+    for (int i = 0; i < lists; i++) begin
       list_tags.push_back(label_tag[9600 + i]);
+      list_last.push_back(-1);
+    end
 
     // PARK, THEN RELEASE THE FIRST WAVES TOGETHER
     for (int i = 0; i < lists; i++)
@@ -1598,17 +1606,29 @@ module export_unit_tb;
     moved = 0;
     idle = 0;
     waited = 0;
+    turn_longest = 0;
     while (moved < 16 * lists && waited < 2000) begin
       @(posedge clk);
       waited++;
       listed = 0;
+      list_index = -1;
       foreach (list_tags[i])
-        if (int'(rb_wave[slice]) == list_tags[i])
+        if (int'(rb_wave[slice]) == list_tags[i]) begin
           listed = 1;
+          list_index = i;
+        end
       if (rb_valid[slice] && rb_ready[slice] && listed) begin
         if (first < 0)
           first = cycle;
         last = cycle;
+        // quads of the other lists since this list's last one, or since the first quad of the case
+        turn_wait = moved - list_last[list_index] - 1;
+        if (turn_wait > turn_longest)
+          turn_longest = turn_wait;
+        if (turn_wait > lists - 1)
+          report($sformatf("parked lists rate: a list of wave %0d on rb%0d waited %0d quads of other lists (round robin over %0d lists)",
+                           list_tags[list_index], slice, turn_wait, lists));
+        list_last[list_index] = moved;
         moved++;
       end
       else if (first >= 0) begin
@@ -1617,8 +1637,8 @@ module export_unit_tb;
       if (!rb_ready[slice])
         report($sformatf("parked lists rate: rb%0d_ready fell during the case", slice));
     end
-    note($sformatf("RATE %0d parked lists of slice %0d in slots %p: %0d quads from edge %0d to %0d, %0d idle cycles",
-                   lists, slice, list_slots, moved, first, last, idle));
+    note($sformatf("RATE %0d parked lists of slice %0d in slots %p: %0d quads from edge %0d to %0d, %0d idle cycles, longest turn wait %0d",
+                   lists, slice, list_slots, moved, first, last, idle, turn_longest));
     if (moved != 16 * lists)
       report($sformatf("parked lists rate: %0d of %0d parked quads left rb%0d", moved, 16 * lists, slice));
     else if (idle > 0)
@@ -2080,6 +2100,7 @@ module export_unit_tb;
     order_parked_lists_rate(3, '{7, 15});
     order_parked_lists_rate(1, '{2, 5});
     order_parked_lists_rate(0, '{3, 9, 30});
+    order_parked_lists_rate(2, '{4, 17, 33});
     print_head_latency();
   endtask
 
