@@ -311,3 +311,22 @@ two more buffers, 148.3 ps against the share of 150 ps less the flow's margin, a
 Flat timing on route-13 reads the same path at 152.0 ps and fails the strip share (own-13). The
 command's timing on route-13 is in the partial run partial-13 below. Route-13's strip path is the next work
 on the layout, ahead of the release run.
+
+Mutants on the current bench
+----------------------------
+
+Mutants-13 ran the command's bench, coverage and mutant checks on the bench of 82ed4bd: 30 of 30 drawn
+mutants and 16 of 20 in control logic caught. Survivor 11 of signoff-top-5 (two parked lists of slice 3
+draining at two quads in three cycles) is caught by the order run's drain-rate cases. The four control
+survivors were each applied to a copy of the RTL and run through the bench:
+
+- 108 (slice 2's parked-list pointer) changes the order in which lists take turns. The order run's
+  drain-rate case now covers slice 2 and checks that a list waits at most one quad of each other list
+  (39d8da8), and fails on the mutated copy (a list of wave 60 waited 32 quads of other lists).
+- 96, 99 and 107 act only on a slice's notice queue beyond its first entry, on the lane head's notice hold
+  (model decision M1), or on lane fields that nothing reads once the entry's record has arrived. A slice
+  holds ``note_ready`` low only in its own reset and while MBIST owns the memories, and the tracker can hold
+  no notice at either time, so every notice is taken in its first cycle and the queue never holds a second
+  entry. All twelve runs pass on each mutated copy. The crossbar's assertion that no notice queue holds a
+  second entry (cb46446) checks that premise in every run, and fails when a slice's ``note_ready`` is held
+  low.
