@@ -648,3 +648,14 @@ column.
      -
      -
      - 32 of 32 items of the views check pass; both spoiled views fail it; views.txt
+   * - ci-5
+     - 8865524
+     - both
+     - .ci/run on a clean clone, empty HOME, beside two IR runs and a partial sign-off run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 16.1 minutes
