@@ -326,22 +326,22 @@ and drops are given as a share of its 0.7 V.
      - run
      - maps
    * - unit, export
-     - 206.7 mW, each slice counted at 42.69 mW
-     - 1.211% and 1.439% (10.1 mV) at the top's own cells
+     - 207.6 mW, each slice counted at 42.69 mW
+     - 1.260% and 1.414% (9.9 mV) at the top's own cells
      - 1.8%
-     - signoff-top-4
+     - ir-export-13
      - ``runs/ir_export_unit_export_VDD.png``, ``runs/ir_export_unit_export_VSS.png``
    * - unit, MBIST
-     - 195.0 mW
-     - 0.866% and 1.206% (8.4 mV) at the top's own cells
+     - 195.2 mW
+     - 0.798% and 1.101% (7.7 mV) at the top's own cells
      - 1.8%
-     - ir-top-mbist-3
+     - ir-mbist-13
      - ``runs/ir_export_unit_mbist_VDD.png``, ``runs/ir_export_unit_mbist_VSS.png``
    * - slice, export
      - 42.7 mW
      - 0.374% and 0.392% (2.74 mV)
      - 0.6%
-     - signoff-6, map from signoff-5
+     - signoff-slice-7
      - ``runs/ir_export_slice_export_VDD.png``, ``runs/ir_export_slice_export_VSS.png``
    * - slice, MBIST
      - 40.0 mW
@@ -351,7 +351,7 @@ and drops are given as a share of its 0.7 V.
      - ``runs/ir_export_slice_mbist_VDD.png``, ``runs/ir_export_slice_mbist_VSS.png``
 
 The slice is fed at the 374 VDD and 396 VSS points where the top's M7 straps land on its pins. Added to the
-top's 1.439%, the slice's 0.392% gives about 1.83% at peak for the unit, against the 2.4% that the limit of
+top's 1.414%, the slice's 0.392% gives about 1.81% at peak for the unit, against the 2.4% that the limit of
 3% at 1.25 times peak power allows. The top's maps show the strip only, since the sign-off run loads each
 slice on a single node (see Open items). Each 2 um square shows its worst drop, from dark blue (none) to red
 at the level's share, and white above it.

@@ -659,3 +659,14 @@ column.
      -
      -
      - 8 passed, 0 failed in 16.1 minutes
+   * - ir-export-13, ir-mbist-13
+     - e8eb7c6 (route-13)
+     - top
+     - --only power,ir on each workload, after signoff-slice-7
+     - power 207.6 mW (export), 195.2 mW (MBIST)
+     -
+     -
+     -
+     -
+     -
+     - the check fails at the slices' load nodes (2.62%, tool row); the top's own cells 1.414% and 1.101%; ir.rst

@@ -66,6 +66,16 @@ Results
      - 18.3 mV, 2.62% at u_slice0's load node; 8.4 mV, 1.206% at the top's own cells (VSS; VDD 0.866%)
      - 1.8%
      - partial run, route-9 (a822fee)
+   * - top, export, route-13
+     - 207.6 mW
+     - 18.4 mV, 2.62% at u_slice0's load node; 9.9 mV, 1.414% at the top's own cells (VSS; VDD 1.260%)
+     - 1.8%
+     - ir-export-13, route-13 (e8eb7c6)
+   * - top, MBIST, route-13
+     - 195.2 mW
+     - 18.3 mV, 2.62% at u_slice0's load node; 7.7 mV, 1.101% at the top's own cells (VSS; VDD 0.798%)
+     - 1.8%
+     - ir-mbist-13, route-13 (e8eb7c6)
 
 At the slice both workloads give the same worst points, (4.7, 72.5) um for VDD and (149.4, 47.5) um for VSS,
 because the memories' estimated power dominates and is the same in both. Export is the higher workload at
@@ -89,6 +99,37 @@ cells from 1.80% to 1.20% on MBIST. Route-7's single 7 um M9 straps broke the ru
 wide at most (M9.W.5). Route-9's mesh of 2 um straps every 6.08 um gives each rail more M9 than route-7 over
 the whole die and reads 1.439% (export) and 1.206% (MBIST) at the top's own cells, both in the strip
 over the crossbar.
+
+The stand-in on the final layout
+--------------------------------
+
+Route-13 has route-9's grid and floorplan. Its runs (ir-export-13, ir-mbist-13, with each slice at the
+42.69 mW of signoff-slice-7) give the sum as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - export
+     - MBIST
+     - run
+   * - the top's own cells, worst rail (VSS)
+     - 1.414%
+     - 1.101%
+     - ir-export-13, ir-mbist-13 (``flow/ir_map.py --exclude '^u_slice[0-3]$'``)
+   * - the slice, fed at the top's strap landings
+     - 0.392%
+     - 0.392%
+     - signoff-slice-7; the slice's MBIST run on the same layout
+   * - sum at peak
+     - 1.81%
+     - 1.49%
+     -
+
+Export is the peak workload, and 1.81% lies inside the 2.4% that the requirements allow at peak. The sum
+adds the worst points of two levels that need not coincide, so it is an upper bound; the top's figure
+is pessimistic near the slices, whose loads still sit on one node each. The command's own check reads the
+slices' load nodes at 2.62% (VSS) and 2.60% (VDD) on route-13 and stays on its 'tool:' row.
 
 Maps
 ----

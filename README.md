@@ -69,7 +69,7 @@ the requirements' per-access estimates for the memories, so they are estimates t
 | channels between slices at most 12 um | | 11.88 um | own-13 |
 | signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | own-13 |
 | scan chains within 10% | 837 to 838 | 837 to 867 over all 42 chains (3.6%); 42 of 42 shift | own-13 (`make check`, `make scan-shift`) |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells TOP_IR; the check fails at the slices' load nodes (tool row) | signoff-slice-7 and the slice MBIST run; ir-export-13, ir-mbist-13 |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.414% (export) and 1.101% (MBIST), about 1.81% at peak with the slice's; the check fails at the slices' load nodes (tool row) | signoff-slice-7 and the slice MBIST run; ir-export-13, ir-mbist-13 |
 | MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | own-13 (`make mbist-netlist`) |
 | DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows (route-12), LVS clean (route-12, route-13) | signoff-slice-7; signoff-top-5, partial-13 |
 | mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 | 30 of 30, 16 of 20 (survivors in runs/top_signoff.rst) | signoff-slice-7; mutants-13 (82ed4bd) |
