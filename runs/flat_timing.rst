@@ -175,3 +175,43 @@ at SS. With the slices' registers beside the top's, the input delays that count 
 register no longer lie 21 ps late, and the worst setup path (an export input into a skid register) went from
 -23.8 to +15.7 ps. Route-9 changed only M9 of the grid and reads +9.9 ps, the flow's own +9.6 ps.
 
+
+The restructured ingress (route-10 to route-13)
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup, SS
+     - hold, FF
+     - skew over 35,493 registers, SS
+     - slices against the top at SS
+     - worst strip, slice to ``rbN``
+     - verdict
+   * - route-10 (939c346), skid ingress
+     - +29.9 ps
+     - +12.8 ps
+     - 26.2 ps
+     - within 10.7 ps
+     - 142.8 ps
+     - pass (flat-10)
+   * - route-12 (cb3fa5a)
+     - +24.5 ps
+     - +12.7 ps
+     - 33.7 ps
+     - 5.8 to 18.5 ps ahead
+     - 142.7 ps (``rb1_color[1]``)
+     - pass (own-12)
+   * - route-13 (e8eb7c6)
+     - +12.7 ps
+     - +13.0 ps
+     - 47.9 ps
+     - ``u_slice2`` 20.0 ps behind (behind a BUFx4), the others 0.9 to 9.8 ps ahead
+     - 152.0 ps (``rb3_valid``)
+     - fail: the strip share of 150 ps (own-13)
+
+On route-13 the top holds every input's port buffer, and its placement moved. The ``rb3_valid`` strip now
+runs through two repair buffers ahead of the core reset gate and two after it, and the flow's ECO did not
+shorten it. The tree also put one BUFx4 ahead of ``u_slice2`` by the flow's estimate of +10.8 ps, which flat
+timing reads at +20.0 ps, so the skew grew to 47.9 ps. Both are the next work on the layout.
