@@ -185,28 +185,28 @@ The restructured ingress (route-10 to route-13)
    * - layout
      - setup, SS
      - hold, FF
-     - skew over 35,493 registers, SS
+     - skew over all registers of both levels, SS
      - slices against the top at SS
      - worst strip, slice to ``rbN``
      - verdict
    * - route-10 (939c346), skid ingress
      - +29.9 ps
      - +12.8 ps
-     - 26.2 ps
-     - within 10.7 ps
+     - 26.2 ps (35,403 registers)
+     - 5.7 to 9.9 ps ahead
      - 142.8 ps
      - pass (flat-10)
    * - route-12 (cb3fa5a)
      - +24.5 ps
      - +12.7 ps
-     - 33.7 ps
+     - 33.7 ps (35,493 registers)
      - 5.8 to 18.5 ps ahead
      - 142.7 ps (``rb1_color[1]``)
      - pass (own-12)
    * - route-13 (e8eb7c6)
      - +12.7 ps
      - +13.0 ps
-     - 47.9 ps
+     - 47.9 ps (35,493 registers)
      - ``u_slice2`` 20.0 ps behind (behind a BUFx4), the others 0.9 to 9.8 ps ahead
      - 152.0 ps (``rb3_valid``)
      - fail: the strip share of 150 ps (own-13)
