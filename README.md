@@ -10,6 +10,8 @@ JTAG TAP and the memory test controller).
 
 ![routed slice](runs/export_slice_layout.png)
 
+![routed top, route-13](runs/export_unit_layout.png)
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for the engineers who place the unit are in
@@ -18,10 +20,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 **Status: not signed off, and not yet released.** The slice is signed off: its whole run on the current RTL
 (signoff-slice-7, a clean clone of e8eb7c6, over the slice's layout, which the flow rebuilt bit for bit from
 the floorplan) gives SIGNOFF PASS. The top ([picture](runs/export_unit_layout.png)) is routed over four
-slices. Its last whole run, signoff-top-5 on route-12 (cb3fa5a), ends SIGNOFF FAIL on three items, each
-since answered: one input without a port buffer (`exp3_valid`), mended in e8eb7c6 and passing in partial-13
-on route-13; `levels`, which passes on route-13 once the slice was run again; and `record`, because that run
-was not made with `--record` after the ingress change moved the cell count. Timing, DRC, LVS, routing, power,
+slices. Its last whole run, signoff-top-5 on route-12 (cb3fa5a), ends SIGNOFF FAIL on three items: one input
+without a port buffer (`exp3_valid`), mended in e8eb7c6 and passing in partial-13 on route-13; `levels`,
+which passes on route-13 once the slice was run again (levels-13); and `record`, because that run was not
+made with `--record` after the ingress change moved the cell count, which a recorded run on the final layout
+must renew. Timing, DRC, LVS, routing, power,
 crossings and every function and logic check passed. Route-13 (e8eb7c6) passes the command's timing,
 electrical, LVS and grid checks (partial-13), but flat timing reads its `rb3_valid` strip at 152.0 ps against
 the 150 ps share. No run of `make signoff` from a clean clone has been made on the current commit.
