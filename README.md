@@ -137,4 +137,4 @@ The project needs these installed tools:
 | `designs/` | design files for the sign-off command |
 | `tests/cases/` | inputs that the project's own checks must fail on |
 | `runs/` | run table, run records, report excerpts and layout pictures |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
