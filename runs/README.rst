@@ -670,3 +670,14 @@ column.
      -
      -
      - the check fails at the slices' load nodes (2.62%, tool row); the top's own cells 1.414% and 1.101%; ir.rst
+   * - mutants-14
+     - 39d8da8 (bench with round-robin turns on all four slices)
+     - top
+     - --only bench,mutants
+     - 30 of 30, 17 of 20 in control (survivors 96, 99, 107)
+     -
+     -
+     -
+     -
+     -
+     - top_signoff.rst

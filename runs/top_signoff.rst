@@ -330,3 +330,6 @@ survivors were each applied to a copy of the RTL and run through the bench:
   entry. All twelve runs pass on each mutated copy. The crossbar's assertion that no notice queue holds a
   second entry (cb46446) checks that premise in every run, and fails when a slice's ``note_ready`` is held
   low.
+
+Mutants-14 ran the bench and mutant checks again on 39d8da8: 30 of 30 and 17 of 20 in control, with 108
+caught and 96, 99 and 107 left as above.

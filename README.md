@@ -75,7 +75,7 @@ the requirements' per-access estimates for the memories, so they are estimates t
 | static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.414% (export) and 1.101% (MBIST), about 1.81% at peak with the slice's; the check fails at the slices' load nodes (tool row) | signoff-slice-7 and the slice MBIST run; ir-export-13, ir-mbist-13 |
 | MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | own-13 (`make mbist-netlist`) |
 | DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules on 316 windows (route-12), LVS clean (route-12, route-13) | signoff-slice-7; signoff-top-5, partial-13 |
-| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 | 30 of 30, 16 of 20 (survivors in runs/top_signoff.rst) | signoff-slice-7; mutants-13 (82ed4bd) |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 18 of 20 | 30 of 30, 17 of 20; the three survivors act only where no legal traffic reaches (runs/top_signoff.rst) | signoff-slice-7; mutants-14 (39d8da8) |
 | coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.1% | signoff-slice-7; signoff-top-5 |
 | die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | signoff-slice-7; signoff-top-5 |
 
