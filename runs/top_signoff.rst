@@ -333,3 +333,22 @@ survivors were each applied to a copy of the RTL and run through the bench:
 
 Mutants-14 ran the bench and mutant checks again on 39d8da8: 30 of 30 and 17 of 20 in control, with 108
 caught and 96, 99 and 107 left as above.
+
+Weaknesses found in this pass
+-----------------------------
+
+- A lone eligible parked list drains one quad every other cycle, because a list that has just been walked
+  sits out the next choice. Two or more eligible lists drain one a cycle. The interface states both rates;
+  the requirements ask for one quad a cycle while tile order allows, so the lone list falls short of that
+  reading.
+- The bench case for review finding T4 (``errors`` run) does not reproduce the fault on the RTL before the
+  fix: in its closest round the surplus quad left the centre register one cycle too early. It checks the
+  correct behaviour but does not tell the two RTLs apart.
+- The hotspot run's directed case from the old proof counterexample follows one export; on the current RTL
+  that export is accepted behind another quad for its slice and no longer meets the head latency condition,
+  so its own check only notes that, and the bench's head latency check over every eligible export judges it.
+- With other quads in the slice's drain, which the head latency condition excludes, an eligible quad took up
+  to 15 cycles in the hotspot run's walking-list variant.
+- Route-13 put a BUFx4 ahead of ``u_slice2``'s clock pin on the flow's estimate of +10.8 ps; flat timing
+  reads that slice 20.0 ps behind the top's registers and the skew at 47.9 ps (33.7 ps on route-12).
+- Signoff-top-5 was not run with ``--record``, so runs/signoff.csv still holds the figures of signoff-top-4.
