@@ -309,8 +309,13 @@ placed at +54.6 ps, but after routing the flow reads -17.9 ps on one of its own 
 path from ``u_slice3/rb_valid`` to ``rb3_valid`` runs through two repair buffers, the core reset gate and
 two more buffers, 148.3 ps against the share of 150 ps less the flow's margin, and the ECO did not mend it.
 Flat timing on route-13 reads the same path at 152.0 ps and fails the strip share (own-13). The
-command's timing on route-13 is in the partial run partial-13 below. Route-13's strip path is the next work
-on the layout, ahead of the release run.
+command's timing on route-13 is in the partial run partial-13 below. The cause is where the placer put the
+core reset gate of ``rb3_valid`` (``_39532_``, an AND2x4): at x 589.4 um, y 134.2 um, about 119 um west of
+``u_slice3``'s ``rb_valid`` pin and the ``rb3_valid`` port, which share the column at x 708 um. The gate
+follows the core reset net's other loads, and the path doubles back across the strip. The flow read the
+path at -102.2 ps after the tree, and repairs brought it to -17.9 ps. On route-12 the same path read
++13.3 ps at global route. Keeping each ``rbN_valid`` reset gate beside its port is the next work on the
+layout, ahead of the release run.
 
 Mutants on the current bench
 ----------------------------
