@@ -681,3 +681,25 @@ column.
      -
      -
      - top_signoff.rst
+   * - route-14
+     - 1576875
+     - top
+     - GDS; each rbN_valid reset gate put beside its port before the placement repairs
+     - +6.0 (flow); +22.1 (flat timing, own-14)
+     - 0
+     - +11.9 (flow and flat timing)
+     - not read
+     - 0 router violations
+     - not read
+     - top_signoff.rst, flat_timing.rst
+   * - own-14
+     - 1576875
+     - both
+     - make flat-timing, flat-timing-tight and check on route-14
+     - flat timing passes: strip 144.1 of 150 ps, skew 28.9 ps; the 800 ps case fails as it must
+     -
+     -
+     -
+     -
+     -
+     - floorplan checks 28 of 28 at each level; flat_timing.rst

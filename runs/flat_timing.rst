@@ -210,8 +210,19 @@ The restructured ingress (route-10 to route-13)
      - ``u_slice2`` 20.0 ps behind (behind a BUFx4), the others 0.9 to 9.8 ps ahead
      - 152.0 ps (``rb3_valid``)
      - fail: the strip share of 150 ps (own-13)
+   * - route-14 (1576875)
+     - +22.1 ps
+     - +11.9 ps
+     - 28.9 ps (35,493 registers)
+     - 3.7 to 9.7 ps ahead
+     - 144.1 ps (``rb1_color[1]``)
+     - pass (own-14)
 
 On route-13 the top holds every input's port buffer, and its placement moved. The ``rb3_valid`` strip now
 runs through two repair buffers ahead of the core reset gate and two after it, and the flow's ECO did not
 shorten it. The tree also put one BUFx4 ahead of ``u_slice2`` by the flow's estimate of +10.8 ps, which flat
 timing reads at +20.0 ps, so the skew grew to 47.9 ps. Both are the next work on the layout.
+
+Route-14 puts each ``rbN_valid`` reset gate beside its port before the placement repairs. The ``rb3_valid``
+strip no longer leads the list, the worst strip is ``rb1_color[1]`` at 144.1 ps as on route-12, and the tree
+kept every slice without a buffer, so the skew fell back to 28.9 ps.

@@ -357,3 +357,12 @@ Weaknesses found in this pass
 - Route-13 put a BUFx4 ahead of ``u_slice2``'s clock pin on the flow's estimate of +10.8 ps; flat timing
   reads that slice 20.0 ps behind the top's registers and the skew at 47.9 ps (33.7 ps on route-12).
 - Signoff-top-5 was not run with ``--record``, so runs/signoff.csv still holds the figures of signoff-top-4.
+
+Route-14
+--------
+
+1576875 puts each ``rbN_valid`` reset gate beside its port, just above its slice, before the placement
+repairs. On route-14 the flow reads setup +6.0 ps and hold +11.9 ps with its own bounds met (the
+``rb3_valid`` strip bound read -102 ps after the tree on route-13 and is now met from the tree on), and
+flat timing passes (own-14: setup +22.1 ps, hold +11.9 ps, worst strip 144.1 of 150 ps, skew 28.9 ps). The
+floorplan checks pass at both levels. The sign-off command has not yet run on route-14.
