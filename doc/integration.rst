@@ -13,8 +13,10 @@ The layout described here is that of route-13 (commit e8eb7c6), over four copies
 which the flow rebuilds bit for bit. Every figure names the run of the run table that made it. The slice is
 signed off (signoff-slice-7, SIGNOFF PASS). The unit is not signed off: its last whole sign-off run,
 signoff-top-5 on route-12, ends SIGNOFF FAIL, route-13 mends what failed there but misses one strip share
-in flat timing, and the open items are listed at the end. Route-12 and route-13 share the floorplan, the
-pins and the power grid.
+in flat timing, and the open items are listed at the end. Route-12, route-13 and route-14 share the
+floorplan, the pins and the power grid. Route-14 (1576875) puts each ``rbN_valid`` reset gate beside its
+port and passes flat timing (own-14: worst strip 144.1 ps, skew 28.9 ps); the other figures here are
+route-13's until the sign-off command has run on route-14.
 
 Outline and pins
 ----------------
@@ -491,9 +493,9 @@ The unit is not signed off. Each open item of the pending list stands with its f
      - run
    * - strip share of ``rb3_valid``
      - flat timing of route-13 reads the strip from ``u_slice3/rb_valid`` to ``rb3_valid`` at 152.0 ps
-       against the share of 150 ps. The unit's own port budget of 400 ps is met, with +16.1 ps or more in
-       the sign-off run. Route-12 passed at 142.7 ps.
-     - own-13
+       against the share of 150 ps. Route-14 moves its reset gate beside the port and passes at 144.1 ps.
+       The row is closed in the pending list.
+     - own-13, own-14
    * - IR at the top
      - the sign-off command loads each slice's whole power on one node at its centre and fails there with
        2.59% (VDD, ``u_slice1``) and 2.62% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in

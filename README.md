@@ -26,13 +26,14 @@ which passes on route-13 once the slice was run again (levels-13); and `record`,
 made with `--record` after the ingress change moved the cell count, which a recorded run on the final layout
 must renew. Timing, DRC, LVS, routing, power,
 crossings and every function and logic check passed. Route-13 (e8eb7c6) passes the command's timing,
-electrical, LVS and grid checks (partial-13), but flat timing reads its `rb3_valid` strip at 152.0 ps against
-the 150 ps share. No run of `make signoff` from a clean clone has been made on the current commit.
+electrical, LVS and grid checks (partial-13), but flat timing read its `rb3_valid` strip at 152.0 ps against
+the 150 ps share. Route-14 (1576875), the layout that the current commit builds, puts each `rbN_valid` reset
+gate beside its port: its flow and flat timing pass (own-14: setup +22.1 ps, hold +11.9 ps, strip 144.1 ps),
+and the sign-off command has not yet run on it. No run of `make signoff` from a clean clone has been made on
+the current commit.
 
 Open items, each with its figure in [signoff/pending](signoff/pending):
 
-- Flat timing on route-13: the strip from `u_slice3/rb_valid` to `rb3_valid` is 2 ps over its share
-  (own-13); route-12 passed with 142.7 ps ([runs/top_signoff.rst](runs/top_signoff.rst)).
 - Rows that start with 'tool:', where the sign-off command cannot serve the top:
   - IR: the check loads each slice's whole power on one node at the slice's centre and fails there (2.62%).
     The top's own cells stand in ([runs/ir.rst](runs/ir.rst)).
@@ -64,7 +65,7 @@ the requirements' per-access estimates for the memories, so they are estimates t
 | core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +20.6 ps on route-12 (sign-off); +16.1 ps on route-13 (sign-off) | signoff-slice-7; signoff-top-5; partial-13 |
 | hold at FF | +17.1 ps (sign-off) | +12.9 ps on route-12 (sign-off); +12.2 ps on route-13 (sign-off) | same |
 | modes func, shift, mbist at SS and FF | all six scenes (sign-off) | all nine scenes with TT (sign-off) | same |
-| flat timing of both levels | | route-12 passes (setup +24.5 ps, hold +12.7 ps, strip 142.7 of 150 ps, skew 33.7 ps over 35,493 registers); route-13 fails the rb3 strip share (152.0 of 150 ps), setup +12.7 ps, hold +13.0 ps | own-12, own-13 (`make flat-timing`) |
+| flat timing of both levels | | route-14 passes (setup +22.1 ps, hold +11.9 ps, strip 144.1 of 150 ps, skew 28.9 ps over 35,493 registers); route-13 failed the rb3 strip share (152.0 of 150 ps) | own-14, own-13 (`make flat-timing`) |
 | throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | bench of 82ed4bd |
 | head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles; bench 11 at most over all runs, 9 with two ports parking at the slice | proof-12 (cb46446); signoff-top-5, bench of 82ed4bd |
 | SLVT at most 25% of cells | 8.4% | 3.3% | own-13 |
