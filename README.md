@@ -10,7 +10,7 @@ JTAG TAP and the memory test controller).
 
 ![routed slice](runs/export_slice_layout.png)
 
-![routed top, route-13](runs/export_unit_layout.png)
+![routed top, route-14](runs/export_unit_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in
