@@ -280,6 +280,15 @@ module export_unit_tb;
     return p;
   endfunction
 
+  // A launch that waits in the queue until its label is released
+  function automatic void queue_held(int label, int tile, int quads, int array, int delay = 0);
+    launch_plan p;
+    p = plan(tile, quads, array, delay);
+    p.label = label;
+    p.hold = 1;
+    launch_queue.push_back(p);
+  endfunction
+
   function automatic export_item make_export(int tag, int tile);
     export_item item;
     serial++;
@@ -1274,18 +1283,11 @@ module export_unit_tb;
   // The first quads of a wave park behind an earlier wave of the tile, and the rest follows once it
   // is eligible, at a sweep of offsets.
   task automatic order_park_then_eligible(input int offset, input int slice = -1, input int kept = 0);
-    launch_plan p;
     int tile;
     bit drained;
     tile = fresh_tile(slice < 0 ? offset % 4 : slice);
-    p = plan(tile, 4, 1);
-    p.label = 1001;
-    p.hold = 1;
-    launch_queue.push_back(p);
-    p = plan(tile, 6, 0);
-    p.label = 1002;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(1001, tile, 4, 1);
+    queue_held(1002, tile, 6, 0);
     wait_label(1002);
     release_wave(1002, 0, 3);
     wait_cycles(16);
@@ -1303,15 +1305,11 @@ module export_unit_tb;
   // their own take the slots below it, one more each round. The rest of the wave comes once its parked
   // quads have drained.
   task automatic order_park_then_eligible_slots(input int slice);
-    launch_plan p;
     int filler_tile;
     filler_tile = fresh_tile(slice);
     for (int fillers = 0; fillers < SLICE_WAVES - 1; fillers++) begin
       if (fillers > 0) begin
-        p = plan(filler_tile, 1, slice);
-        p.label = 9300 + fillers;
-        p.hold = 1;
-        launch_queue.push_back(p);
+        queue_held(9300 + fillers, filler_tile, 1, slice);
         wait_label(9300 + fillers);
       end
       order_park_then_eligible(40, slice, fillers);
@@ -1372,10 +1370,7 @@ module export_unit_tb;
     int tag_parked;
     tile_a = fresh_tile(0);
     tile_b = fresh_tile(0);
-    p = plan(tile_a, 2, 1);
-    p.label = 3001;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(3001, tile_a, 2, 1);
     p = plan(tile_a, 8, 0);
     p.label = 3002;
     launch_queue.push_back(p);
@@ -1417,10 +1412,7 @@ module export_unit_tb;
     launch_plan p;
     int tile;
     for (int i = 0; i < 12; i++) begin
-      p = plan(fresh_tile(i % 4), 1, i % 4);
-      p.label = 4000 + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(4000 + i, fresh_tile(i % 4), 1, i % 4);
       if (i == 5) begin
         p = plan(fresh_tile(1), 1, 1);
         launch_queue.push_back(p);
@@ -1436,7 +1428,6 @@ module export_unit_tb;
 
   // A slice that drains long parked lists while more quads park.
   task automatic order_park_and_unpark(input int slice);
-    launch_plan p;
     int tile_a;
     int tile_b;
     longint first_b;
@@ -1446,22 +1437,13 @@ module export_unit_tb;
     longint to;
     tile_a = fresh_tile(slice);
     tile_b = fresh_tile(slice);
-    p = plan(tile_a, 16, 0);
-    p.label = 5000;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(5000, tile_a, 16, 0);
     for (int i = 1; i < 8; i++)
       launch_queue.push_back(plan(tile_a, 16, 0));
-    p = plan(tile_b, 16, 1);
-    p.label = 5100;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(5100, tile_b, 16, 1);
     // Ports 1 and 2 take turns, so that exports of two waves meet in the crossbar while the slice stalls.
     for (int i = 1; i < 6; i++) begin
-      p = plan(tile_b, 16, 1 + i % 2);
-      p.label = 5100 + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(5100 + i, tile_b, 16, 1 + i % 2);
     end
     wait_label(5105);
     wait_quiet_ports(1500);
@@ -1565,10 +1547,7 @@ module export_unit_tb;
     for (int slot = 0; slot <= list_slots[lists - 1]; slot++) begin
       if (slot < lists) begin
         tile = fresh_tile(slice);
-        p = plan(tile, 1, slot % 4);
-        p.label = 9500 + slot;
-        p.hold = 1;
-        launch_queue.push_back(p);
+        queue_held(9500 + slot, tile, 1, slot % 4);
         p = plan(tile, 16, (slot + 1) % 4);
         p.label = 9600 + slot;
         p.hold = 1;
@@ -1579,10 +1558,7 @@ module export_unit_tb;
         list_slot++;
       end
       else begin
-        p = plan(filler_tile, 1, slice);
-        p.label = 9700 + filler_count;
-        p.hold = 1;
-        launch_queue.push_back(p);
+        queue_held(9700 + filler_count, filler_tile, 1, slice);
         filler_count++;
       end
     end
@@ -1670,7 +1646,6 @@ module export_unit_tb;
   // Fillers of a tile of their own move the four waves up through the wave slots four at a time, and every
   // round moves the queue's entries by three, so each slot meets each entry.
   task automatic order_queue_tail(input int slice);
-    launch_plan p;
     int filler_tile;
     int fillers;
     int waited;
@@ -1678,25 +1653,16 @@ module export_unit_tb;
     fillers = 0;
     for (int group = 0; group < SLICE_WAVES / 4; group++) begin
       while (fillers < ((group == SLICE_WAVES / 4 - 1) ? SLICE_WAVES - 5 : 4 * group)) begin
-        p = plan(filler_tile, 1, slice);
-        p.label = 9100 + fillers;
-        p.hold = 1;
-        launch_queue.push_back(p);
+        queue_held(9100 + fillers, filler_tile, 1, slice);
         wait_label(9100 + fillers);
         fillers++;
       end
       for (int round = 0; round < 8; round++) begin
         rb_force_low[slice] = 1;
         for (int i = 0; i < 4; i++) begin
-          p = plan(fresh_tile(slice), 3, i);
-          p.label = 9001 + i;
-          p.hold = 1;
-          launch_queue.push_back(p);
+          queue_held(9001 + i, fresh_tile(slice), 3, i);
         end
-        p = plan(fresh_tile(slice), 7, slice);
-        p.label = 9000;
-        p.hold = 1;
-        launch_queue.push_back(p);
+        queue_held(9000, fresh_tile(slice), 7, slice);
         wait_label(9000);
         release_wave(9000, slice);
         while (port_queue[slice].size() > 0 || port_presenting[slice])
@@ -1749,10 +1715,7 @@ module export_unit_tb;
       report($sformatf("the quad of wave %0d never reached rb%0d", tag, slice));
     wait_cycles(delay);
     if (other) begin
-      p = plan(fresh_tile(slice), 1, port);
-      p.label = 8001;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(8001, fresh_tile(slice), 1, port);
     end
     p = plan(tile, 1, port);
     p.tag = tag;
@@ -1944,10 +1907,7 @@ module export_unit_tb;
     int tile;
     for (int round = 0; round < 2; round++) begin
       tile = fresh_tile(slice);
-      p = plan(tile, 1, slice);
-      p.label = FIRST;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST, tile, 1, slice);
       for (int i = 1; i <= 16; i++) begin
         p = plan(tile, i == 1 ? 15 : 16, (slice + i) % 4);
         p.not_before = cycle + 4 * i;
@@ -1970,7 +1930,6 @@ module export_unit_tb;
   // time, and each such wave is the oldest of its tile, so it must drain without waiting.
   task automatic tile_entries_again(input int slice, input int fillers);
     localparam int FIRST = 7500;
-    launch_plan p;
     int tiles [$];
     int count;
     int filler_tile;
@@ -1978,17 +1937,11 @@ module export_unit_tb;
     count = fillers > 0 ? 27 : 28;
     filler_tile = fresh_tile(slice);
     for (int i = 0; i < fillers; i++) begin
-      p = plan(filler_tile, 1, slice);
-      p.label = FIRST + 100 + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + 100 + i, filler_tile, 1, slice);
     end
     for (int t = 0; t < count; t++) begin
       tiles.push_back(fresh_tile(slice));
-      p = plan(tiles[t], 1 + t % 3, (slice + t) % 4);
-      p.label = FIRST + t;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + t, tiles[t], 1 + t % 3, (slice + t) % 4);
     end
     wait_label(FIRST + count - 1);
     note($sformatf("slice %0d holds %0d waves of %0d tiles", slice, model.slice_waves[slice], count + (fillers > 0)));
@@ -2016,7 +1969,6 @@ module export_unit_tb;
   task automatic fill_levels_with_stream(input int slice);
     localparam int FIRST = 7600;
     localparam int WAVES = 15;
-    launch_plan p;
     int tile;
     int stream_tile;
     int parked;
@@ -2025,10 +1977,7 @@ module export_unit_tb;
     tile = fresh_tile(slice);
     stream_tile = fresh_tile(slice);
     for (int i = 0; i < WAVES; i++) begin
-      p = plan(tile, i == 0 ? 1 : (i == 1 ? 15 : 16), (slice + i) % 4);
-      p.label = FIRST + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + i, tile, i == 0 ? 1 : (i == 1 ? 15 : 16), (slice + i) % 4);
     end
     wait_label(FIRST + WAVES - 1);
     parked = 0;
@@ -2110,7 +2059,6 @@ module export_unit_tb;
   // a wave retires. The exports of the three are held until then, so that no slot comes back early.
   task automatic admission_at_room(input bit by_quads);
     localparam int FIRST = 6200;
-    launch_plan p;
     int holder_tile;
     int holders;
     int taken;
@@ -2118,11 +2066,8 @@ module export_unit_tb;
     holder_tile = fresh_tile(0);
     holders = by_quads ? (SLICE_QUADS - 48) / 16 : SLICE_WAVES - 3;
     for (int i = 0; i < holders; i++) begin
-      p = plan(holder_tile, by_quads ? 16 : 1, i % 4);
-      p.label = FIRST + 100 + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
-      label_port[FIRST + 100 + i] = p.array;
+      queue_held(FIRST + 100 + i, holder_tile, by_quads ? 16 : 1, i % 4);
+      label_port[FIRST + 100 + i] = i % 4;
     end
     wait_label(FIRST + 100 + holders - 1);
     wait_cycles(8);
@@ -2130,11 +2075,8 @@ module export_unit_tb;
       report($sformatf("room edge: slice 0 holds %0d waves and %0d reserved quads, the case needs %0d waves",
                        model.slice_waves[0], model.slice_reserved[0], holders));
     for (int i = 0; i < 4; i++) begin
-      p = plan(fresh_tile(0), 16, i);
-      p.label = FIRST + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
-      label_port[FIRST + i] = p.array;
+      queue_held(FIRST + i, fresh_tile(0), 16, i);
+      label_port[FIRST + i] = i;
     end
     wait_cycles(60);
     taken = launched_in(FIRST, 4);
@@ -2208,16 +2150,12 @@ module export_unit_tb;
   // follows one edge after. Then random traffic on four such backends.
   task automatic ready_after_valid();
     localparam int FIRST = 6220;
-    launch_plan p;
     int port;
     int waited;
     for (int slice = 0; slice < 4; slice++) begin
       rb_after_valid[slice] = 1;
       port = (slice + 1) % 4;
-      p = plan(fresh_tile(slice), 5, port);
-      p.label = FIRST + slice;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + slice, fresh_tile(slice), 5, port);
       wait_label(FIRST + slice);
       wait_cycles(4);
       watch_accept = -1;
@@ -2501,7 +2439,6 @@ module export_unit_tb;
     int export_wave [EXPORTS] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 13, 16, 17, 17};
     int export_step [EXPORTS] = '{2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 5, 5, 6, 7, 8, 8, 9, 9, 10, 11};
     int wave_quads [WAVES];
-    launch_plan p;
     longint t0;
     export_item item;
     int latency;
@@ -2514,10 +2451,7 @@ module export_unit_tb;
     for (int w = 0; w < WAVES; w++)
       foreach (export_wave[i])
         if (export_wave[i] == w) begin
-          p = plan(fresh_tile(export_slice[i]), wave_quads[w], export_port[i]);
-          p.label = 7000 + w;
-          p.hold = 1;
-          launch_queue.push_back(p);
+          queue_held(7000 + w, fresh_tile(export_slice[i]), wave_quads[w], export_port[i]);
           break;
         end
     wait_label(7000 + WAVES - 1);
@@ -2570,7 +2504,6 @@ module export_unit_tb;
 
   task automatic hotspot_parked_inputs(input int offset, input bit walking);
     localparam int FIRST = 6230;
-    launch_plan p;
     int tile_b;
     int tile_c;
     int tile_a;
@@ -2580,35 +2513,14 @@ module export_unit_tb;
     tile_b = fresh_tile(0);
     tile_c = fresh_tile(0);
     tile_a = fresh_tile(0);
-    p = plan(tile_b, 1, 1);
-    p.label = FIRST;
-    p.hold = 1;
-    launch_queue.push_back(p);
-    p = plan(tile_c, 1, 2);
-    p.label = FIRST + 1;
-    p.hold = 1;
-    launch_queue.push_back(p);
-    p = plan(tile_b, 16, 1);
-    p.label = FIRST + 2;
-    p.hold = 1;
-    launch_queue.push_back(p);
-    p = plan(tile_c, 16, 2);
-    p.label = FIRST + 3;
-    p.hold = 1;
-    launch_queue.push_back(p);
-    p = plan(fresh_tile(0), 2, 3);
-    p.label = FIRST + 4;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(FIRST, tile_b, 1, 1);
+    queue_held(FIRST + 1, tile_c, 1, 2);
+    queue_held(FIRST + 2, tile_b, 16, 1);
+    queue_held(FIRST + 3, tile_c, 16, 2);
+    queue_held(FIRST + 4, fresh_tile(0), 2, 3);
     if (walking) begin
-      p = plan(tile_a, 1, 0);
-      p.label = FIRST + 5;
-      p.hold = 1;
-      launch_queue.push_back(p);
-      p = plan(tile_a, 16, 0);
-      p.label = FIRST + 6;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + 5, tile_a, 1, 0);
+      queue_held(FIRST + 6, tile_a, 16, 0);
     end
     wait_label(walking ? FIRST + 6 : FIRST + 4);
     wait_quiet_ports(200);
@@ -2744,17 +2656,11 @@ module export_unit_tb;
     // LAUNCHES IN SLOT ORDER
     for (int i = 0; i < 3; i++) begin
       tiles[i] = fresh_tile(0);
-      p = plan(tiles[i], 1, i + 1);
-      p.label = FIRST + i;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + i, tiles[i], 1, i + 1);
     end
     for (int j = 0; j < 2; j++)
       for (int i = 0; i < 3; i++) begin
-        p = plan(tiles[i], 16, i + 1);
-        p.label = FIRST + 30 + 3 * j + i;
-        p.hold = 1;
-        launch_queue.push_back(p);
+        queue_held(FIRST + 30 + 3 * j + i, tiles[i], 16, i + 1);
       end
     p = plan(fresh_tile(0), 4, 0);
     p.tag = T_TAG;
@@ -2764,14 +2670,8 @@ module export_unit_tb;
     launch_queue.push_back(p);
     for (int k = 0; k < lists; k++) begin
       tile_a = fresh_tile(0);
-      p = plan(tile_a, 1, 3);
-      p.label = FIRST + 10 + k;
-      p.hold = 1;
-      launch_queue.push_back(p);
-      p = plan(tile_a, 16, 1 + k % 3);
-      p.label = FIRST + 13 + k;
-      p.hold = 1;
-      launch_queue.push_back(p);
+      queue_held(FIRST + 10 + k, tile_a, 1, 3);
+      queue_held(FIRST + 13 + k, tile_a, 16, 1 + k % 3);
     end
     wait_label(FIRST + 13 + lists - 1);
     wait_quiet_ports(200);
@@ -2878,10 +2778,7 @@ module export_unit_tb;
     int quads_in0;
 
     // launches that break the rules
-    p = plan(fresh_tile(2), 4, 0, 0);
-    p.label = 6000;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(6000, fresh_tile(2), 4, 0, 0);
     wait_label(6000);
     tag = label_tag[6000];
     wait_cycles(5);
@@ -2912,10 +2809,7 @@ module export_unit_tb;
     expect_errors(5'b00010, "bad quad counts");
     clear_errors();
 
-    p = plan(fresh_tile(3), 2, 2);
-    p.label = 6001;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(6001, fresh_tile(3), 2, 2);
     wait_label(6001);
     p = plan(fresh_tile(1), 0, 2);
     p.tag = label_tag[6001];
@@ -2931,10 +2825,7 @@ module export_unit_tb;
     // exports that are dropped at the ingress: unknown tag, wrong tile, other wave table copy
     push_export(0, 201, fresh_tile(1));
     tile = fresh_tile(2);
-    p = plan(tile, 3, 1);
-    p.label = 6002;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(6002, tile, 3, 1);
     wait_label(6002);
     push_export(1, label_tag[6002], fresh_tile(3));
     push_export(3, label_tag[6002], tile);
@@ -2945,10 +2836,7 @@ module export_unit_tb;
 
     // a surplus export of a wave that waits behind an earlier wave of its tile
     tile = fresh_tile(3);
-    p = plan(tile, 2, 0);
-    p.label = 6003;
-    p.hold = 1;
-    launch_queue.push_back(p);
+    queue_held(6003, tile, 2, 0);
     p = plan(tile, 2, 1);
     p.label = 6004;
     p.exports = 3;
@@ -3054,7 +2942,6 @@ module export_unit_tb;
     int old_tag;
     int old_tile;
     int old_port;
-    launch_plan p;
 
     // in mid-traffic, with transfers presented from the first cycle after release
     random_traffic(400, 1, 16, 30);
