@@ -6,24 +6,10 @@ load_stage scan
 # Every port that switches gets a buffer at both levels; the clock port is left to the tree.
 buffer_ports -buffer_cell $kit(port_buffer)
 
-# At the top, timing repair took the buffer off exp3_valid, whose loads the ingress's ready and grant
-# logic share (route-12), so there every input's buffer is held. Repairs buffer the net behind it instead.
-if {$design eq "export_unit"} {
-  foreach port [all_inputs -no_clocks] {
-    set net [[ord::get_db_block] findNet [get_full_name $port]]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach load [$net getITerms] {
-      if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
-        set_dont_touch [get_cells [[$load getInst] getName]]
-      }
-    }
-  }
-}
-
 # Ports under case analysis, such as scan_en and test_mode, are passed over there, yet they switch
-# between modes: they get their buffer here.
+# between modes: they get their buffer here. At the top, timing repair took the buffer off exp3_valid,
+# whose loads the ingress's ready and grant logic share (route-12), so there every input's buffer is held
+# and repairs buffer the net behind it instead.
 set block [ord::get_db_block]
 foreach port [all_inputs -no_clocks] {
   set bterm [$block findBTerm [get_full_name $port]]
@@ -36,6 +22,9 @@ foreach port [all_inputs -no_clocks] {
     continue
   }
   if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {$design eq "export_unit"} {
+      set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+    }
     continue
   }
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
