@@ -703,3 +703,47 @@ column.
      -
      -
      - floorplan checks 28 of 28 at each level; flat_timing.rst
+   * - check-setup-9
+     - 939c346 (constraints); layout of route-9
+     - top
+     - the flow's check_setup and report_disabled_edges in every mode, before and after the shift change of rst_n
+     -
+     -
+     -
+     -
+     -
+     -
+     - shift listed 7 endpoints without a check, then only the 30 unread inputs; constraint_audit.rst
+   * - ir-export-13 (first start)
+     - e8eb7c6 (route-13)
+     - top
+     - --only power,ir, stopped after its power check
+     -
+     -
+     -
+     -
+     -
+     -
+     - stopped: the slice's whole run was rewriting its report, so each slice counted only its Liberty power; run again after signoff-slice-7
+   * - bench-refactor
+     - 1077185 (queue_held in the bench); build of route-14
+     - top
+     - --only bench after folding 37 copies of the held-launch lines into one function
+     - 17 of 17; every run ends with the cycles, quads and errors of mutants-14
+     -
+     -
+     -
+     -
+     -
+     - first try failed (backpressure: two reads of the removed plan variable), mended before the commit
+   * - build-15
+     - 1c28cd7 (one input loop in flow/gplace.tcl)
+     - both
+     - make gds from global placement
+     -
+     -
+     -
+     -
+     -
+     -
+     - both levels' databases after global placement unchanged, so no later stage ran; route-14 stands
