@@ -316,10 +316,6 @@ ci-flow: export_slice-gplace
 clean-flow:
 	rm -rf $(LEVELS:%=$(BUILD)/%)
 
-# SIGN-OFF
-# Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
-# The slice runs first, since the top's run needs the slice's passing run on the same GDS.
-.PHONY: signoff
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
 # typical corner's 0.7 V. The scale ends at the level's share of the drop limit. The top's maps leave out
@@ -344,6 +340,10 @@ ir-maps:
 	  done; \
 	done
 
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
+# The slice runs first, since the top's run needs the slice's passing run on the same GDS.
+.PHONY: signoff
 # Named apart from MAKE, so that make -n prints this recipe instead of running it.
 SIGNOFF_MAKE = $(MAKE)
 signoff: gds $(BUILD)/export_unit/slice_sources.toml

@@ -38,7 +38,7 @@ def main():
     parser.add_argument("table", help="NET.voltage.csv of the sign-off run")
     parser.add_argument("net", choices=["VDD", "VSS"])
     parser.add_argument("--supply", type=float, required=True, help="supply of the power corner, V")
-    parser.add_argument("--limit", type=float, required=True, help="drop limit, % of the supply")
+    parser.add_argument("--limit", type=float, required=True, help="drop limit, %% of the supply")
     parser.add_argument("--bin", type=float, default=2.0, help="square of the die that one cell of the map covers, um")
     parser.add_argument("--width", type=int, default=800, help="least picture width, pixels")
     parser.add_argument("--exclude", help="instances to leave out, by a regular expression on the name")
