@@ -17,6 +17,8 @@ def drop_outputs(text, ports):
 
 
 def main():
+    if len(sys.argv) < 7:
+        sys.exit("usage: eq_prepare.py NETLIST JOB TOP CLOCKS CONTROL LIBS [OUTPUT ...]")
     netlist, job, top, clocks, control, libs = sys.argv[1:7]
     ports = sys.argv[7:]
     folder = Path(job).parent
