@@ -21,12 +21,12 @@ export_unit,bench_head_latency_cycles,7
 export_unit,bench_mbist_end_ns,13066
 export_unit,bench_mbist_start_ns,10906
 export_unit,bench_quads_per_cycle,4
-export_unit,cell_area_um2,7956.66
+export_unit,cell_area_um2,8045.96
 export_unit,core_area_um2,58516.6
 export_unit,die_area_um2,150921
 export_unit,hold_slack_ns,0.012452
 export_unit,period_ns,1
 export_unit,power_mw,206.748
 export_unit,setup_slack_ns,0.007214
-export_unit,synth_cells,37940
-export_unit,wire_length_um,811926
+export_unit,synth_cells,39224
+export_unit,wire_length_um,793190
