@@ -1,12 +1,12 @@
 Static IR on both workloads
 ===========================
 
-The requirements allow 3% of the supply at 1.25 times peak power, which is 2.4% at peak. The plan gives the top
+The specification allows 3% of the supply at 1.25 times peak power, which is 2.4% at peak. The plan gives the top
 1.8% (bumps to the slices' pins and to its own cells) and the slice 0.6% (its pins to its cells). Peak is the
 higher of full-rate export (``+test=workload``) and concurrent MBIST on all 22 memories (``+test=mbist``,
 counted from ``mbist_start_ns`` to ``mbist_end_ns``, which the bench prints once the March runs on every
 memory). The sign-off command's power and IR checks run each workload from its own included file
-(``-D workload=mbist`` for the second). Memory power is the requirements' estimate per access cycle, so every
+(``-D workload=mbist`` for the second). Memory power is the specification's estimate per access cycle, so every
 figure here is an estimate.
 
 Feed points
@@ -89,7 +89,7 @@ item stays open with a reason that starts with 'tool:'. The figure that stands i
 over the top's own cells in the same run (``flow/ir_map.py --exclude '^u_slice[0-3]$'``): 1.465% on route-7
 and 1.439% on route-9. It is pessimistic near the slices, whose loads still sit on one node each. Added to
 the slice's own 0.392%, the unit's worst drop is about 1.83% at peak on route-9, inside the 2.4% that the
-requirements allow at peak. The route-9 runs tried the check again with the same command (1.6d), which
+specification allows at peak. The route-9 runs tried the check again with the same command (1.6d), which
 still loads each slice on one node and fails there (2.60% VDD, 2.62% VSS).
 
 The MBIST run of route-6 (1.6 um straps on M8 and M9, the pairs 3.5 um off their bumps) read 1.80% at the top's
@@ -126,7 +126,7 @@ Route-13 has route-9's grid and floorplan. Its runs (ir-export-13, ir-mbist-13, 
      - 1.49%
      -
 
-Export is the peak workload, and 1.81% lies inside the 2.4% that the requirements allow at peak. The sum
+Export is the peak workload, and 1.81% lies inside the 2.4% that the specification allows at peak. The sum
 adds the worst points of two levels that need not coincide, so it is an upper bound; the top's figure
 is pessimistic near the slices, whose loads still sit on one node each. The command's own check reads the
 slices' load nodes at 2.62% (VSS) and 2.60% (VDD) on route-13 and stays on its 'tool:' row.
@@ -136,5 +136,5 @@ Maps
 
 ``make ir-maps`` draws each rail of each level on both workloads from the runs' voltage tables
 (flow/ir_map.py): each 2 um square shows its worst drop, on a scale from dark blue (none) to red at the level's
-share, white above it; black squares hold no cell pin. The maps of this pass are the ``ir_*.png`` files beside
+share, white above it; black squares hold no cell pin. The maps of the last runs are the ``ir_*.png`` files beside
 this record.

@@ -339,12 +339,12 @@ survivors were each applied to a copy of the RTL and run through the bench:
 Mutants-14 ran the bench and mutant checks again on 39d8da8: 30 of 30 and 17 of 20 in control, with 108
 caught and 96, 99 and 107 left as above.
 
-Weaknesses found in this pass
------------------------------
+Known weaknesses
+----------------
 
 - A lone eligible parked list drains one quad every other cycle, because a list that has just been walked
   sits out the next choice. Two or more eligible lists drain one a cycle. The interface states both rates;
-  the requirements ask for one quad a cycle while tile order allows, so the lone list falls short of that
+  the specification asks for one quad a cycle while tile order allows, so the lone list falls short of that
   reading.
 - The bench case for review finding T4 (``errors`` run) does not reproduce the fault on the RTL before the
   fix: in its closest round the surplus quad left the centre register one cycle too early. It checks the
