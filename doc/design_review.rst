@@ -137,7 +137,7 @@ First review
        needed at every port that switches, so 1,184 top ports failed.
      - Every port has a buffer at both levels.
      - The electrical check of the slice's sign-off run, which passed on the routed slice after the repair
-       of the ``scan_en`` tree. The top's has not yet run.
+       of the ``scan_en`` tree. The top's passes in release-1.0 (19 of 19).
    * - R13
      - minor
      - The slice boundary shares (0.4 ns in, 0.6 ns out) used the whole period and left nothing for
@@ -159,7 +159,8 @@ First review
      - Each collar ignores addresses at or above its macro's depth, and done waits for the 256-word
        macros.
      - ``mbist`` passes, and ``mbist_fault`` (a stuck-at-0 read bit in one bank) sets that macro's fail
-       bit alone. Both run on the RTL. The run on the final netlist has not been made yet.
+       bit alone. Both run on the RTL, and both pass on the routed netlists of release 1.0 (release-1.0,
+       ``make mbist-netlist``).
    * - R16
      - minor
      - An APB write reached the core about 3 ns after its request, while the acknowledge took 20 to 30 ns.

@@ -9,19 +9,17 @@ them on ``rb0`` to ``rb3``, one quad a cycle per render backend channel. Inside,
 logic fills a strip along the north edge. The functions of every port and register are given in *Export
 ordering unit: interface*, and the design behind them in *Export ordering unit: specification*.
 
-The layout described here is that of route-13 (commit e8eb7c6), over four copies of the slice of route-3,
-which the flow rebuilds bit for bit. Every figure names the run of the run table that made it. The slice is
-signed off (signoff-slice-7, SIGNOFF PASS). The unit is not signed off: its last whole sign-off run,
-signoff-top-5 on route-12, ends SIGNOFF FAIL, route-13 mends what failed there but misses one strip share
-in flat timing, and the open items are listed at the end. Route-12, route-13 and route-14 share the
-floorplan, the pins and the power grid. Route-14 (1576875) puts each ``rbN_valid`` reset gate beside its
-port and passes flat timing (own-14: worst strip 144.1 ps, skew 28.9 ps); the other figures here are
-route-13's until the sign-off command has run on route-14.
+The layout described here is that of release 1.0 (commit 2fbc747), whose release run, release-1.0,
+rebuilt both levels from a clean checkout. Every figure names the run of the run table that made it. The
+slice is signed off (SIGNOFF PASS in release-1.0). The unit is not signed off. Its whole run in release-1.0
+ends SIGNOFF FAIL on one recorded figure, and five checks stay open on rows where the sign-off command cannot
+serve the top. The open items are listed at the end. The release layouts are bit for bit those of route-14,
+and route-12 to route-14 share the floorplan, the pins and the power grid.
 
 Outline and pins
 ----------------
 
-The die of route-13 is 780.678 x 193.320 um (150,921 um\ :sup:`2`), with its origin at the lower left corner
+The die is 780.678 x 193.320 um (150,921 um\ :sup:`2`), with its origin at the lower left corner
 in R0. Pins are on the north and west edges only. The east and south edges have none.
 
 .. list-table::
@@ -44,7 +42,7 @@ in R0. Pins are on the north and west edges only. The east and south edges have 
      - 16.72 x 42.0
 
 Signals are routed on M2 to M7, with M7 only over the slices, and M8 and M9 carry the unit's power grid over
-the whole outline. The unit leaves no layer free for chip-level wiring over it. The pins of route-13 are these:
+the whole outline. The unit leaves no layer free for chip-level wiring over it. The pins are these:
 
 .. list-table::
    :header-rows: 1
@@ -131,40 +129,37 @@ Clocks
 The unit has three clocks, asynchronous to each other: ``clk`` at 1.0 GHz (100 MHz in scan shift), ``pclk``
 at 100 MHz and ``tck`` at 25 MHz. It has no clock gates and no latches. ``clk`` drives one tree from the
 north pin to the top's registers and to the four slices' clock pins. Each slice's pin takes the buffer chain
-that brings its registers' mean arrival nearest the top's. On route-13 ``u_slice2`` is behind one
-``BUFx4_ASAP7_75t_L`` and the other slices take no buffer.
+that brings its registers' mean arrival nearest the top's. In release 1.0 no slice takes a buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` pin to the registers, over all 35,493 registers of both levels (own-13)
-     - skew (own-13)
-     - mean arrival at the top's registers, written with the views (views-13)
+     - ``clk`` pin to the registers, over all 35,493 registers of both levels (release-1.0)
+     - skew (release-1.0)
+     - mean arrival at the top's registers, written with the views
    * - SS, 0.63 V, 100 C
-     - 360.5 to 408.4 ps, latest arrival
-     - 47.9 ps
-     - 327.6 ps
+     - 342.3 to 371.2 ps, latest arrival
+     - 28.9 ps
+     - 327.6 ps (views-13)
    * - TT
      - not measured
      - not measured
-     - 247.6 ps
+     - 247.6 ps (views-13)
    * - FF
-     - 191.9 to 211.7 ps, earliest arrival
-     - 19.8 ps
-     - 202.5 ps
+     - 175.1 to 197.1 ps, earliest arrival
+     - 22.0 ps
+     - 202.5 ps (views-13)
 
 Flat timing takes the latest arrival at SS and the earliest at FF, with the 5% derates. The mean that the
-budgets count from lies midway between early and late. At SS the mean arrival of ``u_slice2``'s registers is
-20.0 ps after the top's and the other slices' lie 0.9 to 9.8 ps ahead of it (own-13), which sets the skew
-above. The registers behind every port lie within 10.8 ps of the flow's mean of 354.3 ps at SS and within
-6.8 ps of 212.6 ps at FF (route-13). The views' means are taken in one-corner sessions and differ from the
-flow's, which time both corners together. The chip's ``clk`` tree must treat the pin as a sink with this insertion, so that the
-neighbours' registers are clocked with the unit's.
+budgets count from lies midway between early and late. At SS the slices' registers have their mean arrival
+3.7 to 9.7 ps ahead of the top's (release-1.0). The views' means are taken in one-corner sessions and differ
+from the flow's, which times both corners together. The chip's ``clk`` tree must treat the pin as a sink with
+this insertion, so that the neighbours' registers are clocked with the unit's.
 
 In scan shift, ``clk`` runs at 100 MHz through the same pin and the same tree, with ``test_mode`` and
-``scan_en`` high. Shift timing passes with +182.4 ps of setup at SS and +13.0 ps of hold at FF (own-13).
-Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
+``scan_en`` high. Shift timing passes with +247.2 ps of setup at SS and +11.9 ps of hold at FF in flat timing
+(release-1.0). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
 
 Resets
 ------
@@ -277,10 +272,11 @@ Inside, ``rst_n`` is bounded at 2 ns from its pin to the synchronizer and the po
 the tester holds it steady), and ``presetn`` and ``trst_n`` at 1 ns to their own flops. ``test_mode`` and
 ``scan_en`` are constant in each mode (see Test).
 
-The export inputs have the least margin. The worst setup path of partial-13 runs from ``exp3_valid`` through
-the ready logic into port 1's ready flop with +16.1 ps at SS, and the unit's worst hold is +12.2 ps at FF
-(signoff-top-5 on route-12: +20.6 ps and +12.9 ps). The drain crosses the strip as its own share of the
-slice's boundary budget, measured in own-13:
+The export inputs have the least margin. The worst setup path of release-1.0 runs from ``exp3_valid``
+through the ready logic into port 1's room flop with +27.4 ps at SS, and the unit's worst hold is +11.5 ps at
+FF. The registers behind every port lie within 11.2 ps of the flow's mean arrival of 336.4 ps at SS and
+within 6.6 ps of 201.4 ps at FF (release-1.0). The drain crosses the strip as its own share of the slice's
+boundary budget, measured by flat timing in release-1.0:
 
 .. list-table::
    :header-rows: 1
@@ -290,19 +286,19 @@ slice's boundary budget, measured in own-13:
      - strip (share 150 ps)
      - outside the unit
    * - slice to ``rbN_*``
-     - 230.4 ps
-     - 152.0 ps (``rb3_valid``), over the share and open
+     - 228.7 ps
+     - 144.1 ps (``rb1_color[1]``)
      - 400 ps
    * - ``rbN_ready`` to the slice
-     - 200.8 ps
-     - 105.5 ps
+     - 203.3 ps
+     - 106.5 ps
      - 400 ps
 
 Power
 -----
 
 The package fixes VDD and VSS bumps in a checkerboard at 50 um pitch over the unit. The grid was designed
-for the checkerboard centred on the die, which over route-13 gives 15 columns of 3 bumps. Bump (column c,
+for the checkerboard centred on the die, which gives 15 columns of 3 bumps. Bump (column c,
 row r) lies at (40.339 + 50 c, 46.660 + 50 r) um from the unit's origin and is VDD where c + r is even. The
 unit's origin must therefore fall 40.339 um west and 46.660 um south of a VDD bump of the package's grid,
 with the unit in R0. Each bump lands on a square of 16 um.
@@ -328,10 +324,10 @@ and drops are given as a share of its 0.7 V.
      - run
      - maps
    * - unit, export
-     - 207.6 mW, each slice counted at 42.69 mW
-     - 1.260% and 1.414% (9.9 mV) at the top's own cells
+     - 206.8 mW, each slice counted at 42.69 mW
+     - 1.240% and 1.402% (9.8 mV) at the top's own cells
      - 1.8%
-     - ir-export-13
+     - release-1.0
      - ``runs/ir_export_unit_export_VDD.png``, ``runs/ir_export_unit_export_VSS.png``
    * - unit, MBIST
      - 195.2 mW
@@ -343,17 +339,17 @@ and drops are given as a share of its 0.7 V.
      - 42.7 mW
      - 0.374% and 0.392% (2.74 mV)
      - 0.6%
-     - signoff-slice-7
+     - release-1.0
      - ``runs/ir_export_slice_export_VDD.png``, ``runs/ir_export_slice_export_VSS.png``
    * - slice, MBIST
      - 40.0 mW
      - 0.374% and 0.392% (2.74 mV)
      - 0.6%
-     - ir-slice-mbist
+     - release-1.0
      - ``runs/ir_export_slice_mbist_VDD.png``, ``runs/ir_export_slice_mbist_VSS.png``
 
 The slice is fed at the 374 VDD and 396 VSS points where the top's M7 straps land on its pins. Added to the
-top's 1.414%, the slice's 0.392% gives about 1.81% at peak for the unit, against the 2.4% that the limit of
+top's 1.402%, the slice's 0.392% gives about 1.79% at peak for the unit, against the 2.4% that the limit of
 3% at 1.25 times peak power allows. The top's maps show the strip only, since the sign-off run loads each
 slice on a single node (see Open items). Each 2 um square shows its worst drop, from dark blue (none) to red
 at the level's share, and white above it.
@@ -421,8 +417,8 @@ follows:
 #. Write 0 into ``MBIST_CTRL``. The status reads 0 again, and launches and exports resume.
 
 The result stays readable until ``start`` is cleared. A core reset during a run aborts it, and a TAP reset
-stops it without a result. Clean and faulted runs pass on the routed netlists of route-13 with four routed
-slices (``make mbist-netlist``).
+stops it without a result. Clean and faulted runs pass on the routed netlists of release 1.0 with four
+routed slices (release-1.0, ``make mbist-netlist``).
 
 Every ``clk`` flop outside the reset synchronizers is a scan flop. The unit has 42 chains, each within one
 level and one clock domain:
@@ -440,10 +436,10 @@ level and one clock domain:
      - ``scan_in[41:32]``, ``scan_out[41:32]``
      - 866 or 867
 
-The lengths are those of route-13 and lie within 3.6% of each other. A load takes 867 shift cycles, 8.67 us at
+The lengths are those of release 1.0 and lie within 3.6% of each other. A load takes 867 shift cycles, 8.67 us at
 100 MHz. ``scan_en`` has a buffer tree of its own, and ``test_mode`` makes both reset synchronizers
 transparent, so ``rst_n`` and ``presetn`` must be held high while the clock shifts. The scan shift
-simulation passes on all 42 chains of the routed unit, 1,798 cycles (own-13, ``make scan-shift``).
+simulation passes on all 42 chains of the routed unit, 1,798 cycles (release-1.0, ``make scan-shift``).
 
 Not scanned, 112 flops of the top:
 
@@ -476,9 +472,9 @@ Estimates
   64x256 bank, 1.0 mW for each 256x32 descriptor memory and 1.5 mW for each 256x64 wave table copy), so
   every power and IR figure above is an estimate.
 - The memories have no layout. The GDS holds them as empty cells, and DRC saw them only as their LEF pins.
-  DRC of signoff-top-5 covered 316 of the die's 1,580 windows.
-- Parasitics come from one set of RC rules at every corner. Signoff-top-5 read the same wire capacitance,
-  124.2 pF, at SS, TT and FF.
+  DRC of release-1.0 covered 316 of the die's 1,580 windows.
+- Parasitics come from one set of RC rules at every corner. Release-1.0 read the same wire capacitance,
+  123.1 pF, at SS, TT and FF.
 
 Open items
 ----------
@@ -491,27 +487,27 @@ The unit is not signed off. Each open item of the pending list stands with its f
    * - item
      - figure
      - run
-   * - strip share of ``rb3_valid``
-     - flat timing of route-13 reads the strip from ``u_slice3/rb_valid`` to ``rb3_valid`` at 152.0 ps
-       against the share of 150 ps. Route-14 moves its reset gate beside the port and passes at 144.1 ps.
-       The row is closed in the pending list.
-     - own-13, own-14
    * - IR at the top
      - the sign-off command loads each slice's whole power on one node at its centre and fails there with
-       2.59% (VDD, ``u_slice1``) and 2.62% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in
+       2.594% (VDD, ``u_slice1``) and 2.622% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in
        (Power above).
-     - signoff-top-5
+     - release-1.0
    * - constraint audit (the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks)
-     - the command's audit traces each data input alone, 6.7 to 11.1 s a port in function mode, about 20
-       hours in all, and was stopped in function and MBIST mode; in shift mode it finished in 39 minutes.
-       The command's early run on the routed top passes sdc, constrained and exceptions in every mode, the
-       flow's ``check_setup`` finds only the 30 unread inputs, and flat timing gives the clock arrival.
-     - signoff-top-5, early-top-route9, own-13
+     - the command's audit traces each data input alone, 6.7 to 11.1 s a port in function mode and about 20
+       hours in all. In release-1.0 the shift audit finished in 31.7 minutes, and the MBIST and function
+       audits were stopped two minutes after each started. The command's early run on route-9's routed top
+       passes sdc, constrained and exceptions in every mode, the flow's ``check_setup`` finds only the 30
+       unread inputs, and flat timing gives the clock arrival.
+     - audit-probe, release-1.0, early-top-route9, check-setup-9
+   * - drain rate of a lone parked list
+     - a lone eligible parked list drains one quad every other cycle, against one a cycle per slice while
+       tile order allows. Two or more eligible lists drain one a cycle, and the workload moves 4.000 quads
+       a cycle.
+     - release-1.0
 
-Signoff-top-5 also failed its ``electrical`` check on ``exp3_valid``, which had lost its port buffer, its
-``levels`` check, because the slice's passing run listed the top's RTL before the ingress change, and its
-``record`` check, because it was not run with ``--record``. Route-13 mends the first (partial-13), a run of
-``levels`` passes after signoff-slice-7 (levels-13), and the record is renewed with the next whole run.
+The unit's whole run in release-1.0 also failed its ``record`` check, because its setup slack of +27.4 ps
+lay 0.1 ps beyond the 20 ps band around the recorded +7.2 ps of an earlier layout. A recorded run of the
+slack on the same layout (record-rel) renews the figure. No other check failed.
 
 Hand-off views
 --------------

@@ -153,7 +153,7 @@ held export's grant. Each such path passes about eight gates. Synthesis of the t
 any repair on the worst input path (``exp1_valid`` to another port's ready) and -5.8 ps on the worst internal
 one (a retiring tag through the kept record compare and the lookup choice to a ready). The ingress with skid
 registers had +76 ps on its worst input path in the same estimate. The layout estimate of that synthesis still
-finds the latest path in the ``rb_valid`` feedthrough, as before, but the ingress has not been placed yet.
+finds the latest path in the ``rb_valid`` feedthrough, as before.
 
 The crossbar output register sits at the center of the strip. It carries color, mask, wave slot and drop
 (280 bits), because the slice takes wave and tile for ``rb_*`` from its own wave state.

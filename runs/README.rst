@@ -747,3 +747,36 @@ column.
      -
      -
      - both levels' databases after global placement unchanged, so no later stage ran; route-14 stands
+   * - record-14
+     - e43f6a9; build of route-14
+     - top
+     - --only size,placement,routing --record
+     - 3 passed; synthesis cells 39,224, cell area 8,046 um2, wire length 793,190 um written to signoff.csv
+     -
+     -
+     -
+     - 0 router violations
+     - 8,046 (cells), 150,921 (die)
+     - the slack was not renewed, and release-1.0's record check then missed on it (release.rst)
+   * - ci-release
+     - 2fbc747 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 8 passed, 0 failed in 17.1 minutes
+   * - release-1.0
+     - 2fbc747 (clean clone, empty build/)
+     - both
+     - make signoff: GDS, whole runs, MBIST power and IR, own checks, views
+     - slice +45.7; top +27.4 (sign-off); +22.1 (flat timing)
+     - 0
+     - slice +17.1; top +11.5 (sign-off)
+     - 0 router violations
+     - 0 beyond the stock rules at both levels
+     - 8,046 (top's cells), 150,921 (die)
+     - slice SIGNOFF PASS; top SIGNOFF FAIL on record, ir and audit open on tool rows; layouts bit for bit route-14's; release.rst
