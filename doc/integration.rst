@@ -137,19 +137,19 @@ that brings its registers' mean arrival nearest the top's. In release 1.0 no sli
    * - corner
      - ``clk`` pin to the registers, over all 35,493 registers of both levels (release-1.0)
      - skew (release-1.0)
-     - mean arrival at the top's registers, written with the views
+     - mean arrival at the top's registers, written with the views (release-1.0)
    * - SS, 0.63 V, 100 C
      - 342.3 to 371.2 ps, latest arrival
      - 28.9 ps
-     - 327.6 ps (views-13)
+     - 313.0 ps
    * - TT
      - not measured
      - not measured
-     - 247.6 ps (views-13)
+     - 235.6 ps
    * - FF
      - 175.1 to 197.1 ps, earliest arrival
      - 22.0 ps
-     - 202.5 ps (views-13)
+     - 192.0 ps
 
 Flat timing takes the latest arrival at SS and the earliest at FF, with the 5% derates. The mean that the
 budgets count from lies midway between early and late. At SS the slices' registers have their mean arrival
@@ -330,10 +330,10 @@ and drops are given as a share of its 0.7 V.
      - release-1.0
      - ``runs/ir_export_unit_export_VDD.png``, ``runs/ir_export_unit_export_VSS.png``
    * - unit, MBIST
-     - 195.2 mW
-     - 0.798% and 1.101% (7.7 mV) at the top's own cells
+     - 195.0 mW
+     - 0.928% and 1.135% (7.9 mV) at the top's own cells
      - 1.8%
-     - ir-mbist-13
+     - release-1.0
      - ``runs/ir_export_unit_mbist_VDD.png``, ``runs/ir_export_unit_mbist_VSS.png``
    * - slice, export
      - 42.7 mW

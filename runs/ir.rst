@@ -131,6 +131,34 @@ adds the worst points of two levels that need not coincide, so it is an upper bo
 is pessimistic near the slices, whose loads still sit on one node each. The command's own check reads the
 slices' load nodes at 2.62% (VSS) and 2.60% (VDD) on route-13 and stays on its 'tool:' row.
 
+Release 1.0
+-----------
+
+Release-1.0 ran both workloads again on the release layouts, which equal route-14's. The stand-in reads the
+voltage tables of those runs with the slices' load nodes left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, workload
+     - power
+     - worst drop, VDD and VSS
+   * - top's own cells, export
+     - 206.8 mW
+     - 1.240% and 1.402%
+   * - top's own cells, MBIST
+     - 195.0 mW
+     - 0.928% and 1.135%
+   * - slice, export and MBIST
+     - 42.7 mW and 40.0 mW
+     - 0.374% and 0.392% on both
+   * - sum at peak (export)
+     -
+     - about 1.79%
+
+The command's own check read 2.594% (VDD, ``u_slice1``) and 2.622% (VSS, ``u_slice0``) in export and 2.584%
+and 2.617% in MBIST, each at a slice's single load node, so the row stays on its 'tool:' line.
+
 Maps
 ----
 

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 Release 1.0 is commit 2fbc747. Its release run, release-1.0, was ``make signoff`` in a clean clone of that
-commit with an empty ``build/``, started at 04:48. It rebuilt both levels from the RTL
+commit with an empty ``build/``, started at 04:48 and ended at 08:52 by the machine's clock. It rebuilt both levels from the RTL
 to GDS, ran the sign-off command whole on each level and on the MBIST workload's power and IR, and then ran
 the project's own checks, the IR maps, the hand-off views and their check, and the four wait proofs.
 
@@ -33,10 +33,13 @@ Verdicts
        of 20 in control. Lines 98.6%, branches 95.1%. DRC 0 beyond the stock rules (316 of 1,580 windows),
        LVS clean, 0 router violations, electrical 19 of 19, levels passes.
    * - top, MBIST power and IR
-     - running when this part of the record was written
-     -
+     - SIGNOFF PARTIAL, power passed, ir open on its pending row
+     - power 195.0 mW; the command's IR 2.584% (VDD) and 2.617% (VSS) at the slices' load nodes; the top's
+       own cells 0.928% and 1.135%
 
-The report lines are in ``release_slice.txt`` and ``release_unit.txt`` beside this record.
+The report lines are in ``release_slice.txt`` and ``release_unit.txt`` beside this record, and the own
+checks' output in ``release_own_checks.txt``. ``make signoff`` ended with exit status 2, because the top's
+whole run ended SIGNOFF FAIL. Nothing else in it failed.
 
 The record miss
 ---------------
@@ -70,8 +73,33 @@ The open rows
 Own checks
 ----------
 
-The own checks, the IR maps, the hand-off views and their check, and the wait proofs run after the top's
-MBIST power and IR, and were still to come when this part of the record was written.
+Every own check passed, and each one's spoiled case failed as it must:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan (``make check``)
+     - 28 of 28 at each level; SLVT 8.4% (slice) and 3.2% (top); chains 837 to 867 over the unit (3.6%);
+       channels 11.88 um
+   * - four-state run
+     - 13 control outputs known after both resets; the bad copy fails
+   * - MBIST on the routed netlists
+     - clean run passes, faulted run flags its macro alone
+   * - flat timing
+     - setup +22.1 ps, hold +11.9 ps, skew 28.9 ps over 35,493 registers, strip 144.1 of 150 ps; the 800 ps
+       case fails. The output equals own-14's line for line.
+   * - scan shift
+     - 8 of 8 chains of the slice (1,740 cycles) and 42 of 42 of the unit (1,798 cycles); the cut chain fails
+   * - IR maps
+     - eight maps drawn from the release's voltage tables (runs/ir_*.png)
+   * - hand-off views and their check
+     - views of both levels with a manifest of 23 lines; views check 32 of 32; the moved pin and the dropped
+       arc each fail it
+   * - wait proofs
+     - ``proof-skid``, ``-holding`` and ``-worst`` prove by k-induction; ``-tight`` fails at 4 edges with a
+       trace, as it must
 
 Not run in the release
 ----------------------

@@ -26,7 +26,7 @@ and then ran the project's own checks, the IR maps and the hand-off views. The r
 
 - The slice is signed off: SIGNOFF PASS, 30 checks passed.
 - The unit is **not signed off**: its whole run ends SIGNOFF FAIL on one item, `record`. Its setup slack of +27.4 ps lay 0.1 ps beyond the 20 ps band around a figure recorded on an older layout. A recorded partial run of the slack on the same layout (record-rel) renews it. Five checks are open on their 'tool:' rows (below). The other 25 checks passed, among them timing in every mode and corner, electrical, DRC, LVS, routing, power and levels.
-- The project's own checks, the IR maps and the hand-off views run at the end of the release run, after the top's MBIST power and IR. Until their results are in [runs/release.rst](runs/release.rst), the figures of those rows below name the earlier runs own-13, own-14 and views-13.
+- The project's own checks pass, and each fails on its spoiled case: floorplan and scan, four-state, MBIST on the routed netlists, flat timing, scan shift, the views check and the wait proofs.
 
 Open items, each with its figure in [signoff/pending](signoff/pending):
 
@@ -38,7 +38,7 @@ Open items, each with its figure in [signoff/pending](signoff/pending):
     function mode (audit-probe), about 20 hours in all
     ([runs/constraint_audit.rst](runs/constraint_audit.rst)). The shift audit finishes in 31.7
     minutes (release-1.0). The command's early run on route-9's routed top (early-top-route9), the flow's
-    `check_setup` in every mode (check-setup-9) and flat timing (own-14) stand in.
+    `check_setup` in every mode (check-setup-9) and flat timing (release-1.0) stand in.
 - A lone eligible parked list drains one quad every other cycle, because a list that has just been walked
   sits out the next choice. Two or more eligible lists drain one a cycle, and the workload moves 4.000 quads a
   cycle. The interface states both rates, but the specification asks for one quad a cycle per slice while
@@ -67,21 +67,21 @@ memories, so they are estimates too.
 | core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +27.4 ps (sign-off) | release-1.0 |
 | hold at FF | +17.1 ps (sign-off) | +11.5 ps (sign-off) | release-1.0 |
 | modes func, shift, mbist at SS and FF | all nine scenes with TT (sign-off) | all nine scenes with TT (sign-off) | release-1.0 |
-| flat timing of both levels | | setup +22.1 ps, hold +11.9 ps, strip 144.1 of 150 ps, skew 28.9 ps over 35,493 registers | own-14 (`make flat-timing`) on the same layout |
+| flat timing of both levels | | setup +22.1 ps, hold +11.9 ps, strip 144.1 of 150 ps, skew 28.9 ps over 35,493 registers | release-1.0 (`make flat-timing`) |
 | throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | release-1.0 |
 | head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles; bench 11 at most over all runs | release-1.0 (`make proof-skid-worst`, bench) |
-| SLVT at most 25% of cells | 8.4% | 3.3% | own-13 (`make check`) |
-| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 56.7% placed | | own-13 (`make check`), release-1.0 (sign-off placement) |
-| channels between slices at most 12 um | | 11.88 um | own-13 (`make check`) |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | own-13 (`make check`) |
-| scan chains within 10% | 837 to 838 | 837 to 867 over all 42 chains (3.6%), 42 of 42 shift | own-13 (`make check`, `make scan-shift`) |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.402% (export, release-1.0) and 1.101% (MBIST, ir-mbist-13), about 1.79% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.0 |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | own-13 (`make mbist-netlist`) |
+| SLVT at most 25% of cells | 8.4% | 3.2% | release-1.0 (`make check`) |
+| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed | | release-1.0 (`make check`) |
+| channels between slices at most 12 um | | 11.88 um | release-1.0 (`make check`) |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | release-1.0 (`make check`) |
+| scan chains within 10% | 837 to 838 | 837 to 867 over all 42 chains (3.6%), 42 of 42 shift | release-1.0 (`make check`, `make scan-shift`) |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.402% (export) and 1.135% (MBIST), about 1.79% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.0 |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | release-1.0 (`make mbist-netlist`) |
 | DRC and LVS | 0 markers beyond the stock rules (46 of 228 windows), LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.0 |
 | mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; the three survivors act only where no legal traffic reaches ([runs/top_signoff.rst](runs/top_signoff.rst)) | release-1.0 |
 | coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.1% | release-1.0 |
 | die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.0 |
-| power at peak (estimate) | 42.7 mW (export), 40.0 mW (MBIST) | 206.8 mW (export, release-1.0), 195.2 mW (MBIST, ir-mbist-13) | release-1.0 |
+| power at peak (estimate) | 42.7 mW (export), 40.0 mW (MBIST) | 206.8 mW (export), 195.0 mW (MBIST) | release-1.0 |
 
 The project's own checks stand beside the sign-off command. They are the floorplan and scan check
 (`make check`), the scan shift simulation (`make scan-shift`), the four-state run (`make four-state`), the
