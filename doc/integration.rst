@@ -507,7 +507,7 @@ The unit is not signed off. Each open item of the pending list stands with its f
 
 The unit's whole run in release-1.0 also failed its ``record`` check, because its setup slack of +27.4 ps
 lay 0.1 ps beyond the 20 ps band around the recorded +7.2 ps of an earlier layout. A recorded run of the
-slack on the same layout (record-rel) renews the figure. No other check failed.
+slack on the same layout (record-rel) renewed the figure afterwards. No other check failed.
 
 Hand-off views
 --------------

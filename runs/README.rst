@@ -780,3 +780,14 @@ column.
      - 0 beyond the stock rules at both levels
      - 8,046 (top's cells), 150,921 (die)
      - slice SIGNOFF PASS; top SIGNOFF FAIL on record, ir and audit open on tool rows; layouts bit for bit route-14's; release.rst
+   * - record-rel
+     - 2fbc747; build of route-14, whose databases equal release-1.0's
+     - top
+     - --only slack --record
+     - slack 72 of 72 in 2,859 s; setup +27.4 ps and hold +11.5 ps written to signoff.csv, the release run's figures
+     -
+     -
+     -
+     -
+     -
+     - renews the setup and hold slack in signoff.csv after release-1.0's record miss

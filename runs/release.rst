@@ -53,8 +53,10 @@ areas and the wire length of route-14 before the release, but not its slack, bec
 route-14 (+22.1 ps) lay within the 20 ps band of the recorded +7.2 ps. The command's own timing of the same
 layout reads +27.4 ps, 0.1 ps beyond the band. The slack moved in the good direction, and nothing else in
 the check failed. A recorded partial run of ``slack`` on the same layout (record-rel, on the build of route-14, whose
-databases equal the release's) renews the figure. The release run itself stays as it ended, SIGNOFF FAIL at
-the top.
+databases equal the release's) renewed the figure after the release run: 72 of 72 items passed, and it wrote
+setup +27.4 ps and hold +11.5 ps into runs/signoff.csv, the same figures as the release run's. The release
+run itself stays as it ended, SIGNOFF FAIL at the top. No whole run has been made since with the renewed
+record.
 
 The open rows
 -------------

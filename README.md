@@ -25,7 +25,7 @@ and then ran the project's own checks, the IR maps and the hand-off views. The r
 [runs/release.rst](runs/release.rst).
 
 - The slice is signed off: SIGNOFF PASS, 30 checks passed.
-- The unit is **not signed off**: its whole run ends SIGNOFF FAIL on one item, `record`. Its setup slack of +27.4 ps lay 0.1 ps beyond the 20 ps band around a figure recorded on an older layout. A recorded partial run of the slack on the same layout (record-rel) renews it. Five checks are open on their 'tool:' rows (below). The other 25 checks passed, among them timing in every mode and corner, electrical, DRC, LVS, routing, power and levels.
+- The unit is **not signed off**: its whole run ends SIGNOFF FAIL on one item, `record`. Its setup slack of +27.4 ps lay 0.1 ps beyond the 20 ps band around a figure recorded on an older layout. A recorded partial run of the slack on the same layout (record-rel) renewed it after the release run, and no whole run has been made since. Five checks are open on their 'tool:' rows (below). The other 25 checks passed, among them timing in every mode and corner, electrical, DRC, LVS, routing, power and levels.
 - The project's own checks pass, and each fails on its spoiled case: floorplan and scan, four-state, MBIST on the routed netlists, flat timing, scan shift, the views check and the wait proofs.
 
 Open items, each with its figure in [signoff/pending](signoff/pending):
