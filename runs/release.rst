@@ -37,7 +37,8 @@ Verdicts
      - power 195.0 mW; the command's IR 2.584% (VDD) and 2.617% (VSS) at the slices' load nodes; the top's
        own cells 0.928% and 1.135%
 
-The report lines are in ``release_slice.txt`` and ``release_unit.txt`` beside this record, and the own
+The report lines of the whole runs and of the MBIST power and IR runs are in ``release_slice.txt`` and
+``release_unit.txt`` beside this record, and the own
 checks' output in ``release_own_checks.txt``. ``make signoff`` ended with exit status 2, because the top's
 whole run ended SIGNOFF FAIL. Nothing else in it failed.
 
@@ -67,9 +68,10 @@ The open rows
   (runs/ir.rst).
 - ``clocks``, ``sdc``, ``constrained``, ``exceptions``: the shift audit finished in 31.7 minutes
   (07:14:18 to 07:45:59). The MBIST audit started at 07:46:03 and the function audit at 07:49:23, and each
-  was stopped 120 s later, before it had written a fact, because each takes about ten hours
-  (runs/constraint_audit.rst) and it holds every later heavy step of the command, the routing tiles and the
-  IR solves among them, until it ends. The four checks ended in error and stayed open on their 'tool:'
+  was stopped 120 s later by a shell loop run beside the release (not part of the project), before it had
+  written a fact. Each takes about 6.6 hours, two passes of about 3.3 hours (runs/constraint_audit.rst), and
+  it holds every later heavy step of the command, the routing tiles and the IR solves among them, until it
+  ends. The four checks ended in error and stayed open on their 'tool:'
   rows.
 
 Own checks
