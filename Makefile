@@ -357,3 +357,19 @@ signoff: gds $(BUILD)/export_unit/slice_sources.toml
 	  $(SIGNOFF_MAKE) -k check own-checks ir-maps views check-views check-views-cases \
 	    proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
 	  exit $$status
+
+# CONSTRAINT AUDIT PROBE
+# Times the sign-off command's constraint audit steps over a sign-off run's own database and parasitics: a
+# full timing update, the tag and path counts, the census between clocks and single-port traces, with clock
+# path pessimism removal on and then off. The timer's tag counters exist in OpenROAD only.
+PROBE_RUN ?= $(BUILD)/signoff/export_unit
+PROBE_INPUTS := exp0_color[3] exp0_valid rb0_ready launch_valid
+PROBE_OUTPUTS := rb0_color[3] exp0_ready
+.PHONY: audit-probe
+audit-probe:
+	@mkdir -p $(BUILD)/audit_probe
+	PROBE_RUN=$(PROBE_RUN) PROBE_LEVEL=export_unit PROBE_MODE=func \
+	  PROBE_SLICE_LIB=$(BUILD)/export_slice/export_slice_slow.lib \
+	  PROBE_INPUTS="$(PROBE_INPUTS)" PROBE_OUTPUTS="$(PROBE_OUTPUTS)" \
+	  openroad -no_splash -no_init -threads 1 -exit flow/audit_probe.tcl > $(BUILD)/audit_probe/probe.log 2>&1
+	@grep '^probe:' $(BUILD)/audit_probe/probe.log
