@@ -791,3 +791,14 @@ column.
      -
      -
      - renews the setup and hold slack in signoff.csv after release-1.0's record miss
+   * - slice-clock-14
+     - 376072a; build of route-14 in the release's build folder
+     - top
+     - the clock paths to the slice pins read from placed.odb to final.odb, timing of cts.odb and final.odb, a leaf-size what-if, flat timing
+     - +22.1 (flat timing)
+     - 0
+     - +11.9 (flat timing)
+     -
+     -
+     -
+     - every slice pin behind the tree builder's leaf buffer alone, no slice-clock chain; slices 3.7 to 9.7 ps ahead, skew 28.9 ps; slice_clock_buffer.rst

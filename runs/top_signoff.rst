@@ -355,7 +355,10 @@ Known weaknesses
 - With other quads in the slice's drain, which the head latency condition excludes, an eligible quad took up
   to 15 cycles in the hotspot run's walking-list variant.
 - Route-13 put a BUFx4 ahead of ``u_slice2``'s clock pin on the flow's estimate of +10.8 ps; flat timing
-  reads that slice 20.0 ps behind the top's registers and the skew at 47.9 ps (33.7 ps on route-12).
+  reads that slice 20.0 ps behind the top's registers and the skew at 47.9 ps (33.7 ps on route-12). The
+  flow's own slice-clock step chose it, because its finest move is a BUFx4 of about 30 ps and route-13's
+  tree had left the slice about 20 ps ahead by the placement estimate, which fell 9.2 ps short of flat
+  timing once the buffer stood (Slice clock buffer at the top).
 - Signoff-top-5 was not run with ``--record``, so runs/signoff.csv still holds the figures of signoff-top-4.
 
 Route-14
