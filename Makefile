@@ -22,7 +22,7 @@ export_unit_RTL := $(RTL)
 # Tool commands and the recipes that name them.
 include tools/tools.mk
 
-# Protocol models, run outside CI.
+# Protocol models and their wrong variants.
 include model/model.mk
 
 # The project's own sign-off scripts.

@@ -46,7 +46,6 @@ type
 var
   launched: array [tag_t] of record
     busy: boolean;        -- launched and no done seen yet
-    tile: tile_t;
     quads: quads_t;
     port: port_t;
     sent: count_t;
@@ -172,7 +171,6 @@ startstate
 begin
   for t: tag_t do
     launched[t].busy := false;
-    undefine launched[t].tile;
     undefine launched[t].quads;
     undefine launched[t].port;
     undefine launched[t].sent;
@@ -228,7 +226,6 @@ ruleset tag: tag_t; tile: tile_t; quads: quads_t do
   begin
     port := tag % PORTS;
     launched[tag].busy := true;
-    launched[tag].tile := tile;
     launched[tag].quads := quads;
     launched[tag].port := port;
     launched[tag].sent := 0;
@@ -452,7 +449,6 @@ begin
 
   assert launched[tag].busy "done for a tag that is not outstanding";
   launched[tag].busy := false;
-  undefine launched[tag].tile;
   undefine launched[tag].quads;
   undefine launched[tag].port;
   undefine launched[tag].sent;

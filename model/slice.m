@@ -133,9 +133,14 @@ begin
   buffer.count := buffer.count + 1;
 end;
 
+-- A link whose slot has drained while the link waited is never read, so it is dropped.
 procedure pop_buffer();
 begin
-  descriptor[buffer.address[0]] := buffer.next[0];
+  if store[buffer.address[0]].valid then
+    descriptor[buffer.address[0]] := buffer.next[0];
+  else
+    undefine descriptor[buffer.address[0]];
+  end;
   for i: 0..BUFFER_DEPTH-1 do
     if i + 1 < buffer.count then
       buffer.address[i] := buffer.address[i+1];
@@ -261,6 +266,8 @@ ruleset notice: boolean; note_tile: tile_t;
         end;
       end;
       output.valid := false;
+      undefine output.quad;
+      undefine output.tile;
     end;
 
     -- DRAIN CHOICE
