@@ -591,7 +591,7 @@ Protocol models
 ---------------
 
 The ordering rules are checked on two Murphi models, written apart from the RTL. ``make model`` runs them
-outside CI with the Rumur model checker:
+with the Rumur model checker, and CI runs it on every landing:
 
 - ``messages``, the launch, notice, export, drain, retire, done and slot credit messages, in which a
   message that a state does not expect is an error,
@@ -600,8 +600,12 @@ outside CI with the Rumur model checker:
 
 Both check ownership of wave slots and quad slots (one owner at a time, nothing freed twice, no tag reused
 before its done), data (the quad that leaves is the quad that came in, with its mask), order within a wave
-and per tile, and deadlock. Each was cut down until it finished within five minutes. Both report no error,
-and each was seen to fail on a deliberately wrong variant.
+and per tile, and deadlock. A field that no later step reads is undefined, and the checker stops on any read
+of an undefined value, so a field undefined too early is an error too. A model is kept small enough to end
+within five minutes, and a run that takes longer fails.
+
+The figures below are from run model-1, Rumur 2025.02.02 (the Debian package rumur) on 4 threads, while the
+machine also carried other runs. Both models report no error.
 
 .. list-table::
    :header-rows: 1
@@ -609,16 +613,44 @@ and each was seen to fail on a deliberately wrong variant.
    * - model
      - size
      - states
+     - rules fired
      - time
    * - ``messages``
      - 3 tags, 2 tiles, 2 ports on one wave table copy, 4 quad slots, 2 wave slots, 1 or 2 quads a wave
-     - 10,951,236
-     - 265 s
+     - 10,702,116
+     - 30,176,712
+     - 148 s
    * - ``slice``
      - 3 wave slots, 2 tiles, 4 quad slots in 2 banks, 2 quads a wave, streaming queue and descriptor
        write buffer 2 deep
-     - 2,248,067
-     - 233 s
+     - 66,748
+     - 944,080
+     - 2 s
+
+The message model's search took 48 s. The remaining 100 s are the proof of its liveness property, which
+runs on one thread. The whole of ``make model`` took 177 s and at most 0.7 GB.
+
+Each model also has a wrong variant, one rule taken out by an edit in the make include, and ``make model``
+fails unless the variant stops on the error named for it. In model-1 both did so, on one thread, with the
+shortest counterexample:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - rule taken out
+     - error
+     - counterexample
+   * - ``messages_kept``
+     - kept records are cleared at admission and at done
+     - quad steered to another wave's slot
+     - 11 steps. Tag 0 is kept on port 0 with wave slot 0 and retires, tag 1 takes slot 0, and tag 0,
+       launched again into slot 1, exports through the kept record to slot 0.
+   * - ``slice_walk``
+     - a parked list competes only while the streaming queue holds none of its wave's quads
+     - quad left out of its wave's order
+     - 8 cycles. The first quad of a wave streams and fills the queue, the second parks, and the walk
+       sends the second quad ahead of the first.
 
 What each model leaves out:
 
@@ -627,7 +659,9 @@ What each model leaves out:
   step as the retire. Each tag has a fixed port, there is one slice and no launcher error, and seq wraps
   at 3.
 - ``slice`` has 2-quad waves and takes the lowest free wave slot. Its drain chooses between the queue and
-  the lowest eligible parked list (no round robin, age order or skid). The queues are 2 deep, not 8, and a
+  the lowest eligible parked list (no round robin, age order or skid). The choice is made and walked in one
+  cycle, so the registered choice of the park pick, and its rule that a walked list sits out one round, are
+  not in the model, which can walk one list in consecutive cycles. The queues are 2 deep, not 8, and a
   descriptor read is used in the next cycle. It has no MBIST, reset, surplus quad or drop, and no liveness
   property, so a deadlock is found only as stuttering.
 

@@ -802,3 +802,14 @@ column.
      -
      -
      - every slice pin behind the tree builder's leaf buffer alone, no slice-clock chain; slices 3.7 to 9.7 ps ahead, skew 28.9 ps; slice_clock_buffer.rst
+   * - model-1
+     - e1200fe (clean clone)
+     - both
+     - make model, Rumur 2025.02.02 on 4 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - messages 10,702,116 states in 148 s, slice 66,748 in 2 s, no error; messages_kept and slice_walk stop on their named errors; 177 s in all

@@ -108,5 +108,6 @@ Every own check passed, and each one's spoiled case failed as it must:
 Not run in the release
 ----------------------
 
-- The protocol models (``make model``): the simulator's package rumur is not installed on this machine.
+- The protocol models (``make model``): the simulator's package rumur is not installed on this machine. They
+  first ran in model-1, after the release (runs table).
 - CI ran on the release commit beforehand (ci-release: 8 of 8 in 17.1 minutes).
