@@ -803,7 +803,7 @@ column.
      -
      - every slice pin behind the tree builder's leaf buffer alone, no slice-clock chain; slices 3.7 to 9.7 ps ahead, skew 28.9 ps; slice_clock_buffer.rst
    * - model-1
-     - e1200fe (clean clone)
+     - d608dd7 (clean clone)
      - both
      - make model, Rumur 2025.02.02 on 4 threads
      -

@@ -108,6 +108,6 @@ Every own check passed, and each one's spoiled case failed as it must:
 Not run in the release
 ----------------------
 
-- The protocol models (``make model``): the simulator's package rumur is not installed on this machine. They
+- The protocol models (``make model``): the model checker's package rumur was not installed on the machine then. They
   first ran in model-1, after the release (runs table).
 - CI ran on the release commit beforehand (ci-release: 8 of 8 in 17.1 minutes).
