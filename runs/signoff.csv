@@ -24,9 +24,13 @@ export_unit,bench_quads_per_cycle,4
 export_unit,cell_area_um2,8045.96
 export_unit,core_area_um2,58516.6
 export_unit,die_area_um2,150921
+export_unit,excepted_endpoints,9235
+export_unit,exceptions,49
 export_unit,hold_slack_ns,0.0115
+export_unit,max_delays_ns,8
 export_unit,period_ns,1
 export_unit,power_mw,206.748
 export_unit,setup_slack_ns,0.027352
 export_unit,synth_cells,39224
+export_unit,timed_endpoints,61079
 export_unit,wire_length_um,793190
