@@ -813,3 +813,58 @@ column.
      -
      -
      - messages 10,702,116 states in 148 s, slice 66,748 in 2 s, no error; messages_kept and slice_walk stop on their named errors; 177 s in all
+   * - signoff-376072a
+     - 376072a (clean clone)
+     - both
+     - make signoff with an empty build folder, nothing stopped from outside, 283.7 minutes
+     - +27.4 (top, sign-off)
+     - 0
+     - +11.5 (top, sign-off)
+     -
+     - 0 beyond the stock rules
+     -
+     - slice SIGNOFF PASS; top SIGNOFF FAIL on record alone (the audit's four figures not in signoff.csv), ir open, 29 passed; audits 28, 30 and 32 minutes; release.rst
+   * - rebuild-rel
+     - 376072a (clean clone)
+     - both
+     - make gds with an empty build folder, 27 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - final DEF and netlist of both levels equal release 1.0's; their SHA-256 in release.rst
+   * - slice-rel
+     - 80a68c4 (clean clone)
+     - slice
+     - whole sign-off run on rebuild-rel
+     - +45.7 (sign-off)
+     - 0
+     - +17.1 (sign-off)
+     -
+     - 0 beyond the stock rules
+     - 21,692
+     - SIGNOFF PASS, 30 passed; the levels check of the top reads it
+   * - record-audit
+     - 80a68c4 (clean clone)
+     - top
+     - --only clocks,sdc,constrained,exceptions --record on rebuild-rel, nothing stopped, 174 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - clocks 33 of 33, sdc 31 of 31, constrained 26 of 26, exceptions 3 of 3; audits 37.3, 43.9 and 38.9 minutes; figures in signoff.csv (1ad1977); constraint_audit.rst
+   * - audit-probe-14
+     - e7c8ac2
+     - top
+     - make audit-probe over record-audit's database and SS parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+     - 0.61 to 0.80 s an input port, 0.15 to 0.18 s without path pessimism removal; 2,646,058 paths held against route-9's 37,658,055; constraint_audit.rst

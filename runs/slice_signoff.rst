@@ -124,5 +124,6 @@ The top's ``levels`` check failed in signoff-top-4 because signoff-5 predates th
 of 7d4e9d6 (``-j 8 --record``) over the same layout: the flow rebuilds route-3 bit for bit (its GDS, DEF,
 netlist, SPEF, LEF and three timing views compared equal by checksum). It gives SIGNOFF PASS, 28 checks,
 with the figures of signoff-5: setup +45.7 ps, hold +17.1 ps, IR 0.392%, 42.7 mW, lines and branches 100%,
-mutants 29 of 30 and 18 of 20 in control. The constraint audit that the top could not finish took 11
-minutes here.
+mutants 29 of 30 and 18 of 20 in control. The constraint audit, which the top's runs of that time
+did not finish, took 11 minutes here. On the release layout the top's audit finishes too
+(runs/constraint_audit.rst).

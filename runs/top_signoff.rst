@@ -214,6 +214,9 @@ both levels count from the registers' mean clock arrival in the same way. These 
 signoff/pending. Flat timing (runs/flat_timing.rst) stands in for the clock arrival part of ``clocks``:
 the top's port registers lie within 6.7 ps of their mean arrival in the flow's final timing, and the registers of both
 levels within 24.9 ps.
+Correction: the cause was found later on route-9 (the timer held 37.7 million paths with clock path
+pessimism removal), and on the release layout the audit finishes in every mode and the four checks pass
+(runs/constraint_audit.rst).
 
 The timer itself answers each port's paths in milliseconds: on route-9, ``find_timing_paths`` from
 ``exp0_color[3]``, ``rb0_ready``, ``launch_valid`` and ``psel`` took 0 to 3 ms each in the place-and-route
