@@ -6,7 +6,8 @@ through it: area and pins against the floorplan, timing budgets across the slice
 power, and the design's own hazards. Each finding below has its failing case, and the specification
 carries the fix. After those fixes a second review of the specification worked six more cases (S1 to S6).
 All six are taken into the design. When the ingress and crossbar were restructured to meet the head latency
-limit, a third review worked cases through the changed part of the specification (T1 to T5).
+limit, a third review worked cases through the changed part of the specification (T1 to T5). A fourth
+review worked cases through the list walk of release 1.1 (L1 to L13).
 
 The column "covered by" names the testbench run (``+test=NAME``) or the check that covers each row. The
 testbench has twelve runs: ``workload``, ``mbist``, ``mbist_fault``, ``order``, ``backpressure``,
@@ -305,3 +306,133 @@ queue counted without its pop, an export in the cycle after its launch, a tag ad
 record is written, a late lookup returning at a retirement or admission, tag reuse while the last quad waits
 on ``rb_*``, a notice in its predecessor's retire cycle, one idle port of a pair, and reset release.
 
+
+Review of the list walk (release 1.1)
+-------------------------------------
+
+The review of the list walk had the requirements and the changed sections of the specification only
+(Slice: Descriptor port, Drain, List walk, Descriptor turns of a walk, and Rates and latency). It worked
+thirteen cases cycle by cycle and reported two faults of the text and several points that a natural
+reading turns into a lost or duplicated quad. Each case was then run on the RTL at the slice's ports,
+with the case's slot numbers where the slot allocator gives them, and with a ledger that checks every
+choice, link read and new head against the parked quads in every cycle. The RTL was correct in every
+case, so the fixes are to the text, with assertions for the invariants that the cases show. Each new
+assertion fails on a copy of the RTL that takes the failing reading of its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 37 20
+
+   * - id
+     - severity
+     - failing case
+     - outcome
+     - covered by
+   * - L1
+     - not a fault
+     - A lone two-quad list in slots 16 and 17.
+     - The list holds in e + 1 with the read of 16, walks 16 and 17 in e + 2 and e + 3, and shows them in
+       e + 4 and e + 5. The link of 17 is never read.
+     - scratch ``review_walk`` case 1
+   * - L2
+     - serious as written
+     - List 8, 9 whose wave parks a quad every other cycle from e, with its next link still in the write
+       buffer at the walk. A registered only flag would strand a quad that parks in the cycle of the
+       choice, and a link matched by wave would walk a quad twice.
+     - The RTL takes only and last from the wave's counts, clears only for a quad that parked in the
+       cycle of the choice, and marks a choice known only through a read of its head's own slot. The
+       quads leave in order at half a quad a cycle while the wave parks half a quad a cycle, and a
+       16-quad list fed every 2 to 6 cycles keeps each quad within 9 cycles of its entry. The
+       specification now says where the flags come from and that the port turn follows the previous
+       cycle, and an assertion holds the flags to the counts.
+     - scratch ``review_walk`` cases 2a to 2d
+   * - L3
+     - not a fault
+     - A lone list 30 to 33 chosen again after the age bound against a stream in every cycle.
+     - The waiting choice reads 30's link in e + 1, and the list walks in e + 3, e + 6, e + 9 and
+       e + 12, one drain slot in three.
+     - scratch ``review_walk`` case 3
+   * - L4
+     - serious as written
+     - Wave slot 3 retires with list 10, 11, and a new wave in wave slot 3 parks in 10 and 12 while the
+       link from 10 to 11 is still on the port. A choice matched by slot or by wave would walk the free
+       slot 11 and leave 12 behind.
+     - A link left on the port marks no choice known. The new list holds and reads 10's link, then walks
+       10 and 12. The specification states which read makes a choice known and how long the kept link
+       lives, and two assertions check it.
+     - scratch ``review_walk`` case 4
+   * - L5
+     - serious as written
+     - Core reset right after the read ahead of 22 in a lone walk of 20 to 24, then a first list in slots
+       0 and 1. No walk register had a stated reset value, and the link of 22 could mark the new list
+       known.
+     - Every walk register is reset, and after the reset the link comes from its cleared register. The
+       first list holds and reads 0's link. The specification has a table of the walk registers with
+       their reset values, and assertions check the choice and the link after a reset.
+     - scratch ``review_walk`` case 5
+   * - L6
+     - minor
+     - A lone one-quad list in slot 100. The text held it, which gives e + 4, and also promised
+       release 1.0's e + 3.
+     - The RTL never holds a list of one quad. It is walked in e + 1 and shown in e + 3, and four
+       one-quad waves of a tile leave in e + 3, e + 5, e + 7 and e + 9. The specification and the
+       interface now give e + 3 for one quad.
+     - scratch ``review_walk`` cases 6 and 6b
+   * - L7
+     - not a fault
+     - Lists 70 to 74 and 80, 81, one becoming lone in the middle of the walk. The two become eligible
+       one cycle apart, the closest that tile order allows.
+     - Seven walks in seven consecutive cycles. The definition of a list chosen alone now covers a list
+       chosen again after its own walk.
+     - scratch ``review_walk`` case 7
+   * - L8
+     - serious as written
+     - List 50 to 54 walks with its next slot known, and list 60 to 62 is first seen by the pick in the
+       cycle of the read ahead of 52. A choice marked known from the link shown in the walk's cycle would
+       take 61 as the next slot of 52.
+     - The second list is chosen with its next slot not known, and 52's link is read again. The quads 51,
+       60, 52, 61, 53, 62 and 54 are walked in consecutive cycles. A stream quad takes the cycle of the
+       walk of 50, because the second list's wave ahead drains in it. Fixed with L4.
+     - scratch ``review_walk`` case 8
+   * - L9
+     - not a fault
+     - A quad of a held wave parks in e beside a lone list 90 to 92, and its write meets the hold.
+     - The write takes e + 1, the hold e + 2, and the list walks in e + 3 to e + 5, one cycle for one
+       write. With parks in e - 1 and e the list walks 90 at once and holds after the second write, two
+       cycles for two writes. An assertion checks that no write turn follows a hold.
+     - scratch ``review_walk`` cases 9a and 9b
+   * - L10
+     - serious as written
+     - A lone list 40 to 42 with a fourth quad of its wave parking in e + 2 or e + 3. The same registered
+       only flag as in L2 would strand the fourth quad.
+     - Parking in e + 2 costs the write turn in e + 3. Parking in e + 3, in the cycle of the choice of 42
+       as the only quad, clears only at the walk, and the list waits out the write and holds to read 42's
+       link, so the quads leave in e + 4, e + 5, e + 8 and e + 9. The specification now states this
+       second cycle. Fixed with L2.
+     - scratch ``review_walk`` cases 10a and 10b
+   * - L11
+     - not a fault
+     - ``rb_ready`` low in e + 4 and e + 5 in a lone walk of 20 to 24.
+     - The walk stops with the skid full and resumes with its next slot kept. ``rb_*`` carries the five
+       quads in e + 6 to e + 10 with no gap.
+     - scratch ``review_walk`` case 11
+   * - L12
+     - minor as written
+     - The drain gives way to the slot allocator in a known walk of 110 to 115 while every free slot is in
+       their bank. The text did not list the give-way among the hold-backs.
+     - No read goes out in the give-way cycle, and 111 is walked in the next cycle with 112 known. The
+       specification adds the give-way and says that a read ahead goes only with a walk.
+     - scratch ``review_walk`` case 12
+   * - L13
+     - minor
+     - The lone-list table, headed three quads or more, showed a read of h2's unwritten link and a walk
+       of h3 for three quads, and the text asked for a read in every cycle but the last quad's.
+     - Three quads are read in e + 1 and e + 2 only, four in e + 1 to e + 3, so n quads need n - 1 reads.
+       The table is now for four quads or more, with three and two quads given apart.
+     - scratch ``review_walk`` case 13, three and four quads
+
+The review also raised two points without a failing case, and both are now in the specification. A known
+walk adds a path within one cycle from the descriptor memory's read data back to its own address, through
+the write buffer compare to its enable, and into the heads. The placement of 998b365 estimates +184.9 ps
+at the heads and +200.2 ps at the enable. The kept link is held in a slice register from the second cycle
+after its read, so it does not rely on the memory keeping its output through a write or an idle cycle.

@@ -211,11 +211,25 @@ quad count). A slice whose quads park and unpark at once moves half a quad a cyc
 are reserved at launch, so each slice moves at most 256 quads per mean wave lifetime (launch to last
 drain).
 
-Several parked lists drain at the full rate of the slice. While two or more waves of a slice have parked
-quads and are eligible (every earlier wave of their tiles has drained), nothing streams on the slice and
-``rbN_ready`` is high, ``rbN`` transfers one quad in every cycle, with no idle cycle when the drain turns
-from one list to the next. A lone eligible list drains one quad every other cycle, because a list that has
-just been walked sits out the next choice.
+Parked lists drain at the full rate of the slice. While one or more waves of a slice have parked quads
+and are eligible (every earlier wave of their tiles has drained), nothing streams or parks on the slice
+and ``rbN_ready`` is high, ``rbN`` transfers one quad in every cycle from the first quad of those lists
+to the last, with no idle cycle when the drain turns from one list to the next. A lone list of n quads
+therefore takes n consecutive cycles. Its first quad transfers in the third cycle after the last quad of
+the wave ahead of it in its tile, so two cycles stay idle between the two waves. A list of one quad
+transfers in the second cycle after it, with one idle cycle.
+
+While the same slice also parks quads, the lone list shares the descriptor memory's single port with the
+links of the parked quads. Every quad that parks behind another quad of its wave costs one write. While w
+such writes a cycle arrive, the lone list drains 1 - w quads a cycle, and one more cycle can be lost at
+its start and for each quad that its own wave parks behind its only parked quad. When the slice's input
+parks at its full rate, reads and writes take the port in turn, and the list drains 0.5 quads a cycle
+while the input parks 0.5 quads a cycle.
+
+Against a busy streaming queue, the queue goes first and a parked list waits at most 2 cycles once the
+drain has chosen it. A lone eligible list therefore gets one drain slot in three while its next slot is
+known at each walk, which is the case while nothing parks, and at least one in four otherwise. While the
+slice also parks, a descriptor write can take the last cycle of that wait and adds one cycle to it.
 
 Head latency is counted for an export whose wave is eligible when it is accepted: every earlier wave of
 its tile has drained, every earlier quad of its wave has left, and the slice's drain holds no other quad.
@@ -406,8 +420,8 @@ Shared resources
      - cannot happen: the slot allocator avoids the drain's bank, and when every free slot is in that bank
        the drain waits a cycle
    * - a parked list and the streaming queue at the drain
-     - the streaming queue goes first, but a chosen parked list waits at most 2 cycles, so a lone eligible
-       list gets at least one drain slot in four
+     - the streaming queue goes first, and a parked list's wait is bounded, so every eligible list drains
+       (the bound and the list's share are given in Rates and latency)
    * - a descriptor write (park) and a descriptor read (unpark) in one cycle
      - a two-entry write buffer takes the write; when both wait, they alternate
    * - a tag launched again in the cycle after its ``launch_done``

@@ -231,19 +231,202 @@ free slot is in the bank that the drain would read, the drain gives way for that
 entering would reach two entries (model decision S2), so that a quad that parks always finds room for its
 link.
 
-**Descriptor port.** The list walk takes the next slot from the write buffer while the link is still
-buffered, and the last parked quad of a wave needs no descriptor read. Otherwise a read goes ahead when the
-write buffer is empty or the previous access was a write (model decision S4), so that waiting reads and
-writes alternate.
+**Descriptor port.** The list walk takes a link from the write buffer while it is still buffered, and
+the last parked quad of a list needs no descriptor read. Otherwise a read goes ahead when the write buffer
+is empty or the port wrote in the previous cycle (model decision S4), so that waiting reads and writes
+alternate. A buffered link is written in the next cycle unless the port writes in this cycle and a list
+waits. Only the walk of a list's only parked quad goes in a write turn. Every other walk waits it out,
+also when it needs no read or its read would find the link in the write buffer.
 
 **Drain.** The drain sends one quad a cycle on ``rb_*`` from its output register, with a two-entry skid
 behind it for ``rb_ready``. It takes the streaming queue first. Parked lists of eligible waves follow in
 round robin. A wave's parked list competes for the drain only when the streaming queue holds none of that
 wave's quads, because its parked quads are younger than the ones in the queue. The chosen list stays
-chosen until it drains, and its own wait against the streaming queue is bounded at 2 cycles. A lone
-eligible list therefore gets at least one drain slot in four against a busy stream. In the bench's order
-run an eligible 8-quad wave parked behind another tile's stream drained 30 cycles after it became
-eligible.
+chosen until it is walked, and its own wait against the streaming queue is bounded at 2 cycles. A walk
+that needs a descriptor read still waits out a write turn, so while the slice parks the bound can fall
+on a write turn and the wait becomes 3 cycles. A lone eligible list therefore gets one drain slot in
+three against a busy stream once it is chosen again at its walks (below), and at least one in four
+before that. In the bench's order run an eligible 8-quad wave parked behind another tile's stream drained
+30 cycles after it became eligible.
+
+**List walk.** The pick chooses a list one cycle ahead of its walk and registers the choice: wave slot,
+head slot and mask, whether the head is the list's only parked quad (``choice_one``) or the wave's last
+quad (``choice_last``), whether the descriptor link holds the head's next slot (``choice_known``), and
+whether the list was chosen alone (``choice_alone``). A list is chosen alone when no other list is open
+and no other list walked in that cycle keeps parked quads. A list chosen again after its own walk is alone
+when no other list waits. A choice that stays unwalked takes ``choice_alone``, ``choice_one`` and
+``choice_last`` afresh in every cycle. A walk reads the head from its bank.
+
+- When the next slot is known, the walk makes it the wave's head and reads that slot's own link in the
+  same cycle, which gives the slot after next one cycle later. The pick chooses the list again when no
+  other list waits, with the next slot as its head and the arriving link as its next slot. A lone list
+  therefore walks in consecutive cycles.
+- A list chosen alone whose next slot is not known and whose head is not its only parked quad is held for
+  one cycle, in which the port reads its head's link. It then walks with its next slot known, so a lone
+  list walks in consecutive cycles from its first quad to its last. A list of one parked quad needs no
+  link and is never held.
+- Otherwise the walk reads its head's link, which the descriptor memory returns in the next cycle as the
+  list's new head. The walked list sits out the choice made in the walk's cycle, because the head that
+  the pick sees then is still the one just walked. Several lists take turns this way, and the round robin
+  loses no cycle at a turn.
+
+The hold is left out while a link waits in the write buffer or a quad enters the slice, and the list
+walks at once as in the last case. A quad that enters may park, and the write turn that follows would
+take the cycle after the hold. Near the tail of a list that its own quads keep extending, hold and write
+turns would then leave one walk in four cycles. A quad that streams instead fills the cycle in which the
+walked list sits out. Both conditions come from registers, so the hold adds no path from the pick's
+inputs to the walk. For the same reason no write turn ever follows a hold.
+
+``choice_one`` and ``choice_last`` come from the wave's parked and drained counts in the cycle of the
+choice, and a choice that waits takes them again in every cycle. A quad of the same wave that parks in the
+cycle of the choice is not in those counts, so ``park_previous`` clears the walk's only flag. At every
+walk the two flags that it uses therefore agree with the wave's counts in the walk's own cycle, and no
+quad is left behind a list taken as empty. A quad that parks in the walk's own cycle behind a list of one
+becomes the head without a descriptor write (model decision S3).
+
+**Kept link.** The descriptor link stays on the port until the next read. In the cycle after a read of
+the memory it is the memory's read data, which is valid only in that cycle. From then on, and for a link
+taken from the write buffer at once, a slice register holds it. A choice is marked known only by a read of
+its own head's link in the cycle before, which is one of these:
+
+- the read ahead of a known walk whose list is chosen again,
+- the read of a new head's link in the cycle in which that head arrives on the link and the pick takes
+  its list, which happens when no choice waits or the walk in that cycle needs no read,
+- the read of a waiting choice's head, in a port cycle that no walk needs.
+
+While a known choice waits, no other read goes out, so a choice that the streaming queue, a write turn,
+the skid or the slot allocator (model decision S1) holds back keeps its next slot until its walk. A read
+ahead goes out only with a walk that reads its bank in that cycle, never in a cycle in which the drain
+gives way. Any other link on the port marks nothing and is replaced by the next read: the link of a list
+that sits out after its walk, a read ahead whose list the pick does not take, a link left by a wave that
+has retired and one read before a reset.
+
+A link is pushed into the write buffer in the cycle in which its slot's successor parks, so a slot's link
+is read only when the successor parked in an earlier cycle. Counted in the wave's parked quads at the
+read, a walk reads ahead only in a list of three quads or more, and the other reads need two. Every read
+checks the write buffer first.
+
+**Walk registers.** A core reset clears all of them, and reset takes priority over a link that returns
+from a read of the last cycle before it. After the reset no choice is known and the kept link comes from
+its cleared register and marks nothing, so the first list walks with a hold like any other. The
+descriptor memory keeps its contents, which no walk reads before the slot's successor has parked and its
+link has been pushed after the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+     - after reset
+   * - ``choice_valid``
+     - a list is chosen for the next walk
+     - 0
+   * - ``choice_slot``, ``choice_grant``, ``choice_head``, ``choice_mask``
+     - its wave slot (also one-hot), head slot and mask
+     - 0
+   * - ``choice_one``, ``choice_last``
+     - only and last, as counted at the choice
+     - 0
+   * - ``choice_known``
+     - the kept link holds the next slot of ``choice_head``
+     - 0
+   * - ``choice_alone``
+     - the list was chosen alone
+     - 0
+   * - ``pointer``
+     - round robin, the wave slot after the last walked list
+     - 0
+   * - ``age``
+     - the chosen list's wait against the streaming queue
+     - 0
+   * - ``park_previous``, ``park_previous_slot``
+     - a quad parked in the last cycle, and its wave slot
+     - 0
+   * - ``write_turn``
+     - the port writes the oldest buffered link in this cycle
+     - 0
+   * - ``entry_valid``, ``entry_address``, ``entry_link``
+     - the descriptor write buffer, two links
+     - empty
+   * - ``link_valid``, ``link_slot``
+     - the link is the new head of that wave slot's list, in the cycle after its read
+     - 0
+   * - ``link_from_buffer``, ``link_held``
+     - the kept link comes from its register, and its copy
+     - 1, 0
+
+A lone list of n quads leaves on ``rb_*`` in n consecutive cycles. Its wave becomes eligible in cycle e,
+the cycle after the bank read of the last quad of the wave ahead of it in its tile, whose quad is then on
+``rb_*`` in e + 1. For n of 2 or more, the list's first quad follows in e + 4 and its last in e + n + 3.
+A list of one quad is walked in e + 1 and leaves in e + 3, as in release 1.0, so a tile whose waves each
+park one quad drains one wave every 2 cycles. Release 1.0 had only the last kind of walk, so a lone list
+sat out every other choice and its last quad left in e + 2n + 1. Without the hold, the first walk would
+read the head's link and the list would sit out once, which leaves the last quad in the same cycle but an
+idle cycle after the first. The cycles of a lone list of four quads or more, h0 being its head:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - release 1.0
+     - present walk
+   * - e
+     - the list is open and chosen with h0
+     - the list is open and chosen alone with h0, next slot not known
+   * - e + 1
+     - walk of h0, read of h0's link, the list sits out the next choice
+     - hold, read of h0's link
+   * - e + 2
+     - h1 arrives as the new head, no walk, the list is chosen with h1
+     - walk of h0, h1 on the link becomes the head, read of h1's link, the list is chosen again with h1
+   * - e + 3
+     - walk of h1, read of h1's link, the list sits out; h0 on ``rb_*``
+     - walk of h1, read of h2's link, chosen again with h2
+   * - e + 4
+     - no walk, the list is chosen with h2
+     - walk of h2; h0 on ``rb_*``
+   * - e + 5
+     - walk of h2; h1 on ``rb_*``
+     - walk of h3; h1 on ``rb_*``
+
+A list of three reads ahead once, at the walk of h0 in e + 2, and walks h1 and h2 in e + 3 and e + 4
+with no read. A list of two holds in e + 1, walks h0 with its next slot known in e + 2 and h1 as its only
+quad in e + 3, and reads nothing at either walk. A lone list of n quads therefore reads n - 1 links, one
+in each cycle from e + 1 to e + n - 1, and the walks of its last two quads read none.
+
+**Descriptor turns of a walk.** Every quad that parks behind another quad of its wave costs a write in a
+later cycle. A write pushed in a read turn takes the port in the next cycle, and the walk waits in that
+cycle with its next slot kept on the link. While w such writes a cycle arrive, a lone list therefore
+drains 1 - w quads a cycle. When the input parks at its full rate, read and write both wait in every
+cycle and the turns alternate:
+
+- read turn: the list is walked and its link read, and a quad parks and pushes its link,
+- write turn: the buffer writes that link, and the list waits, or sits out with the new head's read
+  ahead barred by the turn.
+
+The list then drains half a quad a cycle and the input parks half a quad a cycle, held there by
+``in_ready`` (model decision S2). That is the single port's limit, one access a cycle for two accesses a
+quad. A list whose first walk meets parking quads starts without the hold and may lose one more cycle
+at its start.
+
+A quad that parks behind the chosen list's only parked quad, in the cycle of the choice or while the
+choice waits, also costs one more cycle. The walk then needs the link of the old tail, which enters the
+write buffer in that cycle and is written in the next, and the list reads it after the write, in a hold or
+in a walk of the last kind.
+For a lone list of three quads with a fourth quad of its wave parking in e + 3, the quads leave in e + 4,
+e + 5, e + 8 and e + 9. A list that its own wave extends by up to half a quad a cycle still keeps pace
+with it, each quad leaving a bounded number of cycles after it parks.
+
+**Timing of a known walk.** A known walk adds a path within one cycle from the descriptor memory's read
+data back to its own inputs. The link becomes the address of the read ahead, is compared with the write
+buffer's addresses for the memory's enable, and becomes the wave's head and the pick's head. In a
+placement of the slice at 998b365 (the present walk, placement parasitics) this path has +245.6 ps of
+slack to the memory's address, +200.2 ps through the buffer compare to its enable, +184.9 ps to the wave
+state's heads and +246.0 ps to the pick's head. Release 1.0's walk had no such loop, and its read data
+reached the heads with +244.2 ps in a placement at 376072a. The compare, pick and advance loop keeps its
+margin, +46.7 ps into the pick's registers against +47.3 ps at 376072a, and the slice's worst path in the
+placement at 998b365 is ``rb_ready`` to the drain output register at +44.5 ps. These figures are
+estimates, because the memory has only its abstract timing view.
 
 **Retire.** A wave retires at the bank read of its last quad (model decision S7). In that cycle the slice
 advances the tile and frees the wave slot internally. ``retire_valid`` to the top is raised later, when that
@@ -392,7 +575,9 @@ a cycle) hold the unit to about Q quads a cycle.
 
 **Park and unpark.** The descriptor SRAM takes one access a cycle, and every parked quad costs one write and
 one read. A slice whose quads park and unpark at once therefore moves half a quad a cycle each way.
-Streaming quads do not touch it, which is why in-order traffic runs at one quad a cycle per slice.
+Streaming quads do not touch it, which is why in-order traffic runs at one quad a cycle per slice. A lone
+eligible list drains one quad a cycle while nothing parks, n quads in n consecutive cycles, and 1 - w
+quads a cycle while w descriptor writes a cycle share the port (see List walk).
 
 .. list-table::
    :header-rows: 1
@@ -406,6 +591,12 @@ Streaming quads do not touch it, which is why in-order traffic runs at one quad 
    * - mean quad count Q under 5
      - about Q quads a cycle for the unit
      - wave table copies, launch port
+   * - a lone eligible parked list, nothing streaming or parking
+     - 1 quad a cycle per slice, n quads in n consecutive cycles
+     - list walk
+   * - a lone eligible list while w descriptor writes a cycle arrive
+     - 1 - w quads a cycle per slice
+     - descriptor SRAM turns
    * - parking and unparking at once
      - 0.5 quads a cycle each way per slice
      - descriptor SRAM
@@ -442,7 +633,7 @@ parked in-order traffic would fall to half a quad a cycle, so the rate also show
      - at least 3.9, and 7
    * - one slice parking and unparking at once
      - ``+test=order``
-     - 0.516 in and 0.500 out per cycle
+     - 0.524 in and 0.500 out per cycle
      - 0.5 each way
    * - 16-quad waves, 400-cycle shader latency
      - ``+test=lifetime``
@@ -659,11 +850,12 @@ What each model leaves out:
   step as the retire. Each tag has a fixed port, there is one slice and no launcher error, and seq wraps
   at 3.
 - ``slice`` has 2-quad waves and takes the lowest free wave slot. Its drain chooses between the queue and
-  the lowest eligible parked list (no round robin, age order or skid). The choice is made and walked in one
-  cycle, so the registered choice of the park pick, and its rule that a walked list sits out one round, are
-  not in the model, which can walk one list in consecutive cycles. The queues are 2 deep, not 8, and a
-  descriptor read is used in the next cycle. It has no MBIST, reset, surplus quad or drop, and no liveness
-  property, so a deadlock is found only as stuttering.
+  the lowest eligible parked list (no round robin, age order or skid). The queues are 2 deep, not 8, and a
+  descriptor read is used in the next cycle. Its walk takes the head's link in the walk's own cycle and
+  has no choice register, so the read ahead of a list's next slot, the hold of a lone choice, the link
+  kept on the port and the rule of three parked quads are left to the RTL's walk assertions in the
+  bench's runs. It has no MBIST, reset, surplus quad or drop, and no liveness property, so a deadlock is
+  found only as stuttering.
 
 The models forced these decisions, numbered M for the message model and S for the slice model. Each rule
 is stated in full in its unit's section above, marked with its number.
