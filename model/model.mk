@@ -19,9 +19,9 @@ messages_kept_MODEL := messages
 messages_kept_EDIT := /^ *clear_kept(tag);/d
 messages_kept_ERROR := quad steered to another wave's slot
 
-# The park walk takes a list while the streaming queue still holds older quads of its wave.
+# The park pick takes a list while the streaming queue still holds older quads of its wave.
 slice_walk_MODEL := slice
-slice_walk_EDIT := s/ & !streamed(w) then/ then/
+slice_walk_EDIT := s/ & !streamed(w);/;/
 slice_walk_ERROR := quad left out of its wave's order
 
 .PHONY: model
@@ -54,7 +54,7 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
 	  [ $$status -eq 0 ] && grep -q 'No error found' $(MODEL_DIR)/$*.log \
 	  || { echo "$*: FAILED, status $$status (124 is the time limit), log $(MODEL_DIR)/$*.log"; \
-	       grep -E 'Assertion failed|Invariant|deadlock|liveness|error' $(MODEL_DIR)/$*.log | grep -v proved | head -3; exit 1; }
+	       grep -E 'Assertion failed|Invariant|deadlock|liveness|error|not hit' $(MODEL_DIR)/$*.log | grep -v proved | head -3; exit 1; }
 	@echo "$*: passes, $$(grep -E 'states, .* rules fired' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*//')"
 	@touch $@
 

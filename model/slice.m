@@ -2,11 +2,11 @@
 
 -- SIZES
 const
-  WAVE_SLOTS: 3;
+  WAVE_SLOTS: 2;
   TILES: 2;
-  QUAD_SLOTS: 4;
+  QUAD_SLOTS: 6;
   BANKS: 2;               -- slot q lives in bank q % BANKS
-  MAX_QUADS: 2;           -- every wave exports this many quads
+  MAX_QUADS: 3;           -- every wave exports this many quads
   STREAM_DEPTH: 2;
   BUFFER_DEPTH: 2;        -- descriptor write buffer
 
@@ -14,7 +14,6 @@ type
   wave_t: 0..WAVE_SLOTS-1;
   tile_t: 0..TILES-1;
   slot_t: 0..QUAD_SLOTS-1;
-  bank_t: 0..BANKS-1;
   quads_t: 1..MAX_QUADS;
   count_t: 0..MAX_QUADS;
   index_t: 0..MAX_QUADS-1;
@@ -65,6 +64,21 @@ var
     slot: array [0..STREAM_DEPTH-1] of slot_t;
   end;
 
+  -- registered choice of the park pick
+  choice: record
+    valid: boolean;
+    wave: wave_t;
+    head: slot_t;
+    last: boolean;        -- head is the list's only parked quad
+    known: boolean;       -- the link on the descriptor port is the head's
+    alone: boolean;
+  end;
+
+  link: slot_t;           -- descriptor read data, kept until the next read
+
+  -- list whose new head arrives on the link in this cycle
+  fresh: 0..WAVE_SLOTS;
+
   -- pipeline registers
   input: record
     valid: boolean;
@@ -86,6 +100,9 @@ var
       delivered: count_t;
     end;
   end;
+
+  -- true successor of each parked slot, set when the successor parks
+  successor: array [slot_t] of slot_t;
 
 -- HELPERS
 function streamed(w: wave_t): boolean;
@@ -112,6 +129,7 @@ begin
   return false;
 end;
 
+-- The newest entry for a slot wins.
 function buffered_next(a: slot_t): slot_t;
 var n: slot_t;
 begin
@@ -121,6 +139,26 @@ begin
         n := buffer.next[i];
       end;
     end;
+  end;
+  return n;
+end;
+
+-- Every read checks the write buffer first, and must return the slot's true successor.
+function read_link(a: slot_t): slot_t;
+var n: slot_t;
+begin
+  if isundefined(successor[a]) then
+    error "link read before it is written or buffered";
+  end;
+  if buffered(a) then
+    n := buffered_next(a);
+  elsif isundefined(descriptor[a]) then
+    error "link read before it is written or buffered";
+  else
+    n := descriptor[a];
+  end;
+  if n != successor[a] then
+    error "link read from an earlier use of its slot";
   end;
   return n;
 end;
@@ -164,10 +202,46 @@ begin
   return total;
 end;
 
+function stored(): 0..QUAD_SLOTS;
+var total: 0..QUAD_SLOTS;
+begin
+  total := 0;
+  for q: slot_t do
+    if store[q].valid then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function queued_or_parked(): 0..QUAD_SLOTS;
+var total: 0..QUAD_SLOTS;
+begin
+  total := stream.count;
+  for w: wave_t do
+    if wave[w].valid then
+      total := total + wave[w].parked;
+    end;
+  end;
+  return total;
+end;
+
+-- A list competes for the drain when its wave is eligible, has parked quads and none in the streaming queue.
+function open(w: wave_t): boolean;
+begin
+  return wave[w].valid & wave[w].eligible & wave[w].parked > 0 & !streamed(w);
+end;
+
 procedure clear_wave(w: wave_t);
 begin
   undefine wave[w];
   wave[w].valid := false;
+end;
+
+procedure clear_choice();
+begin
+  undefine choice;
+  choice.valid := false;
 end;
 
 -- START
@@ -186,6 +260,7 @@ begin
     store[q].valid := false;
     undefine store[q].quad;
     undefine descriptor[q];
+    undefine successor[q];
   end;
   buffer.count := 0;
   undefine buffer.address;
@@ -193,6 +268,9 @@ begin
   last_was_write := false;
   stream.count := 0;
   undefine stream.slot;
+  clear_choice();
+  undefine link;
+  fresh := WAVE_SLOTS;
   input.valid := false;
   undefine input.quad;
   in_ready := true;
@@ -203,8 +281,8 @@ end;
 
 -- CLOCK CYCLE
 -- Inputs: a notice for the lowest free wave slot (notice), a quad from the crossbar (quad_wave), rb_ready
--- (ready), and whether the drain serves the streaming queue or a parked list (parked_turn). The parked list
--- is the lowest eligible one, so the arbiter's age or round-robin order is not covered.
+-- (ready), and whether a chosen list that can walk goes ahead of the streaming queue (parked_turn). The pick
+-- takes the lowest open list, so the round robin's order among several lists is not covered.
 ruleset notice: boolean; note_tile: tile_t;
         quad_wave: 0..WAVE_SLOTS; ready: boolean; parked_turn: boolean do
   rule "cycle"
@@ -212,23 +290,34 @@ ruleset notice: boolean; note_tile: tile_t;
     & (quad_wave = WAVE_SLOTS | (in_ready & wave[quad_wave].valid & wave[quad_wave].sent < wave[quad_wave].quads))
   ==>
   var note: 0..WAVE_SLOTS;
-      pick: 0..WAVE_SLOTS;
-      read_valid: boolean;
+      was_open: array [wave_t] of boolean;
+      out_free: boolean;
+      read_turn: boolean;
+      held: boolean;
+      walk_needs_read: boolean;
+      walk_read_slot: slot_t;
+      walk_uses_port: boolean;
+      walk_ready: boolean;
+      walking: boolean;
+      streaming: boolean;
       read_slot: slot_t;
-      read_wave: wave_t;
-      from_stream: boolean;
-      desc_read: boolean;
+      walked: 0..WAVE_SLOTS;
+      walked_parked: count_t;
+      walked_known: boolean;
+      port_read: boolean;
+      link_read: boolean;
+      link_slot: slot_t;
+      link_next: slot_t;
       retiring: boolean;
       retired: wave_t;
-      advanced: boolean;
-      advance: wave_t;
       new_quad: quad_t;
       free_found: boolean;
       free_slot: slot_t;
       goes_stream: boolean;
-      next_head: slot_t;
-      last_of_list: boolean;
-      out_free: boolean;
+      arrived: 0..WAVE_SLOTS;
+      fresh_next: 0..WAVE_SLOTS;
+      pick: 0..WAVE_SLOTS;
+      others_open: boolean;
   begin
     note := WAVE_SLOTS;
     if notice then
@@ -238,14 +327,13 @@ ruleset notice: boolean; note_tile: tile_t;
         end;
       end;
     end;
-    pick := WAVE_SLOTS;
-    if parked_turn then
-      for w: wave_t do
-        if pick = WAVE_SLOTS & wave[w].valid & wave[w].eligible & wave[w].parked > 0 & !streamed(w) then
-          pick := w;
-        end;
-      end;
+
+    -- The pick and its alone flag see the lists as registered at the start of the cycle.
+    for w: wave_t do
+      was_open[w] := open(w);
     end;
+    arrived := fresh;
+    fresh_next := WAVE_SLOTS;
 
     -- RENDER BACKEND TRANSFER
     out_free := !output.valid | ready;
@@ -270,45 +358,53 @@ ruleset notice: boolean; note_tile: tile_t;
       undefine output.tile;
     end;
 
-    -- DRAIN CHOICE
-    -- pick = WAVE_SLOTS takes the streaming queue head; any other value names a parked list.
-    read_valid := false;
-    from_stream := false;
-    desc_read := false;
-    if out_free then
-      if pick = WAVE_SLOTS then
-        if stream.count > 0 then
-          read_valid := true;
-          from_stream := true;
-          read_slot := stream.slot[0];
-          read_wave := store[read_slot].quad.wave;
+    -- WALK OR STREAM
+    -- A read goes ahead when the write buffer is empty or the previous access was a write (S4). A link that
+    -- is still buffered is taken from the buffer and needs no port cycle.
+    read_turn := buffer.count = 0 | last_was_write;
+    held := false;
+    walk_ready := false;
+    walk_needs_read := false;
+    walk_uses_port := false;
+    if choice.valid then
+      held := !choice.last & !choice.known & choice.alone & buffer.count = 0 & !input.valid;
+      if !choice.last then
+        if choice.known then
+          if wave[choice.wave].parked >= 3 then
+            walk_needs_read := true;
+            walk_read_slot := link;
+          end;
+        else
+          walk_needs_read := true;
+          walk_read_slot := choice.head;
         end;
-      else
-        read_slot := wave[pick].head;
-        last_of_list := wave[pick].parked = 1;
-        if last_of_list | buffered(read_slot) then
-          read_valid := true;
-        elsif buffer.count = 0 | last_was_write then
-          read_valid := true;
-          desc_read := true;
-        end;
-        read_wave := pick;
       end;
+      if walk_needs_read then
+        walk_uses_port := !buffered(walk_read_slot);
+      end;
+      walk_ready := !held & out_free & (!walk_uses_port | read_turn);
+    end;
+    walking := walk_ready & (parked_turn | stream.count = 0);
+    streaming := !walking & out_free & stream.count > 0;
+    if walking then
+      read_slot := choice.head;
+    elsif streaming then
+      read_slot := stream.slot[0];
     end;
 
     -- SLOT ALLOCATION
-    -- When every free slot sits in the bank the drain reads, the drain gives way for the cycle.
+    -- When every free slot sits in the bank the drain reads, the drain gives way for the cycle (S1).
     free_found := false;
     if input.valid then
       for q: slot_t do
-        if !store[q].valid & !free_found & (!read_valid | q % BANKS != read_slot % BANKS) then
+        if !store[q].valid & !free_found & (!(walking | streaming) | q % BANKS != read_slot % BANKS) then
           free_slot := q;
           free_found := true;
         end;
       end;
-      if !free_found & read_valid then
-        read_valid := false;
-        desc_read := false;
+      if !free_found & (walking | streaming) then
+        walking := false;
+        streaming := false;
         for q: slot_t do
           if !store[q].valid & !free_found then
             free_slot := q;
@@ -319,51 +415,69 @@ ruleset notice: boolean; note_tile: tile_t;
       assert free_found "no free quad slot for an accepted quad";
     end;
 
-    -- BANK READ AND RETIRE
+    -- BANK READ, LIST WALK AND RETIRE
+    port_read := false;
+    link_read := false;
+    walked := WAVE_SLOTS;
     retiring := false;
-    advanced := false;
-    if read_valid then
+    if walking | streaming then
+      assert store[read_slot].valid "quad read from a free slot";
       assert !input.valid | free_slot % BANKS != read_slot % BANKS "bank read and write collide";
       output.valid := true;
       output.quad := store[read_slot].quad;
-      output.tile := wave[read_wave].tile;
-      store[read_slot].valid := false;
-      undefine store[read_slot].quad;
+    end;
 
-      if from_stream then
-        for i: 0..STREAM_DEPTH-1 do
-          if i + 1 < stream.count then
-            stream.slot[i] := stream.slot[i+1];
-          end;
-        end;
-        stream.count := stream.count - 1;
-        undefine stream.slot[stream.count];
-      else
-        alias w: wave[read_wave] do
-          if w.parked > 1 then
-            if buffered(read_slot) then
-              next_head := buffered_next(read_slot);
-            else
-              next_head := descriptor[read_slot];
-            end;
-            w.head := next_head;
-          else
-            undefine w.head;
-            undefine w.tail;
-          end;
-          w.parked := w.parked - 1;
+    if streaming then
+      output.tile := wave[output.quad.wave].tile;
+      for i: 0..STREAM_DEPTH-1 do
+        if i + 1 < stream.count then
+          stream.slot[i] := stream.slot[i+1];
         end;
       end;
-      undefine descriptor[read_slot];
+      stream.count := stream.count - 1;
+      undefine stream.slot[stream.count];
+    end;
 
-      alias w: wave[read_wave] do
+    if walking then
+      walked := choice.wave;
+      walked_known := choice.known;
+      output.tile := wave[walked].tile;
+      alias w: wave[walked] do
+        walked_parked := w.parked;
+        if walk_needs_read then
+          link_read := true;
+          port_read := walk_uses_port;
+          link_slot := walk_read_slot;
+          link_next := read_link(walk_read_slot);
+        end;
+
+        -- A known walk takes its next slot from the link, an unknown one from the read that returns in the
+        -- next cycle, while the list sits out this cycle's pick.
+        if choice.last then
+          assert w.parked = 1 "parked quad dropped from its list";
+          undefine w.head;
+          undefine w.tail;
+        elsif choice.known then
+          w.head := link;
+        else
+          w.head := link_next;
+          fresh_next := walked;
+        end;
+        w.parked := w.parked - 1;
+      end;
+    end;
+
+    if walking | streaming then
+      alias w: wave[output.quad.wave] do
+        store[read_slot].valid := false;
+        undefine store[read_slot].quad;
+        undefine descriptor[read_slot];
+        undefine successor[read_slot];
         w.drained := w.drained + 1;
         if w.drained = w.quads then
           retiring := true;
-          retired := read_wave;
+          retired := output.quad.wave;
           if w.has_next then
-            advanced := true;
-            advance := w.next;
             wave[w.next].eligible := true;
           else
             tile_entry[w.tile].valid := false;
@@ -373,8 +487,34 @@ ruleset notice: boolean; note_tile: tile_t;
       end;
     end;
 
+    -- READ AHEAD
+    -- A port cycle that no walk needs reads the link of a waiting choice, or of a head that has just
+    -- arrived while no choice waits. Either read needs two parked quads.
+    if !link_read then
+      if choice.valid & !walking then
+        if !choice.known & wave[choice.wave].parked >= 2 then
+          link_slot := choice.head;
+          link_read := true;
+        end;
+      elsif arrived != WAVE_SLOTS then
+        if wave[arrived].parked >= 2 then
+          link_slot := wave[arrived].head;
+          link_read := true;
+        end;
+      end;
+      if link_read then
+        port_read := !buffered(link_slot);
+        if port_read & !read_turn then
+          link_read := false;
+          port_read := false;
+        else
+          link_next := read_link(link_slot);
+        end;
+      end;
+    end;
+
     -- DESCRIPTOR PORT
-    if desc_read then
+    if port_read then
       last_was_write := false;
     elsif buffer.count > 0 then
       pop_buffer();
@@ -382,6 +522,7 @@ ruleset notice: boolean; note_tile: tile_t;
     end;
 
     -- STREAM DECISION AND PARK
+    -- A link is pushed in the cycle in which its slot's successor parks, after this cycle's reads.
     if input.valid then
       new_quad := input.quad;
       alias w: wave[new_quad.wave] do
@@ -396,6 +537,7 @@ ruleset notice: boolean; note_tile: tile_t;
             w.head := free_slot;
           else
             push_buffer(w.tail, free_slot);
+            successor[w.tail] := free_slot;
           end;
           w.tail := free_slot;
           w.parked := w.parked + 1;
@@ -404,6 +546,86 @@ ruleset notice: boolean; note_tile: tile_t;
       input.valid := false;
       undefine input.quad;
     end;
+
+    -- COVERAGE OF THE WALK
+    cover "lone choice held for its head's link" held;
+    cover "hold left out for a lone choice" walking & !choice.known & !choice.last & choice.alone;
+    cover "walk with an unknown next slot" walking & !choice.known & !choice.last;
+    cover "walk reads the slot after next" walking & choice.known & walked_parked >= 3;
+    cover "two-quad list walks with its next slot known" walking & choice.known & walked_parked = 2;
+    cover "walk waits out a write turn" choice.valid & !held & out_free & walk_uses_port & !read_turn;
+    cover "link taken from the write buffer" link_read & !port_read;
+    cover "known choice waits with its link" choice.valid & choice.known & !walking;
+    cover "waiting choice reads its head's link" choice.valid & !walking & !held & link_read;
+    cover "new head's link read at once" arrived != WAVE_SLOTS & link_read;
+    cover "wave retires while a link is read ahead" retiring & link_read;
+
+    -- PARK PICK
+    -- A waiting choice stays and takes its flags afresh. Otherwise the pick takes the lowest open list
+    -- other than the one walked in this cycle, which it takes again only after a known walk and when no
+    -- other list waits.
+    if choice.valid & !walking then
+      if link_read & link_slot = choice.head then
+        choice.known := true;
+      end;
+      others_open := false;
+      for w: wave_t do
+        if w != choice.wave & was_open[w] then
+          others_open := true;
+        end;
+      end;
+      choice.alone := !others_open;
+      cover "quad parks behind a waiting lone head" choice.last & wave[choice.wave].parked > 1;
+      choice.last := wave[choice.wave].parked = 1;
+    else
+      pick := WAVE_SLOTS;
+      for w: wave_t do
+        if pick = WAVE_SLOTS & was_open[w] & w != walked then
+          pick := w;
+        end;
+      end;
+      if pick = WAVE_SLOTS & walked != WAVE_SLOTS then
+        if walked_known & walked_parked > 1 then
+          pick := walked;
+        end;
+      end;
+      clear_choice();
+      if pick != WAVE_SLOTS then
+        others_open := false;
+        for w: wave_t do
+          if w != pick then
+            if w = walked then
+              others_open := others_open | walked_parked > 1;
+            else
+              others_open := others_open | was_open[w];
+            end;
+          end;
+        end;
+        choice.valid := true;
+        choice.wave := pick;
+        choice.head := wave[pick].head;
+        choice.last := wave[pick].parked = 1;
+        choice.known := link_read & link_slot = wave[pick].head & !choice.last;
+        choice.alone := !others_open;
+      end;
+    end;
+
+    cover "list chosen again with its next slot known"
+      choice.valid & walked != WAVE_SLOTS & choice.wave = walked & choice.known;
+    cover "another list chosen while the walked one keeps parked quads"
+      choice.valid & walked != WAVE_SLOTS & choice.wave != walked & walked_parked > 1;
+    cover "new head's list chosen with its next slot known"
+      choice.valid & arrived != WAVE_SLOTS & choice.wave = arrived & choice.known;
+
+    -- The link stays on the port only for a choice that is marked known.
+    if choice.valid & choice.known then
+      if link_read then
+        link := link_next;
+      end;
+    else
+      undefine link;
+    end;
+    fresh := fresh_next;
 
     if retiring then
       clear_wave(retired);
@@ -457,8 +679,17 @@ invariant "quad slots owned once"
     store[q].valid -> wave[store[q].quad.wave].valid
   end;
 
+invariant "every stored quad is queued or parked"
+  stored() = queued_or_parked();
+
 invariant "eligible only at the head of its tile"
   forall w: wave_t do
     (wave[w].valid & wave[w].eligible) ->
       forall v: wave_t do !(wave[v].valid & wave[v].has_next & wave[v].next = w) end
   end;
+
+invariant "choice names its wave's head"
+  choice.valid -> (wave[choice.wave].valid & wave[choice.wave].parked > 0 & choice.head = wave[choice.wave].head);
+
+liveness "every wave retires"
+  forall w: wave_t do !wave[w].valid end;
