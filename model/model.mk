@@ -12,7 +12,7 @@ MODEL_CFLAGS := -O2 -mcx16
 # WRONG VARIANTS
 # Each variant takes one rule out of its model with a sed edit. The verifier must stop on the error named
 # here, so a variant that passes, times out or fails for another reason fails the target.
-MODEL_VARIANTS := messages_kept slice_walk
+MODEL_VARIANTS := messages_kept slice_walk slice_known slice_ahead slice_last slice_hold
 
 # Kept records are never cleared, at admission or at done.
 messages_kept_MODEL := messages
@@ -23,6 +23,26 @@ messages_kept_ERROR := quad steered to another wave's slot
 slice_walk_MODEL := slice
 slice_walk_EDIT := s/ & !streamed(w);/;/
 slice_walk_ERROR := quad left out of its wave's order
+
+# A new choice is marked known whenever a link was read in its cycle, even for another list's slot.
+slice_known_MODEL := slice
+slice_known_EDIT := s/ & link_slot = wave\[pick\]\.head//
+slice_known_ERROR := quad read from a free slot
+
+# The walk with a known next slot reads ahead in a list of two quads.
+slice_ahead_MODEL := slice
+slice_ahead_EDIT := s/parked >= 3 then/parked >= 2 then/
+slice_ahead_ERROR := link read before it is written or buffered
+
+# A waiting choice keeps the only-quad flag of its pick.
+slice_last_MODEL := slice
+slice_last_EDIT := /^ *choice.last := wave\[choice.wave\].parked = 1;/d
+slice_last_ERROR := parked quad dropped from its list
+
+# A waiting choice never reads its head's link, so a held lone choice waits for it forever.
+slice_hold_MODEL := slice
+slice_hold_EDIT := s/if !choice.known & wave\[choice.wave\].parked >= 2 then/if false then/
+slice_hold_ERROR := deadlock
 
 .PHONY: model
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
@@ -58,15 +78,17 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	@echo "$*: passes, $$(grep -E 'states, .* rules fired' $(MODEL_DIR)/$*.log | tail -1 | sed 's/^[[:space:]]*//')"
 	@touch $@
 
-# The verifier exits 1 on an error, 124 from timeout.
+# The verifier exits 1 on an error, 124 from timeout. The error is named on the second line after the
+# heading of its trace.
 $(MODEL_DIR)/%.fail: $(MODEL_DIR)/%.bin
 	@rm -f $@
 	@status=0; timeout $(MODEL_TIMEOUT) $< > $(MODEL_DIR)/$*.log 2>&1 || status=$$?; \
 	  [ $$status -eq 1 ] || { echo "$*: the verifier ended with status $$status, not on an error"; exit 1; }
-	@grep -q 'The following is the error trace' $(MODEL_DIR)/$*.log \
-	  || { echo "$*: no counterexample in $(MODEL_DIR)/$*.log"; exit 1; }
-	@grep -qF "$($*_ERROR)" $(MODEL_DIR)/$*.log \
-	  || { echo "$*: failed, but not with '$($*_ERROR)'"; grep -E 'failed|deadlock|error' $(MODEL_DIR)/$*.log | head -3; exit 1; }
-	@echo "$*: fails as it must, $$(grep -E 'Assertion failed|deadlock|liveness' $(MODEL_DIR)/$*.log | head -1 \
-	  | sed 's/^[[:space:]]*//'), after $$(grep -c '^Rule ' $(MODEL_DIR)/$*.log) rules of its trace"
+	@error=$$(sed -n '/^The following is the error trace/{n;n;s/^[[:space:]]*//;p;q;}' $(MODEL_DIR)/$*.log); \
+	  [ -n "$$error" ] || { echo "$*: no counterexample in $(MODEL_DIR)/$*.log"; exit 1; }; \
+	  case "$$error" in \
+	    *"$($*_ERROR)"*) ;; \
+	    *) echo "$*: failed on '$$error', not on '$($*_ERROR)'"; exit 1 ;; \
+	  esac; \
+	  echo "$*: fails as it must, $$error, after $$(grep -c '^Rule ' $(MODEL_DIR)/$*.log) rules of its trace"
 	@touch $@
