@@ -787,16 +787,28 @@ with the Rumur model checker, and CI runs it on every landing:
 - ``messages``, the launch, notice, export, drain, retire, done and slot credit messages, in which a
   message that a state does not expect is an error,
 - ``slice``, the slice pipeline cycle by cycle with all its tables (wave state, tile entries, streaming
-  queue, parked lists, descriptor write buffer) and only the stalls and bypasses stated here.
+  queue, parked lists, descriptor write buffer, the park pick's registered choice and the descriptor link)
+  and only the stalls and bypasses stated here.
 
 Both check ownership of wave slots and quad slots (one owner at a time, nothing freed twice, no tag reused
 before its done), data (the quad that leaves is the quad that came in, with its mask), order within a wave
-and per tile, and deadlock. A field that no later step reads is undefined, and the checker stops on any read
-of an undefined value, so a field undefined too early is an error too. A model is kept small enough to end
-within five minutes, and a run that takes longer fails.
+and per tile, and deadlock. Deadlock is checked in two ways. The checker looks for a state that no rule
+can leave, and a liveness property of each model asks that every outstanding wave can still finish
+(``messages``) or retire (``slice``). A field that no later step reads is undefined, and the checker stops
+on any read of an undefined value, so a field undefined too early is an error too. A model is kept small
+enough to end within five minutes, and a run that takes longer fails.
 
-The figures below are from run model-1, Rumur 2025.02.02 (the Debian package rumur) on 4 threads, while the
-machine also carried other runs. Both models report no error.
+The slice model also checks every descriptor read, from the port or from the write buffer, against the
+slot's true successor, which the model records when the successor parks. A link read before it is written
+or buffered is therefore an error, and so is a link left from an earlier use of the slot. Its cover points
+make the run fail unless every kind of walk is reached: the hold of a lone choice and the hold left out,
+walks with the next slot known and not known, the read of the slot after next, a two-quad list, a walk
+that waits out a write turn, links taken from the write buffer, the reads ahead of a waiting choice and of
+a head that has just arrived, the same list chosen again and another list chosen in its place, a quad that
+parks behind a waiting lone head, and a wave that retires while a link is read ahead.
+
+The figures below are from run model-2, a clean clone of the model commit, with Rumur 2025.02.02 (the
+Debian package rumur) on 2 threads. Both models report no error.
 
 .. list-table::
    :header-rows: 1
@@ -810,20 +822,21 @@ machine also carried other runs. Both models report no error.
      - 3 tags, 2 tiles, 2 ports on one wave table copy, 4 quad slots, 2 wave slots, 1 or 2 quads a wave
      - 10,702,116
      - 30,176,712
-     - 148 s
+     - 167 s
    * - ``slice``
-     - 3 wave slots, 2 tiles, 4 quad slots in 2 banks, 2 quads a wave, streaming queue and descriptor
+     - 2 wave slots, 2 tiles, 6 quad slots in 2 banks, 3 quads a wave, streaming queue and descriptor
        write buffer 2 deep
-     - 66,748
-     - 944,080
-     - 2 s
+     - 336,218
+     - 4,335,104
+     - 62 s
 
-The message model's search took 48 s. The remaining 100 s are the proof of its liveness property, which
-runs on one thread. The whole of ``make model`` took 177 s and at most 0.7 GB.
+The search took 83 s of the message model's time and 26 s of the slice model's. The rest is the proof of
+each liveness property, which runs on one thread. The whole of ``make model`` took 317 s and at most
+0.65 GB.
 
-Each model also has a wrong variant, one rule taken out by an edit in the make include, and ``make model``
-fails unless the variant stops on the error named for it. In model-1 both did so, on one thread, with the
-shortest counterexample:
+Each model also has wrong variants, each with one rule taken out by an edit in the make include, and
+``make model`` fails unless every variant stops on the error named for it. In model-2 all six did so, on
+one thread, with the shortest counterexample:
 
 .. list-table::
    :header-rows: 1
@@ -840,8 +853,38 @@ shortest counterexample:
    * - ``slice_walk``
      - a parked list competes only while the streaming queue holds none of its wave's quads
      - quad left out of its wave's order
-     - 8 cycles. The first quad of a wave streams and fills the queue, the second parks, and the walk
-       sends the second quad ahead of the first.
+     - 9 cycles. The first two quads of a wave stream and fill the queue with a quad of another wave, and
+       the third parks. The pick takes its list while the second quad still waits in the queue, and the
+       walk sends the third quad ahead of the second.
+   * - ``slice_known``
+     - a choice is marked known only when the read serves the list that the pick takes
+     - quad read from a free slot
+     - 17 cycles. Two waves of different tiles park two quads each. One list walks with its next slot not
+       known and reads its head's link, and the pick takes the other list in that cycle and marks it known.
+       That list's walk takes the first list's last slot as its next slot, and reads it again after the
+       first list has drained it.
+   * - ``slice_ahead``
+     - the walk reads ahead only in a list of three quads or more
+     - link read before it is written or buffered
+     - 9 cycles. A wave parks two quads behind another wave's full streaming queue, and its lone choice
+       reads the head's link while it waits. The walk of the head then reads the second quad's link while
+       the third quad is still in the slice's input register.
+   * - ``slice_last``
+     - a waiting choice takes its only-quad flag afresh (S8)
+     - parked quad dropped from its list
+     - 9 cycles. A wave's first quad parks and is chosen alone as the list's only quad. The second quad
+       parks behind it while the choice waits for the drain output, and the walk, still taking the head for
+       the only quad, would drop the second.
+   * - ``slice_hold``
+     - a waiting choice reads its head's link in a free port cycle
+     - deadlock
+     - 14 cycles. A wave parks three quads behind an earlier wave of its tile and is chosen alone when that
+       wave retires. A new wave of the same tile parks its three quads behind it, which takes every slot.
+       Once the write buffer has drained, the held choice never reads its link and nothing can move.
+
+The liveness property of the slice model was seen to fail on ``slice_hold`` when that variant was run
+without the checker's own deadlock search and without the cover points (309,634 states, 86 s on one
+thread), so it does not rest on the stuttering check alone.
 
 What each model leaves out:
 
@@ -849,13 +892,32 @@ What each model leaves out:
   folded into the lookup, credits are counted in the drain's step, and ``launch_done`` comes in the same
   step as the retire. Each tag has a fixed port, there is one slice and no launcher error, and seq wraps
   at 3.
-- ``slice`` has 2-quad waves and takes the lowest free wave slot. Its drain chooses between the queue and
-  the lowest eligible parked list (no round robin, age order or skid). The queues are 2 deep, not 8, and a
-  descriptor read is used in the next cycle. Its walk takes the head's link in the walk's own cycle and
-  has no choice register, so the read ahead of a list's next slot, the hold of a lone choice, the link
-  kept on the port and the rule of three parked quads are left to the RTL's walk assertions in the
-  bench's runs. It has no MBIST, reset, surplus quad or drop, and no liveness property, so a deadlock is
-  found only as stuttering.
+- ``slice`` has two wave slots, so a tile holds at most two waves and at most two lists compete. With
+  3-quad waves in 6 quad slots only two waves hold reservations at once, so a third wave slot would add
+  states and no case. The pick takes the lowest open list other than the one just walked, so neither age
+  order nor the round robin's order is covered. The drain's 2-cycle bound against the streaming queue is
+  replaced by a free choice in every cycle in which both could go, so longer waits are covered too. There
+  is no skid. The bank read goes straight into the drain output register, a cycle earlier than in the
+  slice, and ``rb_ready`` is free in every cycle. The queues are 2 deep, not 8.
+- In ``slice`` a link taken from the write buffer needs no port cycle and reaches the link a cycle later,
+  as a port read does. The model checks no rate, so the n consecutive cycles of a lone list, its first
+  quad in e + 4 and the 1 - w quads a cycle under descriptor writes are not checked by it. It has no
+  MBIST, reset (so no reset in the middle of a walk), surplus quad or drop.
+
+Where the list walk's text leaves a choice, the slice model reads it as follows:
+
+- A quad enters the slice when the slice's input register holds it, so the hold is left out in the cycle
+  in which that quad parks or streams.
+- The parked quads counted at a read are the wave's count at the start of the read's cycle, before that
+  cycle's walk and park. Reads check the write buffer before the cycle's push. The newest entry for a
+  slot would win, but a search of this model with a check for two entries of one slot met none.
+- A read ahead takes the port only in a read turn (model decision S4), and a read turn that no read uses
+  goes to the write buffer.
+- In a cycle in which the choice is held or waits out a write turn, the streaming queue may take the
+  drain. When the drain gives way to the slot allocator (model decision S1), neither goes.
+- A list is open when its wave is eligible, has parked quads and none in the streaming queue, as
+  registered at the start of the cycle. The list walked in the cycle counts for ``choice_alone`` only when
+  it keeps parked quads, and never against itself.
 
 The models forced these decisions, numbered M for the message model and S for the slice model. Each rule
 is stated in full in its unit's section above, marked with its number.
@@ -896,6 +958,10 @@ is stated in full in its unit's section above, marked with its number.
    * - S7
      - a wave retires at the bank read of its last quad
      - Slice, retire
+   * - S8
+     - a choice that stays unwalked takes its only-quad flag afresh in every cycle, as it does
+       ``choice_alone``
+     - Slice, list walk
 
 The models also showed that a tag can be launched again while its old wave's last quad still waits in the
 drain output (``rb_ready`` low). Waves are therefore identified by launch, not by tag.

@@ -868,3 +868,14 @@ column.
      -
      -
      - 0.61 to 0.80 s an input port, 0.15 to 0.18 s without path pessimism removal; 2,646,058 paths held against route-9's 37,658,055; constraint_audit.rst
+   * - model-2
+     - 1fbf91c (clean clone)
+     - both
+     - make model, Rumur 2025.02.02 on 2 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - messages 10,702,116 states in 167 s, slice with the list walk of release 1.1 336,218 in 62 s, no error; all six wrong variants stop on their named errors; 317 s and 0.65 GB in all

@@ -104,7 +104,7 @@ Everything is rebuilt from this checkout with `make`:
 | `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
 | `make check`, `make check-cases` | the floorplan and scan check on each level, and its cases that must fail |
 | `make clean-flow` | removes both levels' build folders |
-| `make model` | the two protocol models, which must pass, and a wrong variant of each, which must fail (Rumur 2025.02.02, the Debian package rumur; in CI) |
+| `make model` | the two protocol models, which must pass, and their wrong variants, which must fail (Rumur 2025.02.02, the Debian package rumur; in CI) |
 | `bash .ci/run` | what CI runs on every landing |
 
 Stages rerun when the content of their inputs changes. Build outputs go to `build/`, which may be a link to
