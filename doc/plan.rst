@@ -255,7 +255,7 @@ quad (``choice_last``), whether the descriptor link holds the head's next slot (
 whether the list was chosen alone (``choice_alone``). A list is chosen alone when no other list is open
 and no other list walked in that cycle keeps parked quads. A list chosen again after its own walk is alone
 when no other list waits. A choice that stays unwalked takes ``choice_alone``, ``choice_one`` and
-``choice_last`` afresh in every cycle. A walk reads the head from its bank.
+``choice_last`` afresh in every cycle (model decision S8). A walk reads the head from its bank.
 
 - When the next slot is known, the walk makes it the wave's head and reads that slot's own link in the
   same cycle, which gives the slot after next one cycle later. The pick chooses the list again when no

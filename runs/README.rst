@@ -869,7 +869,7 @@ column.
      -
      - 0.61 to 0.80 s an input port, 0.15 to 0.18 s without path pessimism removal; 2,646,058 paths held against route-9's 37,658,055; constraint_audit.rst
    * - model-2
-     - 1fbf91c (clean clone)
+     - ae73051 (clean clone)
      - both
      - make model, Rumur 2025.02.02 on 2 threads
      -
