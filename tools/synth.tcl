@@ -4,7 +4,12 @@ set design $::env(DESIGN)
 set out $::env(OUT_DIR)
 set blackboxes [expr {[info exists ::env(BLACKBOXES)] ? $::env(BLACKBOXES) : ""}]
 
-set_thread_count $kit(threads)
+# Synthesis gives the same netlist at any thread count, so a make call may set its own (SYNTH_THREADS).
+if {[info exists ::env(SYNTH_THREADS)] && $::env(SYNTH_THREADS) ne ""} {
+  set_thread_count $::env(SYNTH_THREADS)
+} else {
+  set_thread_count $kit(threads)
+}
 
 # LIBRARIES
 # Cell libraries first, since the first one sets the units; the macros' views come last.

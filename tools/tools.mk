@@ -3,19 +3,28 @@ PNR := laypnr
 EQCHECK := eqcheck
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null | head -n 1)
-# Layout steps that are the layout tool's own commands.
+# Layout steps that are the layout tool's own commands, and those of the functional ECO stage alone.
 PNR_STEPS_FILE := tools/pnr_steps.tcl
+PNR_ECO_STEPS_FILE := tools/eco_steps.tcl
+
+# Threads of synthesis; empty keeps flow/kit.tcl's count. The netlist is the same at any count.
+SYNTH_THREADS ?=
 
 # $(1) level
 define run_synth
-	@mkdir -p $(BUILD)/$(1)/logs
-	@echo "synthesis of $(1)"
-	@DESIGN=$(1) RTL_FILES="$($(1)_RTL)" SDC_FILE=constraints/$(1)_func.sdc OUT_DIR=$(BUILD)/$(1) \
-	  BLACKBOXES="$($(1)_BLACKBOXES)" \
-	  $(SYNTH) --run-record $(BUILD)/$(1)/logs/synth.record.json tools/synth.tcl \
-	  > $(BUILD)/$(1)/logs/synth.log 2>&1 \
-	  || { grep -E "^(Error|ERROR)" $(BUILD)/$(1)/logs/synth.log | head -20; exit 1; }
-	@grep -E "FLOW-040|FLOW-042" $(BUILD)/$(1)/logs/synth.log || true
+$(call run_synth_into,$(1),$(BUILD)/$(1),$($(1)_RTL))
+endef
+
+# $(1) level, $(2) output folder, $(3) source files
+define run_synth_into
+	@mkdir -p $(2)/logs
+	@echo "synthesis of $(1)$(if $(filter-out $(BUILD)/$(1),$(2)), into $(2))"
+	@DESIGN=$(1) RTL_FILES="$(3)" SDC_FILE=constraints/$(1)_func.sdc OUT_DIR=$(2) \
+	  BLACKBOXES="$($(1)_BLACKBOXES)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH) --run-record $(2)/logs/synth.record.json tools/synth.tcl \
+	  > $(2)/logs/synth.log 2>&1 \
+	  || { grep -E "^(Error|ERROR)" $(2)/logs/synth.log | head -20; exit 1; }
+	@grep -E "FLOW-040|FLOW-042" $(2)/logs/synth.log || true
 endef
 
 # $(1) level, $(2) log name, $(3) script, $(4) further environment
