@@ -140,11 +140,7 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef: $(BUILD)/$(1)/final.odb
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
-	@echo "GDS of $(1)"
-	@klayout -zz -r flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(BUILD)/$(1)/final.def \
-	  -rd lefs="$(KIT_LEFS) $$($(1)_GDS_LEFS)" -rd layouts="$(KIT_GDS) $$($(1)_GDS_BLOCKS)" -rd empty='fakeram.*' \
-	  -rd out=$(BUILD)/$(1)/final.gds > $(BUILD)/$(1)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
-	@grep -E "^(stage|error)" $(BUILD)/$(1)/logs/gds.log || true
+	$$(call stream_gds,$(1),$(BUILD)/$(1),$$($(1)_GDS_LEFS),$$($(1)_GDS_BLOCKS))
 
 .PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-gds
 $(1)-cts: $(BUILD)/$(1)/cts.odb
@@ -157,6 +153,16 @@ endef
 
 KIT_LEFS = $(shell tclsh flow/kit_files.tcl tech_lef cell_lefs macro_lefs)
 KIT_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
+
+# The cells' and blocks' layouts merged into the DEF's. $(1) level, $(2) its folder, $(3) block LEFs,
+# $(4) block GDS
+define stream_gds
+	@echo "GDS of $(1)$(if $(filter-out $(BUILD)/$(1),$(2)), in $(2))"
+	@klayout -zz -r flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(2)/final.def \
+	  -rd lefs="$(KIT_LEFS) $(3)" -rd layouts="$(KIT_GDS) $(4)" -rd empty='fakeram.*' \
+	  -rd out=$(2)/final.gds > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; exit 1; }
+	@grep -E "^(stage|error)" $(2)/logs/gds.log || true
+endef
 
 # SLICE VIEWS
 # The routed slice leaves its abstract and a timing view for each corner, each written in a session of
@@ -314,7 +320,7 @@ ci-flow: export_slice-gplace
 	$(call run_equivalence,export_slice,gplace)
 
 clean-flow:
-	rm -rf $(LEVELS:%=$(BUILD)/%)
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(ECO) $(BUILD)/eco
 
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
@@ -340,13 +346,81 @@ ir-maps:
 	  done; \
 	done
 
+# FUNCTIONAL ECO
+# Release 1.1 is an ECO on release 1.0's routed slice, which the rules above rebuild from rtl/ and tb/ as
+# released. A copy of both takes the patches of eco/ in name order; the slice is synthesized from the copy
+# with the released slice's script and settings, and flow/eco_function.tcl carries the registers whose
+# logic changed into the routed database. The sign-off configuration reads the design from the copy.
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_SRC := $(BUILD)/eco/src
+ECO := $(BUILD)/export_slice_eco
+
+# Slice sources that a patch adds are synthesized too.
+ECO_ADDED := $(sort $(shell sed -n 's|^+++ b/\(rtl/slice_[A-Za-z0-9_]*\.sv\).*|\1|p' /dev/null $(ECO_PATCHES)))
+export_slice_eco_RTL := $(addprefix $(ECO_SRC)/,$(export_slice_RTL) $(filter-out $(export_slice_RTL),$(ECO_ADDED)))
+
+$(eval $(call content_stamp,$(BUILD)/eco/src.sum,$(sort $(shell find rtl tb -type f)) $(ECO_PATCHES) designs/export_slice.json flow/eco_design.py,$(ECO_PATCHES)))
+$(ECO_SRC)/patches.txt: $(BUILD)/eco/src.sum
+	@echo "sources of the ECO in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@: > $(ECO_SRC)/patches.txt.tmp
+	@for patch in $(ECO_PATCHES); do \
+	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+	    || { echo "$$patch does not apply to rtl/ and tb/"; exit 1; }; \
+	  echo "$$patch $$(sha256sum < $$patch | cut -d ' ' -f 1)" >> $(ECO_SRC)/patches.txt.tmp; \
+	done
+	@python3 flow/eco_design.py designs/export_slice.json $(ECO_SRC) $(ECO_ADDED) > $(BUILD)/eco/export_slice.json
+	@mv $(ECO_SRC)/patches.txt.tmp $(ECO_SRC)/patches.txt
+	@echo "$$(wc -l < $(ECO_SRC)/patches.txt) patches applied"
+$(export_slice_eco_RTL) $(BUILD)/eco/export_slice.json: $(ECO_SRC)/patches.txt
+
+$(eval $(call content_stamp,$(ECO)/synth.sum,$(export_slice_eco_RTL) $(export_slice_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION) export_slice))
+$(ECO)/synth.v: $(ECO)/synth.sum
+	$(call run_synth_into,export_slice,$(ECO),$(export_slice_eco_RTL))
+
+# The stage starts from the released slice's routed database and its synthesized netlist.
+export_slice_eco_ENV := DESIGN=export_slice OUT_DIR=$(ECO) SDC_FILE=$(export_slice_SDC) \
+  RELEASED_DIR=$(BUILD)/export_slice PNR_ECO_STEPS=$(PNR_ECO_STEPS_FILE)
+# Its database is finished as the released slice's is.
+ECO_RELEASED := $(addprefix $(BUILD)/export_slice/,final.odb synth.v gplace.v scan_chains.txt)
+$(eval $(call content_stamp,$(ECO)/eco.sum,$(ECO_RELEASED) $(ECO)/synth.v flow/eco_function.tcl flow/eco_netlist.tcl $(PNR_ECO_STEPS_FILE) $(export_slice_CLOSING_INPUTS),$(PNR_VERSION)))
+$(eval $(call content_stamp,$(ECO)/final.sum,$(ECO)/eco.odb flow/finish.tcl $(export_slice_CLOSING_INPUTS),$(PNR_VERSION)))
+$(BUILD)/export_slice/gplace.v $(BUILD)/export_slice/scan_chains.txt: $(BUILD)/export_slice/gplace.odb
+$(ECO)/eco.odb: $(ECO)/eco.sum
+	$(call run_closing,export_slice_eco,eco_function,flow/eco_function.tcl)
+$(ECO)/scan_chains.txt: $(ECO)/eco.odb
+$(ECO)/final.odb: $(ECO)/final.sum
+	$(call run_closing,export_slice_eco,final,flow/finish.tcl)
+$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb
+
+$(eval $(call content_stamp,$(ECO)/gds.sum,$(ECO)/final.odb flow/stream_gds.py,))
+$(ECO)/final.gds: $(ECO)/gds.sum
+	$(call stream_gds,export_slice,$(ECO),,)
+
+# Views of the 1.1 slice for the top, written as the released slice's are.
+ECO_VIEWS := $(ECO)/export_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/export_slice_$(corner).lib)
+ECO_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(ECO)/clock_arrival_$(corner).txt)
+$(eval $(call content_stamp,$(ECO)/views.sum,$(ECO)/final.odb $(ECO)/final.spef flow/views.tcl flow/timing_session.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(ECO_VIEWS) $(ECO_ARRIVALS) &: $(ECO)/views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_slice_eco,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
+$(ECO)/views_func.sdc: $(ECO_VIEWS)
+
+.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views
+eco-source: $(ECO_SRC)/patches.txt
+eco-synth: $(ECO)/synth.v
+eco-layout: $(ECO)/final.odb $(ECO)/scan_chains.txt
+eco-gds: $(ECO)/final.gds
+eco-views: $(ECO_VIEWS)
+eco: eco-gds eco-views
+
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
 # The slice runs first, since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
 # Named apart from MAKE, so that make -n prints this recipe instead of running it.
 SIGNOFF_MAKE = $(MAKE)
-signoff: gds $(BUILD)/export_unit/slice_sources.toml
+signoff: gds eco $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \
 	  signoff run signoff/export_slice.toml -D workload=mbist --only power,ir -j 8 \
