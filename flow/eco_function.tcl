@@ -473,11 +473,9 @@ report_stage eco_repaired_routes
 
 # THRESHOLD SWAPS
 # Where the change left a released path short, its released cells may take a faster threshold flavour,
-# which has the same footprint and pins, in place and on the same wires. The nets stay held. Sign-off read
-# the released slice 13.7 ps below the flow (+27.4 ps against +41.1 ps), so the swaps aim past that.
-set swap_margin 20
+# which has the same footprint and pins, in place and on the same wires. The nets stay held.
 hold_released 1 0
-repair_timing -setup -sequence vt_swap -setup_margin $swap_margin
+repair_timing -setup -sequence vt_swap -setup_margin $settings(setup_margin)
 hold_released 0
 set violations [router_violations $out/eco_drc.rpt]
 puts "stage: $design eco $violations router violations"
