@@ -791,3 +791,14 @@ column.
      -
      -
      - renews the setup and hold slack in signoff.csv after release-1.0's record miss
+   * - eco-4
+     - cab7346 with eco/lone_list_walk.patch; build of release-1.0's slice
+     - slice
+     - make eco: the functional ECO of release 1.1 to GDS and views; --only frozen,equiv,rtl,slack
+     - +17.5 (flow); +29.1 (sign-off)
+     - 0
+     - +18.2 (flow); +16.4 (sign-off, shift)
+     - 0 router violations
+     - not run
+     - 12,217 (flow's design area, against 12,105 released)
+     - 2,320 cells added, 1,101 removed, 5 resized, 0 moved, 6,929 nets rerouted; 4 of 4 checks pass; eco.rst
