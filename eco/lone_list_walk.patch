@@ -1,16 +1,20 @@
 diff --git a/rtl/export_slice.sv b/rtl/export_slice.sv
-index 71e28e1..4058c30 100644
+index 71e28e1..b69662c 100644
 --- a/rtl/export_slice.sv
 +++ b/rtl/export_slice.sv
-@@ -211,6 +211,7 @@ module export_slice
+@@ -211,19 +211,24 @@ module export_slice
    logic [WAVES-1:0] stream_holds;
    logic pick_valid;
    logic [WAVE_SLOT_BITS-1:0] pick_slot;
 +  logic pick_known;
++  logic pick_alone;
    logic age_force;
    logic park_waiting;
    logic write_turn;
-@@ -220,10 +221,12 @@ module export_slice
+   logic write_turn_next;
+   logic [1:0] desc_fill_next;
++  logic desc_empty;
+   logic [1:0] output_held;
    logic read_valid;
    logic [BANKS-1:0] bank_free;
    logic [BANKS-1:0][BANK_INDEX_BITS-1:0] bank_first;
@@ -25,7 +29,7 @@ index 71e28e1..4058c30 100644
  
    // DECISION SIGNALS
    logic current_valid;
-@@ -264,10 +267,12 @@ module export_slice
+@@ -264,10 +269,12 @@ module export_slice
    logic [WAVE_INDEX_BITS-1:0] quad_index;
    logic [WAVE_INDEX_BITS-1:0] pick_index;
    logic [WAVE_INDEX_BITS-1:0] drain_index;
@@ -38,7 +42,7 @@ index 71e28e1..4058c30 100644
  
    // PER-WAVE FLAGS
    // Compared per wave ahead of the slot muxes, so that only one bit comes through each mux.
-@@ -275,7 +280,9 @@ module export_slice
+@@ -275,7 +282,9 @@ module export_slice
    logic [WAVES-1:0] last_arrival;
    logic [WAVES-1:0] none_parked;
    logic [WAVES-1:0] one_parked;
@@ -48,7 +52,7 @@ index 71e28e1..4058c30 100644
    logic [WAVES-1:0][QUAD_SLOT_BITS-1:0] head_now;
    logic [WAVES-1:0][MASK_BITS-1:0] head_mask_now;
  
-@@ -285,9 +292,11 @@ module export_slice
+@@ -285,9 +294,11 @@ module export_slice
        last_arrival[w] = arrive_left[w] == QUADS_BITS'(1);
        none_parked[w] = parked[w] == '0;
        one_parked[w] = parked[w] == QUADS_BITS'(1);
@@ -62,7 +66,25 @@ index 71e28e1..4058c30 100644
      end
    end
  
-@@ -398,6 +407,43 @@ module export_slice
+@@ -309,8 +320,16 @@ module export_slice
+   assign stream_blocked = quad_valid && (bank_free & ~(BANKS'(1) << stream_quad[QUAD_SLOT_BITS-1-:2])) == '0;
+   assign pick_blocked = quad_valid && (bank_free & ~(BANKS'(1) << pick_head[QUAD_SLOT_BITS-1-:2])) == '0;
+ 
++  // A lone choice whose next slot is not known reads its head's link before its first walk, so that the
++  // list then walks in consecutive cycles and the idle cycle falls ahead of its first quad. While a link
++  // waits for its write or a quad enters, it walks at once instead: the write turn that follows would take
++  // the cycle of the walk (one quad in four near the tail), and a streaming quad fills the idle cycle.
++  logic pick_wait;
++
++  assign pick_wait = pick_alone && !pick_known && !pick_one && desc_empty && !quad_valid;
++
+   assign stream_ok = stream_valid && !stream_blocked;
+-  assign pick_ok = pick_valid && (pick_one || !write_turn) && !pick_blocked;
++  assign pick_ok = pick_valid && (pick_one || !write_turn) && !pick_blocked && !pick_wait;
+   assign issue_park = credit && pick_ok && (age_force || !stream_ok);
+   assign issue_stream = credit && stream_ok && !issue_park;
+   assign issue = issue_park || issue_stream;
+@@ -398,6 +417,46 @@ module export_slice
      .holds(stream_holds)
    );
  
@@ -98,15 +120,18 @@ index 71e28e1..4058c30 100644
 +
 +  // WALK CHECKS
 +  // A known next slot needs a list of two quads or more, and it is never on the link together with a new head.
++  // A lone choice held back from its walk has its next slot in the cycle after.
 +  assert property (@(posedge clk) disable iff (reset) pick_known |-> pick_valid && !pick_one && !head_link)
 +    else $error("next slot known for a choice of one quad or beside a new head");
 +  assert property (@(posedge clk) disable iff (reset) !(desc_read && write_turn))
 +    else $error("descriptor read in a write turn");
++  assert property (@(posedge clk) disable iff (reset) pick_valid && pick_wait |=> pick_valid && pick_known)
++    else $error("a lone choice held back from its walk without its next slot");
 +
    // PARKED LIST CHOICE
    // A wave's parked list competes only while the streaming queue holds none of its quads.
    assign park_request = wave_valid & wave_eligible & ~stream_holds & ~none_parked;
-@@ -411,14 +457,23 @@ module export_slice
+@@ -411,14 +470,24 @@ module export_slice
      .head(head_now),
      .head_mask(head_mask_now),
      .one_parked(one_parked),
@@ -127,10 +152,11 @@ index 71e28e1..4058c30 100644
      .choice_one(pick_one_taken),
      .choice_last(pick_last),
 +    .choice_known(pick_known),
++    .choice_alone(pick_alone),
      .age_force(age_force),
      .waiting(park_waiting)
    );
-@@ -437,17 +492,18 @@ module export_slice
+@@ -437,17 +506,19 @@ module export_slice
      .push_address(current_tail),
      .push_next(take_slot),
      .push_mask(quad_mask),
@@ -148,6 +174,7 @@ index 71e28e1..4058c30 100644
 -    .link_slot(head_slot),
 -    .link_next(head_quad),
 -    .link_mask(head_quad_mask),
++    .empty(desc_empty),
 +    .link_valid(head_link),
 +    .link_slot(desc_link_slot),
 +    .link_next(desc_link_next),
@@ -155,7 +182,7 @@ index 71e28e1..4058c30 100644
      .mem_ce(desc_ce),
      .mem_we(desc_we),
      .mem_address(desc_address),
-@@ -479,8 +535,8 @@ module export_slice
+@@ -479,8 +550,8 @@ module export_slice
      .drain_parked(issue_park),
      .head_load(head_load),
      .head_slot(head_slot),
@@ -167,7 +194,7 @@ index 71e28e1..4058c30 100644
      .advance_slot(advance_slot),
      .advance_has_next(advance_has_next),
 diff --git a/rtl/slice_desc_buffer.sv b/rtl/slice_desc_buffer.sv
-index 9f2c189..c7e714c 100644
+index 9f2c189..22fa838 100644
 --- a/rtl/slice_desc_buffer.sv
 +++ b/rtl/slice_desc_buffer.sv
 @@ -13,6 +13,7 @@ module slice_desc_buffer
@@ -178,9 +205,11 @@ index 9f2c189..c7e714c 100644
    input  logic [QUAD_SLOT_BITS-1:0] read_address,
    input  logic [WAVE_SLOT_BITS-1:0] read_slot,
    input  logic read_waiting,                      // a parked list may want the port next cycle
-@@ -22,8 +23,8 @@ module slice_desc_buffer
+@@ -21,9 +22,10 @@ module slice_desc_buffer
+   output logic write_turn,
    output logic write_turn_next,
    output logic [1:0] fill_next,
++  output logic empty,                             // no link waits for its write
  
 -  // LINK READ, ONE CYCLE AFTER THE WALK
 -  output logic link_valid,
@@ -189,7 +218,15 @@ index 9f2c189..c7e714c 100644
    output logic [WAVE_SLOT_BITS-1:0] link_slot,
    output logic [QUAD_SLOT_BITS-1:0] link_next,
    output logic [MASK_BITS-1:0] link_mask,
-@@ -117,17 +118,23 @@ module slice_desc_buffer
+@@ -93,6 +95,7 @@ module slice_desc_buffer
+   end
+ 
+   assign fill_next = {1'b0, valid_next[0]} + {1'b0, valid_next[1]};
++  assign empty = entry_valid == 2'b00;
+ 
+   // PORT TURN
+   // When a read and a write both wait, they take the port in turn.
+@@ -117,17 +120,23 @@ module slice_desc_buffer
    assign mem_wdata = {{(32 - LINK_BITS){1'b0}}, entry_link[0]};
  
    // LINK RESULT
@@ -218,7 +255,7 @@ index 9f2c189..c7e714c 100644
    end
  
 diff --git a/rtl/slice_park_pick.sv b/rtl/slice_park_pick.sv
-index a80295b..b4709b7 100644
+index a80295b..85e30f1 100644
 --- a/rtl/slice_park_pick.sv
 +++ b/rtl/slice_park_pick.sv
 @@ -13,9 +13,19 @@ module slice_park_pick
@@ -241,15 +278,16 @@ index a80295b..b4709b7 100644
    // CHOICE FOR THE NEXT CYCLE
    output logic choice_valid,
    output logic [WAVE_SLOT_BITS-1:0] choice_slot,
-@@ -23,6 +33,7 @@ module slice_park_pick
+@@ -23,6 +33,8 @@ module slice_park_pick
    output logic [MASK_BITS-1:0] choice_mask,
    output logic choice_one,
    output logic choice_last,
 +  output logic choice_known,                      // the link holds the slot after choice_head
++  output logic choice_alone,                      // no other list waited at the choice
    output logic age_force,
    output logic waiting
  );
-@@ -34,25 +45,35 @@ module slice_park_pick
+@@ -34,25 +46,36 @@ module slice_park_pick
    logic [WAVES-1:0] upper;
    logic [WAVES-1:0] upper_grant;
    logic [WAVES-1:0] any_grant;
@@ -276,6 +314,7 @@ index a80295b..b4709b7 100644
 +  logic fresh_one;
 +  logic fresh_last;
 +  logic fresh_known;
++  logic fresh_alone;
 +  logic kept_one;
 +  logic kept_last;
  
@@ -290,7 +329,7 @@ index a80295b..b4709b7 100644
      end
    end
  
-@@ -74,24 +95,36 @@ module slice_park_pick
+@@ -74,24 +97,41 @@ module slice_park_pick
      .index(any_index)
    );
  
@@ -324,6 +363,11 @@ index a80295b..b4709b7 100644
 +  assign fresh_last = |(fresh_grant & one_left);
 +  assign fresh_known = fetch_link && |(fresh_grant & link_grant);
 +
++  // The fresh choice is alone when no second list is open and a walked list leaves with its last parked
++  // quad. A second open list is found above the lowest one, not beside the fresh grant, so that the
++  // round robin's head mux takes no more load.
++  assign fresh_alone = !(|(open & ~any_grant)) && !(walk && !choice_one);
++
 +  // KEPT CHOICE
 +  // A choice that was not walked stays until it is, so that the descriptor port's turns cannot keep
 +  // moving the round robin past one list. A choice chosen again moves to its next slot, one quad shorter.
@@ -339,11 +383,12 @@ index a80295b..b4709b7 100644
    always_ff @(posedge clk) begin
      if (reset) begin
        choice_valid <= 1'b0;
-@@ -101,23 +134,37 @@ module slice_park_pick
+@@ -101,23 +141,40 @@ module slice_park_pick
        choice_mask <= '0;
        choice_one <= 1'b0;
        choice_last <= 1'b0;
 +      choice_known <= 1'b0;
++      choice_alone <= 1'b0;
        pointer <= '0;
      end else begin
        choice_valid <= waiting;
@@ -363,6 +408,7 @@ index a80295b..b4709b7 100644
 +        end
 +        choice_one <= kept_one;
 +        choice_last <= kept_last;
++        choice_alone <= !any_found;
 +      end else begin
 +        choice_slot <= fresh_slot;
 +        choice_grant <= fresh_grant;
@@ -371,6 +417,7 @@ index a80295b..b4709b7 100644
 +        choice_one <= fresh_one;
 +        choice_last <= fresh_last;
 +        choice_known <= fresh_known;
++        choice_alone <= fresh_alone;
 +      end
        if (walk)
          pointer <= (choice_slot == WAVE_SLOT_BITS'(WAVES - 1)) ? '0 : choice_slot + 1'b1;
@@ -385,7 +432,7 @@ index a80295b..b4709b7 100644
    always_ff @(posedge clk) begin
      if (reset)
        age <= '0;
-@@ -129,4 +176,8 @@ module slice_park_pick
+@@ -129,4 +186,8 @@ module slice_park_pick
  
    assign age_force = age == AGE_BITS'(AGE_LIMIT);
  

@@ -802,3 +802,14 @@ column.
      - not run
      - 12,217 (flow's design area, against 12,105 released)
      - 2,320 cells added, 1,101 removed, 5 resized, 0 moved, 6,929 nets rerouted; 4 of 4 checks pass; eco.rst
+   * - eco-5
+     - the commit that brings this row, with the patch in which a lone list reads its link ahead; build of release-1.0's slice
+     - slice
+     - make eco; --only frozen,equiv,rtl,slack
+     - +10.7 (flow); +28.1 (sign-off)
+     - 0
+     - +18.2 (flow); +16.3 (sign-off, shift)
+     - 0 router violations
+     - not run
+     - 12,235 (flow's design area, against 12,105 released)
+     - 2,570 cells added, 1,092 removed, 42 resized, 0 moved, 7,134 nets rerouted; 4 of 4 checks pass; eco.rst
