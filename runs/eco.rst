@@ -181,8 +181,8 @@ Not run
   database as rebuilt at the released thread counts.
 - The rest of the sign-off on the ECO, the project's own checks on its netlist (the scan shift among them,
   for which the stage writes ``scan_chains.txt``), and the top over the 1.1 views, which its configuration
-  does not yet read. Of the function checks only the bench ran (eco-bench, on eco-4's patch): 14 of 15 runs
-  pass, and the core-reset case stands in ``signoff/pending``. Coverage and mutants on the 1.1 design did not
-  run.
+  does not yet read. Of the function checks only the bench ran (eco-bench, on the patches of eco-4 and
+  eco-5): 14 of 15 runs pass, and the core-reset case stands in ``signoff/pending``. Coverage and mutants
+  on the 1.1 design did not run.
 - A bad input for the stage's 10% chain check. A patch that does not apply stops ``make eco-source``, and a
   chain whose traced length differs from the stitch's report stops the chain reading.
