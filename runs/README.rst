@@ -813,3 +813,25 @@ column.
      - not run
      - 12,235 (flow's design area, against 12,105 released)
      - 2,570 cells added, 1,092 removed, 42 resized, 0 moved, 7,134 nets rerouted; 4 of 4 checks pass; eco.rst
+   * - slice-clock-14
+     - 376072a; build of route-14 in the release's build folder
+     - top
+     - the clock paths to the slice pins read from placed.odb to final.odb, timing of cts.odb and final.odb, a leaf-size what-if, flat timing
+     - +22.1 (flat timing)
+     - 0
+     - +11.9 (flat timing)
+     -
+     -
+     -
+     - every slice pin behind the tree builder's leaf buffer alone, no slice-clock chain; slices 3.7 to 9.7 ps ahead, skew 28.9 ps; slice_clock_buffer.rst
+   * - model-1
+     - d608dd7 (clean clone)
+     - both
+     - make model, Rumur 2025.02.02 on 4 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - messages 10,702,116 states in 148 s, slice 66,748 in 2 s, no error; messages_kept and slice_walk stop on their named errors; 177 s in all
