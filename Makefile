@@ -10,6 +10,15 @@ export PLATFORM_DIR
 
 LEVELS := export_slice export_unit
 
+# RELEASE
+# Release 1.1 keeps release 1.0's layouts and changes the slice by a functional ECO (see FUNCTIONAL ECO).
+# The own checks and the hand-off views read the slice's netlist, parasitics, chains and views from
+# SLICE_RELEASE, the top's GDS and views over that slice from UNIT_RELEASE, and rtl/ and tb/ from the
+# patched copy in RELEASE_SOURCES.
+SLICE_RELEASE := $(BUILD)/export_slice_eco
+UNIT_RELEASE := $(BUILD)/export_unit_eco
+RELEASE_SOURCES := $(BUILD)/eco/src
+
 # Scan chains are stitched by place after global placement.
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
 RTL := rtl/export_pkg.sv $(sort $(filter-out rtl/export_pkg.sv,$(wildcard rtl/*.sv)))
@@ -155,10 +164,11 @@ KIT_LEFS = $(shell tclsh flow/kit_files.tcl tech_lef cell_lefs macro_lefs)
 KIT_GDS = $(sort $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds))
 
 # The cells' and blocks' layouts merged into the DEF's. $(1) level, $(2) its folder, $(3) block LEFs,
-# $(4) block GDS
+# $(4) block GDS, $(5) the DEF when it lies in another folder
 define stream_gds
 	@echo "GDS of $(1)$(if $(filter-out $(BUILD)/$(1),$(2)), in $(2))"
-	@klayout -zz -r flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(2)/final.def \
+	@mkdir -p $(2)/logs
+	@klayout -zz -r flow/stream_gds.py -rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd def_file=$(or $(5),$(2)/final.def) \
 	  -rd lefs="$(KIT_LEFS) $(3)" -rd layouts="$(KIT_GDS) $(4)" -rd empty='fakeram.*' \
 	  -rd out=$(2)/final.gds > $(2)/logs/gds.log 2>&1 || { tail -20 $(2)/logs/gds.log; exit 1; }
 	@grep -E "^(stage|error)" $(2)/logs/gds.log || true
@@ -359,7 +369,7 @@ ECO := $(BUILD)/export_slice_eco
 ECO_ADDED := $(sort $(shell sed -n 's|^+++ b/\(rtl/slice_[A-Za-z0-9_]*\.sv\).*|\1|p' /dev/null $(ECO_PATCHES)))
 export_slice_eco_RTL := $(addprefix $(ECO_SRC)/,$(export_slice_RTL) $(filter-out $(export_slice_RTL),$(ECO_ADDED)))
 
-$(eval $(call content_stamp,$(BUILD)/eco/src.sum,$(sort $(shell find rtl tb -type f)) $(ECO_PATCHES) designs/export_slice.json flow/eco_design.py,$(ECO_PATCHES)))
+$(eval $(call content_stamp,$(BUILD)/eco/src.sum,$(sort $(shell find rtl tb -type f)) $(ECO_PATCHES) $(LEVELS:%=designs/%.json) flow/eco_design.py,$(ECO_PATCHES)))
 $(ECO_SRC)/patches.txt: $(BUILD)/eco/src.sum
 	@echo "sources of the ECO in $(ECO_SRC)"
 	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
@@ -370,10 +380,12 @@ $(ECO_SRC)/patches.txt: $(BUILD)/eco/src.sum
 	    || { echo "$$patch does not apply to rtl/ and tb/"; exit 1; }; \
 	  echo "$$patch $$(sha256sum < $$patch | cut -d ' ' -f 1)" >> $(ECO_SRC)/patches.txt.tmp; \
 	done
-	@python3 flow/eco_design.py designs/export_slice.json $(ECO_SRC) $(ECO_ADDED) > $(BUILD)/eco/export_slice.json
+	@for level in $(LEVELS); do \
+	  python3 flow/eco_design.py designs/$$level.json $(ECO_SRC) $(ECO_ADDED) > $(BUILD)/eco/$$level.json; \
+	done
 	@mv $(ECO_SRC)/patches.txt.tmp $(ECO_SRC)/patches.txt
 	@echo "$$(wc -l < $(ECO_SRC)/patches.txt) patches applied"
-$(export_slice_eco_RTL) $(BUILD)/eco/export_slice.json: $(ECO_SRC)/patches.txt
+$(export_slice_eco_RTL) $(LEVELS:%=$(BUILD)/eco/%.json): $(ECO_SRC)/patches.txt
 
 $(eval $(call content_stamp,$(ECO)/synth.sum,$(export_slice_eco_RTL) $(export_slice_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION) export_slice))
 $(ECO)/synth.v: $(ECO)/synth.sum
@@ -406,13 +418,22 @@ $(ECO_VIEWS) $(ECO_ARRIVALS) &: $(ECO)/views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_slice_eco,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
 $(ECO)/views_func.sdc: $(ECO_VIEWS)
 
-.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views
+# THE TOP OVER THE 1.1 SLICE
+# The top keeps release 1.0's layout, built by the released flow over the released slice's views. Its GDS
+# is streamed again from that final DEF with the 1.1 slice's GDS in place of 1.0's, into a folder of its
+# own, and its sign-off reads that GDS with the 1.1 slice's views.
+$(eval $(call content_stamp,$(UNIT_RELEASE)/gds.sum,$(BUILD)/export_unit/final.def $(SLICE_RELEASE)/final.gds $(SLICE_RELEASE)/export_slice.lef flow/stream_gds.py,))
+$(UNIT_RELEASE)/final.gds: $(UNIT_RELEASE)/gds.sum
+	$(call stream_gds,export_unit,$(UNIT_RELEASE),$(SLICE_RELEASE)/export_slice.lef,$(SLICE_RELEASE)/final.gds,$(BUILD)/export_unit/final.def)
+
+.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views eco-unit-gds
 eco-source: $(ECO_SRC)/patches.txt
 eco-synth: $(ECO)/synth.v
 eco-layout: $(ECO)/final.odb $(ECO)/scan_chains.txt
 eco-gds: $(ECO)/final.gds
 eco-views: $(ECO_VIEWS)
 eco: eco-gds eco-views
+eco-unit-gds: $(UNIT_RELEASE)/final.gds
 
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
