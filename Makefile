@@ -230,43 +230,48 @@ slice-feeds: $(BUILD)/export_unit/slice_sources.toml
 VIEWS := $(BUILD)/views
 MODES := func shift mbist
 
-# The top's abstract and timing views are written like the slice's, one corner a session, each over the
-# slice's view of the same corner.
-UNIT_VIEWS := $(BUILD)/export_unit/export_unit.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_unit/export_unit_$(corner).lib)
-UNIT_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/export_unit/clock_arrival_$(corner).txt)
-$(eval $(call content_stamp,$(BUILD)/export_unit/views.sum,$(BUILD)/export_unit/final.odb $(BUILD)/export_unit/final.spef flow/views.tcl flow/timing_session.tcl $(export_unit_LAYOUT_INPUTS),$(PNR_VERSION)))
-$(UNIT_VIEWS) $(UNIT_ARRIVALS) &: $(BUILD)/export_unit/views.sum
-	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_unit,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner) SLICE_VIEW_LIB=$(BUILD)/export_slice/export_slice_$(corner).lib))
+# The top's abstract and timing views are written like the slice's, one corner a session, from its released
+# database over the view of the same corner of the slice in SLICE_RELEASE, into UNIT_RELEASE.
+UNIT_VIEWS := $(UNIT_RELEASE)/export_unit.lef $(foreach corner,$(VIEW_CORNERS),$(UNIT_RELEASE)/export_unit_$(corner).lib)
+UNIT_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(UNIT_RELEASE)/clock_arrival_$(corner).txt)
+export_unit_eco_ENV := DESIGN=export_unit OUT_DIR=$(UNIT_RELEASE) SDC_FILE=$(export_unit_SDC) \
+  DATABASE_DIR=$(BUILD)/export_unit SLICE_LEF=$(SLICE_RELEASE)/export_slice.lef
+$(eval $(call content_stamp,$(UNIT_RELEASE)/views.sum,$(BUILD)/export_unit/final.odb $(BUILD)/export_unit/final.spef $(SLICE_RELEASE)/export_slice.lef $(VIEW_CORNERS:%=$(SLICE_RELEASE)/export_slice_%.lib) flow/views.tcl flow/timing_session.tcl $(export_unit_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(UNIT_VIEWS) $(UNIT_ARRIVALS) &: $(UNIT_RELEASE)/views.sum
+	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_unit_eco,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner) SLICE_VIEW_LIB=$(SLICE_RELEASE)/export_slice_$(corner).lib))
 
 .PHONY: export_unit-views
 export_unit-views: $(UNIT_VIEWS)
 
-# $(1) level
+# $(1) level, $(2) folder of its GDS, abstract, timing views and clock arrivals, $(3) folder of its netlist
+# and parasitics
 define handoff_rules
 $(1)_HANDOFF := $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef $(VIEW_CORNERS:%=_%.lib) .v .spef $(MODES:%=_%.sdc) _clock_arrival.txt)
-$(1)_HANDOFF_INPUTS := $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef $(BUILD)/$(1)/$(1).lef \
-  $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(1)_%.lib) $(VIEW_CORNERS:%=$(BUILD)/$(1)/clock_arrival_%.txt) \
+$(1)_HANDOFF_INPUTS := $(2)/final.gds $(3)/final.v $(3)/final.spef $(2)/$(1).lef \
+  $(VIEW_CORNERS:%=$(2)/$(1)_%.lib) $(VIEW_CORNERS:%=$(2)/clock_arrival_%.txt) \
   $(MODES:%=constraints/$(1)_%.sdc) flow/handoff_sdc.tcl
 
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/handoff.sum,$$($(1)_HANDOFF_INPUTS),))
-$$($(1)_HANDOFF) &: $(BUILD)/$(1)/handoff.sum
-	@echo "hand-off views of $(1)"
+$$(eval $$(call content_stamp,$(2)/handoff.sum,$$($(1)_HANDOFF_INPUTS),))
+$$($(1)_HANDOFF) &: $(2)/handoff.sum
+	@echo "hand-off views of $(1) from $(2)"
 	@rm -rf $(VIEWS)/$(1) && mkdir -p $(VIEWS)/$(1)
-	@cp $(BUILD)/$(1)/final.gds $(VIEWS)/$(1)/$(1).gds
-	@cp $(BUILD)/$(1)/$(1).lef $(VIEW_CORNERS:%=$(BUILD)/$(1)/$(1)_%.lib) $(VIEWS)/$(1)/
-	@cp $(BUILD)/$(1)/final.v $(VIEWS)/$(1)/$(1).v
-	@cp $(BUILD)/$(1)/final.spef $(VIEWS)/$(1)/$(1).spef
+	@cp $(2)/final.gds $(VIEWS)/$(1)/$(1).gds
+	@cp $(2)/$(1).lef $(VIEW_CORNERS:%=$(2)/$(1)_%.lib) $(VIEWS)/$(1)/
+	@cp $(3)/final.v $(VIEWS)/$(1)/$(1).v
+	@cp $(3)/final.spef $(VIEWS)/$(1)/$(1).spef
 	@{ echo "# clock corner mean register arrival after the clock port (ps)"; \
-	  for corner in $(VIEW_CORNERS); do sed "s/ / $$$$corner /" $(BUILD)/$(1)/clock_arrival_$$$$corner.txt; done; } \
+	  for corner in $(VIEW_CORNERS); do sed "s/ / $$$$corner /" $(2)/clock_arrival_$$$$corner.txt; done; } \
 	  > $(VIEWS)/$(1)/$(1)_clock_arrival.txt
 	@for mode in $(MODES); do \
-	  tclsh flow/handoff_sdc.tcl constraints/$(1)_$$$$mode.sdc $(BUILD)/$(1)/clock_arrival_slow.txt \
-	    $(BUILD)/$(1)/clock_arrival_fast.txt $(VIEWS)/$(1)/$(1)_$$$$mode.sdc; \
+	  tclsh flow/handoff_sdc.tcl constraints/$(1)_$$$$mode.sdc $(2)/clock_arrival_slow.txt \
+	    $(2)/clock_arrival_fast.txt $(VIEWS)/$(1)/$(1)_$$$$mode.sdc; \
 	done
 endef
 
-$(eval $(call handoff_rules,export_slice))
-$(eval $(call handoff_rules,export_unit))
+# The slice from SLICE_RELEASE. The top keeps its released netlist and parasitics, and its GDS and views
+# are those over that slice.
+$(eval $(call handoff_rules,export_slice,$(SLICE_RELEASE),$(SLICE_RELEASE)))
+$(eval $(call handoff_rules,export_unit,$(UNIT_RELEASE),$(BUILD)/export_unit))
 
 HANDOFF := $(export_slice_HANDOFF) $(export_unit_HANDOFF)
 $(VIEWS)/manifest.txt: $(HANDOFF)

@@ -9,7 +9,9 @@ if {[info exists ::env(SLICE_LEF)]} {
   read_lef $::env(SLICE_LEF)
   read_liberty $::env(SLICE_VIEW_LIB)
 }
-read_db $out/final.odb
+# The top's views over a later slice are written from its released database into a folder of their own.
+set database [expr {[info exists ::env(DATABASE_DIR)] ? $::env(DATABASE_DIR) : $out}]
+read_db $database/final.odb
 
 # CONSTRAINTS
 # The port driving cell would be counted into every arc of the view, so the view's constraints leave
@@ -29,7 +31,7 @@ set ::clock_tree_built 1
 read_sdc $out/views_func.sdc
 source $kit(platform)/setRC.tcl
 set_propagated_clock [all_clocks]
-read_spef $out/final.spef
+read_spef $database/final.spef
 
 # VIEWS
 write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
