@@ -1,5 +1,5 @@
 diff --git a/rtl/export_slice.sv b/rtl/export_slice.sv
-index 71e28e1..b69662c 100644
+index 71e28e1..bfd8ef0 100644
 --- a/rtl/export_slice.sv
 +++ b/rtl/export_slice.sv
 @@ -211,19 +211,24 @@ module export_slice
@@ -84,7 +84,7 @@ index 71e28e1..b69662c 100644
    assign issue_park = credit && pick_ok && (age_force || !stream_ok);
    assign issue_stream = credit && stream_ok && !issue_park;
    assign issue = issue_park || issue_stream;
-@@ -398,6 +417,46 @@ module export_slice
+@@ -398,6 +417,65 @@ module export_slice
      .holds(stream_holds)
    );
  
@@ -120,18 +120,37 @@ index 71e28e1..b69662c 100644
 +
 +  // WALK CHECKS
 +  // A known next slot needs a list of two quads or more, and it is never on the link together with a new head.
-+  // A lone choice held back from its walk has its next slot in the cycle after.
++  // A lone choice held back from its walk has its next slot in the cycle after, and no write takes that cycle.
 +  assert property (@(posedge clk) disable iff (reset) pick_known |-> pick_valid && !pick_one && !head_link)
 +    else $error("next slot known for a choice of one quad or beside a new head");
 +  assert property (@(posedge clk) disable iff (reset) !(desc_read && write_turn))
 +    else $error("descriptor read in a write turn");
-+  assert property (@(posedge clk) disable iff (reset) pick_valid && pick_wait |=> pick_valid && pick_known)
-+    else $error("a lone choice held back from its walk without its next slot");
++  assert property (@(posedge clk) disable iff (reset) pick_valid && pick_wait |=> pick_valid && pick_known && !write_turn)
++    else $error("a lone choice held back from its walk without its next slot or before a write turn");
++
++  // A choice becomes known only through a read of its own head's link in the cycle before, and keeps that link
++  // with no other read while it waits. A link left on the port by a walked or retired list is never taken.
++  assert property (@(posedge clk) disable iff (reset)
++    pick_known && !$past(pick_valid && pick_known && !issue_park) |-> $past(desc_read) && $past(desc_read_address) == pick_head)
++    else $error("next slot known without a read of the head's link in the cycle before");
++  assert property (@(posedge clk) disable iff (reset)
++    pick_valid && pick_known && !issue_park |=> pick_known && $stable(pick_head) && !$past(desc_read))
++    else $error("a known choice held back lost its head or the port read another link");
++
++  // The only and last flags agree with the wave's counts at the walk, also when a quad of the wave parked
++  // in the cycle of the choice.
++  assert property (@(posedge clk) disable iff (reset)
++    pick_valid |-> pick_one == one_parked[pick_index] && pick_last == one_left[pick_index])
++    else $error("only or last flag of the choice differs from its wave's counts");
++
++  // No choice and no known link survive a reset.
++  assert property (@(posedge clk) $past(reset) && !reset |-> !pick_valid && !pick_known && !head_link)
++    else $error("a choice or a link kept through the reset");
 +
    // PARKED LIST CHOICE
    // A wave's parked list competes only while the streaming queue holds none of its quads.
    assign park_request = wave_valid & wave_eligible & ~stream_holds & ~none_parked;
-@@ -411,14 +470,24 @@ module export_slice
+@@ -411,14 +489,24 @@ module export_slice
      .head(head_now),
      .head_mask(head_mask_now),
      .one_parked(one_parked),
@@ -156,7 +175,7 @@ index 71e28e1..b69662c 100644
      .age_force(age_force),
      .waiting(park_waiting)
    );
-@@ -437,17 +506,19 @@ module export_slice
+@@ -437,17 +525,19 @@ module export_slice
      .push_address(current_tail),
      .push_next(take_slot),
      .push_mask(quad_mask),
@@ -182,7 +201,7 @@ index 71e28e1..b69662c 100644
      .mem_ce(desc_ce),
      .mem_we(desc_we),
      .mem_address(desc_address),
-@@ -479,8 +550,8 @@ module export_slice
+@@ -479,8 +569,8 @@ module export_slice
      .drain_parked(issue_park),
      .head_load(head_load),
      .head_slot(head_slot),
@@ -194,7 +213,7 @@ index 71e28e1..b69662c 100644
      .advance_slot(advance_slot),
      .advance_has_next(advance_has_next),
 diff --git a/rtl/slice_desc_buffer.sv b/rtl/slice_desc_buffer.sv
-index 9f2c189..22fa838 100644
+index 9f2c189..83ed9d2 100644
 --- a/rtl/slice_desc_buffer.sv
 +++ b/rtl/slice_desc_buffer.sv
 @@ -13,6 +13,7 @@ module slice_desc_buffer
@@ -226,7 +245,7 @@ index 9f2c189..22fa838 100644
  
    // PORT TURN
    // When a read and a write both wait, they take the port in turn.
-@@ -117,17 +120,23 @@ module slice_desc_buffer
+@@ -117,20 +120,32 @@ module slice_desc_buffer
    assign mem_wdata = {{(32 - LINK_BITS){1'b0}}, entry_link[0]};
  
    // LINK RESULT
@@ -254,6 +273,15 @@ index 9f2c189..22fa838 100644
      end
    end
  
+   assign {link_next, link_mask} = link_from_buffer ? link_held : mem_rdata[LINK_BITS-1:0];
+ 
++  // LINK CHECK
++  // After a reset the link comes from its register, so neither a read returning in the reset nor the
++  // memory test's data reaches the walk.
++  assert property (@(posedge clk) $past(reset) && !reset |-> !link_valid && link_from_buffer)
++    else $error("descriptor link taken from the memory after the reset");
++
+ endmodule
 diff --git a/rtl/slice_park_pick.sv b/rtl/slice_park_pick.sv
 index a80295b..85e30f1 100644
 --- a/rtl/slice_park_pick.sv
