@@ -431,6 +431,11 @@ $(eval $(call content_stamp,$(UNIT_RELEASE)/gds.sum,$(BUILD)/export_unit/final.d
 $(UNIT_RELEASE)/final.gds: $(UNIT_RELEASE)/gds.sum
 	$(call stream_gds,export_unit,$(UNIT_RELEASE),$(SLICE_RELEASE)/export_slice.lef,$(SLICE_RELEASE)/final.gds,$(BUILD)/export_unit/final.def)
 
+# The own checks read the patched copy of the sources, and the unit's RTL there holds the slice sources
+# that a patch adds.
+RELEASE_RTL := $(addprefix $(RELEASE_SOURCES)/,$(RTL) $(filter-out $(RTL),$(ECO_ADDED)))
+four-state four-state-bad mbist-netlist: $(ECO_SRC)/patches.txt
+
 .PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views eco-unit-gds
 eco-source: $(ECO_SRC)/patches.txt
 eco-synth: $(ECO)/synth.v

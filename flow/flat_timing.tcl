@@ -8,25 +8,26 @@ sta::set_thread_count $::env(TIMING_THREADS)
 
 # NETLISTS AND PARASITICS
 # Each level takes its final netlist with its extracted parasitics. While the top is not routed, its placed
-# netlist stands in without parasitics, and the run says so; it can then never pass.
-proc level_files {level} {
-  global build
-  if {[file exists $build/$level/final.v]} {
-    if {![file exists $build/$level/final.spef]} {
-      error "flat timing: $build/$level/final.v has no final.spef beside it"
+# netlist stands in without parasitics, and the run says so; it can then never pass. The slice is read from
+# SLICE_DIR, the folder of the slice release under test.
+proc level_files {level folder} {
+  if {[file exists $folder/final.v]} {
+    if {![file exists $folder/final.spef]} {
+      error "flat timing: $folder/final.v has no final.spef beside it"
     }
-    return [list $build/$level/final.v $build/$level/final.spef]
+    return [list $folder/final.v $folder/final.spef]
   }
-  if {[file exists $build/$level/placed.v]} {
-    return [list $build/$level/placed.v ""]
+  if {[file exists $folder/placed.v]} {
+    return [list $folder/placed.v ""]
   }
-  error "flat timing: no final or placed netlist of $level under $build"
+  error "flat timing: no final or placed netlist of $level in $folder"
 }
-lassign [level_files export_slice] slice_netlist slice_spef
-lassign [level_files export_unit] unit_netlist unit_spef
+set slice_dir [expr {[info exists ::env(SLICE_DIR)] ? $::env(SLICE_DIR) : "$build/export_slice"}]
+lassign [level_files export_slice $slice_dir] slice_netlist slice_spef
+lassign [level_files export_unit $build/export_unit] unit_netlist unit_spef
 set complete [expr {$slice_spef ne "" && $unit_spef ne ""}]
 foreach {level netlist spef} [list export_slice $slice_netlist $slice_spef export_unit $unit_netlist $unit_spef] {
-  puts "flat timing: $level [file tail $netlist] [expr {$spef eq "" ? "without parasitics" : "with [file tail $spef]"}]"
+  puts "flat timing: $level $netlist [expr {$spef eq "" ? "without parasitics" : "with [file tail $spef]"}]"
 }
 
 # VIEWS

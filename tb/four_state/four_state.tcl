@@ -1,4 +1,4 @@
-# usage: OWN_SIM="SIMULATOR COMMAND" tclsh tb/four_state/four_state.tcl OUT_DIR [bad] RTL_FILES...
+# usage: OWN_SIM="SIMULATOR COMMAND" [SOURCE_DIR=DIR] tclsh tb/four_state/four_state.tcl OUT_DIR [bad] RTL_FILES...
 
 set out [lindex $argv 0]
 set rtl [lrange $argv 1 end]
@@ -59,7 +59,11 @@ if {$bad} {
 }
 
 # FILE LIST
-set bench [split [string trim [read_file tb/four_state/bench.f]] \n]
+# The bench files are taken from SOURCE_DIR, which holds the tb/ of the release under test.
+set source_dir [expr {[info exists env(SOURCE_DIR)] ? $env(SOURCE_DIR) : "."}]
+set bench [lmap name [split [string trim [read_file tb/four_state/bench.f]] \n] {
+  expr {$source_dir eq "." ? $name : "$source_dir/$name"}
+}]
 write_file $out/files.f [join [concat [lrange $bench 0 3] $rtl [lrange $bench 4 end]] \n]\n
 
 # RUNS

@@ -1,8 +1,8 @@
-# usage: OWN_SIM="SIMULATOR COMMAND" tclsh tb/mbist_netlist/mbist_netlist.tcl BUILD OUT_DIR [gate_scan_out]
+# usage: OWN_SIM="SIMULATOR COMMAND" [SOURCE_DIR=DIR] tclsh tb/mbist_netlist/mbist_netlist.tcl SLICE_DIR UNIT_DIR OUT_DIR [gate_scan_out]
 
-lassign $argv build out option
+lassign $argv slice_dir unit_dir out option
 if {$out eq "" || $option ni {"" gate_scan_out} || ![info exists env(OWN_SIM)]} {
-  puts stderr "usage: OWN_SIM=\"SIMULATOR COMMAND\" mbist_netlist.tcl BUILD OUT_DIR \[gate_scan_out\]"
+  puts stderr "usage: OWN_SIM=\"SIMULATOR COMMAND\" mbist_netlist.tcl SLICE_DIR UNIT_DIR OUT_DIR \[gate_scan_out\]"
   exit 2
 }
 set flow_home [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : "/opt/orfs/flow"}]
@@ -32,16 +32,16 @@ proc drop_primitives {text} {
 # NETLISTS
 # Each level takes its final netlist, or its placed one while its layout is not finished.
 set netlists {}
-foreach level {export_slice export_unit} {
+foreach level {export_slice export_unit} folder [list $slice_dir $unit_dir] {
   set chosen ""
   foreach stage {final placed} {
-    if {[file exists $build/$level/$stage.v]} {
-      set chosen $build/$level/$stage.v
+    if {[file exists $folder/$stage.v]} {
+      set chosen $folder/$stage.v
       break
     }
   }
   if {$chosen eq ""} {
-    puts "mbist netlist: no final or placed netlist of $level under $build"
+    puts "mbist netlist: no final or placed netlist of $level in $folder"
     puts "MBIST NETLIST FAIL"
     exit 1
   }
@@ -91,7 +91,11 @@ foreach flavour {R L SL} {
 }
 
 # FILE LIST
-set bench [split [string trim [read_file tb/mbist_netlist/bench.f]] \n]
+# The bench files are taken from SOURCE_DIR, which holds the rtl/ and tb/ of the release under test.
+set source_dir [expr {[info exists env(SOURCE_DIR)] ? $env(SOURCE_DIR) : "."}]
+set bench [lmap name [split [string trim [read_file tb/mbist_netlist/bench.f]] \n] {
+  expr {$source_dir eq "." ? $name : "$source_dir/$name"}
+}]
 write_file $out/files.f [join [concat $bench $cell_files $netlists] \n]\n
 
 # RUNS

@@ -113,6 +113,7 @@ def main():
     parser.add_argument("--build", default="build/scan", help="build folder that holds LEVEL/STAGE.v")
     parser.add_argument("--stage", default="placed", help="netlist of this stage, such as placed or final")
     parser.add_argument("--slice-stage", help="the slice's netlist in a unit run, by default the same stage")
+    parser.add_argument("--slice-dir", help="folder of the slice's netlist and chains, by default BUILD/export_slice")
     parser.add_argument("--cut", action="store_true",
                         help="tie the first flop of the level's first chain to 0, a bad input that must fail")
     parser.add_argument("--seed", type=int, default=1)
@@ -128,17 +129,19 @@ def main():
     os.makedirs(folder, exist_ok=True)
 
     # NETLISTS AND EXPECTED LENGTHS
-    netlist = os.path.join(options.build, options.level, options.stage + ".v")
-    own = read_lengths(os.path.join(options.build, options.level, "scan_chains.txt"))
+    slice_dir = options.slice_dir or os.path.join(options.build, "export_slice")
+    level_dir = slice_dir if options.level == "export_slice" else os.path.join(options.build, options.level)
+    netlist = os.path.join(level_dir, options.stage + ".v")
+    own = read_lengths(os.path.join(level_dir, "scan_chains.txt"))
     lengths = {index: length for index, length, _, _ in own}
     netlists = [netlist]
     if options.level == "export_unit":
-        slice_rows = read_lengths(os.path.join(options.build, "export_slice", "scan_chains.txt"))
+        slice_rows = read_lengths(os.path.join(slice_dir, "scan_chains.txt"))
         for slice_index in range(4):
             for index, length, _, _ in slice_rows:
                 lengths[slice_index * len(slice_rows) + index] = length
         slice_stage = options.slice_stage or options.stage
-        netlists.append(os.path.join(options.build, "export_slice", slice_stage + ".v"))
+        netlists.append(os.path.join(slice_dir, slice_stage + ".v"))
     for path in netlists:
         if not os.path.exists(path):
             sys.exit(f"scan shift: no netlist {path}")
@@ -167,7 +170,7 @@ def main():
     log = os.path.join(folder, "sim.log")
     defines = [f"-DSCAN_CHAINS={chains}", f"-DSCAN_LONGEST={max(lengths.values())}",
                f'-DSCAN_LENGTHS="{os.path.join(folder, "lengths.txt")}"']
-    print(f"scan shift of {options.level} ({options.stage}{', cut' if options.cut else ''}): "
+    print(f"scan shift of {options.level} ({', '.join(netlists)}{', cut' if options.cut else ''}): "
           f"{chains} chains, log {log}")
     with open(log, "w") as output:
         status = subprocess.run([*command, "-f", file_list, "--top", "scan_shift_tb", *defines,
