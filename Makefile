@@ -446,12 +446,14 @@ eco: eco-gds eco-views
 eco-unit-gds: $(UNIT_RELEASE)/final.gds
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
+# Release 1.0's levels to GDS with the released flow, the slice's functional ECO of release 1.1 to GDS and
+# views, and the top's released layout streamed with the 1.1 slice. The sign-off command then runs on the 1.1
+# slice and on the top over it, followed by the project's own checks, the IR maps and the hand-off views.
 # The slice runs first, since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
 # Named apart from MAKE, so that make -n prints this recipe instead of running it.
 SIGNOFF_MAKE = $(MAKE)
-signoff: gds eco $(BUILD)/export_unit/slice_sources.toml
+signoff: gds eco eco-unit-gds $(LEVELS:%=$(BUILD)/eco/%.json) $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \
 	  signoff run signoff/export_slice.toml -D workload=mbist --only power,ir -j 8 \

@@ -96,11 +96,12 @@ Everything is rebuilt from this checkout with `make`:
 |---|---|
 | `make synth`, `make place` | both levels through synthesis or placement |
 | `make gds` | both levels to GDS, the slice first and the top over its views |
-| `make signoff` | every level to GDS, then the sign-off command on each level, the project's own checks, the IR maps and the hand-off views; from a clean checkout it rebuilds everything |
+| `make signoff` | release 1.0's levels to GDS, the slice's functional ECO of release 1.1 and the top's GDS over it, then the sign-off command on the 1.1 slice and on the top over it, the project's own checks, the IR maps and the hand-off views; from a clean checkout it rebuilds everything |
+| `make eco`, `make eco-unit-gds` | release 1.1's slice: the patches of `eco/` on a copy of `rtl/` and `tb/`, the ECO on release 1.0's routed slice, its GDS and views in `build/export_slice_eco/`; and the top's released layout streamed with that slice's GDS into `build/export_unit_eco/` |
 | `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
 | `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs: 6 edges at the limit, 5 edges for every export, 4 edges failing with a trace |
 | `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
-| `make views` | the hand-off views of both levels in `build/views/`: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
+| `make views` | the hand-off views of both levels in `build/views/`, the slice's from release 1.1's ECO and the top's from its released layout over that slice: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
 | `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
 | `make check`, `make check-cases` | the floorplan and scan check on each level, and its cases that must fail |
 | `make clean-flow` | removes both levels' build folders |
