@@ -194,7 +194,9 @@ built = "build/export_unit/power_sources.toml"
 
 # RELEASE 1.1
 # The start is release 1.0's top as make rebuilds it from the released slice's views. Integration already
-# holds that layout, so the top keeps it whole in release 1.1.
+# holds that layout, so the top keeps it whole in release 1.1. While the final DEF is that start byte for
+# byte, the check ends in error and stands in signoff/pending; an ECO stage on the top would give it a
+# change to judge.
 [frozen]
 start = "build/export_unit/final.def"
 keep = ["netlist", "placement", "pins", "outline", "base_layers"]
