@@ -813,6 +813,50 @@ column.
      - not run
      - 12,235 (flow's design area, against 12,105 released)
      - 2,570 cells added, 1,092 removed, 42 resized, 0 moved, 7,134 nets rerouted; 4 of 4 checks pass; eco.rst
+   * - top11-gds
+     - 4b6d999; build of release-1.0's top and eco-5's slice
+     - top
+     - make eco-unit-gds: release 1.0's final DEF streamed with the 1.1 slice's GDS
+     -
+     -
+     -
+     -
+     -
+     -
+     - 6.4 minutes, 1.8 GB; the final DEF keeps release 1.0's SHA-256; eco.rst
+   * - top11-try
+     - 4b6d999; the same build
+     - top
+     - --only slack,electrical -j 4 over the 1.1 slice's views
+     - +27.4 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     -
+     -
+     -
+     - 72 of 72 slack and 19 of 19 electrical items pass in 50.7 minutes (6.3 GB); at the slice pins setup +205.0 and hold +37.0 at FF, against +204.0 and +36.6 over the 1.0 views; eco.rst
+   * - top11-frozen
+     - 9000b81; the same build
+     - top
+     - --only frozen
+     -
+     -
+     -
+     -
+     -
+     -
+     - error: the start is the final layout itself, as release 1.1 keeps the top's DEF; in signoff/pending; eco.rst
+   * - eco-own
+     - d82e56b and 9000b81; the same build
+     - both
+     - four-state, MBIST netlist, scan shift, views, views check, each with its spoiled case, on the 1.1 slice
+     -
+     -
+     -
+     -
+     -
+     -
+     - all pass and every spoiled case fails; flat timing stopped at 9.8 GB and not run; eco.rst
    * - slice-clock-14
      - 376072a; build of route-14 in the release's build folder
      - top

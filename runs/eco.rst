@@ -174,15 +174,106 @@ to 146.6 ps. ``flow/eco_frozen.py`` writes the stage's removed and moved cells i
 Run times of eco-5: synthesis of the copy 15 s, the ECO stage 8.1 minutes (3.6 GB), finishing 51 s, the GDS
 109 s, the three views 41 s (``make eco``, 11.9 minutes in all).
 
+The top over the 1.1 slice
+--------------------------
+
+The top keeps release 1.0's layout. Make builds it with the released flow from the released slice's views,
+and its final DEF keeps release 1.0's SHA-256 (df253fdb...). ``make eco-unit-gds`` streams that DEF with
+the 1.1 slice's GDS into ``build/export_unit_eco/final.gds`` (top11-gds, 6.4 minutes, 1.8 GB). The top's
+sign-off configuration reads the 1.1 slice's abstract, its three timing views and its GDS, and the design
+from the patched copy (``build/eco/export_unit.json``).
+
+``signoff run signoff/export_unit.toml --only slack,electrical -j 4`` on that build (top11-try, 50.7 minutes,
+6.3 GB at most)::
+
+    PASS  electrical   19 of 19 items passed, 3038 s
+    PASS  slack        72 of 72 items passed, 3040 s
+            note: timed by the project's Liberty views as given, not flat: export_slice
+    figures: period_ns=1 setup_slack_ns=0.027352 hold_slack_ns=0.0115
+
+The worst setup and hold paths lie inside the top and have not moved. At the slice pins we compared the
+run's endpoint tables with those of a whole run on the same layout over the 1.0 views, made in release 1.0's
+build folder at the same time. A path counts as at the slice pins when it ends at a slice pin or its worst
+path to an endpoint starts at one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (function mode)
+     - 1.0 views
+     - 1.1 views
+   * - setup, whole top (SS)
+     - +27.4 ps
+     - +27.4 ps
+   * - hold, whole top (FF)
+     - +11.5 ps
+     - +11.5 ps
+   * - setup at the slice pins (SS), ``rb1_ready`` to ``u_slice1/rb_ready``
+     - +204.0 ps
+     - +205.0 ps
+   * - hold at the slice pins (SS), ``u_slice2/retire_slot[2]`` to ``u_tracker.done_slot[16]``
+     - +86.8 ps
+     - +87.4 ps
+   * - hold at the slice pins (FF), the same path
+     - +36.6 ps
+     - +37.0 ps
+
+Of 37,945 endpoints, 2,921 moved at SS, by -16.6 ps to +7.8 ps. The most is on the paths from each slice's
+``in_ready`` into ``u_events`` (``event_quad_in[1]`` from +488.9 ps to +472.3 ps). No slice pin misses, so the
+top needs no ECO stage of its own.
+
+The top's ``[frozen]`` table keeps netlist, placement, pins, outline and base layers against release 1.0's
+final DEF. ``--only frozen`` (top11-frozen) ends in error, ``frozen.start is the final layout itself``, also
+with the final DEF copied into another folder: the check judges a change, and the top has none. The row
+stands in ``signoff/pending`` with the DEF's SHA-256 from the run's own input table.
+
+Own checks and views on release 1.1
+-----------------------------------
+
+The own checks read the slice from ``SLICE_RELEASE`` (``build/export_slice_eco``) and the sources from the
+patched copy. The top keeps its released netlist and chains. Runs on this build (eco-own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - spoiled case
+   * - four-state (``make four-state four-state-bad``)
+     - pass: reset_core and reset_side, no control output unknown
+     - fails: pslverr unknown in both runs
+   * - MBIST netlist
+     - pass: mbist in 10 s, mbist_fault in 13 s, on the 1.1 slice's final netlist
+     - the fault run finds its injected fault (``MBIST_STATUS 0x0008009``) and passes only then
+   * - scan shift
+     - pass: slice 8 of 8 chains (837 to 839 flops), top 42 of 42 (837 to 867)
+     - fails: chain 0 cut at ``quad_color[42]``
+   * - flat timing
+     - not run: stopped by its memory watch at 9.8 GB while reading the constraints
+     - not run
+   * - views check
+     - pass: 32 of 32 items
+     - fails: ``views_arc_dropped`` (arc_exp0_valid), ``views_pin_west`` (pin_sides)
+
+The hand-off views take the slice's GDS, abstract, timing views, netlist, parasitics and clock arrivals from
+the ECO. The top keeps its released netlist and parasitics, and gets the re-merged GDS. Its abstract, timing
+views and clock arrivals are written from its released database over the 1.1 slice's view of each corner
+(``build/export_unit_eco``), since the top's timing model carries arcs through the slices. Written the same
+way over the 1.0 slice views, the abstract and the clock arrivals came out byte for byte the same, and the
+three timing views differed. Rewriting the released slice's and the ECO's views with the changed
+``flow/views.tcl`` gave the same bytes as before.
+
 Not run
 -------
 
 - ``make signoff`` from a clean clone. The frozen list names released cells, so it holds for release 1.0's
-  database as rebuilt at the released thread counts.
-- The rest of the sign-off on the ECO, the project's own checks on its netlist (the scan shift among them,
-  for which the stage writes ``scan_chains.txt``), and the top over the 1.1 views, which its configuration
-  does not yet read. Of the function checks only the bench ran (eco-bench, on the patches of eco-4 and
-  eco-5): 14 of 15 runs pass, and the core-reset case stands in ``signoff/pending``. Coverage and mutants
-  on the 1.1 design did not run.
+  database as rebuilt at the released thread counts. ``make -n signoff`` resolves from an empty build folder,
+  and on this build every stage's content stamp stands, so it would go straight to the sign-off runs.
+- The whole sign-off of the 1.1 slice and of the top over it, and their MBIST power and IR runs, so the IR
+  maps of release 1.1 could not be drawn. Of the top only slack, electrical and frozen ran. Of the slice's
+  function checks only the bench ran (eco-bench, on the patches of eco-4 and eco-5): 14 of 15 runs pass,
+  and the core-reset case stands in ``signoff/pending``. Coverage and mutants on the 1.1 design did not run.
+- Flat timing over the 1.1 slice, which needs more than the 10 GB that these runs were held to.
+- The floorplan check and the wait proofs, whose inputs release 1.1 leaves as they were.
 - A bad input for the stage's 10% chain check. A patch that does not apply stops ``make eco-source``, and a
   chain whose traced length differs from the stitch's report stops the chain reading.
