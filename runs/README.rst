@@ -846,6 +846,17 @@ column.
      -
      -
      - error: the start is the final layout itself, as release 1.1 keeps the top's DEF; in signoff/pending; eco.rst
+   * - top11-bench
+     - 5fea661; the same build
+     - top
+     - --only bench on release 1.1's design
+     -
+     -
+     -
+     -
+     -
+     -
+     - 16 of 17 runs pass; the core-reset case misses as at the slice (rb_valid 1101 at cycle 516); in signoff/pending; eco.rst
    * - eco-own
      - d82e56b and 9000b81; the same build
      - both

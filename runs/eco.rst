@@ -227,6 +227,10 @@ final DEF. ``--only frozen`` (top11-frozen) ends in error, ``frozen.start is the
 with the final DEF copied into another folder: the check judges a change, and the top has none. The row
 stands in ``signoff/pending`` with the DEF's SHA-256 from the run's own input table.
 
+Since the top's design now comes from the patched copy, its bench runs on release 1.1 too. ``--only bench``
+(top11-bench, 204 s) passes 16 of 17 runs and gives the slice's core-reset miss (``rb_valid 1101`` at cycle
+516), which stands in ``signoff/pending`` for the top as well.
+
 Own checks and views on release 1.1
 -----------------------------------
 
@@ -270,7 +274,7 @@ Not run
   database as rebuilt at the released thread counts. ``make -n signoff`` resolves from an empty build folder,
   and on this build every stage's content stamp stands, so it would go straight to the sign-off runs.
 - The whole sign-off of the 1.1 slice and of the top over it, and their MBIST power and IR runs, so the IR
-  maps of release 1.1 could not be drawn. Of the top only slack, electrical and frozen ran. Of the slice's
+  maps of release 1.1 could not be drawn. Of the top only slack, electrical, frozen and bench ran. Of the slice's
   function checks only the bench ran (eco-bench, on the patches of eco-4 and eco-5): 14 of 15 runs pass,
   and the core-reset case stands in ``signoff/pending``. Coverage and mutants on the 1.1 design did not run.
 - Flat timing over the 1.1 slice, which needs more than the 10 GB that these runs were held to.
