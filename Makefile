@@ -335,7 +335,7 @@ ci-flow: export_slice-gplace
 	$(call run_equivalence,export_slice,gplace)
 
 clean-flow:
-	rm -rf $(LEVELS:%=$(BUILD)/%) $(ECO) $(BUILD)/eco
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(ECO) $(UNIT_RELEASE) $(BUILD)/eco
 
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
