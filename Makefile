@@ -335,7 +335,7 @@ ci-flow: export_slice-gplace
 	$(call run_equivalence,export_slice,gplace)
 
 clean-flow:
-	rm -rf $(LEVELS:%=$(BUILD)/%) $(ECO) $(BUILD)/eco
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(ECO) $(UNIT_RELEASE) $(BUILD)/eco
 
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
@@ -431,6 +431,11 @@ $(eval $(call content_stamp,$(UNIT_RELEASE)/gds.sum,$(BUILD)/export_unit/final.d
 $(UNIT_RELEASE)/final.gds: $(UNIT_RELEASE)/gds.sum
 	$(call stream_gds,export_unit,$(UNIT_RELEASE),$(SLICE_RELEASE)/export_slice.lef,$(SLICE_RELEASE)/final.gds,$(BUILD)/export_unit/final.def)
 
+# The own checks read the patched copy of the sources, and the unit's RTL there holds the slice sources
+# that a patch adds.
+RELEASE_RTL := $(addprefix $(RELEASE_SOURCES)/,$(RTL) $(filter-out $(RTL),$(ECO_ADDED)))
+four-state four-state-bad mbist-netlist: $(ECO_SRC)/patches.txt
+
 .PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views eco-unit-gds
 eco-source: $(ECO_SRC)/patches.txt
 eco-synth: $(ECO)/synth.v
@@ -441,12 +446,14 @@ eco: eco-gds eco-views
 eco-unit-gds: $(UNIT_RELEASE)/final.gds
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, then the project's own checks and the hand-off views.
+# Release 1.0's levels to GDS with the released flow, the slice's functional ECO of release 1.1 to GDS and
+# views, and the top's released layout streamed with the 1.1 slice. The sign-off command then runs on the 1.1
+# slice and on the top over it, followed by the project's own checks, the IR maps and the hand-off views.
 # The slice runs first, since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
 # Named apart from MAKE, so that make -n prints this recipe instead of running it.
 SIGNOFF_MAKE = $(MAKE)
-signoff: gds eco $(BUILD)/export_unit/slice_sources.toml
+signoff: gds eco eco-unit-gds $(LEVELS:%=$(BUILD)/eco/%.json) $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \
 	  signoff run signoff/export_slice.toml -D workload=mbist --only power,ir -j 8 \
