@@ -290,9 +290,10 @@ with a case. Where the RTL already behaved correctly and the text was at fault, 
      - Taken. In the cycle after ``launch_done`` every lane entry and the centre output register that hold
        the retired slot are dropped (``ERROR.drop``). The interface allows either error bit for a surplus
        export.
-     - ``errors``: 18 rounds of a fifth export of a 4-quad wave with the slot reused at once; the new wave
-       drains exactly its own quads. The case did not reproduce the fault on the RTL before the fix: its
-       closest round left the surplus quad in the centre register one cycle too early.
+     - ``errors``: 30 rounds of a fifth export of a 4-quad wave with the slot reused at once, 12 of them
+       with the wave's exports close behind one parking port; the new wave drains exactly its own quads.
+       The RTL before the fix fails 3 of those 12 rounds, with the surplus quad leaving ``rbN`` as a quad
+       of the new wave.
    * - T5
      - not a fault
      - After MBIST, a valid bit still set meets an all-zero record.
@@ -317,7 +318,12 @@ reading turns into a lost or duplicated quad. Each case was then run on the RTL 
 with the case's slot numbers where the slot allocator gives them, and with a ledger that checks every
 choice, link read and new head against the parked quads in every cycle. The RTL was correct in every
 case, so the fixes are to the text, with assertions for the invariants that the cases show. Each new
-assertion fails on a copy of the RTL that takes the failing reading of its case.
+assertion fails on a copy of the RTL that takes the failing reading of its case. That slice-level ledger
+bench was a working tool and is not kept. The last column names the cases of the project's bench, written
+afterwards from the specification, that cover each row. One of them, a list left alone after a 1-quad list
+of another tile, finds an idle cycle at the turn on the present RTL, which none of the review's cases
+reached: the remaining list is chosen alone with its next slot marked not known although the link holds
+it, so it holds for a cycle. It is a listed miss in signoff/pending.
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +339,7 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
      - A lone two-quad list in slots 16 and 17.
      - The list holds in e + 1 with the read of 16, walks 16 and 17 in e + 2 and e + 3, and shows them in
        e + 4 and e + 5. The link of 17 is never read.
-     - scratch ``review_walk`` case 1
+     - ``+test=order``, lone lists of two and three quads
    * - L2
      - serious as written
      - List 8, 9 whose wave parks a quad every other cycle from e, with its next link still in the write
@@ -345,13 +351,13 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
        16-quad list fed every 2 to 6 cycles keeps each quad within 9 cycles of its entry. The
        specification now says where the flags come from and that the port turn follows the previous
        cycle, and an assertion holds the flags to the counts.
-     - scratch ``review_walk`` cases 2a to 2d
+     - ``+test=order``, a list walked while its wave still feeds it; the walk's assertions in every run
    * - L3
      - not a fault
      - A lone list 30 to 33 chosen again after the age bound against a stream in every cycle.
      - The waiting choice reads 30's link in e + 1, and the list walks in e + 3, e + 6, e + 9 and
        e + 12, one drain slot in three.
-     - scratch ``review_walk`` case 3
+     - ``+test=order``, a lone list against a busy stream
    * - L4
      - serious as written
      - Wave slot 3 retires with list 10, 11, and a new wave in wave slot 3 parks in 10 and 12 while the
@@ -360,7 +366,7 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
      - A link left on the port marks no choice known. The new list holds and reads 10's link, then walks
        10 and 12. The specification states which read makes a choice known and how long the kept link
        lives, and two assertions check it.
-     - scratch ``review_walk`` case 4
+     - ``+test=order``, lists behind a lone list of their tile; the walk's assertions in every run
    * - L5
      - serious as written
      - Core reset right after the read ahead of 22 in a lone walk of 20 to 24, then a first list in slots
@@ -369,7 +375,7 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
      - Every walk register is reset, and after the reset the link comes from its cleared register. The
        first list holds and reads 0's link. The specification has a table of the walk registers with
        their reset values, and assertions check the choice and the link after a reset.
-     - scratch ``review_walk`` case 5
+     - ``+test=reset_core``, a core reset in the middle of a lone list's walk
    * - L6
      - minor
      - A lone one-quad list in slot 100. The text held it, which gives e + 4, and also promised
@@ -377,14 +383,14 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
      - The RTL never holds a list of one quad. It is walked in e + 1 and shown in e + 3, and four
        one-quad waves of a tile leave in e + 3, e + 5, e + 7 and e + 9. The specification and the
        interface now give e + 3 for one quad.
-     - scratch ``review_walk`` cases 6 and 6b
+     - ``+test=order``, a list left alone after a 1-quad list, which fails on the present RTL (listed in signoff/pending)
    * - L7
      - not a fault
      - Lists 70 to 74 and 80, 81, one becoming lone in the middle of the walk. The two become eligible
        one cycle apart, the closest that tile order allows.
      - Seven walks in seven consecutive cycles. The definition of a list chosen alone now covers a list
        chosen again after its own walk.
-     - scratch ``review_walk`` case 7
+     - ``+test=order``, parked lists of unequal length
    * - L8
      - serious as written
      - List 50 to 54 walks with its next slot known, and list 60 to 62 is first seen by the pick in the
@@ -393,14 +399,14 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
      - The second list is chosen with its next slot not known, and 52's link is read again. The quads 51,
        60, 52, 61, 53, 62 and 54 are walked in consecutive cycles. A stream quad takes the cycle of the
        walk of 50, because the second list's wave ahead drains in it. Fixed with L4.
-     - scratch ``review_walk`` case 8
+     - ``+test=order``, parked lists of unequal length; the walk's assertions in every run
    * - L9
      - not a fault
      - A quad of a held wave parks in e beside a lone list 90 to 92, and its write meets the hold.
      - The write takes e + 1, the hold e + 2, and the list walks in e + 3 to e + 5, one cycle for one
        write. With parks in e - 1 and e the list walks 90 at once and holds after the second write, two
        cycles for two writes. An assertion checks that no write turn follows a hold.
-     - scratch ``review_walk`` cases 9a and 9b
+     - ``+test=order``, the lone list while its slice parks
    * - L10
      - serious as written
      - A lone list 40 to 42 with a fourth quad of its wave parking in e + 2 or e + 3. The same registered
@@ -409,27 +415,27 @@ assertion fails on a copy of the RTL that takes the failing reading of its case.
        as the only quad, clears only at the walk, and the list waits out the write and holds to read 42's
        link, so the quads leave in e + 4, e + 5, e + 8 and e + 9. The specification now states this
        second cycle. Fixed with L2.
-     - scratch ``review_walk`` cases 10a and 10b
+     - ``+test=order``, a list walked while its wave still feeds it
    * - L11
      - not a fault
      - ``rb_ready`` low in e + 4 and e + 5 in a lone walk of 20 to 24.
      - The walk stops with the skid full and resumes with its next slot kept. ``rb_*`` carries the five
        quads in e + 6 to e + 10 with no gap.
-     - scratch ``review_walk`` case 11
+     - no directed case; ``+test=backpressure`` drops ``rb_ready`` at random under parked traffic
    * - L12
      - minor as written
      - The drain gives way to the slot allocator in a known walk of 110 to 115 while every free slot is in
        their bank. The text did not list the give-way among the hold-backs.
      - No read goes out in the give-way cycle, and 111 is walked in the next cycle with 112 known. The
        specification adds the give-way and says that a read ahead goes only with a walk.
-     - scratch ``review_walk`` case 12
+     - no directed case; the walk's assertions in every run
    * - L13
      - minor
      - The lone-list table, headed three quads or more, showed a read of h2's unwritten link and a walk
        of h3 for three quads, and the text asked for a read in every cycle but the last quad's.
      - Three quads are read in e + 1 and e + 2 only, four in e + 1 to e + 3, so n quads need n - 1 reads.
        The table is now for four quads or more, with three and two quads given apart.
-     - scratch ``review_walk`` case 13, three and four quads
+     - ``+test=order``, lone lists of two and three quads and the lone lists of 12 and 16 quads
 
 The review also raised two points without a failing case, and both are now in the specification. A known
 walk adds a path within one cycle from the descriptor memory's read data back to its own address, through

@@ -66,7 +66,7 @@ index 7fc70f3..a3675c2 100644
        wave.accepted++;
        wave.waiting.push_back(entry);
 diff --git a/tb/export_unit_tb.sv b/tb/export_unit_tb.sv
-index 1f4108f..07a029c 100644
+index 1f4108f..9526075 100644
 --- a/tb/export_unit_tb.sv
 +++ b/tb/export_unit_tb.sv
 @@ -138,6 +138,26 @@ module export_unit_tb;
@@ -398,8 +398,8 @@ index 1f4108f..07a029c 100644
 +    noun = "lists";
 +    if (count == 1)
 +      noun = "list";
-+    note($sformatf("RATE %0d parked %s of slice %0d (slot:quads %s): %0d quads from edge %0d to %0d, %0d idle cycles with a list due, %0.3f quads a cycle, first quads %s cycles after the wave ahead, longest turn wait %0d",
-+                   count, noun, slice, layout, moved, case_first, case_last, idle,
++    note($sformatf("RATE %0d parked %s of slice %0d (slot:quads %s, waves %p): %0d quads from edge %0d to %0d, %0d idle cycles with a list due, %0.3f quads a cycle, first quads %s cycles after the wave ahead, longest turn wait %0d",
++                   count, noun, slice, layout, list_tags, moved, case_first, case_last, idle,
 +                   case_first < 0 ? 0.0 : real'(moved) / real'(case_last - case_first + 1), starts, turn_longest));
 +    if (moved != total)
 +      report($sformatf("%s: %0d of %0d parked quads left rb%0d", what, moved, total, slice));
@@ -724,7 +724,7 @@ index 1f4108f..07a029c 100644
      order_parked_lists_rate(1, '{2, 5});
      order_parked_lists_rate(0, '{3, 9, 30});
      order_parked_lists_rate(2, '{4, 17, 33});
-+    order_parked_lists(0, '{list_at(3, 4), list_at(9, 9), list_at(30, 16)}, "unequal lists");
++    order_parked_lists(0, '{list_at(3, 4), list_at(9, 9), list_at(37, 16)}, "unequal lists");
 +    order_parked_lists(2, '{list_at(4, 16), list_at(17, 4), list_at(33, 9)}, "unequal lists");
 +    order_lone_list_rate(1, 1);
 +    order_lone_list_rate(2, 12);

@@ -349,9 +349,11 @@ Known weaknesses
   sits out the next choice. Two or more eligible lists drain one a cycle. The interface states both rates;
   the specification asks for one quad a cycle while tile order allows, so the lone list falls short of that
   reading.
-- The bench case for review finding T4 (``errors`` run) does not reproduce the fault on the RTL before the
-  fix: in its closest round the surplus quad left the centre register one cycle too early. It checks the
-  correct behaviour but does not tell the two RTLs apart.
+- The bench case for review finding T4 (``errors`` run) did not reproduce the fault on the RTL before the
+  fix in these runs: in its closest round the surplus quad left the centre register one cycle too early.
+  It now also sweeps the wave's exports close behind one parking port (0243dde), and the RTL before the
+  fix fails 3 of those rounds with the surplus quad on ``rb0`` as a quad of the new wave, so the case tells
+  the two RTLs apart.
 - The hotspot run's directed case from the old proof counterexample follows one export; on the current RTL
   that export is accepted behind another quad for its slice and no longer meets the head latency condition,
   so its own check only notes that, and the bench's head latency check over every eligible export judges it.
