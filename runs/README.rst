@@ -956,3 +956,25 @@ column.
      -
      -
      - messages 10,702,116 states in 167 s, slice with the list walk of release 1.1 336,218 in 62 s, no error; all six wrong variants stop on their named errors; 317 s and 0.65 GB in all
+   * - bench10
+     - 2cfd8d2
+     - slice
+     - the bench of the release 1.1 test patch on release 1.0's RTL (--only bench)
+     -
+     -
+     -
+     -
+     -
+     -
+     - order and reset_core fail: a lone list of 16 quads moves 0.516 quads a cycle (15 idle cycles) on slices 0, 1 and 2, and 2 quads take 3 cycles
+   * - bench11
+     - 2cfd8d2
+     - both
+     - --only design,bench on the release 1.1 design (both ECO patches)
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice 14 of 15, unit 16 of 17 runs pass; the order run's two cases of a list after a 1-quad list move 17 quads in 18 cycles and 25 in 26 (listed); the lone list cases pass
