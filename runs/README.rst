@@ -978,3 +978,25 @@ column.
      -
      -
      - slice 14 of 15, unit 16 of 17 runs pass; the order run's two cases of a list after a 1-quad list move 17 quads in 18 cycles and 25 in 26 (listed); the lone list cases pass
+   * - cov-1.1
+     - 2cfd8d2 (the release 1.1 design)
+     - both
+     - --only coverage,mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - not judged at either level while the order run fails (pending rows)
+   * - mutants-15
+     - 2cfd8d2 (the release 1.1 design), with a copy of the bench that leaves out the order run's two failing cases
+     - both
+     - --only coverage,mutants
+     - slice 29 of 30, 18 of 20 in control (survivors 29, 94, 106); unit 30 of 30, 17 of 20 (survivors 96, 99, 108)
+     -
+     -
+     -
+     -
+     -
+     - lines and branches: slice 100% and 100%, unit 98.59% and 95.22% (release 1.0: 98.55% and 95.11%); the stand-in of the pending coverage and mutant rows
