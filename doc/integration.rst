@@ -13,7 +13,9 @@ The layout described here is that of release 1.0 (commit 2fbc747), whose release
 rebuilt both levels from a clean checkout. Every figure names the run of the run table that made it. The
 slice is signed off (SIGNOFF PASS in release-1.0). The unit is not signed off. Its whole run in release-1.0
 ends SIGNOFF FAIL on one recorded figure, and five checks stay open on rows where the sign-off command cannot
-serve the top. The open items are listed at the end. The release layouts are bit for bit those of route-14,
+serve the top. Correction: four of those five, the constraint audit's checks, rested on a measurement of an
+older layout. On the release layout the audit finishes and passes (record-audit), and a whole run of the
+top on it ends SIGNOFF OPEN with ``ir`` alone open (top-open, 1ad1977). The open items are listed at the end. The release layouts are bit for bit those of route-14,
 and route-12 to route-14 share the floorplan, the pins and the power grid.
 
 Outline and pins
@@ -493,12 +495,11 @@ The unit is not signed off. Each open item of the pending list stands with its f
        (Power above).
      - release-1.0
    * - constraint audit (the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks)
-     - the command's audit traces each data input alone, 6.7 to 11.1 s a port in function mode and about 20
-       hours in all. In release-1.0 the shift audit finished in 31.7 minutes, and the MBIST and function
-       audits were stopped two minutes after each started. The command's early run on route-9's routed top
-       passes sdc, constrained and exceptions in every mode, the flow's ``check_setup`` finds only the 30
-       unread inputs, and flat timing gives the clock arrival.
-     - audit-probe, release-1.0, early-top-route9, check-setup-9
+     - closed. Release-1.0 listed it as open: the audit took 6.7 to 11.1 s a port on route-9 and was
+       stopped in function and MBIST mode. On the release layout it takes 0.6 to 0.8 s a port, each mode's
+       audit ends in 37 to 44 minutes and the four checks pass (clocks 33 of 33, sdc 31 of 31,
+       constrained 26 of 26, exceptions 3 of 3)
+     - audit-probe-14, record-audit, top-open, 1ad1977
    * - drain rate of a lone parked list
      - a lone eligible parked list drains one quad every other cycle, against one a cycle per slice while
        tile order allows. Two or more eligible lists drain one a cycle, and the workload moves 4.000 quads

@@ -1000,3 +1000,25 @@ column.
      -
      -
      - lines and branches: slice 100% and 100%, unit 98.59% and 95.22% (release 1.0: 98.55% and 95.11%); the stand-in of the pending coverage and mutant rows
+   * - ci-1.1
+     - 2cfd8d2 (clean clone, empty HOME)
+     - both
+     - bash .ci/run, beside the whole run top-open
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 8 minutes; bench, coverage and mutants OPEN on their pending rows; all six wrong model variants fail as they must
+   * - top-open
+     - 1ad1977 (clean clone made at 6ca7840, brought to 1ad1977 before its record check)
+     - top
+     - whole sign-off run on rebuild-rel, nothing stopped, 226 minutes
+     - +27.4 (sign-off)
+     - 0
+     - +11.5 (sign-off)
+     -
+     - 0 beyond the stock rules (316 of 1,580 windows)
+     - 150,921
+     - SIGNOFF OPEN, 30 passed, ir alone open (VDD 2.594% at u_slice1, VSS 2.622% at u_slice0; the top's own cells 1.240% and 1.402%); audits 36.7, 36.5 and 37.2 minutes; record 20 of 20; export_unit_open.txt

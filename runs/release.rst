@@ -74,6 +74,14 @@ The open rows
   ends. The four checks ended in error and stayed open on their 'tool:'
   rows.
 
+  Correction. The 6.6 hours a mode came from a measurement on route-9's layout (audit-probe) and did not
+  hold for the released one. On the release layout each mode's audit ends in 28 to 44 minutes and the four
+  checks pass: in signoff-376072a (``make signoff`` in a clean clone of 376072a, 28, 30 and 32 minutes) and in
+  record-audit (a recorded partial run of the four checks, 37.3, 43.9 and 38.9 minutes). Measured again on
+  route-14 (audit-probe-14), a port's trace takes 0.6 to 0.8 s, against 6.7 to 11.1 s on route-9, because
+  the timer holds 2.6 million paths there against 37.7 million (runs/constraint_audit.rst). The four rows
+  were removed from the pending list.
+
 Own checks
 ----------
 
@@ -104,6 +112,36 @@ Every own check passed, and each one's spoiled case failed as it must:
    * - wait proofs
      - ``proof-skid``, ``-holding`` and ``-worst`` prove by k-induction; ``-tight`` fails at 4 edges with a
        trace, as it must
+
+Correction: the top's verdict
+-----------------------------
+
+Release 1.0 ended with the top at SIGNOFF FAIL on ``record``, with ``ir`` and the constraint audit's four
+checks open on 'tool:' rows. The audit rows rested on the route-9 measurement above. After the release:
+
+- signoff-376072a, ``make signoff`` in a clean clone of 376072a with nothing stopped, took 283.7 minutes,
+  the top's run 179 of them. The slice gave SIGNOFF PASS. The top gave SIGNOFF FAIL on ``record`` alone,
+  since runs/signoff.csv held none of the audit's four figures, with ``ir`` open and 29 checks passed. Both
+  final netlists and DEFs equalled route-14's.
+- record-audit wrote the audit's figures (1ad1977), after the four rows were removed (80a68c4).
+- top-open, a whole run of the top on the release layout from a clean clone, ends SIGNOFF OPEN with ``ir`` alone open and 30 checks passed, 226 minutes. The clone was made at 6ca7840 and brought to 1ad1977 while the run was in its timing, before its record check; the two commits differ only in runs/signoff.csv, whose four audit figures the record check then compared. The ``ir`` row's cause shows again on the same layout: the check fails at the slices' load nodes (2.594% VDD at u_slice1, 2.622% VSS at u_slice0) (runs/ir.rst).
+
+The final DEF and netlist of the release layout, as rebuilt at 376072a in rebuild-rel, have these SHA-256
+sums, which later rebuilds are compared with:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - export_slice final.def
+     - ``96892d66aec7a0948f5602702c596f2ef95573b53d2c48704e20585ccb18e450``
+   * - export_slice final.v
+     - ``9b56c795776a541e29b86a9674448b370925943438c6ca6dc41a2ce9983a8ff6``
+   * - export_unit final.def
+     - ``df253fdb6a082c14a1d523ebb22baa5518df29bbc4572dac4dc11d6ac3d8d3c3``
+   * - export_unit final.v
+     - ``bad95a0d09d4fbc38eb0d444b586ebd8d0585dab8e1a8b3844a5e415134408c9``
 
 Not run in the release
 ----------------------

@@ -25,24 +25,22 @@ and then ran the project's own checks, the IR maps and the hand-off views. The r
 [runs/release.rst](runs/release.rst).
 
 - The slice is signed off: SIGNOFF PASS, 30 checks passed.
-- The unit is **not signed off**: its whole run ends SIGNOFF FAIL on one item, `record`. Its setup slack of +27.4 ps lay 0.1 ps beyond the 20 ps band around a figure recorded on an older layout. A recorded partial run of the slack on the same layout (record-rel) renewed it after the release run, and no whole run has been made since. Five checks are open on their 'tool:' rows (below). The other 25 checks passed, among them timing in every mode and corner, electrical, DRC, LVS, routing, power and levels.
+- The unit is **not signed off**. In release-1.0 its whole run ended SIGNOFF FAIL on one item, `record`: its setup slack of +27.4 ps lay 0.1 ps beyond the 20 ps band around a figure recorded on an older layout. Five checks were open on 'tool:' rows, and the other 25 passed, among them timing in every mode and corner, electrical, DRC, LVS, routing, power and levels.
+- **Correction** (top-open, 1ad1977): four of those five rows, the constraint audit's `sdc`, `constrained`, `exceptions` and `clocks`, rested on a measurement of route-9's layout, and the claim that the audit does not finish was not true of the released layout. There each mode's audit ends in 28 to 44 minutes and the four checks pass (signoff-376072a, record-audit). The rows were removed, record-audit renewed the record (1ad1977), and a whole run of the top on the release layout, top-open (1ad1977), ends **SIGNOFF OPEN** with `ir` alone open and 30 checks passed. The unit is still not signed off, because `ir` stays open on its 'tool:' row.
 - The project's own checks pass, and each fails on its spoiled case: floorplan and scan, four-state, MBIST on the routed netlists, flat timing, scan shift, the views check and the wait proofs.
 
-Open items, each with its figure in [signoff/pending](signoff/pending):
+Open items, each with its figure and run in [signoff/pending](signoff/pending):
 
-- Rows that start with 'tool:', where the sign-off command cannot serve the top:
-  - IR. The check loads each slice's whole power on one node at the slice's centre and fails there
-    (2.594% VDD and 2.622% VSS, release-1.0). The top's own cells stand in ([runs/ir.rst](runs/ir.rst)).
-  - sdc, constrained, exceptions and clocks. The command's constraint audit traces each of the top's 1,326
-    data inputs alone with a search that walks every path the timer holds. That took 6.7 to 11.1 s a port in
-    function mode (audit-probe), about 20 hours in all
-    ([runs/constraint_audit.rst](runs/constraint_audit.rst)). The shift audit finishes in 31.7
-    minutes (release-1.0). The command's early run on route-9's routed top (early-top-route9), the flow's
-    `check_setup` in every mode (check-setup-9) and flat timing (release-1.0) stand in.
-- A lone eligible parked list drains one quad every other cycle, because a list that has just been walked
-  sits out the next choice. Two or more eligible lists drain one a cycle, and the workload moves 4.000 quads a
-  cycle. The interface states both rates, but the specification asks for one quad a cycle per slice while
-  tile order allows, so this stays open (`lone_list_drain` in the pending list).
+- IR, on a row that starts with 'tool:', where the sign-off command cannot serve the top. The check loads
+  each slice's whole power on one node at the slice's centre and fails there (2.594% VDD at u_slice1 and 2.622% VSS at u_slice0, top-open). The top's own
+  cells stand in ([runs/ir.rst](runs/ir.rst)).
+- Release-1.0 also listed the constraint audit as a 'tool:' row: 6.7 to 11.1 s a port in function mode
+  (audit-probe, route-9), about 20 hours in all. Measured again on the release layout it takes 0.6 to 0.8 s
+  a port (audit-probe-14), because the timer holds 2.6 million paths there against 37.7 million
+  ([runs/constraint_audit.rst](runs/constraint_audit.rst)).
+- In release 1.0 a lone eligible parked list drains one quad every other cycle, because a list that has just
+  been walked sits out the next choice (listed then as `lone_list_drain`). Release 1.1's design drains it one
+  quad a cycle, and the row was removed once its case passed there (bench11, below).
 
 The head latency limit is met by construction since fca263c. Each port has one holding register with an
 exact ready flop, and grants are decided a cycle ahead, so no accepted export waits behind two arbitrations.
@@ -52,6 +50,29 @@ eligible export reaches its render backend port within 11 cycles against the lim
 **RTL freeze: commit 656e87e.** Later RTL changes, each with its reason in its commit, are fca263c (the
 ingress and crossbar, from the failing latency proof), cb3fa5a (a lane drop of a retired wave slot, from the
 review of that change) and cb46446 (an assertion on the notice queue, which no netlist holds).
+
+## Release 1.1, in progress
+
+Release 1.1 mends the lone list's rate as a functional ECO on release 1.0's routed slice. A lone eligible
+parked list of n quads now leaves in n consecutive cycles: the chosen list carries its next slot on the
+descriptor link, and a lone choice holds one cycle to read its head's link (*Export ordering unit:
+specification*, section Slice). The RTL and test changes are patches in `eco/`, which `make eco` applies to a
+copy of `rtl/` and `tb/`, so that `rtl/` still rebuilds release 1.0's layout. The slice's layout keeps its
+outline, pins and pin order, and the top keeps release 1.0's layout over the 1.1 slice's views and GDS
+([runs/eco.rst](runs/eco.rst)). The release run has not been made, so no figure of this section is a
+release figure.
+
+- The order run's lone list case (one list alone, 16 quads) reads 0.516 quads a cycle on release 1.0's RTL
+  and fails, as it must (bench10), and passes on the 1.1 design (bench11).
+- Two order run cases, a list left alone after a 1-quad list of another tile, find one idle cycle at that
+  turn on the 1.1 design (bench11), so the bench run, and with it coverage and mutants, stand open in
+  `signoff/pending`. The remaining list is chosen alone with its next slot marked not known although the
+  link holds it. This is the next RTL change of release 1.1.
+- eco-5 (the ECO stage at 4 threads) added 2,570 cells, removed 1,092 and resized 42 released cells in
+  place, moved none and rerouted 7,134 nets; the command's `frozen`, `equiv`, `rtl` and `slack` checks pass
+  on it, with setup +28.1 ps and hold +16.3 ps.
+- The slice's protocol model follows the new walk and passes (model-2), and the change's review cases
+  (L1 to L13 in [doc/design_review.rst](doc/design_review.rst)) were run on the RTL.
 
 ## Targets and results
 
@@ -64,6 +85,7 @@ memories, so they are estimates too.
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on `record` (setup slack 0.1 ps beyond the band around an older recorded figure); ir and the constraint audit open on 'tool:' rows; 25 checks passed | release-1.0 |
+| sign-off verdict, corrected | SIGNOFF PASS (30 checks, slice-rel) | SIGNOFF OPEN: `ir` alone open on its 'tool:' row, 30 checks passed, the constraint audit among them | slice-rel; top-open (1ad1977) |
 | core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +27.4 ps (sign-off) | release-1.0 |
 | hold at FF | +17.1 ps (sign-off) | +11.5 ps (sign-off) | release-1.0 |
 | modes func, shift, mbist at SS and FF | all nine scenes with TT (sign-off) | all nine scenes with TT (sign-off) | release-1.0 |
@@ -113,11 +135,29 @@ a larger disk. The sign-off configurations in `signoff/` read `build/`, so keep 
 anything that the sign-off command reads.
 
 In release-1.0 on 15 cores, both levels reached GDS in 28 minutes, the slice's sign-off run took 29 minutes
-and its MBIST power and IR 15, and the top's run took 134 minutes. The top's run can need up to 36 GB of
-memory.
-The top's constraint audit in function and MBIST mode does not finish (see the open items above) and holds
-every later heavy step of the command while it runs, so in release-1.0 each was stopped two minutes after it
-started.
+and its MBIST power and IR 15, and the top's run took 134 minutes, with its function and MBIST constraint
+audits stopped two minutes after they started. The top's run can need up to 36 GB of memory.
+Correction: those audits finish, and nothing is stopped any more. With them, `make signoff` took 283.7
+minutes and the top's run 179 of them (signoff-376072a). The command runs the three audits one after
+another, 28 to 44 minutes each, after the timing of every mode and corner, and holds its later heavy steps
+while they run (in top-open, beside other runs, the top's whole run took 226 minutes).
+
+## Release procedure
+
+A release is the commit whose `make signoff`, run in a clean clone with an empty `build/`, gives the
+verdicts that the README states.
+
+1. Before the release run, the cause of each 'tool:' row in `signoff/pending` is shown again on the layout
+   that the release signs: the check is run on that layout, or its cause is measured there again, and the
+   row names that run. A row whose cause no longer shows is removed, and its check must pass in the release
+   run.
+2. Figures that moved since the last record are renewed by a recorded partial run of their checks on that
+   layout (`signoff run ... --only CHECKS --record`), and `runs/signoff.csv` is committed.
+3. The release run is started early in a session, since it can take five hours. Nothing stops a check of
+   the sign-off command from outside in a release run: every check runs until it ends or meets the
+   command's own time-out.
+4. The report excerpts go to `runs/` with a row in the run table, and the README names the run and commit of
+   every figure.
 
 ## Tools
 
