@@ -14,10 +14,10 @@ LEVELS := export_slice export_unit
 # Release 1.1 keeps release 1.0's layouts and changes the slice by a functional ECO (see FUNCTIONAL ECO).
 # The own checks and the hand-off views read the slice's netlist, parasitics, chains and views from
 # SLICE_RELEASE, the top's GDS and views over that slice from UNIT_RELEASE, and rtl/ and tb/ from the
-# patched copy in RELEASE_SOURCES.
+# patched copy in ECO_SRC.
 SLICE_RELEASE := $(BUILD)/export_slice_eco
 UNIT_RELEASE := $(BUILD)/export_unit_eco
-RELEASE_SOURCES := $(BUILD)/eco/src
+ECO_SRC := $(BUILD)/eco/src
 
 # Scan chains are stitched by place after global placement.
 SCAN_STITCH_TCL ?= flow/scan_stitch.tcl
@@ -335,7 +335,7 @@ ci-flow: export_slice-gplace
 	$(call run_equivalence,export_slice,gplace)
 
 clean-flow:
-	rm -rf $(LEVELS:%=$(BUILD)/%) $(ECO) $(UNIT_RELEASE) $(BUILD)/eco
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(SLICE_RELEASE) $(UNIT_RELEASE) $(BUILD)/eco
 
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
@@ -367,8 +367,6 @@ ir-maps:
 # with the released slice's script and settings, and flow/eco_function.tcl carries the registers whose
 # logic changed into the routed database. The sign-off configuration reads the design from the copy.
 ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
-ECO_SRC := $(BUILD)/eco/src
-ECO := $(BUILD)/export_slice_eco
 
 # Slice sources that a patch adds are synthesized too.
 ECO_ADDED := $(sort $(shell sed -n 's|^+++ b/\(rtl/slice_[A-Za-z0-9_]*\.sv\).*|\1|p' /dev/null $(ECO_PATCHES)))
@@ -392,36 +390,36 @@ $(ECO_SRC)/patches.txt: $(BUILD)/eco/src.sum
 	@echo "$$(wc -l < $(ECO_SRC)/patches.txt) patches applied"
 $(export_slice_eco_RTL) $(LEVELS:%=$(BUILD)/eco/%.json): $(ECO_SRC)/patches.txt
 
-$(eval $(call content_stamp,$(ECO)/synth.sum,$(export_slice_eco_RTL) $(export_slice_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION) export_slice))
-$(ECO)/synth.v: $(ECO)/synth.sum
-	$(call run_synth_into,export_slice,$(ECO),$(export_slice_eco_RTL))
+$(eval $(call content_stamp,$(SLICE_RELEASE)/synth.sum,$(export_slice_eco_RTL) $(export_slice_SDC) tools/synth.tcl flow/kit.tcl,$(SYNTH_VERSION) export_slice))
+$(SLICE_RELEASE)/synth.v: $(SLICE_RELEASE)/synth.sum
+	$(call run_synth_into,export_slice,$(SLICE_RELEASE),$(export_slice_eco_RTL))
 
 # The stage starts from the released slice's routed database and its synthesized netlist.
-export_slice_eco_ENV := DESIGN=export_slice OUT_DIR=$(ECO) SDC_FILE=$(export_slice_SDC) \
+export_slice_eco_ENV := DESIGN=export_slice OUT_DIR=$(SLICE_RELEASE) SDC_FILE=$(export_slice_SDC) \
   RELEASED_DIR=$(BUILD)/export_slice PNR_ECO_STEPS=$(PNR_ECO_STEPS_FILE)
 # Its database is finished as the released slice's is.
 ECO_RELEASED := $(addprefix $(BUILD)/export_slice/,final.odb synth.v gplace.v scan_chains.txt)
-$(eval $(call content_stamp,$(ECO)/eco.sum,$(ECO_RELEASED) $(ECO)/synth.v flow/eco_function.tcl flow/eco_netlist.tcl $(PNR_ECO_STEPS_FILE) $(export_slice_CLOSING_INPUTS),$(PNR_VERSION)))
-$(eval $(call content_stamp,$(ECO)/final.sum,$(ECO)/eco.odb flow/finish.tcl $(export_slice_CLOSING_INPUTS),$(PNR_VERSION)))
+$(eval $(call content_stamp,$(SLICE_RELEASE)/eco.sum,$(ECO_RELEASED) $(SLICE_RELEASE)/synth.v flow/eco_function.tcl flow/eco_netlist.tcl $(PNR_ECO_STEPS_FILE) $(export_slice_CLOSING_INPUTS),$(PNR_VERSION)))
+$(eval $(call content_stamp,$(SLICE_RELEASE)/final.sum,$(SLICE_RELEASE)/eco.odb flow/finish.tcl $(export_slice_CLOSING_INPUTS),$(PNR_VERSION)))
 $(BUILD)/export_slice/gplace.v $(BUILD)/export_slice/scan_chains.txt: $(BUILD)/export_slice/gplace.odb
-$(ECO)/eco.odb: $(ECO)/eco.sum
+$(SLICE_RELEASE)/eco.odb: $(SLICE_RELEASE)/eco.sum
 	$(call run_closing,export_slice_eco,eco_function,flow/eco_function.tcl)
-$(ECO)/scan_chains.txt: $(ECO)/eco.odb
-$(ECO)/final.odb: $(ECO)/final.sum
+$(SLICE_RELEASE)/scan_chains.txt: $(SLICE_RELEASE)/eco.odb
+$(SLICE_RELEASE)/final.odb: $(SLICE_RELEASE)/final.sum
 	$(call run_closing,export_slice_eco,final,flow/finish.tcl)
-$(ECO)/final.def $(ECO)/final.v $(ECO)/final.spef: $(ECO)/final.odb
+$(SLICE_RELEASE)/final.def $(SLICE_RELEASE)/final.v $(SLICE_RELEASE)/final.spef: $(SLICE_RELEASE)/final.odb
 
-$(eval $(call content_stamp,$(ECO)/gds.sum,$(ECO)/final.odb flow/stream_gds.py,))
-$(ECO)/final.gds: $(ECO)/gds.sum
-	$(call stream_gds,export_slice,$(ECO),,)
+$(eval $(call content_stamp,$(SLICE_RELEASE)/gds.sum,$(SLICE_RELEASE)/final.odb flow/stream_gds.py,))
+$(SLICE_RELEASE)/final.gds: $(SLICE_RELEASE)/gds.sum
+	$(call stream_gds,export_slice,$(SLICE_RELEASE),,)
 
 # Views of the 1.1 slice for the top, written as the released slice's are.
-ECO_VIEWS := $(ECO)/export_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/export_slice_$(corner).lib)
-ECO_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(ECO)/clock_arrival_$(corner).txt)
-$(eval $(call content_stamp,$(ECO)/views.sum,$(ECO)/final.odb $(ECO)/final.spef flow/views.tcl flow/timing_session.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
-$(ECO_VIEWS) $(ECO_ARRIVALS) &: $(ECO)/views.sum
+ECO_VIEWS := $(SLICE_RELEASE)/export_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_RELEASE)/export_slice_$(corner).lib)
+ECO_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(SLICE_RELEASE)/clock_arrival_$(corner).txt)
+$(eval $(call content_stamp,$(SLICE_RELEASE)/views.sum,$(SLICE_RELEASE)/final.odb $(SLICE_RELEASE)/final.spef flow/views.tcl flow/timing_session.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
+$(ECO_VIEWS) $(ECO_ARRIVALS) &: $(SLICE_RELEASE)/views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_slice_eco,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
-$(ECO)/views_func.sdc: $(ECO_VIEWS)
+$(SLICE_RELEASE)/views_func.sdc: $(ECO_VIEWS)
 
 # THE TOP OVER THE 1.1 SLICE
 # The top keeps release 1.0's layout, built by the released flow over the released slice's views. Its GDS
@@ -433,14 +431,14 @@ $(UNIT_RELEASE)/final.gds: $(UNIT_RELEASE)/gds.sum
 
 # The own checks read the patched copy of the sources, and the unit's RTL there holds the slice sources
 # that a patch adds.
-RELEASE_RTL := $(addprefix $(RELEASE_SOURCES)/,$(RTL) $(filter-out $(RTL),$(ECO_ADDED)))
+RELEASE_RTL := $(addprefix $(ECO_SRC)/,$(RTL) $(filter-out $(RTL),$(ECO_ADDED)))
 four-state four-state-bad mbist-netlist: $(ECO_SRC)/patches.txt
 
 .PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views eco-unit-gds
 eco-source: $(ECO_SRC)/patches.txt
-eco-synth: $(ECO)/synth.v
-eco-layout: $(ECO)/final.odb $(ECO)/scan_chains.txt
-eco-gds: $(ECO)/final.gds
+eco-synth: $(SLICE_RELEASE)/synth.v
+eco-layout: $(SLICE_RELEASE)/final.odb $(SLICE_RELEASE)/scan_chains.txt
+eco-gds: $(SLICE_RELEASE)/final.gds
 eco-views: $(ECO_VIEWS)
 eco: eco-gds eco-views
 eco-unit-gds: $(UNIT_RELEASE)/final.gds
@@ -472,11 +470,13 @@ signoff: gds eco eco-unit-gds $(LEVELS:%=$(BUILD)/eco/%.json) $(BUILD)/export_un
 PROBE_RUN ?= $(BUILD)/signoff/export_unit
 PROBE_INPUTS := exp0_color[3] exp0_valid rb0_ready launch_valid
 PROBE_OUTPUTS := rb0_color[3] exp0_ready
+# The slice's slow view that the top's configuration names; audit-probe-14 read the released slice's.
+PROBE_SLICE_LIB ?= $(SLICE_RELEASE)/export_slice_slow.lib
 .PHONY: audit-probe
 audit-probe:
 	@mkdir -p $(BUILD)/audit_probe
 	PROBE_RUN=$(PROBE_RUN) PROBE_LEVEL=export_unit PROBE_MODE=func \
-	  PROBE_SLICE_LIB=$(BUILD)/export_slice/export_slice_slow.lib \
+	  PROBE_SLICE_LIB=$(PROBE_SLICE_LIB) \
 	  PROBE_INPUTS="$(PROBE_INPUTS)" PROBE_OUTPUTS="$(PROBE_OUTPUTS)" \
 	  openroad -no_splash -no_init -threads 1 -exit flow/audit_probe.tcl > $(BUILD)/audit_probe/probe.log 2>&1
 	@grep '^probe:' $(BUILD)/audit_probe/probe.log

@@ -9,13 +9,13 @@ KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201
 
 # The four-state runs take the RTL and the bench of the release under test.
 four-state:
-	@OWN_SIM="$(OWN_SIM_RTL)" SOURCE_DIR=$(RELEASE_SOURCES) tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state \
+	@OWN_SIM="$(OWN_SIM_RTL)" SOURCE_DIR=$(ECO_SRC) tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state \
 	  $(RELEASE_RTL) $(KIT_CELL_MODELS)
 
 # The bad copy leaves pslverr out of the APB bridge's reset, which the testbench does not see.
 four-state-bad:
 	@mkdir -p $(OWN_CHECKS)
-	@if OWN_SIM="$(OWN_SIM_RTL)" SOURCE_DIR=$(RELEASE_SOURCES) tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state_bad bad \
+	@if OWN_SIM="$(OWN_SIM_RTL)" SOURCE_DIR=$(ECO_SRC) tclsh tb/four_state/four_state.tcl $(OWN_CHECKS)/four_state_bad bad \
 	  $(RELEASE_RTL) $(KIT_CELL_MODELS) > $(OWN_CHECKS)/four_state_bad.txt; then \
 	  cat $(OWN_CHECKS)/four_state_bad.txt; echo "four state: passed a bad input"; exit 1; fi
 	@grep -E "^  \w+: control output pslverr .* [1-9][0-9]* unknown" $(OWN_CHECKS)/four_state_bad.txt \
@@ -25,7 +25,7 @@ four-state-bad:
 # Each level takes its final netlist, or its placed one until that exists: the slice of the release under
 # test and the top's own.
 mbist-netlist:
-	@OWN_SIM="$(OWN_SIM_NETLIST)" SOURCE_DIR=$(RELEASE_SOURCES) tclsh tb/mbist_netlist/mbist_netlist.tcl \
+	@OWN_SIM="$(OWN_SIM_NETLIST)" SOURCE_DIR=$(ECO_SRC) tclsh tb/mbist_netlist/mbist_netlist.tcl \
 	  $(SLICE_RELEASE) $(BUILD)/export_unit $(OWN_CHECKS)/mbist_netlist
 
 flat-timing:
