@@ -8,7 +8,9 @@ with open(report) as source:
 names = []
 for kind in ("removed", "moved"):
     section = re.search(r"^# cells %s\n(.*?)(?=^#|\Z)" % kind, text, re.M | re.S)
-    names += section.group(1).split() if section else []
+    if not section:
+        sys.exit("%s has no '# cells %s' section" % (report, kind))
+    names += section.group(1).split()
 
 
 def order(name):

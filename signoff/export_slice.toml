@@ -83,7 +83,8 @@ built = "build/export_unit/slice_sources.toml"
 # The start is release 1.0's routed slice as make rebuilds it. The ECO moves no released cell. The cells
 # listed are the released logic that the 1.1 netlist no longer needs: the change removed them, and each
 # left nothing that it drove. They are the removed cells of build/export_slice_eco/eco_cells.txt, which the
-# ECO stage writes, and need writing out again whenever the patches change.
+# ECO stage writes, and
+# are written out again by flow/eco_frozen.py whenever the patches change.
 [frozen]
 start = "build/export_slice/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
