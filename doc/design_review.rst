@@ -439,6 +439,6 @@ it, so it holds for a cycle. It is a listed miss in signoff/pending.
 
 The review also raised two points without a failing case, and both are now in the specification. A known
 walk adds a path within one cycle from the descriptor memory's read data back to its own address, through
-the write buffer compare to its enable, and into the heads. The placement of 998b365 estimates +184.9 ps
+the write buffer compare to its enable, and into the heads. The placement of the walk (walk-place) estimates +184.9 ps
 at the heads and +200.2 ps at the enable. The kept link is held in a slice register from the second cycle
 after its read, so it does not rely on the memory keeping its output through a write or an idle cycle.

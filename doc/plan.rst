@@ -420,12 +420,13 @@ with it, each quad leaving a bounded number of cycles after it parks.
 **Timing of a known walk.** A known walk adds a path within one cycle from the descriptor memory's read
 data back to its own inputs. The link becomes the address of the read ahead, is compared with the write
 buffer's addresses for the memory's enable, and becomes the wave's head and the pick's head. In a
-placement of the slice at 998b365 (the present walk, placement parasitics) this path has +245.6 ps of
+placement of the slice synthesized with the RTL of the patch in ``eco/`` (walk-place, placement
+parasitics, 4 threads) this path has +245.6 ps of
 slack to the memory's address, +200.2 ps through the buffer compare to its enable, +184.9 ps to the wave
 state's heads and +246.0 ps to the pick's head. Release 1.0's walk had no such loop, and its read data
-reached the heads with +244.2 ps in a placement at 376072a. The compare, pick and advance loop keeps its
-margin, +46.7 ps into the pick's registers against +47.3 ps at 376072a, and the slice's worst path in the
-placement at 998b365 is ``rb_ready`` to the drain output register at +44.5 ps. These figures are
+reached the heads with +244.2 ps in the same kind of placement of release 1.0's RTL (walk-place). The compare, pick and advance loop keeps its
+margin, +46.7 ps into the pick's registers against +47.3 ps for release 1.0, and the slice's worst path in that
+placement is ``rb_ready`` to the drain output register at +44.5 ps. These figures are
 estimates, because the memory has only its abstract timing view.
 
 **Retire.** A wave retires at the bank read of its last quad (model decision S7). In that cycle the slice

@@ -803,7 +803,7 @@ column.
      - 12,217 (flow's design area, against 12,105 released)
      - 2,320 cells added, 1,101 removed, 5 resized, 0 moved, 6,929 nets rerouted; 4 of 4 checks pass; eco.rst
    * - eco-5
-     - the commit that brings this row, with the patch in which a lone list reads its link ahead; build of release-1.0's slice
+     - 7f03813, with the patch in which a lone list reads its link ahead (162a81a later adds assertions only, and the stage was not run on it); build of release-1.0's slice
      - slice
      - make eco; --only frozen,equiv,rtl,slack
      - +10.7 (flow); +28.1 (sign-off)
@@ -1022,3 +1022,14 @@ column.
      - 0 beyond the stock rules (316 of 1,580 windows)
      - 150,921
      - SIGNOFF OPEN, 30 passed, ir alone open (VDD 2.594% at u_slice1, VSS 2.622% at u_slice0; the top's own cells 1.240% and 1.402%); audits 36.7, 36.5 and 37.2 minutes; record 20 of 20; export_unit_open.txt
+   * - walk-place
+     - 376072a, and 376072a with the list walk of eco/lone_list_walk.patch (without its later assertions)
+     - slice
+     - synthesis and placement at 4 threads (not the project's 6), for the walk's timing before and after
+     - +47.3 (release 1.0's RTL), +46.7 into the pick (the walk), placement estimate
+     - 0
+     -
+     -
+     -
+     - 10,928.7 and 10,954.9 um2 of cells (the walk before and after the hold of a lone choice)
+     - the compare, pick and advance loop keeps its margin; the descriptor read data to its own address +245.6 ps (estimate); plan.rst, Timing of a known walk; not repeatable exactly at the project's thread count

@@ -1,0 +1,49 @@
+Bench of the release 1.1 list walk
+==================================
+
+The test patch of release 1.1 (``eco/lone_list_walk_bench.patch``) adds the order run's lone list cases
+and the cases of the walk's review. We ran the bench with the sign-off command (``--only design,bench``) on
+release 1.0's RTL (bench10) and on the release 1.1 design (bench11), both at 2cfd8d2.
+
+On release 1.0's RTL the lone list cases fail as they must. A lone list of 16 quads moves at half rate::
+
+    RATE 1 parked list of slice 1 (slot:quads 1:16, waves '{'hb2}): 16 quads from edge 32068 to 32098,
+      15 idle cycles with a list due, 0.516 quads a cycle
+    ERROR cycle 32098: lone list rate: rb1 moved 16 parked quads (slot:quads 1:16) in 31 cycles with 15 idle
+      cycles while a list was eligible (1.000 quads a cycle)
+
+On the release 1.1 design every lone list, two- and three-quad list, unequal lists and the reset case pass,
+and the order run fails on two cases only::
+
+    ERROR cycle 32433: list opened by a retire: rb3 moved 25 parked quads (slot:quads 2:16 3:1 8:8) in 26
+      cycles with 1 idle cycles while a list was eligible (1.000 quads a cycle)
+    ERROR cycle 32533: list after a 1-quad list: rb1 moved 17 parked quads (slot:quads 2:16 3:1) in 18
+      cycles with 1 idle cycles while a list was eligible (1.000 quads a cycle)
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design
+     - slice bench
+     - unit bench
+     - lone list of 16
+   * - bench10
+     - release 1.0's RTL, test patch
+     - 13 of 15 (order, reset_core fail)
+     - not run
+     - 0.516 quads a cycle
+   * - bench11
+     - release 1.1
+     - 14 of 15 (order fails)
+     - 16 of 17 (order fails)
+     - 1.000 quads a cycle
+
+Cause. The 16-quad list walks with its next slot read ahead, the 1-quad list of another tile walks next and
+its wave retires, and the 16-quad list is then chosen alone with ``choice_known`` low, although the link
+still holds its next slot, because a choice is marked known only through a read of its own head's link in
+the cycle before. The hold of a lone choice then takes one cycle at the turn. The interface allows no idle
+cycle when the drain turns from one list to the next, so the order run stays a listed miss in
+``signoff/pending``, with coverage and mutants (stand-in mutants-15). The fix needs an RTL change: the
+choice must also be marked known when the link on the port belongs to its head and that slot has not been
+walked since. It was not made in this pass, and the ECO has not been run on such a change.

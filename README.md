@@ -63,15 +63,16 @@ outline, pins and pin order, and the top keeps release 1.0's layout over the 1.1
 release figure.
 
 - The order run's lone list case (one list alone, 16 quads) reads 0.516 quads a cycle on release 1.0's RTL
-  and fails, as it must (bench10), and passes on the 1.1 design (bench11).
+  and fails, as it must (bench10, 2cfd8d2), and passes on the 1.1 design (bench11, 2cfd8d2).
 - Two order run cases, a list left alone after a 1-quad list of another tile, find one idle cycle at that
-  turn on the 1.1 design (bench11), so the bench run, and with it coverage and mutants, stand open in
+  turn on the 1.1 design (bench11, 2cfd8d2), so the bench run, and with it coverage and mutants, stand open in
   `signoff/pending`. The remaining list is chosen alone with its next slot marked not known although the
   link holds it. This is the next RTL change of release 1.1.
-- eco-5 (the ECO stage at 4 threads) added 2,570 cells, removed 1,092 and resized 42 released cells in
+- eco-5 (7f03813, the ECO stage at 4 threads; the patch's later assertions change no logic and the stage
+  was not run on them) added 2,570 cells, removed 1,092 and resized 42 released cells in
   place, moved none and rerouted 7,134 nets; the command's `frozen`, `equiv`, `rtl` and `slack` checks pass
   on it, with setup +28.1 ps and hold +16.3 ps.
-- The slice's protocol model follows the new walk and passes (model-2), and the change's review cases
+- The slice's protocol model follows the new walk and passes (model-2, ae73051), and the change's review cases
   (L1 to L13 in [doc/design_review.rst](doc/design_review.rst)) were run on the RTL.
 
 ## Targets and results
