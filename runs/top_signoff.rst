@@ -351,7 +351,7 @@ Known weaknesses
   reading.
 - The bench case for review finding T4 (``errors`` run) did not reproduce the fault on the RTL before the
   fix in these runs: in its closest round the surplus quad left the centre register one cycle too early.
-  It now also sweeps the wave's exports close behind one parking port (0243dde), and the RTL before the
+  It now also sweeps the wave's exports close behind one parking port (in the test patch of release 1.1, eco/lone_list_walk_bench.patch), and the RTL before the
   fix fails 3 of those rounds with the surplus quad on ``rb0`` as a quad of the new wave, so the case tells
   the two RTLs apart.
 - The hotspot run's directed case from the old proof counterexample follows one export; on the current RTL
