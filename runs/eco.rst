@@ -281,3 +281,9 @@ Not run
 - The floorplan check and the wait proofs, whose inputs release 1.1 leaves as they were.
 - A bad input for the stage's 10% chain check. A patch that does not apply stops ``make eco-source``, and a
   chain whose traced length differs from the stitch's report stops the chain reading.
+
+Layout picture
+--------------
+
+``runs/export_slice_eco_layout.png`` is the routed slice of eco-5, drawn by ``flow/picture.tcl`` from its final
+DEF (800 pixels wide). The outline, the four banks and the descriptor memory stand where release 1.0 has them.
