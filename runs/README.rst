@@ -1033,3 +1033,14 @@ column.
      -
      - 10,928.7 and 10,954.9 um2 of cells (the walk before and after the hold of a lone choice)
      - the compare, pick and advance loop keeps its margin; the descriptor read data to its own address +245.6 ps (estimate); plan.rst, Timing of a known walk; not repeatable exactly at the project's thread count
+   * - ci-1.1b
+     - cbfdf2f (clean clone, empty HOME)
+     - both
+     - bash .ci/run after the CI script learned to install patch and a C compiler
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in about 7 minutes; bench, coverage and mutants OPEN on their pending rows
