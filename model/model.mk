@@ -12,7 +12,7 @@ MODEL_CFLAGS := -O2 -mcx16
 # WRONG VARIANTS
 # Each variant takes one rule out of its model with a sed edit. The verifier must stop on the error named
 # here, so a variant that passes, times out or fails for another reason fails the target.
-MODEL_VARIANTS := messages_kept slice_walk slice_known slice_ahead slice_last slice_hold
+MODEL_VARIANTS := messages_kept slice_walk slice_known slice_ahead slice_last slice_hold slice_moved
 
 # Kept records are never cleared, at admission or at done.
 messages_kept_MODEL := messages
@@ -27,7 +27,7 @@ slice_walk_ERROR := quad left out of its wave's order
 # A new choice is marked known whenever a link was read in its cycle, even for another list's slot.
 slice_known_MODEL := slice
 slice_known_EDIT := s/ & link_slot = wave\[pick\]\.head//
-slice_known_ERROR := quad read from a free slot
+slice_known_ERROR := known choice without its kept link
 
 # The walk with a known next slot reads ahead in a list of two quads.
 slice_ahead_MODEL := slice
@@ -43,6 +43,16 @@ slice_last_ERROR := parked quad dropped from its list
 slice_hold_MODEL := slice
 slice_hold_EDIT := s/if !choice.known & wave\[choice.wave\].parked >= 2 then/if false then/
 slice_hold_ERROR := deadlock
+
+# A walk that reads nothing leaves its list's kept link in place, though the list's head has moved past it.
+slice_moved_MODEL := slice
+slice_moved_EDIT := /^ *elsif kept = walked then/,+1d
+slice_moved_ERROR := quad read from a free slot
+
+# Not in the list: a list marked known from its kept link even when a read in the same cycle replaces the
+# link (edit s/| !link_read & pick/| pick/). At these bounds the verifier finds no error in it: with three
+# quads a wave, no list with a kept link of three parked quads is picked in a cycle in which another list's
+# walk reads two. The slice bench's assertion on the port's last read holds that case instead.
 
 .PHONY: model
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin

@@ -75,6 +75,7 @@ var
   end;
 
   link: slot_t;           -- descriptor read data, kept until the next read
+  kept: 0..WAVE_SLOTS;    -- list whose head's next slot the link holds
 
   -- list whose new head arrives on the link in this cycle
   fresh: 0..WAVE_SLOTS;
@@ -270,6 +271,7 @@ begin
   undefine stream.slot;
   clear_choice();
   undefine link;
+  kept := WAVE_SLOTS;
   fresh := WAVE_SLOTS;
   input.valid := false;
   undefine input.quad;
@@ -318,6 +320,7 @@ ruleset notice: boolean; note_tile: tile_t;
       fresh_next: 0..WAVE_SLOTS;
       pick: 0..WAVE_SLOTS;
       others_open: boolean;
+      kept_next: 0..WAVE_SLOTS;
   begin
     note := WAVE_SLOTS;
     if notice then
@@ -334,6 +337,7 @@ ruleset notice: boolean; note_tile: tile_t;
     end;
     arrived := fresh;
     fresh_next := WAVE_SLOTS;
+    kept_next := kept;
 
     -- RENDER BACKEND TRANSFER
     out_free := !output.valid | ready;
@@ -451,6 +455,14 @@ ruleset notice: boolean; note_tile: tile_t;
           link_next := read_link(walk_read_slot);
         end;
 
+        -- A known walk's read ahead leaves on the link the slot after its new head. An unknown walk's read
+        -- leaves the new head itself, and a walk that reads nothing moves the head past its kept link.
+        if walk_needs_read then
+          kept_next := choice.known ? walked : WAVE_SLOTS;
+        elsif kept = walked then
+          kept_next := WAVE_SLOTS;
+        end;
+
         -- A known walk takes its next slot from the link, an unknown one from the read that returns in the
         -- next cycle, while the list sits out this cycle's pick.
         if choice.last then
@@ -509,6 +521,7 @@ ruleset notice: boolean; note_tile: tile_t;
           port_read := false;
         else
           link_next := read_link(link_slot);
+          kept_next := (choice.valid & !walking) ? choice.wave : arrived;
         end;
       end;
     end;
@@ -605,7 +618,11 @@ ruleset notice: boolean; note_tile: tile_t;
         choice.wave := pick;
         choice.head := wave[pick].head;
         choice.last := wave[pick].parked = 1;
-        choice.known := link_read & link_slot = wave[pick].head & !choice.last;
+        -- A list other than the walked one also knows its next slot from a link kept since an earlier
+        -- cycle, when no read replaces it in this one.
+        choice.known := (link_read & link_slot = wave[pick].head
+                         | !link_read & pick != walked & kept = pick) & !choice.last;
+        cover "list known from a link kept since an earlier cycle" choice.known & !link_read;
         choice.alone := !others_open;
       end;
     end;
@@ -617,14 +634,16 @@ ruleset notice: boolean; note_tile: tile_t;
     cover "new head's list chosen with its next slot known"
       choice.valid & arrived != WAVE_SLOTS & choice.wave = arrived & choice.known;
 
-    -- The link stays on the port only for a choice that is marked known.
-    if choice.valid & choice.known then
-      if link_read then
-        link := link_next;
-      end;
-    else
+    -- The link stays on the port until the next read, and counts only while it holds the slot after a
+    -- list's head.
+    kept := kept_next;
+    if link_read then
+      link := link_next;
+    end;
+    if kept = WAVE_SLOTS then
       undefine link;
     end;
+    assert !(choice.valid & choice.known) | kept = choice.wave "known choice without its kept link";
     fresh := fresh_next;
 
     if retiring then
