@@ -286,13 +286,27 @@ becomes the head without a descriptor write (model decision S3).
 
 **Kept link.** The descriptor link stays on the port until the next read. In the cycle after a read of
 the memory it is the memory's read data, which is valid only in that cycle. From then on, and for a link
-taken from the write buffer at once, a slice register holds it. A choice is marked known only by a read of
-its own head's link in the cycle before, which is one of these:
+taken from the write buffer at once, a slice register holds it. A link holds the slot after a list's
+head when it was read for that head, by one of these:
 
-- the read ahead of a known walk whose list is chosen again,
-- the read of a new head's link in the cycle in which that head arrives on the link and the pick takes
-  its list, which happens when no choice waits or the walk in that cycle needs no read,
+- the read ahead of a known walk, whose list's head becomes the slot read,
+- the read of a new head's link in the cycle in which that head arrives on the link,
 - the read of a waiting choice's head, in a port cycle that no walk needs.
+
+The pick records that list's wave slot with the read (``link_kept``, ``kept_slot``), and ends the record at
+the next read or at a walk of that list that reads nothing, the only walk that moves the head past the
+link without a read. A list with its next slot read has two quads parked or more, so no other event moves
+its head. A choice is marked known when its list is the one whose next slot the link holds:
+
+- the list chosen again at a known walk, from the read ahead of that walk,
+- a new head's list taken in the cycle of its link's read, which happens when no choice waits or the walk
+  in that cycle needs no read,
+- a waiting choice, from its own read,
+- a list taken afresh whose record stands and which no read replaces in that cycle. This is the list that
+  walked with a read ahead while another list waited, and comes back after that list's walk. Without it
+  the list would be chosen with its next slot not known, held alone for a read, and the drain would lose a
+  cycle at the turn from a one-quad list of another tile to it (the order run's case of a list after a
+  1-quad list, bench11).
 
 While a known choice waits, no other read goes out, so a choice that the streaming queue, a write turn,
 the skid or the slot allocator (model decision S1) holds back keeps its next slot until its walk. A read
@@ -332,6 +346,9 @@ link has been pushed after the reset.
      - 0
    * - ``choice_alone``
      - the list was chosen alone
+     - 0
+   * - ``link_kept``, ``kept_slot``
+     - the link holds the slot after the head of that wave slot's list
      - 0
    * - ``pointer``
      - round robin, the wave slot after the last walked list
@@ -805,11 +822,13 @@ or buffered is therefore an error, and so is a link left from an earlier use of 
 make the run fail unless every kind of walk is reached: the hold of a lone choice and the hold left out,
 walks with the next slot known and not known, the read of the slot after next, a two-quad list, a walk
 that waits out a write turn, links taken from the write buffer, the reads ahead of a waiting choice and of
-a head that has just arrived, the same list chosen again and another list chosen in its place, a quad that
-parks behind a waiting lone head, and a wave that retires while a link is read ahead.
+a head that has just arrived, the same list chosen again and another list chosen in its place, a list
+known from a link kept since an earlier cycle, a quad that parks behind a waiting lone head, and a wave that
+retires while a link is read ahead. The slice model also asserts that a known choice is the list whose
+head's next slot the kept link holds.
 
-The figures below are from run model-2, a clean clone of the model commit, with Rumur 2025.02.02 (the
-Debian package rumur) on 2 threads. Both models report no error.
+The figures below are from run model-3, ``make model`` in a working copy of the model commit, with Rumur
+2025.02.02 (the Debian package rumur) on the make include's 4 threads. Both models report no error.
 
 .. list-table::
    :header-rows: 1
@@ -827,16 +846,16 @@ Debian package rumur) on 2 threads. Both models report no error.
    * - ``slice``
      - 2 wave slots, 2 tiles, 6 quad slots in 2 banks, 3 quads a wave, streaming queue and descriptor
        write buffer 2 deep
-     - 336,218
-     - 4,335,104
-     - 62 s
+     - 336,734
+     - 4,338,752
+     - 54 s
 
-The search took 83 s of the message model's time and 26 s of the slice model's. The rest is the proof of
-each liveness property, which runs on one thread. The whole of ``make model`` took 317 s and at most
-0.65 GB.
+The rest of each model's time after its search is the proof of each liveness property, which runs on one
+thread. The whole of ``make model``, variants included, took 315 s; its memory was not measured in this
+run (0.65 GB at most in model-2, before the kept link).
 
 Each model also has wrong variants, each with one rule taken out by an edit in the make include, and
-``make model`` fails unless every variant stops on the error named for it. In model-2 all six did so, on
+``make model`` fails unless every variant stops on the error named for it. In model-3 all seven did so, on
 one thread, with the shortest counterexample:
 
 .. list-table::
@@ -859,11 +878,11 @@ one thread, with the shortest counterexample:
        walk sends the third quad ahead of the second.
    * - ``slice_known``
      - a choice is marked known only when the read serves the list that the pick takes
-     - quad read from a free slot
-     - 17 cycles. Two waves of different tiles park two quads each. One list walks with its next slot not
-       known and reads its head's link, and the pick takes the other list in that cycle and marks it known.
-       That list's walk takes the first list's last slot as its next slot, and reads it again after the
-       first list has drained it.
+     - known choice without its kept link
+     - 14 cycles. One list walks with its next slot not known and reads its head's link, and the pick takes
+       another list in that cycle and marks it known, though the kept link is not that list's. Before
+       the kept link was modelled (model-2) the same variant ran on for 17 cycles, until the second list's
+       walk read its next slot from a slot that the first list had drained (quad read from a free slot).
    * - ``slice_ahead``
      - the walk reads ahead only in a list of three quads or more
      - link read before it is written or buffered
@@ -882,6 +901,31 @@ one thread, with the shortest counterexample:
      - 14 cycles. A wave parks three quads behind an earlier wave of its tile and is chosen alone when that
        wave retires. A new wave of the same tile parks its three quads behind it, which takes every slot.
        Once the write buffer has drained, the held choice never reads its link and nothing can move.
+
+Added with the kept link:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - rule taken out
+     - error
+     - counterexample
+   * - ``slice_moved``
+     - a walk of the kept link's list that reads nothing ends the record
+     - quad read from a free slot
+     - 15 cycles. A lone list of two quads holds, reads its head's link and walks its first quad with the
+       next slot known, reading nothing. A one-quad list of another tile walks next, and a quad parks behind
+       the first list's remaining quad. The first list is then taken afresh on its stale record and marked
+       known, and its walk takes the link, which is its present head, as the next slot and reads that slot
+       again after it has drained.
+
+A second variant, which marks a list known from its kept link even when a read in the same cycle replaces
+the link, was run and is not in ``make model``: at these bounds the verifier finds no error in it, since
+with three quads a wave no list with a kept link of three parked quads is picked in a cycle in which
+another list's walk reads. The slice bench holds that case: with that one condition taken out of the RTL,
+10 of its 15 runs fail on the assertion that a known choice finds its head's link as the port's last read
+(kept-probe).
 
 The liveness property of the slice model was seen to fail on ``slice_hold`` when that variant was run
 without the checker's own deadlock search and without the cover points (309,634 states, 86 s on one

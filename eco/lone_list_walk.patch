@@ -1,5 +1,5 @@
 diff --git a/rtl/export_slice.sv b/rtl/export_slice.sv
-index 71e28e1..bfd8ef0 100644
+index 71e28e1..ab250f2 100644
 --- a/rtl/export_slice.sv
 +++ b/rtl/export_slice.sv
 @@ -211,19 +211,24 @@ module export_slice
@@ -84,7 +84,7 @@ index 71e28e1..bfd8ef0 100644
    assign issue_park = credit && pick_ok && (age_force || !stream_ok);
    assign issue_stream = credit && stream_ok && !issue_park;
    assign issue = issue_park || issue_stream;
-@@ -398,6 +417,65 @@ module export_slice
+@@ -398,6 +417,78 @@ module export_slice
      .holds(stream_holds)
    );
  
@@ -128,11 +128,24 @@ index 71e28e1..bfd8ef0 100644
 +  assert property (@(posedge clk) disable iff (reset) pick_valid && pick_wait |=> pick_valid && pick_known && !write_turn)
 +    else $error("a lone choice held back from its walk without its next slot or before a write turn");
 +
-+  // A choice becomes known only through a read of its own head's link in the cycle before, and keeps that link
-+  // with no other read while it waits. A link left on the port by a walked or retired list is never taken.
++  // A known choice has on the link the slot after its head: the port's last read was its head's link. It
++  // keeps that link with no other read while it waits. A link whose list was walked since is never taken.
++  logic [QUAD_SLOT_BITS-1:0] last_read_address;
++  logic last_read_valid;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      last_read_valid <= 1'b0;
++      last_read_address <= '0;
++    end else if (desc_read) begin
++      last_read_valid <= 1'b1;
++      last_read_address <= desc_read_address;
++    end
++  end
++
 +  assert property (@(posedge clk) disable iff (reset)
-+    pick_known && !$past(pick_valid && pick_known && !issue_park) |-> $past(desc_read) && $past(desc_read_address) == pick_head)
-+    else $error("next slot known without a read of the head's link in the cycle before");
++    pick_known |-> last_read_valid && last_read_address == pick_head)
++    else $error("next slot known while the port's last read was not the link of the choice's head");
 +  assert property (@(posedge clk) disable iff (reset)
 +    pick_valid && pick_known && !issue_park |=> pick_known && $stable(pick_head) && !$past(desc_read))
 +    else $error("a known choice held back lost its head or the port read another link");
@@ -150,7 +163,7 @@ index 71e28e1..bfd8ef0 100644
    // PARKED LIST CHOICE
    // A wave's parked list competes only while the streaming queue holds none of its quads.
    assign park_request = wave_valid & wave_eligible & ~stream_holds & ~none_parked;
-@@ -411,14 +489,24 @@ module export_slice
+@@ -411,14 +502,25 @@ module export_slice
      .head(head_now),
      .head_mask(head_mask_now),
      .one_parked(one_parked),
@@ -164,6 +177,7 @@ index 71e28e1..bfd8ef0 100644
 +    .fetch_walk(read_ahead),
 +    .fetch_held(read_held),
 +    .fetch_link(read_link),
++    .port_read(desc_read),
      .choice_valid(pick_valid),
      .choice_slot(pick_slot),
      .choice_head(pick_head),
@@ -175,7 +189,7 @@ index 71e28e1..bfd8ef0 100644
      .age_force(age_force),
      .waiting(park_waiting)
    );
-@@ -437,17 +525,19 @@ module export_slice
+@@ -437,17 +539,19 @@ module export_slice
      .push_address(current_tail),
      .push_next(take_slot),
      .push_mask(quad_mask),
@@ -201,7 +215,7 @@ index 71e28e1..bfd8ef0 100644
      .mem_ce(desc_ce),
      .mem_we(desc_we),
      .mem_address(desc_address),
-@@ -479,8 +569,8 @@ module export_slice
+@@ -479,8 +583,8 @@ module export_slice
      .drain_parked(issue_park),
      .head_load(head_load),
      .head_slot(head_slot),
@@ -283,10 +297,10 @@ index 9f2c189..83ed9d2 100644
 +
  endmodule
 diff --git a/rtl/slice_park_pick.sv b/rtl/slice_park_pick.sv
-index a80295b..85e30f1 100644
+index a80295b..86c9067 100644
 --- a/rtl/slice_park_pick.sv
 +++ b/rtl/slice_park_pick.sv
-@@ -13,9 +13,19 @@ module slice_park_pick
+@@ -13,9 +13,20 @@ module slice_park_pick
    input  logic [WAVES-1:0][QUAD_SLOT_BITS-1:0] head,
    input  logic [WAVES-1:0][MASK_BITS-1:0] head_mask,
    input  logic [WAVES-1:0] one_parked,
@@ -302,11 +316,12 @@ index a80295b..85e30f1 100644
 +  input  logic fetch_walk,                        // the walk reads the link of its next slot
 +  input  logic fetch_held,                        // the waiting choice reads the link of its head
 +  input  logic fetch_link,                        // the new head on the link has its own link read
++  input  logic port_read,                         // the descriptor port reads a link in this cycle
 +
    // CHOICE FOR THE NEXT CYCLE
    output logic choice_valid,
    output logic [WAVE_SLOT_BITS-1:0] choice_slot,
-@@ -23,6 +33,8 @@ module slice_park_pick
+@@ -23,6 +34,8 @@ module slice_park_pick
    output logic [MASK_BITS-1:0] choice_mask,
    output logic choice_one,
    output logic choice_last,
@@ -315,7 +330,7 @@ index a80295b..85e30f1 100644
    output logic age_force,
    output logic waiting
  );
-@@ -34,25 +46,36 @@ module slice_park_pick
+@@ -34,25 +47,40 @@ module slice_park_pick
    logic [WAVES-1:0] upper;
    logic [WAVES-1:0] upper_grant;
    logic [WAVES-1:0] any_grant;
@@ -345,6 +360,9 @@ index a80295b..85e30f1 100644
 +  logic fresh_alone;
 +  logic kept_one;
 +  logic kept_last;
++  logic link_kept;                                // the link holds the slot after kept_slot's head
++  logic [WAVE_SLOT_BITS-1:0] kept_slot;
++  logic [WAVES-1:0] kept_grant;
  
 -  // A walked choice sits out one round, so that the walk never meets the head it is moving.
 +  // A walked choice sits out one round, so that the walk never meets the head it is moving. It is
@@ -354,10 +372,11 @@ index a80295b..85e30f1 100644
        open[w] = request[w] && !(choice_valid && choice_slot == WAVE_SLOT_BITS'(w));
        upper[w] = open[w] && WAVE_SLOT_BITS'(w) >= pointer;
 +      link_grant[w] = link_slot == WAVE_SLOT_BITS'(w);
++      kept_grant[w] = kept_slot == WAVE_SLOT_BITS'(w);
      end
    end
  
-@@ -74,24 +97,41 @@ module slice_park_pick
+@@ -74,24 +102,45 @@ module slice_park_pick
      .index(any_index)
    );
  
@@ -389,7 +408,11 @@ index a80295b..85e30f1 100644
  
 +  assign fresh_one = |(fresh_grant & one_parked);
 +  assign fresh_last = |(fresh_grant & one_left);
-+  assign fresh_known = fetch_link && |(fresh_grant & link_grant);
++  // A fresh choice knows its next slot when the new head on the link has its own link read in this
++  // cycle, or when the link still holds the slot after its head from an earlier read (a list walked
++  // with its next slot read ahead, then passed over for another list's walk).
++  assign fresh_known = (fetch_link && |(fresh_grant & link_grant))
++                     || (link_kept && !port_read && |(fresh_grant & kept_grant));
 +
 +  // The fresh choice is alone when no second list is open and a walked list leaves with its last parked
 +  // quad. A second open list is found above the lowest one, not beside the fresh grant, so that the
@@ -411,7 +434,7 @@ index a80295b..85e30f1 100644
    always_ff @(posedge clk) begin
      if (reset) begin
        choice_valid <= 1'b0;
-@@ -101,23 +141,40 @@ module slice_park_pick
+@@ -101,23 +150,60 @@ module slice_park_pick
        choice_mask <= '0;
        choice_one <= 1'b0;
        choice_last <= 1'b0;
@@ -452,6 +475,26 @@ index a80295b..85e30f1 100644
      end
    end
  
++  // KEPT LINK
++  // The link stays on the port until the next read. It holds the slot after a list's head from a read
++  // ahead at a walk, a read for a waiting choice or a read for a new head, until another read or a walk
++  // of that list moves its head. A list with its next slot read has two quads parked or more, so its head
++  // moves only at its own walk.
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      link_kept <= 1'b0;
++      kept_slot <= '0;
++    end else if (fetch_walk || fetch_held) begin
++      link_kept <= 1'b1;
++      kept_slot <= choice_slot;
++    end else if (fetch_link) begin
++      link_kept <= 1'b1;
++      kept_slot <= link_slot;
++    end else if (port_read || (walk && choice_slot == kept_slot)) begin
++      link_kept <= 1'b0;
++    end
++  end
++
    // AGE BOUND
 -  // The age is the present choice's own wait. A list walked at most every other cycle then gets one drain
 -  // slot in AGE_LIMIT + 2 against a busy streaming queue.
@@ -460,7 +503,7 @@ index a80295b..85e30f1 100644
    always_ff @(posedge clk) begin
      if (reset)
        age <= '0;
-@@ -129,4 +186,8 @@ module slice_park_pick
+@@ -129,4 +215,8 @@ module slice_park_pick
  
    assign age_force = age == AGE_BITS'(AGE_LIMIT);
  

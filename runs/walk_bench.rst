@@ -34,9 +34,14 @@ and the order run fails on two cases only::
      - not run
      - 0.516 quads a cycle
    * - bench11
-     - release 1.1
+     - release 1.1 before the kept link
      - 14 of 15 (order fails)
      - 16 of 17 (order fails)
+     - 1.000 quads a cycle
+   * - bench12
+     - release 1.1 with the kept link
+     - 15 of 16 (the order run passes; the 16th item asks to remove its pending row)
+     - 17 of 18 (the same)
      - 1.000 quads a cycle
 
 Cause. The 16-quad list walks with its next slot read ahead, the 1-quad list of another tile walks next and
@@ -46,4 +51,13 @@ the cycle before. The hold of a lone choice then takes one cycle at the turn. Th
 cycle when the drain turns from one list to the next, so the order run stays a listed miss in
 ``signoff/pending``, with coverage and mutants (stand-in mutants-15). The fix needs an RTL change: the
 choice must also be marked known when the link on the port belongs to its head and that slot has not been
-walked since. It was not made in this pass, and the ECO has not been run on such a change.
+walked since.
+
+That change is in the release 1.1 patch now: the pick records the list whose head's next slot the link
+holds (``link_kept``, ``kept_slot``), ends the record at the next read or at a walk of that list that reads
+nothing, and marks a list taken afresh known when its record stands and no read replaces the link in that
+cycle (*Export ordering unit: specification*, section Slice, kept link). With it the bench was run again
+with the sign-off command (``--only design,bench``, bench12): the slice bench passes 15 of 16 items and the unit
+bench 17 of 18; the one item left in each is the pending row of the order run, which the command asks to
+remove because nothing fails under it any more. The row was removed, and with it those of coverage and
+mutants; the slice's bench then passed 15 of 15 (cov12, ``--only design,bench,coverage,mutants``).

@@ -64,10 +64,13 @@ release figure.
 
 - The order run's lone list case (one list alone, 16 quads) reads 0.516 quads a cycle on release 1.0's RTL
   and fails, as it must (bench10, 2cfd8d2), and passes on the 1.1 design (bench11, 2cfd8d2).
-- Two order run cases, a list left alone after a 1-quad list of another tile, find one idle cycle at that
-  turn on the 1.1 design (bench11, 2cfd8d2), so the bench run, and with it coverage and mutants, stand open in
-  `signoff/pending`. The remaining list is chosen alone with its next slot marked not known although the
-  link holds it. This is the next RTL change of release 1.1.
+- Two order run cases, a list left alone after a 1-quad list of another tile, found one idle cycle at that
+  turn (bench11, 2cfd8d2): the remaining list was chosen alone with its next slot marked not known although
+  the link held it. The pick now records the list whose head's next slot the link holds and marks that list
+  known when it is taken afresh and no read replaces the link in that cycle (the kept link of the
+  specification's section Slice). Both cases pass (bench12), and the rows of the bench, coverage and mutants
+  were removed from `signoff/pending`. On the slice, coverage is 100% of 419 lines and 160 branches and
+  mutants 29 of 30 and 19 of 20 in control (cov12).
 - eco-5 (7f03813, the ECO stage at 4 threads; the patch's later assertions change no logic and the stage
   was not run on them) added 2,570 cells, removed 1,092 and resized 42 released cells in
   place, moved none and rerouted 7,134 nets; the command's `frozen`, `equiv`, `rtl` and `slack` checks pass
