@@ -1044,3 +1044,80 @@ column.
      -
      -
      - 10 passed, 0 failed in about 7 minutes; bench, coverage and mutants OPEN on their pending rows
+   * - bench12
+     - 35b8e86 (the patch in a working copy before its commit)
+     - both
+     - --only design,bench on the release 1.1 design with the kept link
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice 15 of 15 and unit 17 of 17 runs pass, the order run's cases of a list after a 1-quad list among them; each level's 16th or 18th item asks to remove the order run's pending row, which was removed; walk_bench.rst
+   * - kept-probe
+     - 35b8e86 with one condition taken out of the pick in the built copy (a list known from its kept link although a read replaces the link in that cycle)
+     - slice
+     - --only design,bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench fails as it must: 10 of 15 runs stop on the assertion that a known choice finds its head's link as the port's last read
+   * - cov12
+     - 35b8e86
+     - both
+     - --only design,bench,coverage,mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice lines 100% (419), branches 100% (160), mutants 29 of 30 and 19 of 20 in control (survivors 30 and 106: reset values loaded before use); unit lines 98.62% (1,068 of 1,083), branches 95.30% (446 of 468), mutants 30 of 30 and 17 of 20 (survivors 96, 99, 108 as in release 1.0)
+   * - model-3
+     - 5c23650 (working copy)
+     - both
+     - make model, Rumur 2025.02.02 on 4 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - messages 10,702,116 states in 150 s, slice with the kept link 336,734 in 54 s, no error; all seven wrong variants stop on their named errors (slice_moved new, slice_known now on the kept link's check); 315 s in all; a variant without the same-cycle read condition finds no error at the model's bounds and is not listed
+   * - eco-6
+     - 0669d3a (working copy of the same content)
+     - slice
+     - make eco at the project's thread count, from release 1.0's rebuilt slice
+     - +15.2 (flow, extracted)
+     - 0
+     - +18.2 (flow, function), +15.6 (shift)
+     -
+     - 0 router violations
+     -
+     - 10 registers added (choice_alone, choice_known, link_kept, kept_slot[0:6]); 2,969 cells added, 949 removed, 1 resized (one threshold swap on the routes), 0 moved; worst path u_wave_state.parked[60] to u_park_pick.choice_slot[0]; abstract equal to release 1.0's; 10.2 minutes; eco.rst
+   * - frozen-retry
+     - 0669d3a (working copy), release 1.0's rebuilt top
+     - top
+     - --only frozen, tried again
+     -
+     -
+     -
+     -
+     -
+     -
+     - error as in top11-frozen: frozen.start is the final layout itself; the tool row stands
+   * - slice11-rec
+     - 0669d3a (working copy), eco-6's build
+     - slice
+     - whole sign-off run with --record on eco-6, whose final DEF (313aaeb5...) the release run's ECO later gave byte for byte
+     - +31.1 (sign-off)
+     - 0
+     - +16.3 (sign-off)
+     -
+     - 0 beyond the stock rules (46 of 228 windows)
+     - 21,692
+     - SIGNOFF PASS, 30 passed, record written (17 figures: cells 5,641.7 um2, wire 418,405 um, power 42.78 mW, 33,231 synthesized cells, 44,528 timed endpoints); frozen allows 949 changes; 44.0 minutes
