@@ -174,6 +174,75 @@ to 146.6 ps. ``flow/eco_frozen.py`` writes the stage's removed and moved cells i
 Run times of eco-5: synthesis of the copy 15 s, the ECO stage 8.1 minutes (3.6 GB), finishing 51 s, the GDS
 109 s, the three views 41 s (``make eco``, 11.9 minutes in all).
 
+The kept link (eco-6)
+---------------------
+
+The patch was changed once more after eco-5: a list taken afresh knows its next slot from the kept link (the
+order run's cases of a list after a 1-quad list of another tile, bench11 and bench12). The pick gains
+``link_kept`` and ``kept_slot``. eco-6 ran the whole stage on it with ``make eco`` at the project's thread
+count, from release 1.0's slice as make rebuilds it, and the release run's ECO later gave its final DEF byte
+for byte (SHA-256 313aaeb5...).
+
+- The registers: 6,710 in release 1.1, with ten added (``choice_alone``, ``choice_known``, ``link_kept`` and
+  ``kept_slot[0]`` to ``[6]``) and none removed. Each joined the chain of the nearest released flop and took
+  its clock leaf, 0.2 to 2.4 um away; the chains hold 837 to 845 flops.
+- Against release 1.0's routed slice: 2,969 cells added, 949 removed, 1 resized and 0 moved, 5,805 nets with
+  new pins; 3,443 of 40,236 cells are SLVT (8.6%).
+
+Timing of the compare, pick and advance loop, the flow's own figures at SS in function mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of eco-6
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - worst path
+   * - release 1.0, routed
+     - +41.1
+     - 0
+     - +18.2
+     -
+   * - new cells placed (global routes)
+     - -995.8
+     - -607,097
+     - +18.8
+     - the new logic before repair
+   * - repaired (global routes)
+     - +10.5
+     - 0
+     - +18.0
+     - ``u_wave_state.parked[191]`` to ``u_park_pick.choice_head[7]``
+   * - routed (extracted)
+     - +8.3
+     - 0
+     - +15.6 (shift)
+     - ``choice_known`` the one endpoint inside the repair's margin
+   * - one threshold swap on the routes, final
+     - +15.2
+     - 0
+     - +18.2
+     - ``u_wave_state.parked[60]`` to ``u_park_pick.choice_slot[0]``
+
+The loop keeps its place as the slice's worst path, as the plan names it, and closes with one swap where eco-5
+needed 42. ``choice_known``, which now also reads the kept link, is at +16.5 ps in the final database.
+
+The whole sign-off run with ``--record`` on eco-6's build (slice11-rec, 44.0 minutes) passed::
+
+    SIGNOFF PASS export_slice: 30 passed; not applicable: antenna, levels, faults, record
+    PASS  frozen       6 of 6 items passed, 274 s
+            note: placement: frozen.except allows 949 changes
+    PASS  rtl          7 of 7 items passed, 1568 s
+            note: not a full proof: 18 of 21555 compare points rest on 20000 random cycles (park_previous,
+            u_stream_queue.last[0], u_stream_queue.last[1] and 15 more)
+    figures: ... setup_slack_ns=0.031074 hold_slack_ns=0.016332 timed_endpoints=44528
+
+The frozen check's own figures in that run: cells added 2,969, removed 949, resized 1, moved 0, nets
+rerouted 7,885.
+
+Its layout picture replaces eco-5's in ``runs/export_slice_eco_layout.png``, drawn the same way.
+
 The top over the 1.1 slice
 --------------------------
 
@@ -285,5 +354,5 @@ Not run
 Layout picture
 --------------
 
-``runs/export_slice_eco_layout.png`` is the routed slice of eco-5, drawn by ``flow/picture.tcl`` from its final
-DEF (800 pixels wide). The outline, the four banks and the descriptor memory stand where release 1.0 has them.
+``runs/export_slice_eco_layout.png`` is the routed slice of eco-6, whose final DEF the release run's ECO
+gave byte for byte, drawn by ``flow/picture.tcl`` from that DEF (800 pixels wide). The outline, the four banks and the descriptor memory stand where release 1.0 has them.
