@@ -18,6 +18,29 @@ older layout. On the release layout the audit finishes and passes (record-audit)
 top on it ends SIGNOFF OPEN with ``ir`` alone open (top-open, 1ad1977). The open items are listed at the end. The release layouts are bit for bit those of route-14,
 and route-12 to route-14 share the floorplan, the pins and the power grid.
 
+Release 1.1
+-----------
+
+Release 1.1 changes the slice's list walk, so that a lone eligible parked list drains one quad a cycle, as a
+functional ECO on release 1.0's routed slice. For integration:
+
+- The unit's outline, pins, pin order, abstract and power grid are release 1.0's. The top's layout is
+  release 1.0's byte for byte; only the slices' cells and wires beneath it changed, and with them the
+  unit's GDS. The slice's abstract is release 1.0's byte for byte (eco-6).
+- The unit's timing views are written again from its released database over the 1.1 slice's views, one
+  corner a session. A shader engine that integrated the 1.0 views takes the 1.1 views and GDS.
+- The slices' mean register arrival of ``clk`` moved by about 1 ps (146.91 ps against 145.25 ps at SS,
+  109.70 ps against 108.51 ps at TT, 88.57 ps against 87.70 ps at FF, from the views of eco-6 and
+  release 1.0), so no slice takes a buffer at its clock pin.
+- Flat timing over the 1.1 slices (flat-11, on eco-6's slice, whose final DEF the release run's ECO gave byte
+  for byte): setup +15.2 ps and hold +11.9 ps in function mode, clock skew 28.3 ps at SS and 22.6 ps at FF
+  over 35,533 registers, shift +247.2 ps and +11.9 ps. The check fails on one budget share: the drain's
+  strip, from a slice's ``rb_*`` pin to the unit's ``rbN_*`` pin, reads 154.0 ps on ``rb2_color[29]``
+  against its 150 ps share (144.1 ps in release 1.0). The ECO's router rerouted the slice's net from
+  ``output535`` to its ``rb_color[29]`` pin, whose capacitance went from 19.5 fF to 22.7 fF. The path itself
+  has +201.3 ps of slack, and the unit's sign-off times it over the views; the share is the plan's, and it
+  stands as an open item below.
+
 Outline and pins
 ----------------
 
@@ -501,10 +524,14 @@ The unit is not signed off. Each open item of the pending list stands with its f
        constrained 26 of 26, exceptions 3 of 3)
      - audit-probe-14, record-audit, top-open, 1ad1977
    * - drain rate of a lone parked list
-     - a lone eligible parked list drains one quad every other cycle, against one a cycle per slice while
-       tile order allows. Two or more eligible lists drain one a cycle, and the workload moves 4.000 quads
-       a cycle.
-     - release-1.0
+     - closed in release 1.1. In release 1.0 a lone eligible parked list drains one quad every other
+       cycle, against one a cycle per slice while tile order allows. Two or more eligible lists drain one a
+       cycle, and the workload moves 4.000 quads a cycle.
+     - release-1.0; bench12 for release 1.1
+   * - strip share of the drain in release 1.1
+     - 154.0 ps against 150 ps on ``rb2_color[29]`` in flat timing, after the ECO's router rerouted the
+       slice's port net; slack +201.3 ps
+     - flat-11
 
 The unit's whole run in release-1.0 also failed its ``record`` check, because its setup slack of +27.4 ps
 lay 0.1 ps beyond the 20 ps band around the recorded +7.2 ps of an earlier layout. A recorded run of the

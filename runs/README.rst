@@ -1121,3 +1121,14 @@ column.
      - 0 beyond the stock rules (46 of 228 windows)
      - 21,692
      - SIGNOFF PASS, 30 passed, record written (17 figures: cells 5,641.7 um2, wire 418,405 um, power 42.78 mW, 33,231 synthesized cells, 44,528 timed endpoints); frozen allows 949 changes; 44.0 minutes
+   * - flat-11
+     - bd7a321 (working copy), eco-6's slice under release 1.0's top
+     - both
+     - make flat-timing over the 1.1 slice, 3 threads, 4.4 minutes
+     - +15.2 (flat, function)
+     - 0
+     - +11.9 (flat, function)
+     -
+     -
+     -
+     - FLAT TIMING FAIL on one share: slice to rbN strip 154.0 ps against 150 (rb2_color[29]; release 1.0 144.1 ps), since the ECO's router rerouted the slice's net from output535 to rb_color[29] (19.5 fF to 22.7 fF); path slack +201.3 ps; skew 28.3 ps (SS), 22.6 ps (FF) over 35,533 registers; shift +247.2 and +11.9 ps
