@@ -443,6 +443,27 @@ eco-views: $(ECO_VIEWS)
 eco: eco-gds eco-views
 eco-unit-gds: $(UNIT_RELEASE)/final.gds
 
+# THE FAILING CASE ON RELEASE 1.0
+# The test patch alone on a copy of rtl/ and tb/: the sign-off command's bench reads release 1.0's RTL
+# (-D source=eco10), and the order run must fail on the lone list's rate, which tb/walk_case/walk_case_10.py
+# prints. WALK10_PATCHES adds the RTL patch too, the spoiled case, on which the check must fail.
+WALK10_PATCHES ?= eco/lone_list_walk_bench.patch
+WALK10 := $(BUILD)/eco10
+.PHONY: walk-case-10
+walk-case-10:
+	@rm -rf $(WALK10) && mkdir -p $(WALK10)/src
+	@cp -r rtl tb $(WALK10)/src/
+	@for patch in $(WALK10_PATCHES); do \
+	  patch -p1 -s -N -r - --no-backup-if-mismatch -d $(WALK10)/src < $$patch \
+	    || { echo "$$patch does not apply to rtl/ and tb/"; exit 1; }; \
+	done
+	@python3 flow/eco_design.py designs/export_slice.json $(WALK10)/src \
+	  $(sort $(shell sed -n 's|^+++ b/\(rtl/slice_[A-Za-z0-9_]*\.sv\).*|\1|p' /dev/null $(WALK10_PATCHES))) \
+	  > $(WALK10)/export_slice.json
+	@signoff run signoff/export_slice.toml -D source=eco10 --only design,bench -j 8 --out $(WALK10)/run \
+	  > $(WALK10)/run.txt 2>&1 || true
+	@python3 tb/walk_case/walk_case_10.py $(WALK10)/run
+
 # SIGN-OFF
 # Release 1.0's levels to GDS with the released flow, the slice's functional ECO of release 1.1 to GDS and
 # views, and the top's released layout streamed with the 1.1 slice. The sign-off command then runs on the 1.1

@@ -1132,3 +1132,25 @@ column.
      -
      -
      - FLAT TIMING FAIL on one share: slice to rbN strip 154.0 ps against 150 (rb2_color[29]; release 1.0 144.1 ps), since the ECO's router rerouted the slice's net from output535 to rb_color[29] (19.5 fF to 22.7 fF); path slack +201.3 ps; skew 28.3 ps (SS), 22.6 ps (FF) over 35,533 registers; shift +247.2 and +11.9 ps
+   * - walk10
+     - working copy of the commit that adds make walk-case-10
+     - slice
+     - make walk-case-10: the test patch alone on release 1.0's RTL, --only design,bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench fails as it must (order and reset_core): lone lists of 16 quads at 0.516 quads a cycle on slices 0 to 2, 2 quads at 0.667, 3 quads at 0.600; 2.7 minutes
+   * - walk10-bad
+     - the same, with WALK10_PATCHES naming both patches
+     - slice
+     - make walk-case-10 on the 1.1 RTL, the spoiled case
+     -
+     -
+     -
+     -
+     -
+     -
+     - the check fails as it must: the order run passes, so the bench did not fail

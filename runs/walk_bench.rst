@@ -61,3 +61,10 @@ with the sign-off command (``--only design,bench``, bench12): the slice bench pa
 bench 17 of 18; the one item left in each is the pending row of the order run, which the command asks to
 remove because nothing fails under it any more. The row was removed, and with it those of coverage and
 mutants; the slice's bench then passed 15 of 15 (cov12, ``--only design,bench,coverage,mutants``).
+
+``make walk-case-10`` now repeats bench10 from committed files: it applies the test patch alone to a copy of
+``rtl/`` and ``tb/``, runs the sign-off command's bench on it (``-D source=eco10 --only design,bench``) and
+passes only if the order run fails on the lone list's rate. In walk10 it printed, from the order run's
+log, lone lists of 16 quads at 0.516 quads a cycle on slices 0, 1 and 2 (16 quads in 31 cycles), of 2 quads
+at 0.667 and of 3 quads at 0.600. With the RTL patch applied too (walk10-bad) the bench passes its order run
+and the check fails, as it must.

@@ -4,10 +4,12 @@
 include = ["signoff/export_slice.limits.toml", "signoff/export_slice.sources.toml", "signoff/power_$workload.toml"]
 # Release 1.1 is a functional ECO on release 1.0's routed slice: the design is read from the copy of rtl/ and
 # tb/ that carries the patches of eco/ (make eco-source), and the files are the ECO's.
-design = "build/eco/export_slice.json"
+# -D source=eco10 reads release 1.0's RTL with the test patch alone (make walk-case-10).
+design = "build/$source/export_slice.json"
 
 [vars]
 workload = "export"
+source = "eco"
 
 [files]
 synth = "build/export_slice_eco/synth.v"

@@ -124,6 +124,7 @@ Everything is rebuilt from this checkout with `make`:
 | `make gds` | both levels to GDS, the slice first and the top over its views |
 | `make signoff` | release 1.0's levels to GDS, the slice's functional ECO of release 1.1 and the top's GDS over it, then the sign-off command on the 1.1 slice and on the top over it, the project's own checks, the IR maps and the hand-off views; from a clean checkout it rebuilds everything |
 | `make eco`, `make eco-unit-gds` | release 1.1's slice: the patches of `eco/` on a copy of `rtl/` and `tb/`, the ECO on release 1.0's routed slice, its GDS and views in `build/export_slice_eco/`; and the top's released layout streamed with that slice's GDS into `build/export_unit_eco/` |
+| `make walk-case-10` | the test patch of release 1.1 alone on release 1.0's RTL: the order run must fail on the lone list's rate, which it prints (0.516 quads a cycle for a list of 16); with `WALK10_PATCHES` naming the RTL patch too, the check fails |
 | `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
 | `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs: 6 edges at the limit, 5 edges for every export, 4 edges failing with a trace |
 | `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
