@@ -1,5 +1,5 @@
 diff --git a/rtl/export_slice.sv b/rtl/export_slice.sv
-index 71e28e1..ab250f2 100644
+index 71e28e1..29dc256 100644
 --- a/rtl/export_slice.sv
 +++ b/rtl/export_slice.sv
 @@ -211,19 +211,24 @@ module export_slice
@@ -84,7 +84,7 @@ index 71e28e1..ab250f2 100644
    assign issue_park = credit && pick_ok && (age_force || !stream_ok);
    assign issue_stream = credit && stream_ok && !issue_park;
    assign issue = issue_park || issue_stream;
-@@ -398,6 +417,78 @@ module export_slice
+@@ -398,6 +417,88 @@ module export_slice
      .holds(stream_holds)
    );
  
@@ -118,14 +118,24 @@ index 71e28e1..ab250f2 100644
 +  assign head_load = head_link || walk_known;
 +  assign head_slot = walk_known ? pick_slot : desc_link_slot;
 +
++  // CHECK START
++  // The checks start at the first reset: before it the registers may hold any value, as in a simulation that
++  // starts them at random. The flag drives nothing but the checks, so synthesis leaves it out.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (reset)
++      checks_on <= 1'b1;
++  end
++
 +  // WALK CHECKS
 +  // A known next slot needs a list of two quads or more, and it is never on the link together with a new head.
 +  // A lone choice held back from its walk has its next slot in the cycle after, and no write takes that cycle.
-+  assert property (@(posedge clk) disable iff (reset) pick_known |-> pick_valid && !pick_one && !head_link)
++  assert property (@(posedge clk) disable iff (reset || !checks_on) pick_known |-> pick_valid && !pick_one && !head_link)
 +    else $error("next slot known for a choice of one quad or beside a new head");
-+  assert property (@(posedge clk) disable iff (reset) !(desc_read && write_turn))
++  assert property (@(posedge clk) disable iff (reset || !checks_on) !(desc_read && write_turn))
 +    else $error("descriptor read in a write turn");
-+  assert property (@(posedge clk) disable iff (reset) pick_valid && pick_wait |=> pick_valid && pick_known && !write_turn)
++  assert property (@(posedge clk) disable iff (reset || !checks_on) pick_valid && pick_wait |=> pick_valid && pick_known && !write_turn)
 +    else $error("a lone choice held back from its walk without its next slot or before a write turn");
 +
 +  // A known choice has on the link the slot after its head: the port's last read was its head's link. It
@@ -143,27 +153,27 @@ index 71e28e1..ab250f2 100644
 +    end
 +  end
 +
-+  assert property (@(posedge clk) disable iff (reset)
++  assert property (@(posedge clk) disable iff (reset || !checks_on)
 +    pick_known |-> last_read_valid && last_read_address == pick_head)
 +    else $error("next slot known while the port's last read was not the link of the choice's head");
-+  assert property (@(posedge clk) disable iff (reset)
++  assert property (@(posedge clk) disable iff (reset || !checks_on)
 +    pick_valid && pick_known && !issue_park |=> pick_known && $stable(pick_head) && !$past(desc_read))
 +    else $error("a known choice held back lost its head or the port read another link");
 +
 +  // The only and last flags agree with the wave's counts at the walk, also when a quad of the wave parked
 +  // in the cycle of the choice.
-+  assert property (@(posedge clk) disable iff (reset)
++  assert property (@(posedge clk) disable iff (reset || !checks_on)
 +    pick_valid |-> pick_one == one_parked[pick_index] && pick_last == one_left[pick_index])
 +    else $error("only or last flag of the choice differs from its wave's counts");
 +
 +  // No choice and no known link survive a reset.
-+  assert property (@(posedge clk) $past(reset) && !reset |-> !pick_valid && !pick_known && !head_link)
++  assert property (@(posedge clk) disable iff (!checks_on) $past(reset) && !reset |-> !pick_valid && !pick_known && !head_link)
 +    else $error("a choice or a link kept through the reset");
 +
    // PARKED LIST CHOICE
    // A wave's parked list competes only while the streaming queue holds none of its quads.
    assign park_request = wave_valid & wave_eligible & ~stream_holds & ~none_parked;
-@@ -411,14 +502,25 @@ module export_slice
+@@ -411,14 +512,25 @@ module export_slice
      .head(head_now),
      .head_mask(head_mask_now),
      .one_parked(one_parked),
@@ -189,7 +199,7 @@ index 71e28e1..ab250f2 100644
      .age_force(age_force),
      .waiting(park_waiting)
    );
-@@ -437,17 +539,19 @@ module export_slice
+@@ -437,17 +549,19 @@ module export_slice
      .push_address(current_tail),
      .push_next(take_slot),
      .push_mask(quad_mask),
@@ -215,7 +225,7 @@ index 71e28e1..ab250f2 100644
      .mem_ce(desc_ce),
      .mem_we(desc_we),
      .mem_address(desc_address),
-@@ -479,8 +583,8 @@ module export_slice
+@@ -479,8 +593,8 @@ module export_slice
      .drain_parked(issue_park),
      .head_load(head_load),
      .head_slot(head_slot),
@@ -227,7 +237,7 @@ index 71e28e1..ab250f2 100644
      .advance_slot(advance_slot),
      .advance_has_next(advance_has_next),
 diff --git a/rtl/slice_desc_buffer.sv b/rtl/slice_desc_buffer.sv
-index 9f2c189..83ed9d2 100644
+index 9f2c189..90a3b66 100644
 --- a/rtl/slice_desc_buffer.sv
 +++ b/rtl/slice_desc_buffer.sv
 @@ -13,6 +13,7 @@ module slice_desc_buffer
@@ -259,7 +269,7 @@ index 9f2c189..83ed9d2 100644
  
    // PORT TURN
    // When a read and a write both wait, they take the port in turn.
-@@ -117,20 +120,32 @@ module slice_desc_buffer
+@@ -117,20 +120,42 @@ module slice_desc_buffer
    assign mem_wdata = {{(32 - LINK_BITS){1'b0}}, entry_link[0]};
  
    // LINK RESULT
@@ -289,15 +299,25 @@ index 9f2c189..83ed9d2 100644
  
    assign {link_next, link_mask} = link_from_buffer ? link_held : mem_rdata[LINK_BITS-1:0];
  
++  // CHECK START
++  // The checks start at the first reset: before it the registers may hold any value, as in a simulation that
++  // starts them at random. The flag drives nothing but the checks, so synthesis leaves it out.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (reset)
++      checks_on <= 1'b1;
++  end
++
 +  // LINK CHECK
 +  // After a reset the link comes from its register, so neither a read returning in the reset nor the
 +  // memory test's data reaches the walk.
-+  assert property (@(posedge clk) $past(reset) && !reset |-> !link_valid && link_from_buffer)
++  assert property (@(posedge clk) disable iff (!checks_on) $past(reset) && !reset |-> !link_valid && link_from_buffer)
 +    else $error("descriptor link taken from the memory after the reset");
 +
  endmodule
 diff --git a/rtl/slice_park_pick.sv b/rtl/slice_park_pick.sv
-index a80295b..86c9067 100644
+index a80295b..7dbe2ba 100644
 --- a/rtl/slice_park_pick.sv
 +++ b/rtl/slice_park_pick.sv
 @@ -13,9 +13,20 @@ module slice_park_pick
@@ -503,12 +523,22 @@ index a80295b..86c9067 100644
    always_ff @(posedge clk) begin
      if (reset)
        age <= '0;
-@@ -129,4 +215,8 @@ module slice_park_pick
+@@ -129,4 +215,18 @@ module slice_park_pick
  
    assign age_force = age == AGE_BITS'(AGE_LIMIT);
  
++  // CHECK START
++  // The checks start at the first reset: before it the registers may hold any value, as in a simulation that
++  // starts them at random. The flag drives nothing but the checks, so synthesis leaves it out.
++  logic checks_on = 1'b0;
++
++  always_ff @(posedge clk) begin
++    if (reset)
++      checks_on <= 1'b1;
++  end
++
 +  // CHOICE CHECK
-+  assert property (@(posedge clk) disable iff (reset) again |-> fresh_grant == '0)
++  assert property (@(posedge clk) disable iff (reset || !checks_on) again |-> fresh_grant == '0)
 +    else $error("a list chosen again while another list waits (fresh grant %h)", fresh_grant);
 +
  endmodule
