@@ -1154,3 +1154,69 @@ column.
      -
      -
      - the check fails as it must: the order run passes, so the bench did not fail
+   * - bench13
+     - 90ca3f4 (working copy)
+     - slice
+     - --only design,bench with the walk checks started at the first reset
+     -
+     -
+     -
+     -
+     -
+     -
+     - 15 of 15 runs pass
+   * - gatesim13
+     - 90ca3f4 (working copy), release 1.0's top netlist (the release run's, byte for byte)
+     - top
+     - --only design,gatesim
+     -
+     -
+     -
+     -
+     -
+     -
+     - 24 of 24 pass, where release-1.1's top run failed all 24 on the walk checks before the first reset
+   * - kept-probe-2
+     - 90ca3f4 with the same condition taken out of the pick as kept-probe
+     - slice
+     - --only design,bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench fails as it must: 10 of 15 runs stop on the kept link's assertion
+   * - fn13
+     - 90ca3f4 (working copy)
+     - both
+     - --only design,bench,coverage,mutants and gatesim (slice)
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice: bench 15 of 15, gatesim 24 of 24, lines 100% (431), branches 100% (166), mutants 29 of 30 and 19 of 20; unit: bench 17 of 17, lines 98.63% (1,080 of 1,095), branches 95.36% (452 of 474), mutants 30 of 30 and 17 of 20
+   * - ci-1.1c
+     - 90ca3f4 (clean clone, empty HOME)
+     - both
+     - bash .ci/run, beside the release run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 17.8 minutes; both models and all seven wrong variants as they must
+   * - own13
+     - 90ca3f4 (working copy), the release layouts (eco-6's slice, release 1.0's top)
+     - both
+     - make -k own-checks, 7.9 minutes
+     - +15.2 (flat, function)
+     - 0
+     - +11.9 (flat, function)
+     -
+     -
+     -
+     - four-state pass; MBIST on the routed netlists pass (clean and faulted); scan shift slice 8 of 8 (837 to 845), top 42 of 42 (837 to 867); flat timing FAIL on the strip share only (154.0 of 150 ps, as flat-11); each failing case fails as it must
