@@ -1220,3 +1220,36 @@ column.
      -
      -
      - four-state pass; MBIST on the routed netlists pass (clean and faulted); scan shift slice 8 of 8 (837 to 845), top 42 of 42 (837 to 867); flat timing FAIL on the strip share only (154.0 of 150 ps, as flat-11); each failing case fails as it must
+   * - release-1.1
+     - 0669d3a, brought to bd7a321 after the slice's lock and rebuilt checks (clean clone, empty build/)
+     - both
+     - make signoff, ended by a restart of the machine during the top's whole run
+     - slice +31.1 (sign-off)
+     - 0
+     - slice +16.3 (sign-off)
+     - 0 router violations
+     - 0 beyond the stock rules (slice)
+     - 5,641.7 (slice's cells)
+     - slice SIGNOFF PASS (31 checks); top: gatesim 0 of 24 (the walk checks before the first reset, mended in 90ca3f4), ir and frozen open on their tool rows, 20 checks passed before the restart, no verdict; release11.rst
+   * - release-1.1b
+     - c5cf2c5 (clean clone, empty build/)
+     - both
+     - make signoff: release 1.0's GDS, the ECO, whole runs, MBIST power and IR, own checks, IR maps, views, proofs; 177.5 minutes
+     - slice +31.1; top +27.4 (sign-off); +15.2 (flat timing)
+     - 0
+     - slice +16.3; top +11.5 (sign-off)
+     - 0 router violations
+     - 0 beyond the stock rules at both levels
+     - 5,641.7 (slice's cells), 150,921 (die)
+     - slice SIGNOFF PASS (31 checks); top SIGNOFF OPEN (30 passed, ir and frozen on tool rows); flat timing fails on the strip share (154.0 of 150 ps), all other own checks pass; final DEFs as release 1.0's rebuilt slice and top and eco-6's slice; release11.rst
+   * - eco-hold
+     - c5cf2c5 with a working change to flow/eco_function.tcl (not committed), build of release-1.1b
+     - slice
+     - make eco, with the 688 port nets whose pins the change leaves alone held under dont_touch from the incremental global route to the end of the route repair
+     -
+     -
+     -
+     -
+     -
+     -
+     - the stage's database equals release-1.1b's byte for byte, so the hold kept no wire and rb_color[29] is rerouted as before; the change was dropped

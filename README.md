@@ -9,13 +9,74 @@ memory, and is hardened once and placed four times. The top, `export_unit`, hold
 crossbar, the wave launch tracker with two 256x64 wave table memories, the APB registers, the JTAG TAP and
 the memory test controller.
 
-![routed top with four slices, release 1.0](runs/export_unit_layout.png)
+![routed top with four slices, the layout of releases 1.0 and 1.1](runs/export_unit_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for the engineers who place the unit are in
 [doc/integration.rst](doc/integration.rst). The slice's layout is in
-[runs/export_slice_layout.png](runs/export_slice_layout.png).
+[runs/export_slice_layout.png](runs/export_slice_layout.png) (release 1.0) and
+[runs/export_slice_eco_layout.png](runs/export_slice_eco_layout.png) (release 1.1, after the ECO).
+
+## Release 1.1
+
+**Release 1.1 is commit c5cf2c5.** Its release run, release-1.1b, is `make signoff` in a clean clone of that
+commit with an empty `build/`, on 15 cores; nothing in it was stopped. It started at 01:18 and ended at
+04:16 by the machine's clock (177.5 minutes; the top's whole sign-off run took 110 of them). The
+record is [runs/release11.rst](runs/release11.rst), with the report lines in
+[runs/release11_slice.txt](runs/release11_slice.txt), [runs/release11_unit.txt](runs/release11_unit.txt)
+and [runs/release11_own_checks.txt](runs/release11_own_checks.txt).
+
+Release 1.1 mends the lone list's rate as a functional ECO on release 1.0's routed slice. A lone eligible
+parked list of n quads now leaves in n consecutive cycles: the chosen list carries its next slot on the
+descriptor link, a lone choice holds one cycle to read its head's link, and a list taken afresh knows its
+next slot from a link kept for it (*Export ordering unit: specification*, section Slice). The RTL and test
+changes are patches in `eco/`, which `make eco` applies to a copy of `rtl/` and `tb/`, so that `rtl/` still
+rebuilds release 1.0's layout. The slice keeps its outline, pins and pin order, and the top keeps release
+1.0's layout over the 1.1 slice's views and GDS ([runs/eco.rst](runs/eco.rst)). The 1.1 slice's layout is in
+[runs/export_slice_eco_layout.png](runs/export_slice_eco_layout.png).
+
+- **The slice is signed off**: SIGNOFF PASS, 31 checks passed, `frozen` and `record` among them.
+- **The unit is not signed off**: SIGNOFF OPEN, 30 checks passed, the gate-level run among them (24 of 24),
+  and `ir` and `frozen` open on their 'tool:' rows in `signoff/pending`. Both causes show again in the
+  release run: the IR check loads each slice's whole power on one node at its centre (VDD 2.6% at u_slice1,
+  VSS 2.627% at u_slice0, against 1.8%), and the frozen check ends in error because the top's final DEF is
+  its start byte for byte, as release 1.1 asks.
+- The run rebuilt release 1.0's slice with release 1.0's final DEF (SHA-256 96892d66...), so the ECO started
+  from the released layout, and the top's rebuilt final DEF is release 1.0's (df253fdb...). The ECO's final
+  DEF is 313aaeb5..., eco-6's byte for byte.
+- What changed from release 1.0:
+  - The drain rate: a lone list of 16 quads moves 1.000 quads a cycle, against 0.516 on release 1.0's RTL
+    (`make walk-case-10`, walk10; the order run's lone list cases pass at both levels in the release run).
+  - The ECO, by the slice's `frozen` check: 2,969 cells added, 949 removed (each listed under `except`), 1
+    resized, 0 moved, 7,885 nets rerouted; ports, pins, pin order and outline unchanged.
+  - Slice: setup +31.1 ps (release 1.0: +45.7 ps), with the compare, pick and advance loop still its worst
+    path; hold +16.3 ps (+17.1 ps); power 42.78 mW (42.69 mW); lines and branches 100% of 431 and 166.
+  - Top: setup +27.4 ps and hold +11.5 ps as in release 1.0; power 207.2 mW (206.8 mW); mutants 30 of 30
+    and 18 of 20 in control (17 of 20).
+- An earlier release run, release-1.1 (started at 0669d3a, brought to bd7a321), gave the slice the same
+  verdict and figures. In its top run the gate-level run failed all 24 items: the top simulates its slices
+  as RTL with every register started at random, and the walk's assertions checked that state before the
+  slice's first reset. 90ca3f4 starts those checks at the first reset and changes no netlist. That run was
+  then ended by a restart of the machine before the top's run finished, so it gave no verdict for the top.
+
+Open items of release 1.1:
+
+- `ir` and `frozen` at the top, on their 'tool:' rows (above). The top's own cells stand in for IR
+  ([runs/ir.rst](runs/ir.rst)); for `frozen`, the run's input table gives the top's final DEF release
+  1.0's SHA-256.
+- Flat timing, one of the project's own checks, fails on one budget share in the release run: the drain's
+  strip, from a slice's `rb_*` pin to the unit's `rbN_*` pin, reads 154.0 ps against the specification's 150 ps on
+  `rb2_color[29]` (144.1 ps in release 1.0). The ECO's router rerouted the slice's net from `output535` to
+  its `rb_color[29]` pin (19.5 fF to 22.7 fF), although the change left that net's pins alone. The path
+  has +201.3 ps of slack, and the unit's sign-off times it over the views. The mend is an ECO stage that
+  keeps the released wires of the port nets that the change does not touch; holding those nets with
+  `dont_touch` through the stage did not do it (eco-hold: the stage's database came out byte for byte the same).
+- No variant of the slice's protocol model finds a list marked known from a kept link that a read replaces
+  in the same cycle, at the model's bounds; the bench's assertion holds that case (kept-probe, kept-probe-2).
+- The top's two surviving control mutants, 96 (the core reset synchronizer's output held at reset in the
+  notice queue's logic) and 108 (a crossbar queue's pop held high), are release 1.0's 96 and 107 and have no
+  test ([runs/top_signoff.rst](runs/top_signoff.rst)).
 
 ## Release 1.0
 
@@ -40,7 +101,7 @@ Open items, each with its figure and run in [signoff/pending](signoff/pending):
   ([runs/constraint_audit.rst](runs/constraint_audit.rst)).
 - In release 1.0 a lone eligible parked list drains one quad every other cycle, because a list that has just
   been walked sits out the next choice (listed then as `lone_list_drain`). Release 1.1's design drains it one
-  quad a cycle, and the row was removed once its case passed there (bench11, below).
+  quad a cycle, and the row was removed once its case passed there (bench11).
 
 The head latency limit is met by construction since fca263c. Each port has one holding register with an
 exact ready flop, and grants are decided a cycle ahead, so no accepted export waits behind two arbitrations.
@@ -51,63 +112,36 @@ eligible export reaches its render backend port within 11 cycles against the lim
 ingress and crossbar, from the failing latency proof), cb3fa5a (a lane drop of a retired wave slot, from the
 review of that change) and cb46446 (an assertion on the notice queue, which no netlist holds).
 
-## Release 1.1, in progress
-
-Release 1.1 mends the lone list's rate as a functional ECO on release 1.0's routed slice. A lone eligible
-parked list of n quads now leaves in n consecutive cycles: the chosen list carries its next slot on the
-descriptor link, and a lone choice holds one cycle to read its head's link (*Export ordering unit:
-specification*, section Slice). The RTL and test changes are patches in `eco/`, which `make eco` applies to a
-copy of `rtl/` and `tb/`, so that `rtl/` still rebuilds release 1.0's layout. The slice's layout keeps its
-outline, pins and pin order, and the top keeps release 1.0's layout over the 1.1 slice's views and GDS
-([runs/eco.rst](runs/eco.rst)). The release run has not been made, so no figure of this section is a
-release figure.
-
-- The order run's lone list case (one list alone, 16 quads) reads 0.516 quads a cycle on release 1.0's RTL
-  and fails, as it must (bench10, 2cfd8d2), and passes on the 1.1 design (bench11, 2cfd8d2).
-- Two order run cases, a list left alone after a 1-quad list of another tile, found one idle cycle at that
-  turn (bench11, 2cfd8d2): the remaining list was chosen alone with its next slot marked not known although
-  the link held it. The pick now records the list whose head's next slot the link holds and marks that list
-  known when it is taken afresh and no read replaces the link in that cycle (the kept link of the
-  specification's section Slice). Both cases pass (bench12), and the rows of the bench, coverage and mutants
-  were removed from `signoff/pending`. On the slice, coverage is 100% of 419 lines and 160 branches and
-  mutants 29 of 30 and 19 of 20 in control (cov12).
-- eco-5 (7f03813, the ECO stage at 4 threads; the patch's later assertions change no logic and the stage
-  was not run on them) added 2,570 cells, removed 1,092 and resized 42 released cells in
-  place, moved none and rerouted 7,134 nets; the command's `frozen`, `equiv`, `rtl` and `slack` checks pass
-  on it, with setup +28.1 ps and hold +16.3 ps.
-- The slice's protocol model follows the new walk and passes (model-2, ae73051), and the change's review cases
-  (L1 to L13 in [doc/design_review.rst](doc/design_review.rst)) were run on the RTL.
-
 ## Targets and results
 
-Every figure is from release-1.0 (commit 2fbc747) unless the last column names another run of
-[runs/README.rst](runs/README.rst). Timing is at the slow corner with 5% derates (10% on the memories, which
-have only a typical view, so every path through a memory is an estimate) and 30 ps setup uncertainty. Hold is
-at the fast corner with 8 ps. Power and IR rest on the specification's per-access estimates for the
-memories, so they are estimates too.
+Every figure is from release-1.1b (commit c5cf2c5) unless the last column names another run of
+[runs/README.rst](runs/README.rst); release 1.0's figure follows in brackets where it differs. Timing is at
+the slow corner with 5% derates (10% on the memories, which have only a typical view, so every path through
+a memory is an estimate) and 30 ps setup uncertainty. Hold is at the fast corner with 8 ps. Power and IR
+rest on the specification's per-access estimates for the memories, so they are estimates too.
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on `record` (setup slack 0.1 ps beyond the band around an older recorded figure); ir and the constraint audit open on 'tool:' rows; 25 checks passed | release-1.0 |
-| sign-off verdict, corrected | SIGNOFF PASS (30 checks, slice-rel) | SIGNOFF OPEN: `ir` alone open on its 'tool:' row, 30 checks passed, the constraint audit among them | slice-rel; top-open (1ad1977) |
-| core clock 1.0 GHz, setup at SS | +45.7 ps (sign-off) | +27.4 ps (sign-off) | release-1.0 |
-| hold at FF | +17.1 ps (sign-off) | +11.5 ps (sign-off) | release-1.0 |
-| modes func, shift, mbist at SS and FF | all nine scenes with TT (sign-off) | all nine scenes with TT (sign-off) | release-1.0 |
-| flat timing of both levels | | setup +22.1 ps, hold +11.9 ps, strip 144.1 of 150 ps, skew 28.9 ps over 35,493 registers | release-1.0 (`make flat-timing`) |
-| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | release-1.0 |
-| head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles; bench 11 at most over all runs | release-1.0 (`make proof-skid-worst`, bench) |
-| SLVT at most 25% of cells | 8.4% | 3.2% | release-1.0 (`make check`) |
-| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed | | release-1.0 (`make check`) |
-| channels between slices at most 12 um | | 11.88 um | release-1.0 (`make check`) |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | release-1.0 (`make check`) |
-| scan chains within 10% | 837 to 838 | 837 to 867 over all 42 chains (3.6%), 42 of 42 shift | release-1.0 (`make check`, `make scan-shift`) |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.402% (export) and 1.135% (MBIST), about 1.79% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.0 |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed slices | release-1.0 (`make mbist-netlist`) |
-| DRC and LVS | 0 markers beyond the stock rules (46 of 228 windows), LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.0 |
-| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; the three survivors act only where no legal traffic reaches ([runs/top_signoff.rst](runs/top_signoff.rst)) | release-1.0 |
-| coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.1% | release-1.0 |
-| die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.0 |
-| power at peak (estimate) | 42.7 mW (export), 40.0 mW (MBIST) | 206.8 mW (export), 195.0 mW (MBIST) | release-1.0 |
+| sign-off verdict | SIGNOFF PASS, 31 checks | SIGNOFF OPEN: `ir` and `frozen` open on 'tool:' rows, 30 checks passed (release 1.0: FAIL on `record`, then OPEN with `ir` alone in top-open) | release-1.1b |
+| core clock 1.0 GHz, setup at SS | +31.1 ps (+45.7 ps) | +27.4 ps | release-1.1b |
+| hold at FF | +16.3 ps (+17.1 ps) | +11.5 ps | release-1.1b |
+| modes func, shift, mbist at SS and FF | all nine scenes with TT | all nine scenes with TT | release-1.1b |
+| one quad a cycle per slice while tile order allows | a lone list of 16 quads: 1.000 quads a cycle (0.516) | | release-1.1b (order run), walk10 (`make walk-case-10`) |
+| flat timing of both levels | | setup +15.2 ps (+22.1 ps), hold +11.9 ps, skew 28.3 ps over 35,533 registers; **fails** the strip share, 154.0 of 150 ps (144.1 ps) | release-1.1b (`make flat-timing`) |
+| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | release-1.1b |
+| head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles | release-1.1b (`make proof-skid-worst`) |
+| SLVT at most 25% of cells | 8.6% of the final cells (8.4% at placement) | 3.2% | release-1.1b (ECO stage; `make check`) |
+| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed (release 1.0's floorplan, kept) | | release-1.1b (`make check`) |
+| channels between slices at most 12 um | | 11.88 um | release-1.1b (`make check`) |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | release-1.1b (`make check`) |
+| scan chains within 10% | 837 to 845, 8 of 8 shift (837 to 838) | 837 to 867 over all 42 chains (3.6%), 42 of 42 shift | release-1.1b (`make scan-shift`, `make check`) |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.402% (export) and 1.136% (MBIST), about 1.79% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.1b (`make ir-maps`) |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed 1.1 slices | release-1.1b (`make mbist-netlist`) |
+| DRC and LVS | 0 markers beyond the stock rules (46 of 228 windows), LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.1b |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 (17 of 20); survivors 96 and 108 have no test | release-1.1b |
+| coverage 90% of lines and branches | 100% / 100% of 431 and 166 | 98.6% / 95.4% (95.1%) | release-1.1b |
+| die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.1b |
+| power at peak (estimate) | 42.8 mW (export), 40.0 mW (MBIST) | 207.2 mW (export), 195.4 mW (MBIST) | release-1.1b |
 
 The project's own checks stand beside the sign-off command. They are the floorplan and scan check
 (`make check`), the scan shift simulation (`make scan-shift`), the four-state run (`make four-state`), the
