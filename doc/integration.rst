@@ -30,10 +30,9 @@ functional ECO on release 1.0's routed slice. For integration:
 - The unit's timing views are written again from its released database over the 1.1 slice's views, one
   corner a session. A shader engine that integrated the 1.0 views takes the 1.1 views and GDS.
 - The slices' mean register arrival of ``clk`` moved by about 1 ps (146.91 ps against 145.25 ps at SS,
-  109.70 ps against 108.51 ps at TT, 88.57 ps against 87.70 ps at FF, from the views of eco-6 and
-  release 1.0), so no slice takes a buffer at its clock pin.
-- Flat timing over the 1.1 slices (flat-11, on eco-6's slice, whose final DEF the release run's ECO gave byte
-  for byte): setup +15.2 ps and hold +11.9 ps in function mode, clock skew 28.3 ps at SS and 22.6 ps at FF
+  109.70 ps against 108.51 ps at TT, 88.57 ps against 87.70 ps at FF, from the views of release-1.1b and
+  release-1.0), so no slice takes a buffer at its clock pin.
+- Flat timing over the 1.1 slices (release-1.1b; flat-11 on eco-6's slice gave the same): setup +15.2 ps and hold +11.9 ps in function mode, clock skew 28.3 ps at SS and 22.6 ps at FF
   over 35,533 registers, shift +247.2 ps and +11.9 ps. The check fails on one budget share: the drain's
   strip, from a slice's ``rb_*`` pin to the unit's ``rbN_*`` pin, reads 154.0 ps on ``rb2_color[29]``
   against its 150 ps share (144.1 ps in release 1.0). The ECO's router rerouted the slice's net from
@@ -154,37 +153,39 @@ Clocks
 The unit has three clocks, asynchronous to each other: ``clk`` at 1.0 GHz (100 MHz in scan shift), ``pclk``
 at 100 MHz and ``tck`` at 25 MHz. It has no clock gates and no latches. ``clk`` drives one tree from the
 north pin to the top's registers and to the four slices' clock pins. Each slice's pin takes the buffer chain
-that brings its registers' mean arrival nearest the top's. In release 1.0 no slice takes a buffer.
+that brings its registers' mean arrival nearest the top's. In releases 1.0 and 1.1 no slice takes a buffer.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - ``clk`` pin to the registers, over all 35,493 registers of both levels (release-1.0)
-     - skew (release-1.0)
-     - mean arrival at the top's registers, written with the views (release-1.0)
+     - ``clk`` pin to the registers, over all 35,533 registers of both levels (release-1.1b)
+     - skew (release-1.1b)
+     - mean arrival at the top's registers, written with the views (release-1.1b)
    * - SS, 0.63 V, 100 C
-     - 342.3 to 371.2 ps, latest arrival
-     - 28.9 ps
+     - 342.9 to 371.2 ps, latest arrival
+     - 28.3 ps
      - 313.0 ps
    * - TT
      - not measured
      - not measured
      - 235.6 ps
    * - FF
-     - 175.1 to 197.1 ps, earliest arrival
-     - 22.0 ps
+     - 175.4 to 198.0 ps, earliest arrival
+     - 22.6 ps
      - 192.0 ps
 
 Flat timing takes the latest arrival at SS and the earliest at FF, with the 5% derates. The mean that the
 budgets count from lies midway between early and late. At SS the slices' registers have their mean arrival
-3.7 to 9.7 ps ahead of the top's (release-1.0). The views' means are taken in one-corner sessions and differ
-from the flow's, which times both corners together. The chip's ``clk`` tree must treat the pin as a sink with
+1.8 to 7.9 ps ahead of the top's (release-1.1b; 3.7 to 9.7 ps over release 1.0's slices, with 35,493
+registers, 28.9 ps of skew at SS and 22.0 ps at FF). The top's mean arrivals are release 1.0's to 0.1 ps.
+The views' means are taken in one-corner sessions and differ from the flow's, which times both corners
+together. The chip's ``clk`` tree must treat the pin as a sink with
 this insertion, so that the neighbours' registers are clocked with the unit's.
 
 In scan shift, ``clk`` runs at 100 MHz through the same pin and the same tree, with ``test_mode`` and
 ``scan_en`` high. Shift timing passes with +247.2 ps of setup at SS and +11.9 ps of hold at FF in flat timing
-(release-1.0). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
+(release-1.1b, as in release-1.0). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
 
 Resets
 ------
