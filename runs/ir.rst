@@ -159,10 +159,15 @@ voltage tables of those runs with the slices' load nodes left out:
 The command's own check read 2.594% (VDD, ``u_slice1``) and 2.622% (VSS, ``u_slice0``) in export and 2.584%
 and 2.617% in MBIST, each at a slice's single load node, so the row stays on its 'tool:' line.
 
+Release-1.1b (c5cf2c5), with the 1.1 slice under the top's release 1.0 layout, read the same picture. The
+command read 2.6% (VDD, ``u_slice1``) and 2.627% (VSS, ``u_slice0``) in export and 2.590% and 2.623% in MBIST,
+at the same load nodes. Over the top's own cells the maps read 1.240% (VDD) and 1.402% (VSS) in export and
+0.928% and 1.136% in MBIST; the slice's own runs read 0.374% (VDD) and 0.392% (VSS) on both workloads.
+
 Maps
 ----
 
 ``make ir-maps`` draws each rail of each level on both workloads from the runs' voltage tables
 (flow/ir_map.py): each 2 um square shows its worst drop, on a scale from dark blue (none) to red at the level's
-share, white above it; black squares hold no cell pin. The maps of the last runs are the ``ir_*.png`` files beside
-this record.
+share, white above it; black squares hold no cell pin. The ``ir_*.png`` files beside this record are the
+maps of release-1.1b.
