@@ -1253,3 +1253,36 @@ column.
      -
      -
      - the stage's database equals release-1.1b's byte for byte, so the hold kept no wire and rb_color[29] is rerouted as before; the change was dropped
+   * - eco-probe
+     - c5cf2c5 with a length probe of the port nets added to flow/eco_function.tcl (not committed), build of release-1.1b
+     - slice
+     - make eco
+     -
+     -
+     -
+     -
+     -
+     -
+     - no port net's wire changes until the stage's first detailed route; that route changes the length of 96 of the 688 port nets whose pins the change leaves alone, rb_color[29] from 93.1 to 103.6 um; the route repair and the threshold swaps change none
+   * - eco-cap
+     - as eco-probe, with set_net_routing -max_length at each of 687 such port nets' released length plus 1 um before the incremental global route (not committed)
+     - slice
+     - make eco, to the first detailed route
+     -
+     -
+     -
+     - 0 router violations
+     -
+     -
+     - 94 of 688 port nets still change length, rb_color[29] again to 103.6 um; the cap does not hold the released wires
+   * - ci-1.1d
+     - 9fd3332 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 13 minutes; both models and all seven wrong variants as they must

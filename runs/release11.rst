@@ -108,9 +108,9 @@ Open items
   release 1.0's SHA-256.
 - Flat timing fails on the drain's strip share, 154.0 ps against 150 ps on ``rb2_color[29]``, because the
   ECO's router rerouted that slice port net (19.5 fF to 22.7 fF) although its pins did not change. The path
-  has +201.3 ps of slack. A trial of the ECO stage that held the port nets that the change leaves alone
-  with ``dont_touch`` (eco-hold, not committed) gave a database equal byte for byte to the release's, so
-  the routers do not keep a held net's wire; the mend is still to be written.
+  has +201.3 ps of slack. The stage's first detailed route moves 96 of the 688 port nets that the change
+  leaves alone (eco-probe). Trials that held them with ``dont_touch`` (eco-hold) or capped their length at
+  the released one (eco-cap) did not keep their wires, so the mend is still to be found.
 - The slice's protocol model has no variant that finds a list marked known from a kept link that a read
   replaces in the same cycle, at the model's bounds; the bench's assertion holds that case.
 - The top's control mutants 96 and 108 survive, as release 1.0's 96 and 107 did.

@@ -70,8 +70,10 @@ Open items of release 1.1:
   `rb2_color[29]` (144.1 ps in release 1.0). The ECO's router rerouted the slice's net from `output535` to
   its `rb_color[29]` pin (19.5 fF to 22.7 fF), although the change left that net's pins alone. The path
   has +201.3 ps of slack, and the unit's sign-off times it over the views. The mend is an ECO stage that
-  keeps the released wires of the port nets that the change does not touch; holding those nets with
-  `dont_touch` through the stage did not do it (eco-hold: the stage's database came out byte for byte the same).
+  keeps the released wires of the port nets that the change does not touch. The stage's first detailed
+  route is where they move: it changes the length of 96 of those 688 nets (eco-probe). Neither holding them
+  with `dont_touch` (eco-hold: the stage's database came out byte for byte the same) nor capping their
+  length at the released one (eco-cap: 94 still moved) kept them, so that mend is still to be found.
 - No variant of the slice's protocol model finds a list marked known from a kept link that a read replaces
   in the same cycle, at the model's bounds; the bench's assertion holds that case (kept-probe, kept-probe-2).
 - The top's two surviving control mutants, 96 (the core reset synchronizer's output held at reset in the
