@@ -1286,3 +1286,14 @@ column.
      -
      -
      - 10 passed, 0 failed in 13 minutes; both models and all seven wrong variants as they must
+   * - mut96-probe
+     - c5cf2c5's 1.1 design (build/eco/src of release-1.1b), copied with unit_launch_tracker.sv changed by hand (not committed)
+     - top
+     - the simulator on the top's bench, two readings of control mutant 96
+     -
+     -
+     -
+     -
+     -
+     -
+     - notice entries cleared every cycle: random seed 1 fails (watchdog); entries kept through reset: random seed 1, reset_core and order pass; top_signoff.rst

@@ -246,6 +246,22 @@ survivors were analysed on mutated copies of the RTL and have no test:
   exactly those slots from one quad a cycle to two in three, in the same order. Neither specification states
   a drain rate for several parked lists, so no test holds it.
 
+Survivors of release 1.1
+------------------------
+
+Release-1.1b's top run left two control mutants: 96 (``u_control.u_core_reset_sync.reset_n_out`` stuck at 0
+in the logic of ``u_tracker.notice_queue``, ``rtl/unit_launch_tracker.sv`` line 209) and 108
+(``u_crossbar.queue_pop[2]`` stuck at 1 in the logic of ``u_crossbar.queue_entry``). Release-1.0 had both,
+numbered 96 and 107 there; its third survivor, in the slice's park pick, is caught since the walk changed.
+
+108 acts on the crossbar's notice queue entries beyond the first, which no input reaches (above). For 96,
+a probe (mut96-probe) ran two readings of the mutant on a copy of the 1.1 RTL with the simulator. Entries
+cleared in every cycle fail ``+test=random +seed=1`` (the run's watchdog), so that is not the mutant that
+survived. Entries that keep their value through reset pass ``random`` with seed 1, ``reset_core`` and
+``order``: read that way, the mutant changes only the reset value of notice entries, and each entry is
+written before it is read, since ``note_valid`` comes from ``notice_count``, which the mutant leaves alone.
+No two-state test can see it; the four-state run was not tried on it. Neither mutant has a test.
+
 The restructured ingress: route-10 to route-13 and signoff-top-5
 ----------------------------------------------------------------
 

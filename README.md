@@ -76,9 +76,11 @@ Open items of release 1.1:
   length at the released one (eco-cap: 94 still moved) kept them, so that mend is still to be found.
 - No variant of the slice's protocol model finds a list marked known from a kept link that a read replaces
   in the same cycle, at the model's bounds; the bench's assertion holds that case (kept-probe, kept-probe-2).
-- The top's two surviving control mutants, 96 (the core reset synchronizer's output held at reset in the
-  notice queue's logic) and 108 (a crossbar queue's pop held high), are release 1.0's 96 and 107 and have no
-  test ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- The top's two surviving control mutants, 96 (the core reset synchronizer's output held in the notice
+  queue's logic) and 108 (a crossbar queue's pop held high), are release 1.0's 96 and 107 and have no test.
+  108 acts on queue entries that no input reaches; 96, read as the probe mut96-probe shows, changes only the
+  reset value of notice entries that are always written before they are read
+  ([runs/top_signoff.rst](runs/top_signoff.rst), section Survivors of release 1.1).
 
 ## Release 1.0
 
