@@ -1297,3 +1297,14 @@ column.
      -
      -
      - notice entries cleared every cycle: random seed 1 fails (watchdog); entries kept through reset: random seed 1, reset_core and order pass; top_signoff.rst
+   * - ci-1.1e
+     - de25d3a (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 14 minutes

@@ -81,8 +81,8 @@ What changed from release 1.0
   are listed under ``except`` (the released logic that the 1.1 netlist no longer needs).
 - Slice timing: setup +31.1 ps (release 1.0: +45.7 ps), hold +16.3 ps (+17.1 ps). Power 42.78 mW on the
   export workload (42.69 mW) and 40.03 mW on MBIST (40.03 mW). IR 0.392% on both workloads (0.392%).
-- Slice coverage: 100% of 431 lines and 166 branches (release 1.0: 399 and 152). Mutants 29 of 30 and 19
-  of 20 in control, as in release 1.0.
+- Slice coverage: 100% of 431 lines and 166 branches (release 1.0: 100% and 100%; its counts are not in
+  the committed excerpts). Mutants 29 of 30 and 19 of 20 in control, as in release 1.0.
 - Top: setup +27.4 ps and hold +11.5 ps as in release 1.0, power 207.2 mW (206.8 mW), mutants 30 of 30 and
   18 of 20 in control (17 of 20): release 1.0's survivor in the slice's park pick (108 there) is caught.
 

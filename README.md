@@ -54,11 +54,9 @@ rebuilds release 1.0's layout. The slice keeps its outline, pins and pin order, 
     path; hold +16.3 ps (+17.1 ps); power 42.78 mW (42.69 mW); lines and branches 100% of 431 and 166.
   - Top: setup +27.4 ps and hold +11.5 ps as in release 1.0; power 207.2 mW (206.8 mW); mutants 30 of 30
     and 18 of 20 in control (17 of 20).
-- An earlier release run, release-1.1 (started at 0669d3a, brought to bd7a321), gave the slice the same
-  verdict and figures. In its top run the gate-level run failed all 24 items: the top simulates its slices
-  as RTL with every register started at random, and the walk's assertions checked that state before the
-  slice's first reset. 90ca3f4 starts those checks at the first reset and changes no netlist. That run was
-  then ended by a restart of the machine before the top's run finished, so it gave no verdict for the top.
+- An earlier release run, release-1.1 (bd7a321), gave the slice the same verdict; its top's gate-level run
+  failed on the walk's assertions before the first reset, which 90ca3f4 mends, and a restart of the machine
+  ended it before the top's verdict ([runs/release11.rst](runs/release11.rst), section The earlier release run).
 
 Open items of release 1.1:
 
@@ -181,7 +179,9 @@ In release-1.0 on 15 cores, both levels reached GDS in 28 minutes, the slice's s
 and its MBIST power and IR 15, and the top's run took 134 minutes, with its function and MBIST constraint
 audits stopped two minutes after they started. The top's run can need up to 36 GB of memory.
 Correction: those audits finish, and nothing is stopped any more. With them, `make signoff` took 283.7
-minutes and the top's run 179 of them (signoff-376072a). The command runs the three audits one after
+minutes and the top's run 179 of them (signoff-376072a). In release-1.1b (c5cf2c5, 15 cores), `make signoff` took 177.5
+minutes: 20.6 to reach GDS at both levels with the ECO, 16.2 and 8.4 for the slice's runs, 109.6 for the
+top's whole run (its three audits about 55) and 16.6 for its MBIST power and IR. The command runs the three audits one after
 another, 28 to 44 minutes each, after the timing of every mode and corner, and holds its later heavy steps
 while they run (in top-open, beside other runs, the top's whole run took 226 minutes).
 
