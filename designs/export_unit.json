@@ -80,11 +80,11 @@
       "+test=mbist_fault",
       "+test=order",
       "+test=backpressure",
-      "+test=hotspot",
+      "+test=hotspot,launch_rate5",
       "+test=lifetime",
       "+test=errors",
-      "+test=reset_core",
-      "+test=reset_side",
+      "+test=reset_core,reset_status",
+      "+test=reset_side,reset_apb",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

@@ -97,13 +97,17 @@ package export_model;
 
     function new();
       reset_core();
+      clear_latency();
+      clear_stats();
+    endfunction
+
+    function void clear_latency();
       head_max = 0;
       head_samples = 0;
       head_max_uncontended = 0;
       head_uncontended_samples = 0;
       quad_latency_max = 0;
       clear_port_latency();
-      clear_stats();
     endfunction
 
     function void clear_port_latency();

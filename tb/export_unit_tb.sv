@@ -3239,17 +3239,376 @@ module export_unit_tb;
       rb_stall_percent[s] = 0;
   endtask
 
+  // TEST: CORE RESET AT AN MBIST STATUS CAPTURE
+  // A run's result is held with start set, and rst_n falls a given time before the tck edge that leaves
+  // Capture-DR of MBIST_STATUS. The capture must not read done, and after the release the status must read
+  // aborted until start is cleared.
+  real tck_period = 0.0;
+
+  // a March C- run up to its held result, with start left set
+  task automatic mbist_held_result(input string fault, input int fault_bit, output logic [25:0] status);
+    logic [63:0] captured;
+    int polls;
+    own_count = 0;
+    mbist_watch = 1;
+    mbist_start(1);
+    repeat (2) @(posedge tck);
+    launch_low_expected = 1;
+    while (own_count == 0 && cycle < watchdog_cycles)
+      @(posedge clk);
+    if (fault.len() > 0) begin
+      macro_fault_pkg::fault_path = fault;
+      macro_fault_pkg::fault_bit = fault_bit;
+    end
+    wait_cycles(MARCH_OPERATIONS - 300);
+
+    // start reads back as 1, and the scan writes 1 again
+    tap_scan_dr(1, 64'h1, captured);
+    if (captured[0] !== 1'b1)
+      report("MBIST_CTRL.start reads 0 while the run's result is held");
+    polls = 0;
+    do begin
+      mbist_status(status);
+      polls++;
+    end while (status[0] !== 1'b1 && polls < 8);
+    macro_fault_pkg::fault_path = "";
+    mbist_watch = 0;
+  endtask
+
+  // MBIST_STATUS scanned from Run-Test/Idle, with rst_n low from lead ns before the edge that leaves
+  // Capture-DR for low ns
+  task automatic status_across_core_reset(input real lead, input real low, output logic [25:0] status,
+                                          output real measured);
+    logic o;
+    real fall_at;
+    real capture_at;
+    tap_select(IR_MBIST_STATUS);
+    if (tap_state == TLR)
+      tap_idle(1);
+    status = '0;
+    fall_at = 0.0;
+    capture_at = 0.0;
+    tap_step(1, 0, o);
+    fork
+      begin
+        #(2.0 * tck_period - lead);
+        fall_at = $realtime;
+        rst_n = 0;
+        launch_low_expected = 0;
+        #(low);
+        rst_n = 1;
+      end
+      begin
+        tap_step(0, 0, o);
+        tap_step(0, 0, o);
+        capture_at = $realtime;
+        for (int i = 0; i < 26; i++) begin
+          tap_step(i == 25, 0, o);
+          status[i] = o;
+        end
+        tap_step(1, 0, o);
+        tap_step(0, 0, o);
+      end
+    join
+    measured = capture_at - fall_at;
+    if ($isunknown(status))
+      report($sformatf("MBIST_STATUS has unknown bits across a core reset: %b", status));
+  endtask
+
+  task automatic test_reset_status();
+    localparam string FAULT = "u_slice2.u_bank1.u_macro";
+    localparam int FAULT_BIT = 77;
+    localparam logic [21:0] FAULT_FLAGS = 22'(1 << 11);    // slice 2 bank 1
+    localparam real LOW_NS = 200.0;
+    real leads [6] = '{3.0, 10.0, 20.0, 40.0, 60.0, 75.0};
+    logic [25:0] expected;
+    logic [25:0] held;
+    logic [25:0] during;
+    logic [25:0] after;
+    logic [25:0] cleared;
+    real measured;
+    real edge_at;
+    bit faulty;
+    string fault;
+    string unit;
+    int captures;
+    int read_done;
+    int read_aborted;
+    string first_done;
+    string text;
+
+    @(posedge tck);
+    edge_at = $realtime;
+    @(posedge tck);
+    tck_period = $realtime - edge_at;
+    captures = 0;
+    read_done = 0;
+    read_aborted = 0;
+    first_done = "";
+
+    // The fault-free run takes every other lead.
+    for (int variant = 0; variant < 2; variant++)
+      foreach (leads[i]) begin
+        faulty = variant == 0;
+        if (!faulty && i % 2 == 1)
+          continue;
+        fault = "";
+        unit = "fault-free";
+        expected = 26'h1;
+        if (faulty) begin
+          fault = FAULT;
+          unit = "failing";
+          expected = {FAULT_FLAGS, 4'b1001};
+        end
+        mbist_held_result(fault, FAULT_BIT, held);
+        if (held !== expected)
+          report($sformatf("MBIST_STATUS 0x%07h before the core reset, the case needs the held result 0x%07h", held,
+                           expected));
+
+        // CAPTURE DURING THE RESET
+        status_across_core_reset(leads[i], LOW_NS, during, measured);
+        if (measured < leads[i] - 0.01 || measured > leads[i] + 0.01)
+          report($sformatf("rst_n fell %0.3f ns before the capture edge, the case needs %0.1f ns", measured, leads[i]));
+        captures++;
+        if (during[0] !== 1'b0) begin
+          read_done++;
+          if (first_done.len() == 0)
+            first_done = $sformatf("0x%07h, %s unit, rst_n %0.1f ns before the capture", during, unit, leads[i]);
+          report($sformatf("MBIST_STATUS captured 0x%07h (done %b aborted %b busy %b any fail %b) with rst_n low from %0.1f ns before Capture-DR, %s unit (not done in a core reset)",
+                           during, during[0], during[1], during[2], during[3], leads[i], unit));
+        end
+
+        // AFTER THE RELEASE
+        mbist_status(after);
+        if (after[1] === 1'b1 && after[0] === 1'b0 && after[2] === 1'b0)
+          read_aborted++;
+        else
+          report($sformatf("MBIST_STATUS 0x%07h after a core reset at the capture (%0.1f ns), expected aborted",
+                           after, leads[i]));
+        mbist_start(0);
+        mbist_status(cleared);
+        if (cleared !== '0)
+          report($sformatf("MBIST_STATUS 0x%07h after start was cleared, expected 0", cleared));
+        note($sformatf("RESET STATUS %s unit, rst_n %0.1f ns before the capture: held 0x%07h, during the reset 0x%07h, after the release 0x%07h",
+                       unit, leads[i], held, during, after));
+      end
+
+    if (read_done > 0)
+      first_done = {" (first ", first_done, ")"};
+    text = $sformatf("reset_status: %0d of %0d MBIST_STATUS captures during a core reset read done%s; %0d of %0d read aborted after the release",
+                     read_done, captures, first_done, read_aborted, captures);
+    $display("%s", text);
+    if (read_done > 0 || read_aborted != captures)
+      $error("%s", text);
+  endtask
+
+  // TEST: CORE RESET IN AN APB READ
+  // rst_n falls a swept time after the setup edge of an ID read, so that over the sweep it comes before, at
+  // and after the register file's answer. The read must end with pslverr, or with the ID when it finished
+  // before the reset.
+  task automatic test_reset_apb();
+    localparam real FIRST_NS = 20.0;
+    localparam real STEP_NS = 1.0;
+    localparam int STEPS = 61;
+    localparam real LOW_NS = 10.0;
+    logic [31:0] rdata;
+    bit error;
+    real delay;
+    int reads;
+    int with_error;
+    int with_id;
+    int wrong;
+    string first_wrong;
+    string text;
+
+    reads = 0;
+    with_error = 0;
+    with_id = 0;
+    wrong = 0;
+    first_wrong = "";
+    for (int step = 0; step < STEPS; step++) begin
+      delay = FIRST_NS + STEP_NS * real'(step);
+
+      // Both branches wait for the same pclk edge, at which the read drives psel.
+      fork
+        apb(0, REG_ID, 0, rdata, error);
+        begin
+          @(posedge pclk);
+          #(delay);
+          rst_n = 0;
+          #(LOW_NS);
+          rst_n = 1;
+        end
+      join
+      reads++;
+      if (error === 1'b1)
+        with_error++;
+      else if (rdata === ID_VALUE)
+        with_id++;
+      else begin
+        wrong++;
+        if (first_wrong.len() == 0)
+          first_wrong = $sformatf("0x%08h with rst_n %0.1f ns after the setup edge", rdata, delay);
+        report($sformatf("ID read with rst_n falling %0.1f ns after the setup edge completed with pslverr %b and 0x%08h (pslverr, or 0x%08h)",
+                         delay, error, rdata, ID_VALUE));
+      end
+
+      // the request left standing is answered after the release
+      wait_cycles(150);
+    end
+    apb_expect(REG_ID, ID_VALUE, "ID after the core resets in reads");
+
+    if (wrong > 0)
+      first_wrong = {" (first ", first_wrong, ")"};
+    text = $sformatf("reset_apb: %0d ID reads with rst_n falling %0.1f to %0.1f ns after the setup edge: %0d pslverr, %0d ID, %0d OKAY with other data%s",
+                     reads, FIRST_NS, FIRST_NS + STEP_NS * real'(STEPS - 1), with_error, with_id, wrong, first_wrong);
+    $display("%s", text);
+    if (wrong > 0)
+      $error("%s", text);
+  endtask
+
+  // TEST: LAUNCH RATE WITH 5-QUAD WAVES
+  // A launch is presented in every cycle, to slices 0 to 3 in turn with launch_array equal to the slice,
+  // and each slice's two tiles take turns. Port N carries slice N's quads from the cycle after each launch.
+  task automatic test_launch_rate5();
+    localparam int QUADS = 5;
+    localparam int SETTLE = 500;
+    localparam int WINDOW = 3800;
+    localparam real TARGET = 3.9;
+    int tiles [4][2];
+    int turn [4];
+    int slice;
+    longint presented;
+    longint taken;
+    longint idle;
+    real rate;
+    real launch_rate;
+    string text;
+
+    for (int s = 0; s < 4; s++) begin
+      tiles[s][0] = fresh_tile(s);
+      tiles[s][1] = fresh_tile(s);
+      turn[s] = 0;
+    end
+    slice = 0;
+    presented = 0;
+    taken = 0;
+    idle = 0;
+    clear_window(cycle + SETTLE, cycle + SETTLE + WINDOW);
+
+    // LAUNCHES
+    // Sampled at the falling edge, where launch_valid and launch_ready hold for the next rising edge.
+    while (cycle + 1 < window_to) begin
+      while (launch_queue.size() < 4) begin
+        launch_queue.push_back(plan(tiles[slice][turn[slice]], QUADS, slice));
+        turn[slice] = 1 - turn[slice];
+        slice = (slice + 1) % 4;
+      end
+      @(negedge clk);
+      if (cycle + 1 >= window_from && cycle + 1 < window_to) begin
+        if (!launch_valid)
+          idle++;
+        else begin
+          presented++;
+          if (launch_ready)
+            taken++;
+        end
+      end
+    end
+    wait_quiet(4000, "5-quad waves");
+
+    // FIGURES
+    rate = window_rate(-1);
+    launch_rate = real'(taken) / real'(window_to - window_from);
+    text = $sformatf("launch_rate5: %0d quads over %0d cycles, %0.3f quads a cycle (per slice %0.3f %0.3f %0.3f %0.3f); %0.3f launches taken a cycle, launch_ready low in %0d of %0d cycles with a launch presented",
+                     window_transfers[0] + window_transfers[1] + window_transfers[2] + window_transfers[3],
+                     window_to - window_from, rate, window_rate(0), window_rate(1), window_rate(2), window_rate(3),
+                     launch_rate, presented - taken, presented);
+    $display("%s", text);
+    if (idle > 0)
+      report($sformatf("5-quad waves: no launch presented in %0d cycles of the window, the case needs one in every cycle",
+                       idle));
+    if (rate < TARGET) begin
+      report($sformatf("5-quad waves moved %0.3f quads a cycle (at least %0.1f)", rate, TARGET));
+      $error("%s", text);
+    end
+  endtask
+
+  // TEST LIST
+  // +test= names one test, or several separated by commas that run one after the other.
+  string tests[$];
+
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+  endfunction
+
+  function automatic longint watchdog_share(string name);
+    case (name)
+      "workload": return 12000;
+      "mbist": return 40000;
+      "mbist_fault": return 50000;
+      "order", "backpressure", "reset_core", "reset_side", "errors": return 60000;
+      "reset_status": return 150000;
+      "reset_apb": return 30000;
+      "launch_rate5": return 12000;
+      default: return 40000;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "mbist": test_mbist(0);
+      "mbist_fault": test_mbist(1);
+      "order": test_order();
+      "backpressure": test_backpressure();
+      "hotspot": test_hotspot();
+      "lifetime": test_lifetime();
+      "errors": test_errors();
+      "reset_core": test_reset_core();
+      "reset_side": test_reset_side();
+      "random": test_random();
+      "reset_status": test_reset_status();
+      "reset_apb": test_reset_apb();
+      "launch_rate5": test_launch_rate5();
+      default: report($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void traffic_defaults();
+    for (int s = 0; s < 4; s++) begin
+      rb_stall_percent[s] = 0;
+      rb_low_until[s] = 0;
+      rb_force_low[s] = 0;
+      rb_after_valid[s] = 0;
+    end
+    reuse_newest = 0;
+  endfunction
+
+  // A later test in the list starts from the CTRL value, MBIST start and bench settings of power-on, and
+  // takes the counters and ERROR as the model has them. No core reset is used here, because it would clear
+  // the counters ahead of the final register check and leave MBIST start as it was.
+  task automatic power_on_settings();
+    traffic_defaults();
+    model.clear_latency();
+    write_ctrl(32'h3);
+    mbist_start(0);
+  endtask
+
   // MAIN
   initial begin
     model = new();
     for (int t = 0; t < 256; t++)
       tag_done_cycle[t] = -10;
     rebuild_tag_pool();
+    traffic_defaults();
     for (int s = 0; s < 4; s++) begin
-      rb_stall_percent[s] = 0;
-      rb_low_until[s] = 0;
-      rb_force_low[s] = 0;
-      rb_after_valid[s] = 0;
       window_transfers[s] = 0;
       window_accepts[s] = 0;
       last_accept_edge[s] = -100;
@@ -3262,29 +3621,19 @@ module export_unit_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9e3779b97f4a7c15 ^ 64'(seed);
     void'(random_word());
-    case (test_name)
-      "workload": watchdog_cycles = 12000;
-      "mbist": watchdog_cycles = 40000;
-      "mbist_fault": watchdog_cycles = 50000;
-      "order", "backpressure", "reset_core", "reset_side", "errors": watchdog_cycles = 60000;
-      default: watchdog_cycles = 40000;
-    endcase
+    split_tests(test_name);
+    watchdog_cycles = watchdog_share(tests[0]);
     $display("export_unit_tb: test %s seed %0d", test_name, seed);
     power_on();
-    case (test_name)
-      "workload": test_workload();
-      "mbist": test_mbist(0);
-      "mbist_fault": test_mbist(1);
-      "order": test_order();
-      "backpressure": test_backpressure();
-      "hotspot": test_hotspot();
-      "lifetime": test_lifetime();
-      "errors": test_errors();
-      "reset_core": test_reset_core();
-      "reset_side": test_reset_side();
-      "random": test_random();
-      default: report($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        wait_quiet(20000, $sformatf("drain after %s", tests[i - 1]));
+        watchdog_cycles += watchdog_share(tests[i]);
+        power_on_settings();
+      end
+      $display("test %s from cycle %0d", tests[i], cycle);
+      run_test(tests[i]);
+    end
     wait_quiet(20000, "final drain");
     model.final_check();
     while (model.messages.size() > 0)
