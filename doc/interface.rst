@@ -414,8 +414,9 @@ Shared resources
    * - both ports of a copy need a wave table lookup in one cycle
      - one waits a cycle
    * - a lookup and an admitted record on one wave table copy
-     - the lookup wins; the record waits in a write buffer that lookups also match, so an export presented
-       in the cycle after its launch's transfer finds it
+     - the lookup wins, and the record waits in a write buffer that lookups also match, so an export
+       presented in the cycle after its launch's transfer finds it; a lookup of the oldest waiting record's
+       tag takes that record as it is written
    * - a quad written into a bank that the drain reads in that cycle
      - cannot happen: the slot allocator avoids the drain's bank, and when every free slot is in that bank
        the drain waits a cycle

@@ -59,7 +59,8 @@ lets in, three in all, as 16-quad waves on top of everything already admitted:
 
 - a free wave slot and 16 unreserved quad slots in the slice for each,
 - room in the slice's notice queue and in the copy's write buffer, three entries each,
-- free tile entries, which the slice reports on ``note_room``.
+- free tile entries, which the slice reports on ``note_room``. A notice taken in the last cycle sits in the
+  slice's input register, where ``note_room`` does not count it yet, so the top counts it with the queue.
 
 The held launch is counted against every slice and both copies, because its fields never feed the ready.
 The top counts wave slots, quad slots and queue entries itself. Tile entries live in the slice. The next value
@@ -123,6 +124,11 @@ tag an earlier lookup had found without an admitted wave.
 Lookups win over writes. An admitted record waits in a three-entry write buffer, which every returning
 lookup also searches, newest entry first, so that an export presented in the cycle after its launch finds
 its record. The newest entry wins because a tag can be admitted again before its old record is written.
+A lookup of the oldest waiting record's own tag does not hold the write back. The port writes that record
+in place of the read, and a register returns it to the lookup in the next cycle. The first export of a wave
+usually looks its tag up in the very cycle in which the wave's record would be written, and without this
+the buffer would keep a record, the launch ready would fall, and waves of five quads could not reach the
+launch rate that the Rates section asks for.
 
 The valid bits are flops, one per tag and per copy (2 x 256). Admission sets the bit in its array's copy.
 Retirement (the slice's retire pulse, by tag) and core reset clear it, together with every port's kept
@@ -775,6 +781,12 @@ already high answers it with an error (or aborted) acknowledge and does not carr
 new request only after it has seen the acknowledge low. Data qualified by a request or an acknowledge is held
 stable while that level is high, and only the two levels pass through synchronizers.
 
+A reset drops its own side's level at once, but the other side still sees the level high for up to two
+edges of its own clock, and reads the data in that time. The data must therefore stay true through the
+reset. The register file's read data, the MBIST fail bits and the bridge's command have no reset, and the
+register file's error bit and the controller's aborted bit reset to 1. A reading in that window then takes
+an error or aborted answer, or the whole answer as it stood before the reset.
+
 .. list-table::
    :header-rows: 1
 
@@ -792,7 +804,7 @@ stable while that level is high, and only the two levels pass through synchroniz
      - aborted acknowledge, and no run
 
 An access in flight when the core reset begins completes with ``pslverr`` as soon as the bridge sees the
-reset. Its request stays high until the core answers it with an error acknowledge after release, and the
+reset, or with its read data when the register file answered it before the reset began. Its request stays high until the core answers it with an error acknowledge after release, and the
 first access after release waits for that answer to finish. A start written while the previous run's
 acknowledge is still high takes effect once the acknowledge has been seen low.
 

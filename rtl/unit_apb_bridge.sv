@@ -32,6 +32,7 @@ module unit_apb_bridge (
   logic started;                        // the present access is being served
   logic attached;                       // the request in flight belongs to the present access
   logic access_phase;
+  logic request_start;
 
   sync_bit_async u_core_reset_sync (
     .clk(pclk),
@@ -58,9 +59,6 @@ module unit_apb_bridge (
       started <= 1'b0;
       attached <= 1'b0;
       request <= 1'b0;
-      request_write <= 1'b0;
-      request_address <= '0;
-      request_wdata <= '0;
       prdata <= '0;
       pready <= 1'b0;
       pslverr <= 1'b0;
@@ -100,11 +98,21 @@ module unit_apb_bridge (
           started <= 1'b1;
           attached <= 1'b1;
           request <= 1'b1;
-          request_write <= pwrite;
-          request_address <= paddr[11:2];
-          request_wdata <= pwdata;
         end
       end
+    end
+  end
+
+  // COMMAND
+  // The command has no reset, so that it stays as it was while a request that the APB reset has dropped
+  // can still be seen in the core clock domain.
+  assign request_start = access_phase && !started && settle[1] && !core_in_reset && !request && !acknowledge_seen;
+
+  always_ff @(posedge pclk) begin
+    if (request_start) begin
+      request_write <= pwrite;
+      request_address <= paddr[11:2];
+      request_wdata <= pwdata;
     end
   end
 

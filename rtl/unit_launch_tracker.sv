@@ -238,6 +238,15 @@ module unit_launch_tracker
     end
   end
 
+  // NOTICES ON THEIR WAY
+  // A notice taken in the last cycle sits in the slice's input register, where note_room does not count it yet.
+  logic [SLICES-1:0] notice_sent;
+
+  always_ff @(posedge clk) begin
+    if (reset) notice_sent <= '0;
+    else notice_sent <= notice_take;
+  end
+
   // LAUNCH READY
   // The flop is set for the next cycle only when a 16-quad wave accepted then is certain to be admitted
   // in the cycle after, on top of the launch held now and the one being accepted. The held launch is
@@ -255,7 +264,8 @@ module unit_launch_tracker
         if (free_slots[s] < WAVE_SLOT_BITS'(needed)) room[taken] = 1'b0;
         if (unreserved[s] < UNRESERVED_BITS'({needed, 4'b0000})) room[taken] = 1'b0;
         if (3'(notice_count[s]) - 3'(notice_take[s]) + 3'(needed) > 3'(NOTICE_DEPTH)) room[taken] = 1'b0;
-        if (!note_room[s] || (3'(notice_count[s]) + 3'(needed) > 3'(TILE_MARGIN))) room[taken] = 1'b0;
+        if (!note_room[s] || (3'(notice_count[s]) + 3'(notice_sent[s]) + 3'(needed) > 3'(TILE_MARGIN)))
+          room[taken] = 1'b0;
       end
       for (int c = 0; c < 2; c++) begin
         if (3'(buffer_level[c]) + 3'(needed) > 3'(BUFFER_DEPTH)) room[taken] = 1'b0;

@@ -102,8 +102,7 @@ module unit_mbist_ctrl (
       timer <= '0;
       completed <= 1'b0;
       acknowledge <= 1'b0;
-      result_aborted <= 1'b0;
-      result_fail <= '0;
+      result_aborted <= 1'b1;
       mbist_hold <= 1'b0;
       mbist_own <= 1'b0;
       mbist_en <= 1'b0;

@@ -113,8 +113,7 @@ module unit_regfile (
   always_ff @(posedge clk) begin
     if (reset) begin
       acknowledge <= 1'b0;
-      response_rdata <= '0;
-      response_error <= 1'b0;
+      response_error <= 1'b1;
     end else if (settle[1] && request_seen && !acknowledge) begin
       acknowledge <= 1'b1;
       response_rdata <= (armed && mapped && !request_write) ? read_value : '0;

@@ -122,8 +122,12 @@ module unit_wave_table
   entry_t                buffer [BUFFER_DEPTH];
   logic [COUNT_BITS-1:0] buffer_count;
   logic                  drain;
+  logic                  head_match;
 
-  assign drain = (buffer_count != '0) && !lookup_valid && !mbist_own;
+  // A lookup of the head entry's own tag takes its record from the buffer, so the port writes that record
+  // instead of reading it, and the written record answers the lookup in the next cycle.
+  assign head_match = lookup_grant[1] ? lookup_wave[1] == buffer[0].wave : lookup_wave[0] == buffer[0].wave;
+  assign drain = (buffer_count != '0) && (!lookup_valid || head_match) && !mbist_own;
   assign buffer_level = 2'(buffer_count - COUNT_BITS'(drain));
   assign buffer_empty = buffer_count == '0;
 
@@ -153,9 +157,23 @@ module unit_wave_table
   // is found too. The newest matching entry wins, since a tag can be admitted again before its old
   // record has been written.
   logic [RECORD_BITS-1:0] buffer_record;
+  logic                   return_written;
+  logic [RECORD_BITS-1:0] written_record;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      return_written <= 1'b0;
+    end else begin
+      return_written <= lookup_valid && drain;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid && drain) written_record <= {buffer[0].tile, buffer[0].slot};
+  end
 
   always_comb begin
-    buffer_record = ram_rdata[RECORD_BITS-1:0];
+    buffer_record = return_written ? written_record : ram_rdata[RECORD_BITS-1:0];
     for (int i = 0; i < BUFFER_DEPTH; i++) begin
       if ((COUNT_BITS'(i) < buffer_count) && (buffer[i].wave == return_wave)) begin
         buffer_record = {buffer[i].tile, buffer[i].slot};

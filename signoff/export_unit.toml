@@ -140,7 +140,7 @@ reason = "MBIST acknowledge, clk to tck, four-phase level handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.*result_aborted", "u_control.*result_fail"]
-reason = "MBIST result and fail bits, held by the clk side while the acknowledge is high and read by the TAP only once the synchronized acknowledge is seen"
+reason = "MBIST result and fail bits, held by the clk side while the acknowledge is high and read by the TAP only once the synchronized acknowledge is seen. The fail bits have no reset, and a core reset sets aborted on the edge that drops the acknowledge, so a capture before the TAP sees the acknowledge fall reads aborted or the whole result from before the reset"
 
 # APB BRIDGE
 [[crossing]]
@@ -158,12 +158,12 @@ reason = "APB acknowledge, clk to pclk, four-phase level handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.*request_write", "u_control.*request_address", "u_control.*request_wdata"]
-reason = "APB command, held by the bridge while the request is high and used by the register file only once the synchronized request is seen"
+reason = "APB command, held by the bridge while the request is high and used by the register file only once the synchronized request is seen. The command has no reset, so it stays as it was while a request that the APB reset has dropped can still be seen on clk"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.*response_rdata", "u_control.*response_error"]
-reason = "APB response, held by the register file while the acknowledge is high and taken by the bridge only once the synchronized acknowledge is seen"
+reason = "APB response, held by the register file while the acknowledge is high and taken by the bridge only once the synchronized acknowledge is seen. The read data have no reset, and a core reset sets the error bit on the edge that drops the acknowledge, so a response taken before the bridge sees the acknowledge fall is an error or the whole answer from before the reset"
 
 # SCAN
 [[inserted]]
