@@ -11,12 +11,11 @@ export PLATFORM_DIR
 LEVELS := export_slice export_unit
 
 # RELEASE
-# Release 1.1 keeps release 1.0's layouts and changes the slice by a functional ECO (see FUNCTIONAL ECO).
-# The own checks and the hand-off views read the slice's netlist, parasitics, chains and views from
-# SLICE_RELEASE, the top's GDS and views over that slice from UNIT_RELEASE, and rtl/ and tb/ from the
-# patched copy in ECO_SRC.
+# The slice of release 1.1 is a functional ECO on release 1.0's routed slice (see FUNCTIONAL ECO), and the
+# top is laid out over it. The top's flow, the own checks and the hand-off views read the slice's netlist,
+# parasitics, chains and views from SLICE_RELEASE, and rtl/ and tb/ from the patched copy in ECO_SRC.
 SLICE_RELEASE := $(BUILD)/export_slice_eco
-UNIT_RELEASE := $(BUILD)/export_unit_eco
+UNIT_RELEASE := $(BUILD)/export_unit
 ECO_SRC := $(BUILD)/eco/src
 
 # Scan chains are stitched by place after global placement.
@@ -128,7 +127,7 @@ $(1)_CLOSING_INPUTS := flow/corners.tcl flow/settings_closing.tcl flow/share_mar
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/cts.sum,$(BUILD)/$(1)/placed.odb flow/cts.tcl $$($(1)_CTS_INPUTS) $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/grt.sum,$(BUILD)/$(1)/cts.odb flow/grt.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/route.sum,$(BUILD)/$(1)/grt.odb flow/route.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
-$$(eval $$(call content_stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/route.odb flow/eco.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
+$$(eval $$(call content_stamp,$(BUILD)/$(1)/eco.sum,$(BUILD)/$(1)/route.odb flow/eco.tcl $$($(1)_ECO_SCRIPT) $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/final.sum,$(BUILD)/$(1)/eco.odb flow/finish.tcl $$($(1)_CLOSING_INPUTS),$(PNR_VERSION)))
 $$(eval $$(call content_stamp,$(BUILD)/$(1)/gds.sum,$(BUILD)/$(1)/final.odb flow/stream_gds.py $$($(1)_GDS_INPUTS),))
 
@@ -142,7 +141,7 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/route.sum
 	$$(call run_closing,$(1),route,flow/route.tcl)
 
 $(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/eco.sum
-	$$(call run_closing,$(1),eco,flow/eco.tcl)
+	$$(call run_closing,$(1),eco,$$(or $$($(1)_ECO_SCRIPT),flow/eco.tcl))
 
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.sum
 	$$(call run_closing,$(1),final,flow/finish.tcl)
@@ -186,21 +185,25 @@ $(SLICE_VIEWS) $(SLICE_ARRIVALS) &: $(BUILD)/export_slice/views.sum
 # The views' constraints are written by the same sessions.
 $(BUILD)/export_slice/views_func.sdc: $(SLICE_VIEWS)
 
-# The slice's mean clock insertion, measured on its routed layout at several slews at the clock pin, one
-# corner a session; the top's tree sizes the delay ahead of each slice's clock pin from it.
-SLICE_INSERTION := $(foreach corner,slow fast,$(BUILD)/export_slice/clock_insertion_$(corner).txt)
-$(eval $(call content_stamp,$(BUILD)/export_slice/insertion.sum,$(BUILD)/export_slice/final.odb $(BUILD)/export_slice/final.spef $(BUILD)/export_slice/views_func.sdc flow/slice_insertion.tcl flow/timing_session.tcl flow/settings_closing.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
-$(SLICE_INSERTION) &: $(BUILD)/export_slice/insertion.sum
-	$(foreach corner,slow fast,$(call run_closing,export_slice,insertion_$(corner),flow/slice_insertion.tcl,VIEW_CORNER=$(corner)))
+# THE TOP OVER THE 1.1 SLICE
+# The top is synthesized with the slice as a black box and laid out over the views of the slice in
+# SLICE_RELEASE, which the functional ECO writes. The slice's mean clock insertion is measured on that routed
+# slice at several slews at the clock pin, one corner a session, and the top's tree sizes the delay ahead of
+# each slice's clock pin from it.
+SLICE_INSERTION := $(foreach corner,slow fast,$(SLICE_RELEASE)/clock_insertion_$(corner).txt)
+$(SLICE_INSERTION) &: $(SLICE_RELEASE)/insertion.sum
+	$(foreach corner,slow fast,$(call run_closing,export_slice_eco,insertion_$(corner),flow/slice_insertion.tcl,VIEW_CORNER=$(corner)))
 
 export_unit_BLACKBOXES := export_slice
-export_unit_LAYOUT_ENV := SLICE_LEF=$(BUILD)/export_slice/export_slice.lef SLICE_LIB=$(BUILD)/export_slice/export_slice_slow.lib \
-  SLICE_LIB_FAST=$(BUILD)/export_slice/export_slice_fast.lib SLICE_INSERTION=$(BUILD)/export_slice/clock_insertion_slow.txt
+export_unit_LAYOUT_ENV := SLICE_LEF=$(SLICE_RELEASE)/export_slice.lef SLICE_LIB=$(SLICE_RELEASE)/export_slice_slow.lib \
+  SLICE_LIB_FAST=$(SLICE_RELEASE)/export_slice_fast.lib SLICE_INSERTION=$(SLICE_RELEASE)/clock_insertion_slow.txt
 export_unit_CTS_INPUTS := $(SLICE_INSERTION) flow/slice_clocks.tcl flow/timing_session.tcl
-export_unit_VIEWS := $(SLICE_VIEWS)
-export_unit_GDS_INPUTS := $(BUILD)/export_slice/final.gds $(BUILD)/export_slice/export_slice.lef
-export_unit_GDS_LEFS := $(BUILD)/export_slice/export_slice.lef
-export_unit_GDS_BLOCKS := $(BUILD)/export_slice/final.gds
+# The top's ECO stage also takes out the buffers that the repairs leave between the ends of each strip chain.
+export_unit_ECO_SCRIPT := flow/eco_unit.tcl
+export_unit_VIEWS := $(SLICE_RELEASE)/export_slice.lef $(foreach corner,$(VIEW_CORNERS),$(SLICE_RELEASE)/export_slice_$(corner).lib)
+export_unit_GDS_INPUTS := $(SLICE_RELEASE)/final.gds $(SLICE_RELEASE)/export_slice.lef
+export_unit_GDS_LEFS := $(SLICE_RELEASE)/export_slice.lef
+export_unit_GDS_BLOCKS := $(SLICE_RELEASE)/final.gds
 
 $(eval $(call level_rules,export_slice,slice))
 $(eval $(call level_rules,export_unit,unit))
@@ -230,15 +233,13 @@ slice-feeds: $(BUILD)/export_unit/slice_sources.toml
 VIEWS := $(BUILD)/views
 MODES := func shift mbist
 
-# The top's abstract and timing views are written like the slice's, one corner a session, from its released
-# database over the view of the same corner of the slice in SLICE_RELEASE, into UNIT_RELEASE.
+# The top's abstract and timing views are written like the slice's, one corner a session, each over the
+# view of the same corner of the slice in SLICE_RELEASE.
 UNIT_VIEWS := $(UNIT_RELEASE)/export_unit.lef $(foreach corner,$(VIEW_CORNERS),$(UNIT_RELEASE)/export_unit_$(corner).lib)
 UNIT_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(UNIT_RELEASE)/clock_arrival_$(corner).txt)
-export_unit_eco_ENV := DESIGN=export_unit OUT_DIR=$(UNIT_RELEASE) SDC_FILE=$(export_unit_SDC) \
-  DATABASE_DIR=$(BUILD)/export_unit SLICE_LEF=$(SLICE_RELEASE)/export_slice.lef
 $(eval $(call content_stamp,$(UNIT_RELEASE)/views.sum,$(BUILD)/export_unit/final.odb $(BUILD)/export_unit/final.spef $(SLICE_RELEASE)/export_slice.lef $(VIEW_CORNERS:%=$(SLICE_RELEASE)/export_slice_%.lib) flow/views.tcl flow/timing_session.tcl $(export_unit_LAYOUT_INPUTS),$(PNR_VERSION)))
 $(UNIT_VIEWS) $(UNIT_ARRIVALS) &: $(UNIT_RELEASE)/views.sum
-	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_unit_eco,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner) SLICE_VIEW_LIB=$(SLICE_RELEASE)/export_slice_$(corner).lib))
+	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_unit,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner) SLICE_VIEW_LIB=$(SLICE_RELEASE)/export_slice_$(corner).lib))
 
 .PHONY: export_unit-views
 export_unit-views: $(UNIT_VIEWS)
@@ -268,8 +269,7 @@ $$($(1)_HANDOFF) &: $(2)/handoff.sum
 	done
 endef
 
-# The slice from SLICE_RELEASE. The top keeps its released netlist and parasitics, and its GDS and views
-# are those over that slice.
+# The slice from SLICE_RELEASE, and the top from its own folder.
 $(eval $(call handoff_rules,export_slice,$(SLICE_RELEASE),$(SLICE_RELEASE)))
 $(eval $(call handoff_rules,export_unit,$(UNIT_RELEASE),$(BUILD)/export_unit))
 
@@ -335,7 +335,7 @@ ci-flow: export_slice-gplace
 	$(call run_equivalence,export_slice,gplace)
 
 clean-flow:
-	rm -rf $(LEVELS:%=$(BUILD)/%) $(SLICE_RELEASE) $(UNIT_RELEASE) $(BUILD)/eco
+	rm -rf $(LEVELS:%=$(BUILD)/%) $(SLICE_RELEASE) $(BUILD)/eco
 
 # IR MAPS
 # One map for each rail of each level on both workloads, from the sign-off runs' voltage tables, at the
@@ -420,28 +420,20 @@ $(eval $(call content_stamp,$(SLICE_RELEASE)/views.sum,$(SLICE_RELEASE)/final.od
 $(ECO_VIEWS) $(ECO_ARRIVALS) &: $(SLICE_RELEASE)/views.sum
 	$(foreach corner,$(VIEW_CORNERS),$(call run_closing,export_slice_eco,views_$(corner),flow/views.tcl,VIEW_CORNER=$(corner)))
 $(SLICE_RELEASE)/views_func.sdc: $(ECO_VIEWS)
-
-# THE TOP OVER THE 1.1 SLICE
-# The top keeps release 1.0's layout, built by the released flow over the released slice's views. Its GDS
-# is streamed again from that final DEF with the 1.1 slice's GDS in place of 1.0's, into a folder of its
-# own, and its sign-off reads that GDS with the 1.1 slice's views.
-$(eval $(call content_stamp,$(UNIT_RELEASE)/gds.sum,$(BUILD)/export_unit/final.def $(SLICE_RELEASE)/final.gds $(SLICE_RELEASE)/export_slice.lef flow/stream_gds.py,))
-$(UNIT_RELEASE)/final.gds: $(UNIT_RELEASE)/gds.sum
-	$(call stream_gds,export_unit,$(UNIT_RELEASE),$(SLICE_RELEASE)/export_slice.lef,$(SLICE_RELEASE)/final.gds,$(BUILD)/export_unit/final.def)
+$(eval $(call content_stamp,$(SLICE_RELEASE)/insertion.sum,$(SLICE_RELEASE)/final.odb $(SLICE_RELEASE)/final.spef $(SLICE_RELEASE)/views_func.sdc flow/slice_insertion.tcl flow/timing_session.tcl flow/settings_closing.tcl $(export_slice_LAYOUT_INPUTS),$(PNR_VERSION)))
 
 # The own checks read the patched copy of the sources, and the unit's RTL there holds the slice sources
 # that a patch adds.
 RELEASE_RTL := $(addprefix $(ECO_SRC)/,$(RTL) $(filter-out $(RTL),$(ECO_ADDED)))
 four-state four-state-bad mbist-netlist: $(ECO_SRC)/patches.txt
 
-.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views eco-unit-gds
+.PHONY: eco eco-source eco-synth eco-layout eco-gds eco-views
 eco-source: $(ECO_SRC)/patches.txt
 eco-synth: $(SLICE_RELEASE)/synth.v
 eco-layout: $(SLICE_RELEASE)/final.odb $(SLICE_RELEASE)/scan_chains.txt
 eco-gds: $(SLICE_RELEASE)/final.gds
 eco-views: $(ECO_VIEWS)
 eco: eco-gds eco-views
-eco-unit-gds: $(UNIT_RELEASE)/final.gds
 
 # THE FAILING CASE ON RELEASE 1.0
 # The test patch alone on a copy of rtl/ and tb/: the sign-off command's bench reads release 1.0's RTL
@@ -465,14 +457,14 @@ walk-case-10:
 	@python3 tb/walk_case/walk_case_10.py $(WALK10)/run
 
 # SIGN-OFF
-# Release 1.0's levels to GDS with the released flow, the slice's functional ECO of release 1.1 to GDS and
-# views, and the top's released layout streamed with the 1.1 slice. The sign-off command then runs on the 1.1
-# slice and on the top over it, followed by the project's own checks, the IR maps and the hand-off views.
+# Release 1.0's slice to GDS with the released flow, the slice's functional ECO of release 1.1 to GDS and
+# views, and the top laid out over the 1.1 slice. The sign-off command then runs on the 1.1 slice and on the
+# top over it, followed by the project's own checks, the IR maps and the hand-off views.
 # The slice runs first, since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
 # Named apart from MAKE, so that make -n prints this recipe instead of running it.
 SIGNOFF_MAKE = $(MAKE)
-signoff: gds eco eco-unit-gds $(LEVELS:%=$(BUILD)/eco/%.json) $(BUILD)/export_unit/slice_sources.toml
+signoff: gds eco $(LEVELS:%=$(BUILD)/eco/%.json) $(BUILD)/export_unit/slice_sources.toml
 	@status=0; \
 	  signoff run signoff/export_slice.toml -j 8 || status=1; \
 	  signoff run signoff/export_slice.toml -D workload=mbist --only power,ir -j 8 \

@@ -2,9 +2,8 @@
 # committed copy to the one the flow writes.
 # IR is signed off on the workload with the higher drop: -D workload=mbist runs the other.
 include = ["signoff/export_unit.limits.toml", "signoff/export_unit.sources.toml", "signoff/power_$workload.toml"]
-# Release 1.1 keeps the top's layout of release 1.0 and places the slice of its functional ECO in it: the
-# design is read from the copy of rtl/ and tb/ that carries the patches of eco/ (make eco-source), the slice
-# from the ECO's views and GDS, and the GDS is the top's released DEF streamed with the 1.1 slice's GDS.
+# The top is laid out over the slice of release 1.1's functional ECO: the design is read from the copy of
+# rtl/ and tb/ that carries the patches of eco/ (make eco-source), and the slice from the ECO's views and GDS.
 design = "build/eco/export_unit.json"
 
 [vars]
@@ -13,7 +12,7 @@ workload = "export"
 [files]
 synth = "build/export_unit/synth.v"
 def = "build/export_unit/final.def"
-gds = "build/export_unit_eco/final.gds"
+gds = "build/export_unit/final.gds"
 
 # MODES
 [[mode]]
@@ -191,13 +190,3 @@ reason = "a wave's record goes into the wave table copy of its pair of shader ar
 [[rebuilt]]
 committed = "signoff/export_unit.sources.toml"
 built = "build/export_unit/power_sources.toml"
-
-# RELEASE 1.1
-# The start is release 1.0's top as make rebuilds it from the released slice's views. Integration already
-# holds that layout, so the top keeps it whole in release 1.1. While the final DEF is that start byte for
-# byte, the check ends in error and stands in signoff/pending; an ECO stage on the top would give it a
-# change to judge.
-[frozen]
-start = "build/export_unit/final.def"
-keep = ["netlist", "placement", "pins", "outline", "base_layers"]
-reason = "release 1.1 changes the slice alone, by a functional ECO that keeps its outline, pins and pin order, so the top keeps release 1.0's layout and only the slice's views and GDS beneath it change"
