@@ -129,7 +129,7 @@ sequence ``launch_seq`` within the tile, quad count ``launch_quads`` (1 to 16) a
 Acceptance is admission. ``launch_ready`` is a register. It is high only when every slice, and both wave
 table copies, can take two more waves of 16 quads on top of every admitted wave, counting free wave slots,
 unreserved quad slots, tile entries and the entries of the notice queue and the wave table write buffer. The
-two are a launch still held for admission and the one that the ready may accept. It is low while the core is
+two are the launch held for admission, when there is one, and the one that the ready may accept. It is low while the core is
 in reset, while MBIST is requested or running, and while ``CTRL.launch_enable`` is 0. It never depends on
 the fields of the presented launch.
 
@@ -337,8 +337,9 @@ completes with ``pslverr`` and no effect. A write to a read-only register is ign
      - 0
      - exports for slice N that were dropped or discarded
 
-Counters are 32 bits and wrap. They count only while ``CTRL.count_enable`` is 1, and each event counts
-within 4 cycles of its port transfer. When a clear and an event fall in one cycle, the clear wins. When
+Counters are 32 bits and wrap. They count only while ``CTRL.count_enable`` is 1. ``QUADS_IN`` and
+``DROPS`` count an export when it enters its slice, which can be many cycles after its ``expN`` transfer
+while that slice's input waits. Every other event counts within 4 cycles of its port transfer. When a clear and an event fall in one cycle, the clear wins. When
 an error and a W1C write of its bit fall in one cycle, the bit stays set.
 
 JTAG test access port
@@ -358,7 +359,8 @@ There is no boundary-scan register. Unused instruction codes select BYPASS.
      - 32 bits, 0x1E0B1001
    * - 0b0100
      - ``MBIST_CTRL``
-     - 1 bit, ``start``; Update-DR writes it, Capture-DR reads it back
+     - 1 bit, ``start``; Update-DR writes it, Capture-DR reads it back, and Test-Logic-Reset clears it,
+       whether it is entered through ``trst_n`` or through ``tms``
    * - 0b0101
      - ``MBIST_STATUS``
      - 26 bits, captured in Capture-DR: [0] done, [1] aborted, [2] busy, [3] any fail, [25:4] fail by macro
@@ -380,7 +382,8 @@ bit 5N+4, and the wave table copies bits 20 and 21.
 
 A run goes as follows:
 
-1. The host sets ``MBIST_CTRL.start``. ``busy`` reads 1 and ``launch_ready`` falls.
+1. The host sets ``MBIST_CTRL.start``. ``busy`` reads 1, and ``launch_ready`` falls within two ``tck``
+   periods of the Update-DR that sets ``start``.
 2. Exports and drains go on until no wave is outstanding and no export is in flight. Then ``expN_ready``
    falls and MBIST owns the memories.
 3. March C- runs (2,560 operations and a few cycles of pipeline), the memories return to function, and
@@ -388,7 +391,8 @@ A run goes as follows:
 4. The host clears ``start``. ``done`` and the fail bits read 0 again, and traffic resumes.
 
 A core reset during a run aborts it: after release, ``aborted`` reads 1 (with ``done`` 0) until the host
-clears ``start``. A TAP reset during a run stops it without a result. The contents of every memory are
+clears ``start``. A start written during a core reset is either refused as aborted or run after release. A
+start refused as aborted after a core reset does not hold ``launch_ready`` or ``expN_ready`` low. A TAP reset during a run stops it without a result. The contents of every memory are
 undefined after a run, which is harmless because no wave is outstanding.
 
 Scan
