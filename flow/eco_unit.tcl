@@ -64,6 +64,50 @@ foreach port $joined {
   }
 }
 puts "stage: $design strip $count wires taken off for routing again"
+
+# OUTPUT PORT BUFFERS
+# The repairs can take the buffer off an output port whose net holds no dont_touch (scan_out[2] in top-12b),
+# so every output port that logic drives gets a buffer again here, at the port, with nothing else moving.
+set buffered {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [signal_driver $net] eq "NULL"} {
+    continue
+  }
+  if {[string match BUF* [[[[signal_driver $net] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$port getBBox]
+  set units [$block getDefUnits]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  set name [regsub -all {[^A-Za-z0-9_]} [$port getName] _]
+  set buffer [insert_buffer -buffer_cell $kit(port_buffer) -net [$net getName] -location [list $x $y] \
+    -buffer_name port_$name -net_name port_$name]
+  lappend buffered [$buffer getName]
+}
+if {[llength $buffered] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $buffered && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $buffered {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts "stage: $design strip [llength $buffered] output ports buffered again: $buffered"
 global_route -end_incremental -congestion_report_file $out/strip_congestion.rpt
 detailed_route -output_drc $out/strip_route_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top \
   -droute_time_limit $settings(route_time_limit)

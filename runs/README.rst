@@ -1308,3 +1308,58 @@ column.
      -
      -
      - 10 passed, 0 failed in 14 minutes
+   * - bench-12
+     - 1fbb7f4 (tests) on the RTL of 0d55d8a
+     - top
+     - the simulator and the sign-off command's bench (Verilator), the three new tests
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_status: 9 of 9 captures during a core reset read done (0x0000001, a clean pass for a failed part); reset_apb: 14 of 61 ID reads complete OKAY with 0x00000000; launch_rate5: 3.333 quads a cycle, 0.667 launches taken a cycle; all three fail, the other twelve runs pass
+   * - top-12a
+     - 3b9786e (mended RTL)
+     - top
+     - make export_unit-gds over the 1.1 slice, released flow
+     - -6.8 (the flow's strip bound); grt -45.3, route -38.5
+     - -6.8
+     - +12.8
+     - 0 router violations
+     - not run
+     - 96,685 (design, with the slices)
+     - the last repair leaves rb3_color[91] against the flow's 130 ps strip bound; flat timing: setup +12.9, strip 169.7 ps on rb2_color[29] (over the 150 ps share), seven buffers on that chain, five of them within 10 um of the slice's pin
+   * - top-12b
+     - 3aba546
+     - top
+     - the top's ECO stage with the strip step: 1,827 buffers taken off 885 rbN_* outputs
+     - +5.6 (the flow's bounds)
+     - 0
+     - +12.8
+     - 0 router violations
+     - not run
+     - 96,685 (design, with the slices)
+     - flat timing passes: setup +12.9 over 35,581 registers, skew 34.2 ps at SS, strip 124.3 ps (rb3_color[28]); the repairs had left scan_out[2] with no port buffer (record-12); top-12c (the next commit) buffers it again at the port, with every other result of the stage the same
+   * - record-12
+     - 3aba546 (the layout of top-12b)
+     - top
+     - signoff run --only design,bench,size,placement,routing,power,parasitics,corners,slack,electrical --record
+     - +13.2 (sign-off)
+     - 0
+     - +12.3
+     - 0
+     - not run
+     - 8,357.1 (top's cells), 150,921 (die)
+     - electrical fails: scan_out[2] meets logic with no buffer; the other nine checks pass; figures renewed in signoff.csv but power, which this run read without the slices' own runs (36.85 mW), so release 1.1's 206.748 mW stays
+   * - ci-12a
+     - 686c170 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 19 minutes, beside record-12; the top's mutants leave 96, 99 and 108 in control (17 of 20)

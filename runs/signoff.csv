@@ -21,16 +21,16 @@ export_unit,bench_head_latency_cycles,7
 export_unit,bench_mbist_end_ns,13066
 export_unit,bench_mbist_start_ns,10906
 export_unit,bench_quads_per_cycle,4
-export_unit,cell_area_um2,8045.96
+export_unit,cell_area_um2,8357.1
 export_unit,core_area_um2,58516.6
 export_unit,die_area_um2,150921
 export_unit,excepted_endpoints,9235
 export_unit,exceptions,49
-export_unit,hold_slack_ns,0.0115
+export_unit,hold_slack_ns,0.012295
 export_unit,max_delays_ns,8
 export_unit,period_ns,1
 export_unit,power_mw,206.748
-export_unit,setup_slack_ns,0.027352
-export_unit,synth_cells,39224
+export_unit,setup_slack_ns,0.013174
+export_unit,synth_cells,40074
 export_unit,timed_endpoints,61079
-export_unit,wire_length_um,793190
+export_unit,wire_length_um,802834
