@@ -399,18 +399,42 @@ set share [expr {double($slvt) / [llength $cells]}]
 verdict slvt_share [expr {$share <= $target(slvt_share)}] [format "%d of %d cells SLVT (%.1f%%)" $slvt [llength $cells] [expr {100 * $share}]]
 
 # SCAN
-# Every flop of the core clock is a scan flop; chains are judged once they are stitched.
+# Every flop of the core clock is a scan flop; chains are judged once they are stitched. Flops of pclk and
+# tck stay plain, as the plan leaves the APB bridge and the TAP unscanned.
+proc scan_clock {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 set plain 0
+set plain_other 0
 set scan_flops {}
 foreach inst $cells {
   set name [[$inst getMaster] getName]
   if {[regexp {^DFFHQN} $name]} {
-    incr plain
+    if {[scan_clock $inst] eq "clk"} {
+      incr plain
+    } else {
+      incr plain_other
+    }
   } elseif {[regexp {^SDFH} $name]} {
     lappend scan_flops $inst
   }
 }
-verdict scan_flops [expr {$plain == 0}] "$plain plain flops left, [llength $scan_flops] scan flops"
+verdict scan_flops [expr {$plain == 0}] \
+  "$plain plain flops of clk left, [llength $scan_flops] scan flops ($plain_other plain flops of other clocks)"
 
 # The chain split is the RTL's, in the shared sizes package.
 set package [open rtl/export_pkg.sv]
@@ -480,23 +504,6 @@ proc scan_reach {net} {
 }
 
 # Follows a clock pin back through buffers to the port that drives it.
-proc scan_clock {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|HB|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
-        set next [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
-}
-
 proc port_index {name} {
   regexp {\[(\d+)\]$} $name -> index
   return $index
