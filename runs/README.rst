@@ -1363,3 +1363,36 @@ column.
      -
      -
      - 10 passed, 0 failed in 19 minutes, beside record-12; the top's mutants leave 96, 99 and 108 in control (17 of 20)
+   * - own-12
+     - e56aae0 (working build; every final DEF equals release-1.2's), check at 5de1611
+     - both
+     - make check, own-checks, scan-shift, views, check-views, check-views-cases, beside release-1.2
+     - +12.9 (flat timing)
+     - 0
+     - +12.8 (flat timing)
+     -
+     -
+     -
+     - all pass and each spoiled case fails, but the floorplan check of the top, which failed on its own rule (16 plain flops of pclk, which the plan leaves unscanned) until 5de1611 counted clk's alone; strip 124.3 ps; scan shift 8 of 8 and 42 of 42 chains (837 to 872); views check 32 of 32
+   * - ci-12b
+     - 5de1611 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 17 minutes, beside release-1.2's top run
+   * - release-1.2
+     - e56aae0 (clean clone, empty build/)
+     - both
+     - make signoff: release 1.0's slice and the ECO rebuilt, the top over the 1.1 slice, whole runs, MBIST power and IR; 25 minutes to GDS, 34 for the slice's runs, 121 for the top's whole run
+     - slice +31.1; top +13.2 (sign-off)
+     - 0
+     - slice +16.3; top +12.3 (sign-off)
+     - 0 router violations
+     - 0 beyond the stock rules at both levels
+     - 5,641.7 (slice's cells), 8,357.2 (top's cells), 150,921 (die)
+     - slice SIGNOFF PASS (31 checks); top SIGNOFF FAIL on record (excepted_endpoints 9209 against 9235), ir open on its tool row, 29 passed; final DEFs 96892d66 and 313aaeb5 (the slice's, as release 1.1's) and 73180a14 (the top's, as top-12c's); release12.rst

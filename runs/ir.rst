@@ -164,10 +164,16 @@ command read 2.6% (VDD, ``u_slice1``) and 2.627% (VSS, ``u_slice0``) in export a
 at the same load nodes. Over the top's own cells the maps read 1.240% (VDD) and 1.402% (VSS) in export and
 0.928% and 1.136% in MBIST; the slice's own runs read 0.374% (VDD) and 0.392% (VSS) on both workloads.
 
+Release-1.2 (e56aae0) lays the top out again over the same slice, and the command reads the same picture:
+2.6043% (VDD, ``u_slice1``) and 2.6277% (VSS, ``u_slice0``) in export, at the same load nodes. Over the
+top's own cells the maps read 1.249% (VDD) and 1.524% (VSS, 10.67 mV at (446.0, 176.0) um) in export, and the
+slice's own runs read 0.374% (VDD) and 0.392% (VSS) on both workloads, so the sum at peak is about 1.92%.
+
 Maps
 ----
 
 ``make ir-maps`` draws each rail of each level on both workloads from the runs' voltage tables
 (flow/ir_map.py): each 2 um square shows its worst drop, on a scale from dark blue (none) to red at the level's
 share, white above it; black squares hold no cell pin. The ``ir_*.png`` files beside this record are the
-maps of release-1.1b.
+maps of release-1.2, drawn from its runs' voltage tables by ``flow/ir_map.py`` as ``make ir-maps`` does: the
+slice's four and the top's export pair, and the top's MBIST pair where the record says so.

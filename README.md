@@ -9,101 +9,96 @@ memory, and is hardened once and placed four times. The top, `export_unit`, hold
 crossbar, the wave launch tracker with two 256x64 wave table memories, the APB registers, the JTAG TAP and
 the memory test controller.
 
-![routed top with four slices, the layout of releases 1.0 and 1.1](runs/export_unit_layout.png)
+![routed top with four slices, release 1.2](runs/export_unit_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the reviews of the plan are in
 [doc/design_review.rst](doc/design_review.rst), and the notes for the engineers who place the unit are in
 [doc/integration.rst](doc/integration.rst). The slice's layout is in
-[runs/export_slice_layout.png](runs/export_slice_layout.png) (release 1.0) and
-[runs/export_slice_eco_layout.png](runs/export_slice_eco_layout.png) (release 1.1, after the ECO).
+[runs/export_slice_eco_layout.png](runs/export_slice_eco_layout.png) (releases 1.1 and 1.2, after the ECO)
+and [runs/export_slice_layout.png](runs/export_slice_layout.png) (release 1.0, the ECO's start).
 
-## Release 1.1
+## Release 1.2
 
-**Release 1.1 is commit c5cf2c5.** Its release run, release-1.1b, is `make signoff` in a clean clone of that
-commit with an empty `build/`, on 15 cores; nothing in it was stopped. It started at 01:18 and ended at
-04:16 by the machine's clock (177.5 minutes; the top's whole sign-off run took 110 of them). The
-record is [runs/release11.rst](runs/release11.rst), with the report lines in
-[runs/release11_slice.txt](runs/release11_slice.txt), [runs/release11_unit.txt](runs/release11_unit.txt)
-and [runs/release11_own_checks.txt](runs/release11_own_checks.txt).
+**Release 1.2 is commit e56aae0.** Its release run, release-1.2, is `make signoff` in a clean clone of that
+commit with an empty `build/`, on 15 cores. It started at 22:44 by the machine's clock
+and the top's whole run ended at 01:46 (the slice's two runs took 34 minutes and the top's whole run 121; its MBIST power and IR run and the project's own checks come after it). The record is [runs/release12.rst](runs/release12.rst), with the report lines in
+[runs/release12_slice.txt](runs/release12_slice.txt) and [runs/release12_unit.txt](runs/release12_unit.txt).
+The project's own checks ran beside it on the working build of the same commit (own-12), whose final DEFs
+equal the release run's ([runs/own12_checks.txt](runs/own12_checks.txt)). There the floorplan check failed
+on its own rule, which counted the APB bridge's plain pclk flops as unscanned core flops; 5de1611 mends the
+check, and the commits after e56aae0 change no input of a layout or a sign-off run.
 
-Release 1.1 mends the lone list's rate as a functional ECO on release 1.0's routed slice. A lone eligible
-parked list of n quads now leaves in n consecutive cycles: the chosen list carries its next slot on the
-descriptor link, a lone choice holds one cycle to read its head's link, and a list taken afresh knows its
-next slot from a link kept for it (*Export ordering unit: specification*, section Slice). The RTL and test
-changes are patches in `eco/`, which `make eco` applies to a copy of `rtl/` and `tb/`, so that `rtl/` still
-rebuilds release 1.0's layout. The slice keeps its outline, pins and pin order, and the top keeps release
-1.0's layout over the 1.1 slice's views and GDS ([runs/eco.rst](runs/eco.rst)). The 1.1 slice's layout is in
-[runs/export_slice_eco_layout.png](runs/export_slice_eco_layout.png).
+Release 1.2 mends three defects in the top's own logic and lays the top out again over release 1.1's slice,
+which does not change.
 
-- **The slice is signed off**: SIGNOFF PASS, 31 checks passed, `frozen` and `record` among them.
-- **The unit is not signed off**: SIGNOFF OPEN, 30 checks passed, the gate-level run among them (24 of 24),
-  and `ir` and `frozen` open on their 'tool:' rows in `signoff/pending`. Both causes show again in the
-  release run: the IR check loads each slice's whole power on one node at its centre (VDD 2.6% at u_slice1,
-  VSS 2.627% at u_slice0, against 1.8%), and the frozen check ends in error because the top's final DEF is
-  its start byte for byte, as release 1.1 asks.
-- The run rebuilt release 1.0's slice with release 1.0's final DEF (SHA-256 96892d66...), so the ECO started
-  from the released layout, and the top's rebuilt final DEF is release 1.0's (df253fdb...). The ECO's final
-  DEF is 313aaeb5..., eco-6's byte for byte.
-- What changed from release 1.0:
-  - The drain rate: a lone list of 16 quads moves 1.000 quads a cycle, against 0.516 on release 1.0's RTL
-    (`make walk-case-10`, walk10; the order run's lone list cases pass at both levels in the release run).
-  - The ECO, by the slice's `frozen` check: 2,969 cells added, 949 removed (each listed under `except`), 1
-    resized, 0 moved, 7,885 nets rerouted; ports, pins, pin order and outline unchanged.
-  - Slice: setup +31.1 ps (release 1.0: +45.7 ps), with the compare, pick and advance loop still its worst
-    path; hold +16.3 ps (+17.1 ps); power 42.78 mW (42.69 mW); lines and branches 100% of 431 and 166.
-  - Top: setup +27.4 ps and hold +11.5 ps as in release 1.0; power 207.2 mW (206.8 mW); mutants 30 of 30
-    and 18 of 20 in control (17 of 20).
-- An earlier release run, release-1.1 (bd7a321), gave the slice the same verdict; its top's gate-level run
-  failed on the walk's assertions before the first reset, which 90ca3f4 mends, and a restart of the machine
-  ended it before the top's verdict ([runs/release11.rst](runs/release11.rst), section The earlier release run).
+- A core reset no longer makes the other clock domain read cleared data as valid. The MBIST controller's
+  aborted bit and the register file's error bit reset to 1, and the fail bits, the read data and the APB
+  bridge's command have no reset, so a reading in the two edges before the reset is seen reads aborted or
+  an error, or the whole answer from before the reset (*Export ordering unit: specification*, section
+  Clock domains, resets and crossings).
+- The launch port takes a launch every cycle at 5-quad waves. A lookup of the oldest buffered wave record's
+  own tag writes that record in place of the read, and the launch tracker counts a notice that sits in a
+  slice's input register against the slice's tile entries (specification, sections Launch and admission,
+  and Ingress and wave table).
+- The top is synthesized and laid out by the released flow over the 1.1 slice's views. Its ECO stage then
+  cuts each strip buffer chain back to the buffer at the slice's pin and the one at the port, and gives
+  every output port that logic drives its buffer back ([runs/release12.rst](runs/release12.rst)).
 
-Open items of release 1.1:
+Verdicts:
 
-- `ir` and `frozen` at the top, on their 'tool:' rows (above). The top's own cells stand in for IR
-  ([runs/ir.rst](runs/ir.rst)); for `frozen`, the run's input table gives the top's final DEF release
-  1.0's SHA-256.
-- Flat timing, one of the project's own checks, fails on one budget share in the release run: the drain's
-  strip, from a slice's `rb_*` pin to the unit's `rbN_*` pin, reads 154.0 ps against the specification's 150 ps on
-  `rb2_color[29]` (144.1 ps in release 1.0). The ECO's router rerouted the slice's net from `output535` to
-  its `rb_color[29]` pin (19.5 fF to 22.7 fF), although the change left that net's pins alone. The path
-  has +201.3 ps of slack, and the unit's sign-off times it over the views. The mend is an ECO stage that
-  keeps the released wires of the port nets that the change does not touch. The stage's first detailed
-  route is where they move: it changes the length of 96 of those 688 nets (eco-probe). Neither holding them
-  with `dont_touch` (eco-hold: the stage's database came out byte for byte the same) nor capping their
-  length at the released one (eco-cap: 94 still moved) kept them, so that mend is still to be found.
+- **The slice is signed off**: SIGNOFF PASS, 31 checks passed, `frozen` and `record` among them, with every figure release 1.1's.
+- **The unit is not signed off**: SIGNOFF FAIL, 29 checks passed, gatesim (24 of 24), crossings, slack, electrical, DRC and LVS among them. `record` fails on one figure, `excepted_endpoints` 9209 against the recorded 9235 (see Open items), and `ir` is open on its 'tool:' row; the cause of that row shows again in this run.
+- The run rebuilt release 1.0's slice (final DEF 96892d66...) and the ECO's (313aaeb5...) byte for byte,
+  and the top's final DEF is 73180a14..., the working build's (top-12c).
+
+What changed from release 1.1, each new test failing on release 1.1's RTL (bench-12) and passing here:
+
+- MBIST status captured during a core reset (`+test=reset_core,reset_status`): 0 of 9 captures read done, and
+  9 of 9 read aborted after the release (release 1.1: 9 of 9 read done with no fail bit, a clean pass for a
+  failed part).
+- APB reads overtaken by a core reset (`+test=reset_side,reset_apb`): 30 end with `pslverr` and 31 with the
+  true ID, none OKAY with other data (release 1.1: 14 OKAY with 0x00000000).
+- 5-quad waves (`+test=hotspot,launch_rate5`): 4.000 quads a cycle and 0.800 launches a cycle (release 1.1:
+  3.333 and 0.667).
+- Top: sign-off setup +13.2 ps and hold +12.3 ps (release 1.1: +27.4 ps, +11.5 ps), power 208.0 mW
+  (207.2 mW), 40,074 synthesized cells (39,224), 8,357 um2 of cells (8,046 um2); flat timing's strip 124.3 ps
+  (154.0 ps, over its share), so release 1.1's open strip item is closed.
+
+Open items of release 1.2:
+
+- `record` at the top: `excepted_endpoints` reads 9209 against the recorded 9235. The figure moved with
+  3b9786e, which took the asynchronous reset off the APB bridge's command registers, and record-12, which
+  renewed the top's other figures on this layout, left the constraint audit out. A recorded run of the
+  audit checks on this layout renews it; the row stands in `signoff/pending`.
+- `ir` at the top, on its 'tool:' row in `signoff/pending`. The check loads each slice's whole power on one
+  node at the slice's centre and fails there (VDD 2.6043% at u_slice1, VSS 2.6277% at u_slice0, against
+  1.8%). The top's own cells stand in: 1.249% (VDD) and 1.524% (VSS) on the export workload, by
+  `flow/ir_map.py` over the same run's voltages ([runs/ir.rst](runs/ir.rst)).
 - No variant of the slice's protocol model finds a list marked known from a kept link that a read replaces
   in the same cycle, at the model's bounds; the bench's assertion holds that case (kept-probe, kept-probe-2).
-- The top's two surviving control mutants, 96 (the core reset synchronizer's output held in the notice
-  queue's logic) and 108 (a crossbar queue's pop held high), are release 1.0's 96 and 107 and have no test.
-  108 acts on queue entries that no input reaches; 96, read as the probe mut96-probe shows, changes only the
-  reset value of notice entries that are always written before they are read
-  ([runs/top_signoff.rst](runs/top_signoff.rst), section Survivors of release 1.1).
+- Three control mutants of the top survive and have no test. 108 (a crossbar queue's pop held high) acts on
+  queue entries that no input reaches, and 96 (the core reset synchronizer's output held in the notice
+  queue's logic) changes only the reset value of notice entries that are always written before they are
+  read (mut96-probe, [runs/top_signoff.rst](runs/top_signoff.rst)). 99, new in this draw, holds the live
+  flag of slice 2's first notice entry at 0; that flag is high only while a slice holds `note_ready` low,
+  which no slice does once it is out of reset and outside test mode, so by that reasoning, which no run
+  has shown, no functional input reaches it.
+- A core reset whose edge meets the very edge at which the TAP captures MBIST_STATUS, or the APB bridge
+  takes a response, can leave the aborted or error bit undecided between the flops that read it, so the
+  bits of one capture might disagree. This follows from the design of the crossing and is not tested.
+- The new tests have limits: `reset_apb` tries one reset length (10 ns), `reset_status` one failing macro,
+  and `launch_rate5` measures after a fixed 500 cycles of settling.
 
-## Release 1.0
+## Earlier releases
 
-**Release 1.0 is commit 2fbc747.** Its release run, release-1.0, is `make signoff` in a clean clone of that
-commit with an empty `build/`. It rebuilt both levels from the RTL to GDS, ran the sign-off command on each,
-and then ran the project's own checks, the IR maps and the hand-off views. The record is
-[runs/release.rst](runs/release.rst).
-
-- The slice is signed off: SIGNOFF PASS, 30 checks passed.
-- The unit is **not signed off**. In release-1.0 its whole run ended SIGNOFF FAIL on one item, `record`: its setup slack of +27.4 ps lay 0.1 ps beyond the 20 ps band around a figure recorded on an older layout. Five checks were open on 'tool:' rows, and the other 25 passed, among them timing in every mode and corner, electrical, DRC, LVS, routing, power and levels.
-- **Correction** (top-open, 1ad1977): four of those five rows, the constraint audit's `sdc`, `constrained`, `exceptions` and `clocks`, rested on a measurement of route-9's layout, and the claim that the audit does not finish was not true of the released layout. There each mode's audit ends in 28 to 44 minutes and the four checks pass (signoff-376072a, record-audit). The rows were removed, record-audit renewed the record (1ad1977), and a whole run of the top on the release layout, top-open (1ad1977), ends **SIGNOFF OPEN** with `ir` alone open and 30 checks passed. The unit is still not signed off, because `ir` stays open on its 'tool:' row.
-- The project's own checks pass, and each fails on its spoiled case: floorplan and scan, four-state, MBIST on the routed netlists, flat timing, scan shift, the views check and the wait proofs.
-
-Open items, each with its figure and run in [signoff/pending](signoff/pending):
-
-- IR, on a row that starts with 'tool:', where the sign-off command cannot serve the top. The check loads
-  each slice's whole power on one node at the slice's centre and fails there (2.594% VDD at u_slice1 and 2.622% VSS at u_slice0, top-open). The top's own
-  cells stand in ([runs/ir.rst](runs/ir.rst)).
-- Release-1.0 also listed the constraint audit as a 'tool:' row: 6.7 to 11.1 s a port in function mode
-  (audit-probe, route-9), about 20 hours in all. Measured again on the release layout it takes 0.6 to 0.8 s
-  a port (audit-probe-14), because the timer holds 2.6 million paths there against 37.7 million
-  ([runs/constraint_audit.rst](runs/constraint_audit.rst)).
-- In release 1.0 a lone eligible parked list drains one quad every other cycle, because a list that has just
-  been walked sits out the next choice (listed then as `lone_list_drain`). Release 1.1's design drains it one
-  quad a cycle, and the row was removed once its case passed there (bench11).
+- **Release 1.1, commit c5cf2c5** (release-1.1b, [runs/release11.rst](runs/release11.rst)): a functional ECO
+  on release 1.0's routed slice, so that a lone eligible list drains one quad a cycle. The slice was signed
+  off. The top kept release 1.0's layout, streamed with the 1.1 slice's GDS by a rule of the Makefile
+  (`make eco-unit-gds`) that runs at that commit, and ended SIGNOFF OPEN with `ir` and `frozen` on 'tool:'
+  rows.
+- **Release 1.0, commit 2fbc747** (release-1.0 and top-open, [runs/release.rst](runs/release.rst)): both
+  levels from the RTL. The slice was signed off; the top ended SIGNOFF OPEN with `ir` on its 'tool:' row.
 
 The head latency limit is met by construction since fca263c. Each port has one holding register with an
 exact ready flop, and grants are decided a cycle ahead, so no accepted export waits behind two arbitrations.
@@ -112,38 +107,40 @@ eligible export reaches its render backend port within 11 cycles against the lim
 
 **RTL freeze: commit 656e87e.** Later RTL changes, each with its reason in its commit, are fca263c (the
 ingress and crossbar, from the failing latency proof), cb3fa5a (a lane drop of a retired wave slot, from the
-review of that change) and cb46446 (an assertion on the notice queue, which no netlist holds).
+review of that change), cb46446 (an assertion on the notice queue, which no netlist holds), the slice's
+patches in `eco/` (release 1.1) and 3b9786e (the top's reset crossings and launch rate, release 1.2).
 
 ## Targets and results
 
-Every figure is from release-1.1b (commit c5cf2c5) unless the last column names another run of
-[runs/README.rst](runs/README.rst); release 1.0's figure follows in brackets where it differs. Timing is at
+Every figure names its run of [runs/README.rst](runs/README.rst); release 1.1's figure follows in brackets
+where it differs. Release-1.2 ran on commit e56aae0, and own-12 on the working build of the same commit, whose
+final DEFs equal release-1.2's. Timing is at
 the slow corner with 5% derates (10% on the memories, which have only a typical view, so every path through
 a memory is an estimate) and 30 ps setup uncertainty. Hold is at the fast corner with 8 ps. Power and IR
 rest on the specification's per-access estimates for the memories, so they are estimates too.
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 31 checks | SIGNOFF OPEN: `ir` and `frozen` open on 'tool:' rows, 30 checks passed (release 1.0: FAIL on `record`, then OPEN with `ir` alone in top-open) | release-1.1b |
-| core clock 1.0 GHz, setup at SS | +31.1 ps (+45.7 ps) | +27.4 ps | release-1.1b |
-| hold at FF | +16.3 ps (+17.1 ps) | +11.5 ps | release-1.1b |
-| modes func, shift, mbist at SS and FF | all nine scenes with TT | all nine scenes with TT | release-1.1b |
-| one quad a cycle per slice while tile order allows | a lone list of 16 quads: 1.000 quads a cycle (0.516) | | release-1.1b (order run), walk10 (`make walk-case-10`) |
-| flat timing of both levels | | setup +15.2 ps (+22.1 ps), hold +11.9 ps, skew 28.3 ps over 35,533 registers; **fails** the strip share, 154.0 of 150 ps (144.1 ps) | release-1.1b (`make flat-timing`) |
-| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`) | release-1.1b |
-| head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles | release-1.1b (`make proof-skid-worst`) |
-| SLVT at most 25% of cells | 8.6% of the final cells (8.4% at placement) | 3.2% | release-1.1b (ECO stage; `make check`) |
-| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed (release 1.0's floorplan, kept) | | release-1.1b (`make check`) |
-| channels between slices at most 12 um | | 11.88 um | release-1.1b (`make check`) |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | release-1.1b (`make check`) |
-| scan chains within 10% | 837 to 845, 8 of 8 shift (837 to 838) | 837 to 867 over all 42 chains (3.6%), 42 of 42 shift | release-1.1b (`make scan-shift`, `make check`) |
-| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.402% (export) and 1.136% (MBIST), about 1.79% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.1b (`make ir-maps`) |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed 1.1 slices | release-1.1b (`make mbist-netlist`) |
-| DRC and LVS | 0 markers beyond the stock rules (46 of 228 windows), LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.1b |
-| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 18 of 20 (17 of 20); survivors 96 and 108 have no test | release-1.1b |
-| coverage 90% of lines and branches | 100% / 100% of 431 and 166 | 98.6% / 95.4% (95.1%) | release-1.1b |
-| die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.1b |
-| power at peak (estimate) | 42.8 mW (export), 40.0 mW (MBIST) | 207.2 mW (export), 195.4 mW (MBIST) | release-1.1b |
+| sign-off verdict | SIGNOFF PASS, 31 checks | SIGNOFF FAIL on `record` (one figure), `ir` open on its 'tool:' row, 29 checks passed | release-1.2 |
+| core clock 1.0 GHz, setup at SS | +31.1 ps | +13.2 ps (release 1.1: +27.4 ps) | release-1.2 |
+| hold at FF | +16.3 ps | +12.3 ps (+11.5 ps) | release-1.2 |
+| modes func, shift, mbist at SS and FF | all nine scenes with TT | all nine scenes with TT | release-1.2 |
+| one quad a cycle per slice while tile order allows | a lone list of 16 quads: 1.000 quads a cycle | | release-1.2 (order run), walk10 (`make walk-case-10`) |
+| flat timing of both levels | | setup +12.9 ps, hold +12.8 ps, skew 34.2 ps over 35,581 registers; strip 124.3 ps of its 150 ps share (154.0 ps in release 1.1) | own-12 (`make flat-timing`) |
+| throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`), 4.000 at 5-quad waves (`launch_rate5`; release 1.1: 3.333) | release-1.2 |
+| head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles | `make proof-skid-worst` on 3b9786e |
+| SLVT at most 25% of cells | 8.6% of the final cells (8.4% at placement) | 3.1% | release-1.1b (ECO stage), own-12 (`make check`) |
+| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed (release 1.0's floorplan, kept) | | own-12 (`make check`) |
+| channels between slices at most 12 um | | 11.88 um | own-12 (`make check`) |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | own-12 (`make check`) |
+| scan chains within 10% | 837 to 845, 8 of 8 shift | 837 to 872 over all 42 chains (4.2%), 42 of 42 shift | own-12 (`make scan-shift`, `make check`) |
+| static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.249% (VDD) and 1.524% (VSS) on export, about 1.92% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.2 |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed 1.1 slices | own-12 (`make mbist-netlist`) |
+| DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.2 |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; survivors 96, 99 and 108 have no test | release-1.2 |
+| coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.5% | release-1.2 |
+| die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.2 |
+| power at peak (estimate) | 42.8 mW (export), 40.0 mW (MBIST) | 208.0 mW (export) | release-1.2 |
 
 The project's own checks stand beside the sign-off command. They are the floorplan and scan check
 (`make check`), the scan shift simulation (`make scan-shift`), the four-state run (`make four-state`), the
@@ -157,14 +154,14 @@ Everything is rebuilt from this checkout with `make`:
 | command | what it does |
 |---|---|
 | `make synth`, `make place` | both levels through synthesis or placement |
-| `make gds` | both levels to GDS, the slice first and the top over its views |
-| `make signoff` | release 1.0's levels to GDS, the slice's functional ECO of release 1.1 and the top's GDS over it, then the sign-off command on the 1.1 slice and on the top over it, the project's own checks, the IR maps and the hand-off views; from a clean checkout it rebuilds everything |
-| `make eco`, `make eco-unit-gds` | release 1.1's slice: the patches of `eco/` on a copy of `rtl/` and `tb/`, the ECO on release 1.0's routed slice, its GDS and views in `build/export_slice_eco/`; and the top's released layout streamed with that slice's GDS into `build/export_unit_eco/` |
+| `make gds` | both levels to GDS: release 1.0's slice, the functional ECO that makes the 1.1 slice, and the top over the 1.1 slice's views |
+| `make signoff` | `make gds`, then the sign-off command on the 1.1 slice and on the top over it, the project's own checks, the IR maps and the hand-off views; from a clean checkout it rebuilds everything |
+| `make eco` | the slice of releases 1.1 and 1.2: the patches of `eco/` on a copy of `rtl/` and `tb/`, the ECO on release 1.0's routed slice, its GDS and views in `build/export_slice_eco/` |
 | `make walk-case-10` | the test patch of release 1.1 alone on release 1.0's RTL: the order run must fail on the lone list's rate, which it prints (0.516 quads a cycle for a list of 16); with `WALK10_PATCHES` naming the RTL patch too, the check fails |
 | `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
 | `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs: 6 edges at the limit, 5 edges for every export, 4 edges failing with a trace |
 | `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
-| `make views` | the hand-off views of both levels in `build/views/`, the slice's from release 1.1's ECO and the top's from its released layout over that slice: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
+| `make views` | the hand-off views of both levels in `build/views/`, the slice's from release 1.1's ECO and the top's from its layout over that slice: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
 | `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
 | `make check`, `make check-cases` | the floorplan and scan check on each level, and its cases that must fail |
 | `make clean-flow` | removes both levels' build folders |
@@ -175,15 +172,11 @@ Stages rerun when the content of their inputs changes. Build outputs go to `buil
 a larger disk. The sign-off configurations in `signoff/` read `build/`, so keep `BUILD` at its default for
 anything that the sign-off command reads.
 
-In release-1.0 on 15 cores, both levels reached GDS in 28 minutes, the slice's sign-off run took 29 minutes
-and its MBIST power and IR 15, and the top's run took 134 minutes, with its function and MBIST constraint
-audits stopped two minutes after they started. The top's run can need up to 36 GB of memory.
-Correction: those audits finish, and nothing is stopped any more. With them, `make signoff` took 283.7
-minutes and the top's run 179 of them (signoff-376072a). In release-1.1b (c5cf2c5, 15 cores), `make signoff` took 177.5
-minutes: 20.6 to reach GDS at both levels with the ECO, 16.2 and 8.4 for the slice's runs, 109.6 for the
-top's whole run (its three audits about 55) and 16.6 for its MBIST power and IR. The command runs the three audits one after
-another, 28 to 44 minutes each, after the timing of every mode and corner, and holds its later heavy steps
-while they run (in top-open, beside other runs, the top's whole run took 226 minutes).
+In release-1.2 (e56aae0, 15 cores), both levels reached GDS in 25 minutes, the slice's whole sign-off run
+took 24.8 and its MBIST power and IR 9.1, and the top's whole run 121 minutes, of which its three constraint
+audits, one after another, took about 59. The command holds its later heavy steps while the audits run. The
+top's run can need up to 36 GB of memory. In release-1.1b the top's MBIST power and IR took 16.6 minutes and
+the last step of `make signoff` about 6.
 
 ## Release procedure
 
