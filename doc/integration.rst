@@ -9,36 +9,20 @@ them on ``rb0`` to ``rb3``, one quad a cycle per render backend channel. Inside,
 logic fills a strip along the north edge. The functions of every port and register are given in *Export
 ordering unit: interface*, and the design behind them in *Export ordering unit: specification*.
 
-The layout described here is that of release 1.0 (commit 2fbc747), whose release run, release-1.0,
-rebuilt both levels from a clean checkout. Every figure names the run of the run table that made it. The
-slice is signed off (SIGNOFF PASS in release-1.0). The unit is not signed off. Its whole run in release-1.0
-ends SIGNOFF FAIL on one recorded figure, and five checks stay open on rows where the sign-off command cannot
-serve the top. Correction: four of those five, the constraint audit's checks, rested on a measurement of an
-older layout. On the release layout the audit finishes and passes (record-audit), and a whole run of the
-top on it ends SIGNOFF OPEN with ``ir`` alone open (top-open, 1ad1977). The open items are listed at the end. The release layouts are bit for bit those of route-14,
-and route-12 to route-14 share the floorplan, the pins and the power grid.
+The layout described here is that of release 1.2, whose release run is release-1.2. Every figure names the
+run of the run table that made it. Release 1.2 mends the top's RTL at the reset crossings of the MBIST
+status and of the APB response and command, in the wave table's write buffer and in the launch tracker's
+count of tile entries (*Export ordering unit: specification*, sections Launch and admission, Ingress and
+wave table, and Clock domains, resets and crossings). It lays the top out again with the released flow over
+the slice of release 1.1, which does not change. The slice's layout, abstract and views are release 1.1's,
+and its final DEF is rebuilt byte for byte (SHA-256 313aaeb5...). The top's outline, pins, power grid and
+bump feeds come from the same floorplan and grid scripts as in releases 1.0 and 1.1, which have not
+changed. A shader engine that holds the views of release 1.1 must take every view of release 1.2, the
+abstract and GDS included (see Hand-off views).
 
-Release 1.1
------------
-
-Release 1.1 changes the slice's list walk, so that a lone eligible parked list drains one quad a cycle, as a
-functional ECO on release 1.0's routed slice. For integration:
-
-- The unit's outline, pins, pin order, abstract and power grid are release 1.0's. The top's layout is
-  release 1.0's byte for byte; only the slices' cells and wires beneath it changed, and with them the
-  unit's GDS. The slice's abstract is release 1.0's byte for byte (eco-6).
-- The unit's timing views are written again from its released database over the 1.1 slice's views, one
-  corner a session. A shader engine that integrated the 1.0 views takes the 1.1 views and GDS.
-- The slices' mean register arrival of ``clk`` moved by about 1 ps (146.91 ps against 145.25 ps at SS,
-  109.70 ps against 108.51 ps at TT, 88.57 ps against 87.70 ps at FF, from the views of release-1.1b and
-  release-1.0), so no slice takes a buffer at its clock pin.
-- Flat timing over the 1.1 slices (release-1.1b; flat-11 on eco-6's slice gave the same): setup +15.2 ps and hold +11.9 ps in function mode, clock skew 28.3 ps at SS and 22.6 ps at FF
-  over 35,533 registers, shift +247.2 ps and +11.9 ps. The check fails on one budget share: the drain's
-  strip, from a slice's ``rb_*`` pin to the unit's ``rbN_*`` pin, reads 154.0 ps on ``rb2_color[29]``
-  against its 150 ps share (144.1 ps in release 1.0). The ECO's router rerouted the slice's net from
-  ``output535`` to its ``rb_color[29]`` pin, whose capacitance went from 19.5 fF to 22.7 fF. The path itself
-  has +201.3 ps of slack, and the unit's sign-off times it over the views; the share is the plan's, and it
-  stands as an open item below.
+The slice is signed off (SIGNOFF PASS in release-1.2). The unit is not signed off: its whole run ends
+SIGNOFF FAIL on one recorded figure, and the sign-off command cannot check the top's IR drop. The open
+items are listed at the end.
 
 Outline and pins
 ----------------
@@ -65,8 +49,8 @@ in R0. Pins are on the north and west edges only. The east and south edges have 
      - (426.330, 134.208)
      - 16.72 x 42.0
 
-Signals are routed on M2 to M7, with M7 only over the slices, and M8 and M9 carry the unit's power grid over
-the whole outline. The unit leaves no layer free for chip-level wiring over it. The pins are these:
+Signals are routed on M2 to M7, and M8 and M9 carry the unit's power grid over the whole outline. The unit
+leaves no layer free for chip-level wiring over it. The pins are these:
 
 .. list-table::
    :header-rows: 1
@@ -135,7 +119,7 @@ the whole outline. The unit leaves no layer free for chip-level wiring over it. 
      - see Power
 
 Each ``rbN`` group lies straight above slice N's own ``rb_*`` pins, at the same x and on the same layer, and
-the drain crosses the strip with a port buffer at each end and no register. The render backend
+the drain crosses the strip with a buffer at each end and no register. The render backend
 channels therefore line up with the slices from west (``rb0``) to east (``rb3``), each 42.5 um wide at the
 slice pitch of 197.856 um. The exports and the clock sit at the centre of the north edge, where the
 crossbar is.
@@ -153,39 +137,48 @@ Clocks
 The unit has three clocks, asynchronous to each other: ``clk`` at 1.0 GHz (100 MHz in scan shift), ``pclk``
 at 100 MHz and ``tck`` at 25 MHz. It has no clock gates and no latches. ``clk`` drives one tree from the
 north pin to the top's registers and to the four slices' clock pins. Each slice's pin takes the buffer chain
-that brings its registers' mean arrival nearest the top's. In releases 1.0 and 1.1 no slice takes a buffer.
+that brings its registers' mean arrival nearest the top's. In release 1.2 no slice takes a buffer.
 
-.. list-table::
+.. list-table:: Clock arrival, own-12
    :header-rows: 1
 
    * - corner
-     - ``clk`` pin to the registers, over all 35,533 registers of both levels (release-1.1b)
-     - skew (release-1.1b)
-     - mean arrival at the top's registers, written with the views (release-1.1b)
+     - ``clk`` pin to the registers, over all 35,581 registers of both levels (flat timing)
+     - ``clk`` skew (flat timing)
+     - mean arrival of ``clk`` at the top's registers (views)
+     - the same for ``pclk``
+     - the same for ``tck``
    * - SS, 0.63 V, 100 C
-     - 342.9 to 371.2 ps, latest arrival
-     - 28.3 ps
-     - 313.0 ps
+     - 347.0 to 381.1 ps, latest arrival
+     - 34.2 ps
+     - 315.71 ps
+     - 148.00 ps
+     - 138.81 ps
    * - TT
      - not measured
      - not measured
-     - 235.6 ps
+     - 240.31 ps
+     - 116.11 ps
+     - 110.95 ps
    * - FF
-     - 175.4 to 198.0 ps, earliest arrival
-     - 22.6 ps
-     - 192.0 ps
+     - 185.2 to 201.8 ps, earliest arrival
+     - 16.7 ps
+     - 198.22 ps
+     - 97.58 ps
+     - 95.01 ps
 
 Flat timing takes the latest arrival at SS and the earliest at FF, with the 5% derates. The mean that the
-budgets count from lies midway between early and late. At SS the slices' registers have their mean arrival
-1.8 to 7.9 ps ahead of the top's (release-1.1b; 3.7 to 9.7 ps over release 1.0's slices, with 35,493
-registers, 28.9 ps of skew at SS and 22.0 ps at FF). The top's mean arrivals are release 1.0's to 0.1 ps.
-The views' means are taken in one-corner sessions and differ from the flow's, which times both corners
-together. The chip's ``clk`` tree must treat the pin as a sink with
-this insertion, so that the neighbours' registers are clocked with the unit's.
+budgets count from lies midway between early and late. At SS the mean arrival over each slice's registers
+lies from 8.5 ps ahead of the top's to 4.4 ps behind it (``u_slice3`` at 356.4 ps and ``u_slice1`` at
+369.3 ps, against 364.9 ps for the top's registers, own-12). The views' means are taken in
+one-corner sessions and differ from the flow's, which times both corners together. The slice's own views
+give its registers a mean arrival of 146.91 ps at SS, 109.70 ps at TT and 88.57 ps at FF after its clock
+pin (own-12, as in release-1.1b). The chip's ``clk`` tree must treat the unit's pin as a sink
+with the insertion of the unit's views, so that the neighbours' registers are clocked with the unit's.
 
 In scan shift, ``clk`` runs at 100 MHz through the same pin and the same tree, with ``test_mode`` and
-``scan_en`` high. Shift timing passes with +247.2 ps of setup at SS and +11.9 ps of hold at FF in flat timing
-(release-1.1b, as in release-1.0). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
+``scan_en`` high. Shift timing passes with +146.5 ps of setup at SS and +12.8 ps of hold at FF in flat timing
+(own-12). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
 
 Resets
 ------
@@ -208,7 +201,7 @@ Each clock has its own active-low reset, and each reset acts alone:
    * - ``presetn``
      - ``pclk``
      - its own synchronizer, bypassed by ``test_mode``
-     - ``pready`` is low and the APB bridge is cleared. The core runs on. An access in flight may or may
+     - ``pready`` is low and the APB bridge returns to idle. The core runs on. An access in flight may or may
        not have been carried out.
    * - ``trst_n``
      - ``tck``
@@ -237,7 +230,8 @@ Port budgets
 Every budget below is the delay outside the unit, counted from the mean arrival of the port's clock at the
 unit's registers, with a minimum of 0 on every input and output. Every input is timed as driven by a
 ``BUFx4_ASAP7_75t_L`` and every output as loading 5 fF, so a chip-level wire longer than that load allows
-needs a buffer near the pin. Setup uncertainty is 30 ps and hold uncertainty 8 ps on every clock.
+needs a buffer near the pin. Every output that logic drives has a buffer at its port. Setup uncertainty
+is 30 ps and hold uncertainty 8 ps on every clock.
 
 .. list-table::
    :header-rows: 1
@@ -298,11 +292,16 @@ Inside, ``rst_n`` is bounded at 2 ns from its pin to the synchronizer and the po
 the tester holds it steady), and ``presetn`` and ``trst_n`` at 1 ns to their own flops. ``test_mode`` and
 ``scan_en`` are constant in each mode (see Test).
 
-The export inputs have the least margin. The worst setup path of release-1.0 runs from ``exp3_valid``
-through the ready logic into port 1's room flop with +27.4 ps at SS, and the unit's worst hold is +11.5 ps at
-FF. The registers behind every port lie within 11.2 ps of the flow's mean arrival of 336.4 ps at SS and
-within 6.6 ps of 201.4 ps at FF (release-1.0). The drain crosses the strip as its own share of the slice's
-boundary budget, measured by flat timing in release-1.0:
+The export inputs have the least margin. Flat timing passes in every mode (own-12). Its worst setup
+path runs from ``exp1_tile[1]`` into the ``room`` flop of port 3's ingress with +12.9 ps at SS, and its
+worst hold is +12.8 ps at FF. The top's sign-off gives +13.2 ps of setup at SS and +12.3 ps of
+hold at FF (release-1.2). The registers behind every port lie within 10.7 ps of the flow's mean arrival of
+340.4 ps at SS and within 6.9 ps of 207.7 ps at FF (release-1.2).
+
+The drain crosses the strip as its own share of the slice's boundary budget. The top's ECO stage cuts the
+buffer chain of each strip, from a slice's ``rb_*`` pin to the unit's ``rbN_*`` pin, back to its first
+buffer, which takes the slow edge at the slice's pin, and its last, at the port. Flat timing measures the
+shares, and every one is met (own-12):
 
 .. list-table::
    :header-rows: 1
@@ -312,12 +311,12 @@ boundary budget, measured by flat timing in release-1.0:
      - strip (share 150 ps)
      - outside the unit
    * - slice to ``rbN_*``
-     - 228.7 ps
-     - 144.1 ps (``rb1_color[1]``)
+     - 228.0 ps
+     - 124.3 ps (``rb3_color[28]``)
      - 400 ps
    * - ``rbN_ready`` to the slice
-     - 203.3 ps
-     - 106.5 ps
+     - 203.6 ps
+     - 101.6 ps
      - 400 ps
 
 Power
@@ -337,8 +336,8 @@ land on the slices' M6 supply pins, and M5 and M6 straps over the cells and memo
 are its M9 straps.
 
 Peak power for the grid is the higher of two workloads, full-rate export (``+test=workload``) and MBIST on
-all 22 memories at once (``+test=mbist``). Export is the higher. Power and IR are run at the typical corner,
-and drops are given as a share of its 0.7 V.
+all 22 memories at once (``+test=mbist``). Power and IR are run at the typical corner, and drops are given
+as a share of its 0.7 V.
 
 .. list-table::
    :header-rows: 1
@@ -350,34 +349,34 @@ and drops are given as a share of its 0.7 V.
      - run
      - maps
    * - unit, export
-     - 206.8 mW, each slice counted at 42.69 mW
-     - 1.240% and 1.402% (9.8 mV) at the top's own cells
+     - 208.0 mW, each slice counted at 42.78 mW
+     - 1.249% and 1.524% (10.67 mV) at the top's own cells
      - 1.8%
-     - release-1.0
+     - release-1.2
      - ``runs/ir_export_unit_export_VDD.png``, ``runs/ir_export_unit_export_VSS.png``
    * - unit, MBIST
-     - 195.0 mW
-     - 0.928% and 1.135% (7.9 mV) at the top's own cells
+     - 195.5 mW
+     - 0.998% and 1.261% (8.83 mV) at the top's own cells
      - 1.8%
-     - release-1.0
+     - release-1.2
      - ``runs/ir_export_unit_mbist_VDD.png``, ``runs/ir_export_unit_mbist_VSS.png``
    * - slice, export
-     - 42.7 mW
+     - 42.8 mW
      - 0.374% and 0.392% (2.74 mV)
      - 0.6%
-     - release-1.0
+     - release-1.2
      - ``runs/ir_export_slice_export_VDD.png``, ``runs/ir_export_slice_export_VSS.png``
    * - slice, MBIST
      - 40.0 mW
      - 0.374% and 0.392% (2.74 mV)
      - 0.6%
-     - release-1.0
+     - release-1.2
      - ``runs/ir_export_slice_mbist_VDD.png``, ``runs/ir_export_slice_mbist_VSS.png``
 
-The slice is fed at the 374 VDD and 396 VSS points where the top's M7 straps land on its pins. Added to the
-top's 1.402%, the slice's 0.392% gives about 1.79% at peak for the unit, against the 2.4% that the limit of
-3% at 1.25 times peak power allows. The top's maps show the strip only, since the sign-off run loads each
-slice on a single node (see Open items). Each 2 um square shows its worst drop, from dark blue (none) to red
+The slice is fed at the 374 VDD and 396 VSS points where the top's M7 straps land on its pins. The drops of
+the two levels add. Their shares, 1.8% and 0.6%, make up the 2.4% at peak that the limit of 3% at 1.25 times
+peak power allows. The top's maps show the strip only, since the sign-off run loads each slice on a single
+node (see Open items). Each 2 um square shows its worst drop, from dark blue (none) to red
 at the level's share, and white above it.
 
 Test
@@ -443,8 +442,8 @@ follows:
 #. Write 0 into ``MBIST_CTRL``. The status reads 0 again, and launches and exports resume.
 
 The result stays readable until ``start`` is cleared. A core reset during a run aborts it, and a TAP reset
-stops it without a result. Clean and faulted runs pass on the routed netlists of release 1.0 with four
-routed slices (release-1.0, ``make mbist-netlist``).
+stops it without a result. Clean and faulted runs pass on the routed netlists of the top and its four
+routed slices (own-12, ``make mbist-netlist``).
 
 Every ``clk`` flop outside the reset synchronizers is a scan flop. The unit has 42 chains, each within one
 level and one clock domain:
@@ -457,15 +456,15 @@ level and one clock domain:
      - flops per chain
    * - slice N, 8 chains
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - 837 or 838
+     - 837 to 845 (own-12)
    * - top, 10 chains
      - ``scan_in[41:32]``, ``scan_out[41:32]``
-     - 866 or 867
+     - 871 or 872 (own-12)
 
-The lengths are those of release 1.0 and lie within 3.6% of each other. A load takes 867 shift cycles, 8.67 us at
-100 MHz. ``scan_en`` has a buffer tree of its own, and ``test_mode`` makes both reset synchronizers
-transparent, so ``rst_n`` and ``presetn`` must be held high while the clock shifts. The scan shift
-simulation passes on all 42 chains of the routed unit, 1,798 cycles (release-1.0, ``make scan-shift``).
+The lengths lie within 4.2% of each other. A load takes 872 shift cycles, 8.72 us at 100 MHz. ``scan_en``
+has a buffer tree of its own, and ``test_mode`` makes both reset synchronizers transparent, so ``rst_n`` and
+``presetn`` must be held high while the clock shifts. The scan shift simulation through all 42 chains of the
+routed unit passes on all 42 chains, 1,808 cycles (own-12, ``make scan-shift``).
 
 Not scanned, 112 flops of the top:
 
@@ -497,10 +496,10 @@ Estimates
 - Their models carry no power. Each memory is counted at a fixed power per access cycle (3.0 mW for each
   64x256 bank, 1.0 mW for each 256x32 descriptor memory and 1.5 mW for each 256x64 wave table copy), so
   every power and IR figure above is an estimate.
-- The memories have no layout. The GDS holds them as empty cells, and DRC saw them only as their LEF pins.
-  DRC of release-1.0 covered 316 of the die's 1,580 windows.
-- Parasitics come from one set of RC rules at every corner. Release-1.0 read the same wire capacitance,
-  123.1 pF, at SS, TT and FF.
+- The memories have no layout. The GDS holds them as empty cells, and DRC sees them only as their LEF pins.
+  DRC runs on a sample of the die's windows, drawn by a seed.
+- Parasitics come from one set of RC rules at every corner, so the wire capacitance is the same at SS, TT
+  and FF.
 
 Open items
 ----------
@@ -515,28 +514,13 @@ The unit is not signed off. Each open item of the pending list stands with its f
      - run
    * - IR at the top
      - the sign-off command loads each slice's whole power on one node at its centre and fails there with
-       2.594% (VDD, ``u_slice1``) and 2.622% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in
-       (Power above).
-     - release-1.0
-   * - constraint audit (the ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks)
-     - closed. Release-1.0 listed it as open: the audit took 6.7 to 11.1 s a port on route-9 and was
-       stopped in function and MBIST mode. On the release layout it takes 0.6 to 0.8 s a port, each mode's
-       audit ends in 37 to 44 minutes and the four checks pass (clocks 33 of 33, sdc 31 of 31,
-       constrained 26 of 26, exceptions 3 of 3)
-     - audit-probe-14, record-audit, top-open, 1ad1977
-   * - drain rate of a lone parked list
-     - closed in release 1.1. In release 1.0 a lone eligible parked list drains one quad every other
-       cycle, against one a cycle per slice while tile order allows. Two or more eligible lists drain one a
-       cycle, and the workload moves 4.000 quads a cycle.
-     - release-1.0; bench12 for release 1.1
-   * - strip share of the drain in release 1.1
-     - 154.0 ps against 150 ps on ``rb2_color[29]`` in flat timing, after the ECO's router rerouted the
-       slice's port net; slack +201.3 ps
-     - flat-11
-
-The unit's whole run in release-1.0 also failed its ``record`` check, because its setup slack of +27.4 ps
-lay 0.1 ps beyond the 20 ps band around the recorded +7.2 ps of an earlier layout. A recorded run of the
-slack on the same layout (record-rel) renewed the figure afterwards. No other check failed.
+       2.6043% (VDD, ``u_slice1``) and 2.6277% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in (see Power).
+     - release-1.2
+   * - recorded figure
+     - the constraint audit counts 9209 excepted endpoints against the 9235 recorded before the APB
+       bridge's command registers lost their reset. The figure is to be renewed by a recorded run of the
+       audit on this layout.
+     - release-1.2
 
 Hand-off views
 --------------

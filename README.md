@@ -22,7 +22,8 @@ and [runs/export_slice_layout.png](runs/export_slice_layout.png) (release 1.0, t
 
 **Release 1.2 is commit e56aae0.** Its release run, release-1.2, is `make signoff` in a clean clone of that
 commit with an empty `build/`, on 15 cores. It started at 22:44 by the machine's clock
-and the top's whole run ended at 01:46 (the slice's two runs took 34 minutes and the top's whole run 121; its MBIST power and IR run and the project's own checks come after it). The record is [runs/release12.rst](runs/release12.rst), with the report lines in
+ended at 02:13 (the slice's two runs took 34 minutes, the top's whole run 121 and its MBIST power and IR
+21). Its own checks pass but the top's floorplan check, which failed on its own rule. The record is [runs/release12.rst](runs/release12.rst), with the report lines in
 [runs/release12_slice.txt](runs/release12_slice.txt) and [runs/release12_unit.txt](runs/release12_unit.txt).
 The project's own checks ran beside it on the working build of the same commit (own-12), whose final DEFs
 equal the release run's ([runs/own12_checks.txt](runs/own12_checks.txt)). There the floorplan check failed
@@ -140,7 +141,7 @@ rest on the specification's per-access estimates for the memories, so they are e
 | mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; survivors 96, 99 and 108 have no test | release-1.2 |
 | coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.5% | release-1.2 |
 | die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.2 |
-| power at peak (estimate) | 42.8 mW (export), 40.0 mW (MBIST) | 208.0 mW (export) | release-1.2 |
+| power at peak (estimate) | 42.8 mW (export), 40.0 mW (MBIST) | 208.0 mW (export), 195.5 mW (MBIST) | release-1.2 |
 
 The project's own checks stand beside the sign-off command. They are the floorplan and scan check
 (`make check`), the scan shift simulation (`make scan-shift`), the four-state run (`make four-state`), the
