@@ -139,7 +139,7 @@ at 100 MHz and ``tck`` at 25 MHz. It has no clock gates and no latches. ``clk`` 
 north pin to the top's registers and to the four slices' clock pins. Each slice's pin takes the buffer chain
 that brings its registers' mean arrival nearest the top's. In release 1.2 no slice takes a buffer.
 
-.. list-table:: Clock arrival, own-12
+.. list-table:: Clock arrival, own-1.2
    :header-rows: 1
 
    * - corner
@@ -170,15 +170,15 @@ that brings its registers' mean arrival nearest the top's. In release 1.2 no sli
 Flat timing takes the latest arrival at SS and the earliest at FF, with the 5% derates. The mean that the
 budgets count from lies midway between early and late. At SS the mean arrival over each slice's registers
 lies from 8.5 ps ahead of the top's to 4.4 ps behind it (``u_slice3`` at 356.4 ps and ``u_slice1`` at
-369.3 ps, against 364.9 ps for the top's registers, own-12). The views' means are taken in
+369.3 ps, against 364.9 ps for the top's registers, own-1.2). The views' means are taken in
 one-corner sessions and differ from the flow's, which times both corners together. The slice's own views
 give its registers a mean arrival of 146.91 ps at SS, 109.70 ps at TT and 88.57 ps at FF after its clock
-pin (own-12, as in release-1.1b). The chip's ``clk`` tree must treat the unit's pin as a sink
+pin (own-1.2, as in release-1.1b). The chip's ``clk`` tree must treat the unit's pin as a sink
 with the insertion of the unit's views, so that the neighbours' registers are clocked with the unit's.
 
 In scan shift, ``clk`` runs at 100 MHz through the same pin and the same tree, with ``test_mode`` and
 ``scan_en`` high. Shift timing passes with +146.5 ps of setup at SS and +12.8 ps of hold at FF in flat timing
-(own-12). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
+(own-1.2). Capture runs at the shift clock with ``scan_en`` low, so no capture is timed at speed.
 
 Resets
 ------
@@ -292,7 +292,7 @@ Inside, ``rst_n`` is bounded at 2 ns from its pin to the synchronizer and the po
 the tester holds it steady), and ``presetn`` and ``trst_n`` at 1 ns to their own flops. ``test_mode`` and
 ``scan_en`` are constant in each mode (see Test).
 
-The export inputs have the least margin. Flat timing passes in every mode (own-12). Its worst setup
+The export inputs have the least margin. Flat timing passes in every mode (own-1.2). Its worst setup
 path runs from ``exp1_tile[1]`` into the ``room`` flop of port 3's ingress with +12.9 ps at SS, and its
 worst hold is +12.8 ps at FF. The top's sign-off gives +13.2 ps of setup at SS and +12.3 ps of
 hold at FF (release-1.2). The registers behind every port lie within 10.7 ps of the flow's mean arrival of
@@ -301,7 +301,7 @@ hold at FF (release-1.2). The registers behind every port lie within 10.7 ps of 
 The drain crosses the strip as its own share of the slice's boundary budget. The top's ECO stage cuts the
 buffer chain of each strip, from a slice's ``rb_*`` pin to the unit's ``rbN_*`` pin, back to its first
 buffer, which takes the slow edge at the slice's pin, and its last, at the port. Flat timing measures the
-shares, and every one is met (own-12):
+shares, and every one is met (own-1.2):
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +443,7 @@ follows:
 
 The result stays readable until ``start`` is cleared. A core reset during a run aborts it, and a TAP reset
 stops it without a result. Clean and faulted runs pass on the routed netlists of the top and its four
-routed slices (own-12, ``make mbist-netlist``).
+routed slices (own-1.2, ``make mbist-netlist``).
 
 Every ``clk`` flop outside the reset synchronizers is a scan flop. The unit has 42 chains, each within one
 level and one clock domain:
@@ -456,15 +456,15 @@ level and one clock domain:
      - flops per chain
    * - slice N, 8 chains
      - ``scan_in[8N+7:8N]``, ``scan_out[8N+7:8N]``
-     - 837 to 845 (own-12)
+     - 837 to 845 (own-1.2)
    * - top, 10 chains
      - ``scan_in[41:32]``, ``scan_out[41:32]``
-     - 871 or 872 (own-12)
+     - 871 or 872 (own-1.2)
 
 The lengths lie within 4.2% of each other. A load takes 872 shift cycles, 8.72 us at 100 MHz. ``scan_en``
 has a buffer tree of its own, and ``test_mode`` makes both reset synchronizers transparent, so ``rst_n`` and
 ``presetn`` must be held high while the clock shifts. The scan shift simulation through all 42 chains of the
-routed unit passes on all 42 chains, 1,808 cycles (own-12, ``make scan-shift``).
+routed unit passes on all 42 chains, 1,808 cycles (own-1.2, ``make scan-shift``).
 
 Not scanned, 112 flops of the top:
 

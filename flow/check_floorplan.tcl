@@ -401,6 +401,8 @@ verdict slvt_share [expr {$share <= $target(slvt_share)}] [format "%d of %d cell
 # SCAN
 # Every flop of the core clock is a scan flop; chains are judged once they are stitched. Flops of pclk and
 # tck stay plain, as the plan leaves the APB bridge and the TAP unscanned.
+
+# Follows a clock pin back through buffers to the port that drives it.
 proc scan_clock {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -503,7 +505,6 @@ proc scan_reach {net} {
   return $reached
 }
 
-# Follows a clock pin back through buffers to the port that drives it.
 proc port_index {name} {
   regexp {\[(\d+)\]$} $name -> index
   return $index

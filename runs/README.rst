@@ -1352,6 +1352,17 @@ column.
      - not run
      - 8,357.1 (top's cells), 150,921 (die)
      - electrical fails: scan_out[2] meets logic with no buffer; the other nine checks pass; figures renewed in signoff.csv but power, which this run read without the slices' own runs (36.85 mW), so release 1.1's 206.748 mW stays
+   * - top-12c
+     - e56aae0
+     - top
+     - the top's ECO stage with the strip step and the output port buffers restored (port_scan_out_2)
+     - +5.6 (the flow's bounds)
+     - 0
+     - +12.8
+     - 0 router violations
+     - not run
+     - 96,685 (design, with the slices)
+     - final DEF 73180a14..., which release-1.2 rebuilt byte for byte; every output port that logic drives has a buffer
    * - ci-12a
      - 686c170 (clean clone, empty HOME)
      - both
@@ -1363,7 +1374,7 @@ column.
      -
      -
      - 10 passed, 0 failed in 19 minutes, beside record-12; the top's mutants leave 96, 99 and 108 in control (17 of 20)
-   * - own-12
+   * - own-1.2
      - e56aae0 (working build; every final DEF equals release-1.2's), check at 5de1611
      - both
      - make check, own-checks, scan-shift, views, check-views, check-views-cases, beside release-1.2

@@ -47,7 +47,7 @@ buffer that the repairs had taken off ``scan_out[2]`` (record-12, top-12c).
      - 4.000 quads a cycle
    * - flat timing, strip
      - 154.0 ps, over the share
-     - 124.3 ps (own-12)
+     - 124.3 ps (own-1.2)
    * - top's sign-off setup and hold
      - +27.4 ps, +11.5 ps
      - +13.2 ps, +12.3 ps
@@ -68,7 +68,7 @@ Release run release-1.2 was ``make signoff`` in a clean clone of e56aae0 with an
 an empty folder of a larger disk), on 15 cores, with nothing stopped. It started at 22:44 and the top's whole run ended at 01:46.
 Both levels reached GDS in 25 minutes, the slice's whole sign-off run took 24.8 minutes and its MBIST
 power and IR run 9.1, and the top's whole run took 121 minutes, of which its three constraint audits, one after another, took about 59. The project's own checks,
-the views and their check ran beside it on the working build of the same commit (own-12), whose final DEFs
+the views and their check ran beside it on the working build of the same commit (own-1.2), whose final DEFs
 equal the release run's.
 
 .. list-table::
@@ -85,7 +85,7 @@ equal the release run's.
      - release 1.1's
    * - the top over it
      - 73180a149ee8b57c2b764107dd19bd9ebf4d1137ac448a1a95247160402e2ac5
-     - own-12's (top-12c)
+     - own-1.2's (top-12c)
 
 Verdicts and figures, from the report excerpts in ``runs/release12_slice.txt`` and
 ``runs/release12_unit.txt``:
@@ -113,7 +113,7 @@ What failed or went unchecked:
   (8 of 8 and 42 of 42 chains), the views check and the four wait proofs pass, and each spoiled case fails.
   The floorplan check of the top failed on its own rule (``FAIL scan_flops: 16 plain flops left``), which
   counted the bridge's plain pclk flops as unscanned core flops, so make signoff ended in error; 5de1611
-  counts the flops of ``clk`` alone, and the check passes on the same layout (own-12,
+  counts the flops of ``clk`` alone, and the check passes on the same layout (own-1.2,
   ``runs/own12_checks.txt``).
 - The top's MBIST power and IR run: 195.49 mW; the check again fails only at the slices' load nodes (2.5916% VDD, 2.6224% VSS), and the top's own cells read 0.998% and 1.261%.
 - A core reset whose edge meets the very edge of a status capture or a response could leave the aborted or

@@ -25,7 +25,7 @@ commit with an empty `build/`, on 15 cores. It started at 22:44 by the machine's
 ended at 02:13 (the slice's two runs took 34 minutes, the top's whole run 121 and its MBIST power and IR
 21). Its own checks pass but the top's floorplan check, which failed on its own rule. The record is [runs/release12.rst](runs/release12.rst), with the report lines in
 [runs/release12_slice.txt](runs/release12_slice.txt) and [runs/release12_unit.txt](runs/release12_unit.txt).
-The project's own checks ran beside it on the working build of the same commit (own-12), whose final DEFs
+The project's own checks ran beside it on the working build of the same commit (own-1.2), whose final DEFs
 equal the release run's ([runs/own12_checks.txt](runs/own12_checks.txt)). There the floorplan check failed
 on its own rule, which counted the APB bridge's plain pclk flops as unscanned core flops; 5de1611 mends the
 check, and the commits after e56aae0 change no input of a layout or a sign-off run.
@@ -64,7 +64,8 @@ What changed from release 1.1, each new test failing on release 1.1's RTL (bench
   3.333 and 0.667).
 - Top: sign-off setup +13.2 ps and hold +12.3 ps (release 1.1: +27.4 ps, +11.5 ps), power 208.0 mW
   (207.2 mW), 40,074 synthesized cells (39,224), 8,357 um2 of cells (8,046 um2); flat timing's strip 124.3 ps
-  (154.0 ps, over its share), so release 1.1's open strip item is closed.
+  (154.0 ps, over its share), so release 1.1's open strip item is closed. The top's `frozen` check and its
+  'tool:' row are gone, since the top is no longer a kept layout.
 
 Open items of release 1.2:
 
@@ -114,7 +115,7 @@ patches in `eco/` (release 1.1) and 3b9786e (the top's reset crossings and launc
 ## Targets and results
 
 Every figure names its run of [runs/README.rst](runs/README.rst); release 1.1's figure follows in brackets
-where it differs. Release-1.2 ran on commit e56aae0, and own-12 on the working build of the same commit, whose
+where it differs. Release-1.2 ran on commit e56aae0, and own-1.2 on the working build of the same commit, whose
 final DEFs equal release-1.2's. Timing is at
 the slow corner with 5% derates (10% on the memories, which have only a typical view, so every path through
 a memory is an estimate) and 30 ps setup uncertainty. Hold is at the fast corner with 8 ps. Power and IR
@@ -127,16 +128,16 @@ rest on the specification's per-access estimates for the memories, so they are e
 | hold at FF | +16.3 ps | +12.3 ps (+11.5 ps) | release-1.2 |
 | modes func, shift, mbist at SS and FF | all nine scenes with TT | all nine scenes with TT | release-1.2 |
 | one quad a cycle per slice while tile order allows | a lone list of 16 quads: 1.000 quads a cycle | | release-1.2 (order run), walk10 (`make walk-case-10`) |
-| flat timing of both levels | | setup +12.9 ps, hold +12.8 ps, skew 34.2 ps over 35,581 registers; strip 124.3 ps of its 150 ps share (154.0 ps in release 1.1) | own-12 (`make flat-timing`) |
+| flat timing of both levels | | setup +12.9 ps, hold +12.8 ps, skew 34.2 ps over 35,581 registers; strip 124.3 ps of its 150 ps share (154.0 ps in release 1.1) | own-1.2 (`make flat-timing`) |
 | throughput at least 3.9 quads a cycle | | 4.000 (`+test=workload`), 4.000 at 5-quad waves (`launch_rate5`; release 1.1: 3.333) | release-1.2 |
 | head latency at most 12 cycles | | proved: every export granted within 5 edges of acceptance, so at most 11 cycles | `make proof-skid-worst` on 3b9786e |
-| SLVT at most 25% of cells | 8.6% of the final cells (8.4% at placement) | 3.1% | release-1.1b (ECO stage), own-12 (`make check`) |
-| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed (release 1.0's floorplan, kept) | | own-12 (`make check`) |
-| channels between slices at most 12 um | | 11.88 um | own-12 (`make check`) |
-| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | own-12 (`make check`) |
-| scan chains within 10% | 837 to 845, 8 of 8 shift | 837 to 872 over all 42 chains (4.2%), 42 of 42 shift | own-12 (`make scan-shift`, `make check`) |
+| SLVT at most 25% of cells | 8.6% of the final cells (8.4% at placement) | 3.1% | release-1.1b (ECO stage), own-1.2 (`make check`) |
+| slice about 1.6:1 at 54% | 1.60:1, core 184.9 x 115.6 um, sized at 54%, 55.8% placed (release 1.0's floorplan, kept) | | own-1.2 (`make check`) |
+| channels between slices at most 12 um | | 11.88 um | own-1.2 (`make check`) |
+| signals on M1 to M6 (slice), to M7 (top) | M6 | M7, nothing on M8 and M9 | own-1.2 (`make check`) |
+| scan chains within 10% | 837 to 845, 8 of 8 shift | 837 to 872 over all 42 chains (4.2%), 42 of 42 shift | own-1.2 (`make scan-shift`, `make check`) |
 | static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.249% (VDD) and 1.524% (VSS) on export, about 1.92% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.2 |
-| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed 1.1 slices | own-12 (`make mbist-netlist`) |
+| MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed 1.1 slices | own-1.2 (`make mbist-netlist`) |
 | DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.2 |
 | mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; survivors 96, 99 and 108 have no test | release-1.2 |
 | coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.5% | release-1.2 |
