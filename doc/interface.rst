@@ -205,11 +205,12 @@ Rates and latency
 -----------------
 
 Each slice takes one quad a cycle and drains one, so the unit moves four quads a cycle when each slice
-receives a quarter of the traffic, tile order allows, and waves average five quads or more. Below five
-quads a wave, the wave table copies bound the rate at about Q quads a cycle per copy pair (Q the mean
-quad count). A slice whose quads park and unpark at once moves half a quad a cycle each way. Quad slots
-are reserved at launch, so each slice moves at most 256 quads per mean wave lifetime (launch to last
-drain).
+receives a quarter of the traffic, tile order allows, and waves average five quads or more. A wave of one
+quad can cost its port and the other port of its wave table copy one cycle each, because its port looks up
+two tags in consecutive cycles. Below five quads a wave, the wave table copies bound the rate at about Q
+quads a cycle per copy pair (Q the mean quad count). A slice whose quads park and unpark at once moves
+half a quad a cycle each way. Quad slots are reserved at launch, so each slice moves at most 256 quads per
+mean wave lifetime (launch to last drain).
 
 Parked lists drain at the full rate of the slice. While one or more waves of a slice have parked quads
 and are eligible (every earlier wave of their tiles has drained), nothing streams or parks on the slice

@@ -594,8 +594,9 @@ first, because a slice holds at most ``WAVES_PER_SLICE`` waves, which at 48 and 
 lookups a cycle per port at full rate (Q the mean quad count). Four quads a cycle need 4/Q launches a cycle,
 half of them written into each copy. A copy then carries 2/Q lookups and 2/Q writes, about 4/Q accesses a
 cycle. That is 0.5 at Q = 8, 0.8 at Q = 5 and the whole port at Q = 4. We therefore promise four quads a
-cycle for waves of five quads or more on average. Below that the copies and the launch port (one launch
-a cycle) hold the unit to about Q quads a cycle.
+cycle for waves of five quads or more on average, less the cycles that waves of one quad cost, as
+*Export ordering unit: interface* (Rates and latency) states. Below that the copies and the launch port
+(one launch a cycle) hold the unit to about Q quads a cycle.
 
 **Park and unpark.** The descriptor SRAM takes one access a cycle, and every parked quad costs one write and
 one read. A slice whose quads park and unpark at once therefore moves half a quad a cycle each way.
@@ -610,7 +611,7 @@ quads a cycle while w descriptor writes a cycle share the port (see List walk).
      - rate
      - set by
    * - streaming, Q of 5 or more, L under 256 cycles, ports on different slices
-     - 4 quads a cycle for the unit
+     - 4 quads a cycle for the unit, less the cost of one-quad waves (Wave table above)
      - slice input and drain, one quad each
    * - mean quad count Q under 5
      - about Q quads a cycle for the unit
