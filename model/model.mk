@@ -3,16 +3,28 @@
 MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
-MODEL_NAMES := messages slice
+MODEL_NAMES := messages slice slice_deep
 
 RUMUR ?= rumur
 MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16
 
+# SECOND SIZES
+# A model at other sizes is its source with each constant named here set by sed, and a constant that the
+# source does not hold fails the target. slice_deep takes 4-quad waves, which a list with a kept link and
+# three parked quads needs in order to be taken while another list's walk reads. Its 7 quad slots and
+# one-deep queues keep its liveness proof, which runs on one thread, near 100 s.
+MODEL_SIZED := slice_deep
+slice_deep_MODEL := slice
+slice_deep_SIZES := MAX_QUADS=4 QUAD_SLOTS=7 STREAM_DEPTH=1 BUFFER_DEPTH=1
+
+model_source = $(if $($(1)_SIZES),$(MODEL_DIR),model)/$(1).m
+
 # WRONG VARIANTS
 # Each variant takes one rule out of its model with a sed edit. The verifier must stop on the error named
 # here, so a variant that passes, times out or fails for another reason fails the target.
-MODEL_VARIANTS := messages_kept slice_walk slice_known slice_ahead slice_last slice_hold slice_moved
+MODEL_VARIANTS := messages_kept slice_walk slice_known slice_ahead slice_last slice_hold slice_moved \
+  slice_deep_replaced
 
 # Kept records are never cleared, at admission or at done.
 messages_kept_MODEL := messages
@@ -49,10 +61,11 @@ slice_moved_MODEL := slice
 slice_moved_EDIT := /^ *elsif kept = walked then/,+1d
 slice_moved_ERROR := quad read from a free slot
 
-# Not in the list: a list marked known from its kept link even when a read in the same cycle replaces the
-# link (edit s/| !link_read & pick/| pick/). At these bounds the verifier finds no error in it: with three
-# quads a wave, no list with a kept link of three parked quads is picked in a cycle in which another list's
-# walk reads two. The slice bench's assertion on the port's last read holds that case instead.
+# A list taken afresh is marked known from its kept link even when a read in the same cycle replaces the
+# link. With 3-quad waves no list with a kept link of three parked quads is taken in such a cycle.
+slice_deep_replaced_MODEL := slice_deep
+slice_deep_replaced_EDIT := s/| !link_read & pick/| pick/
+slice_deep_replaced_ERROR := known choice without its kept link
 
 .PHONY: model
 .PRECIOUS: $(MODEL_DIR)/%.m $(MODEL_DIR)/%.c $(MODEL_DIR)/%.bin
@@ -66,9 +79,22 @@ $(MODEL_DIR)/%.c: model/%.m model/model.mk
 $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 	$(RUMUR) --threads 1 --output $@ $<
 
+define model_sized
+$(MODEL_DIR)/$(1).m: model/$($(1)_MODEL).m model/model.mk
+	@mkdir -p $$(@D)
+	sed $(foreach size,$($(1)_SIZES),-e 's/^\(  $(firstword $(subst =, ,$(size))):\) [0-9]*;/\1 $(lastword $(subst =, ,$(size)));/') $$< > $$@
+	@for size in $($(1)_SIZES); do \
+	  grep -q "^  $$$${size%=*}: $$$${size#*=};" $$@ || { echo "$(1): no constant $$$${size%=*} to set"; rm -f $$@; exit 1; }; \
+	done
+
+$(MODEL_DIR)/$(1).c: $(MODEL_DIR)/$(1).m
+	$(RUMUR) --threads $(MODEL_THREADS) --output $$@ $$<
+endef
+$(foreach model,$(MODEL_SIZED),$(eval $(call model_sized,$(model))))
+
 # An edit that matches nothing leaves the model whole, and is refused.
 define model_variant
-$(MODEL_DIR)/$(1).m: model/$($(1)_MODEL).m model/model.mk
+$(MODEL_DIR)/$(1).m: $(call model_source,$($(1)_MODEL)) model/model.mk
 	@mkdir -p $$(@D)
 	sed -e '$($(1)_EDIT)' $$< > $$@
 	@! cmp -s $$< $$@ || { echo "$(1): the edit changes nothing"; rm -f $$@; exit 1; }
