@@ -821,6 +821,11 @@ with the Rumur model checker, and CI runs it on every landing:
   queue, parked lists, descriptor write buffer, the park pick's registered choice and the descriptor link)
   and only the stalls and bypasses stated here.
 
+The slice model also runs at a second size, ``slice_deep``, with the same rules and 4-quad waves. The make
+include sets its constants in a copy of the model, and fails when one of them is not found there. It
+reaches a case that 3-quad waves do not: a list taken afresh on its kept link in a cycle in which another
+list's walk reads.
+
 Both check ownership of wave slots and quad slots (one owner at a time, nothing freed twice, no tag reused
 before its done), data (the quad that leaves is the quad that came in, with its mask), order within a wave
 and per tile, and deadlock. Deadlock is checked in two ways. The checker looks for a state that no rule
@@ -837,11 +842,12 @@ walks with the next slot known and not known, the read of the slot after next, a
 that waits out a write turn, links taken from the write buffer, the reads ahead of a waiting choice and of
 a head that has just arrived, the same list chosen again and another list chosen in its place, a list
 known from a link kept since an earlier cycle, a quad that parks behind a waiting lone head, and a wave that
-retires while a link is read ahead. The slice model also asserts that a known choice is the list whose
-head's next slot the kept link holds.
+retires while a link is read ahead. Both sizes of the slice model reach every cover point. The slice model
+also asserts that a known choice is the list whose head's next slot the kept link holds.
 
-The figures below are from run model-3, ``make model`` in a working copy of the model commit, with Rumur
-2025.02.02 (the Debian package rumur) on the make include's 4 threads. Both models report no error.
+The figures below are from run model-4, ``make model`` at the commit that added ``slice_deep``, with its
+model output folder emptied first, Rumur 2025.02.02 (the Debian package rumur) and the make include's 4
+threads. Neither model reports an error at any size.
 
 .. list-table::
    :header-rows: 1
@@ -855,20 +861,28 @@ The figures below are from run model-3, ``make model`` in a working copy of the 
      - 3 tags, 2 tiles, 2 ports on one wave table copy, 4 quad slots, 2 wave slots, 1 or 2 quads a wave
      - 10,702,116
      - 30,176,712
-     - 167 s
+     - 119 s
    * - ``slice``
      - 2 wave slots, 2 tiles, 6 quad slots in 2 banks, 3 quads a wave, streaming queue and descriptor
        write buffer 2 deep
      - 336,734
      - 4,338,752
-     - 54 s
+     - 43 s
+   * - ``slice_deep``
+     - 2 wave slots, 2 tiles, 7 quad slots in 2 banks, 4 quads a wave, streaming queue and descriptor
+       write buffer 1 deep
+     - 878,438
+     - 9,408,640
+     - 101 s
 
 The rest of each model's time after its search is the proof of each liveness property, which runs on one
-thread. The whole of ``make model``, variants included, took 315 s; its memory was not measured in this
-run (0.65 GB at most in model-2, before the kept link).
+thread, all but the first 24 s of ``slice_deep``'s 101 s. The whole of ``make model``, variants and
+compiles included, took 335 s, of which ``slice_deep`` and its variant took about 113 s. Model-3 took 315 s
+without them, with ``messages`` at 150 s against 119 s here. Memory was not measured in model-4 (0.65 GB at most in
+model-2, before the kept link).
 
 Each model also has wrong variants, each with one rule taken out by an edit in the make include, and
-``make model`` fails unless every variant stops on the error named for it. In model-3 all seven did so, on
+``make model`` fails unless every variant stops on the error named for it. In model-4 all eight did so, on
 one thread, with the shortest counterexample:
 
 .. list-table::
@@ -933,12 +947,29 @@ Added with the kept link:
        known, and its walk takes the link, which is its present head, as the next slot and reads that slot
        again after it has drained.
 
-A second variant, which marks a list known from its kept link even when a read in the same cycle replaces
-the link, was run and is not in ``make model``: at these bounds the verifier finds no error in it, since
-with three quads a wave no list with a kept link of three parked quads is picked in a cycle in which
-another list's walk reads. The slice bench holds that case: with that one condition taken out of the RTL,
-10 of its 15 runs fail on the assertion that a known choice finds its head's link as the port's last read
-(kept-probe).
+Added with ``slice_deep``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - rule taken out
+     - error
+     - counterexample
+   * - ``slice_deep_replaced``
+     - a list taken afresh is known from its kept link only when no read in that cycle replaces the link
+     - known choice without its kept link
+     - 18 cycles, at ``slice_deep``'s sizes. A wave of tile 0 streams two quads and parks its third behind
+       the full queue. A wave of tile 1 parks three quads, its lone choice reads the head's link while it
+       waits, and its known walk reads ahead, so the link is kept for a list of two quads. The first
+       wave's list is taken next and walks with its next slot not known. Its read from the write buffer
+       replaces the link in the cycle in which the pick takes the second list again and marks it known.
+
+At the sizes of ``slice`` the same edit finds no error, because with 3-quad waves no list is taken afresh
+on a link kept from an earlier cycle in a cycle in which a read replaces that link. At 4 quads a wave in 6
+quad slots it finds none either (sizes-1). Until ``slice_deep`` only the slice bench held the case: with
+that one condition taken out of the RTL, 10 of its 15 runs fail on the assertion that a known choice finds
+its head's link as the port's last read (kept-probe).
 
 The liveness property of the slice model was seen to fail on ``slice_hold`` when that variant was run
 without the checker's own deadlock search and without the cover points (309,634 states, 86 s on one
@@ -961,6 +992,12 @@ What each model leaves out:
   as a port read does. The model checks no rate, so the n consecutive cycles of a lone list, its first
   quad in e + 4 and the 1 - w quads a cycle under descriptor writes are not checked by it. It has no
   MBIST, reset (so no reset in the middle of a walk), surplus quad or drop.
+- ``slice_deep`` has the rules and limits of ``slice`` and these sizes besides. With 4-quad waves in 7
+  quad slots, a second wave's notice waits until the first wave has drained a quad. Its write buffer holds
+  one link, so the slice takes a quad at most every other cycle and never buffers two links, and its
+  streaming queue holds one quad. The slots and queues are cut so that its run stays near 100 s, since its
+  liveness proof runs on one thread. With 8 quad slots and both queues 2 deep, its search took 296 s for
+  9.8 million states and its proof had not ended when it was stopped at 900 s (sizes-1).
 
 Where the list walk's text leaves a choice, the slice model reads it as follows:
 

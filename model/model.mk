@@ -11,9 +11,9 @@ MODEL_CFLAGS := -O2 -mcx16
 
 # SECOND SIZES
 # A model at other sizes is its source with each constant named here set by sed, and a constant that the
-# source does not hold fails the target. slice_deep takes 4-quad waves, which a list with a kept link and
-# three parked quads needs in order to be taken while another list's walk reads. Its 7 quad slots and
-# one-deep queues keep its liveness proof, which runs on one thread, near 100 s.
+# source does not hold fails the target. slice_deep takes 4-quad waves, at which a list can be taken afresh
+# on its kept link in a cycle in which another list's walk reads. Its 7 quad slots and one-deep queues keep
+# its liveness proof, which runs on one thread, near 100 s.
 MODEL_SIZED := slice_deep
 slice_deep_MODEL := slice
 slice_deep_SIZES := MAX_QUADS=4 QUAD_SLOTS=7 STREAM_DEPTH=1 BUFFER_DEPTH=1
@@ -62,7 +62,7 @@ slice_moved_EDIT := /^ *elsif kept = walked then/,+1d
 slice_moved_ERROR := quad read from a free slot
 
 # A list taken afresh is marked known from its kept link even when a read in the same cycle replaces the
-# link. With 3-quad waves no list with a kept link of three parked quads is taken in such a cycle.
+# link. With 3-quad waves no list is taken afresh on its kept link in such a cycle.
 slice_deep_replaced_MODEL := slice_deep
 slice_deep_replaced_EDIT := s/| !link_read & pick/| pick/
 slice_deep_replaced_ERROR := known choice without its kept link

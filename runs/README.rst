@@ -1407,3 +1407,25 @@ column.
      - 0 beyond the stock rules at both levels
      - 5,641.7 (slice's cells), 8,357.2 (top's cells), 150,921 (die)
      - slice SIGNOFF PASS (31 checks); top SIGNOFF FAIL on record (excepted_endpoints 9209 against 9235), ir open on its tool row, 29 passed; final DEFs 96892d66 and 313aaeb5 (the slice's, as release 1.1's) and 73180a14 (the top's, as top-12c's); release12.rst
+   * - sizes-1
+     - f751831's slice model, sizes set by sed in a scratch folder
+     - slice
+     - the slice model at 4 quads a wave and 8, 7, 6 or 5 quad slots, one or two banks, queues 1 or 2 deep; the variant without the same-cycle read condition on one thread, the model as written on 4
+     -
+     -
+     -
+     -
+     -
+     -
+     - the variant stops on the kept link's check from 7 quad slots up, and finds no error at 6; the model as written passes at 7 slots in 61 to 145 s, and at 8 slots with 2-deep queues its proof was stopped at 900 s; model4.rst
+   * - model-4
+     - 36a9f38 (working clone, build/model emptied)
+     - both
+     - make model, Rumur 2025.02.02 on 4 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - messages 10,702,116 states in 119 s, slice 336,734 in 43 s, slice_deep (4 quads a wave, 7 slots, queues 1 deep) 878,438 in 101 s, no error; all eight wrong variants stop on their named errors (slice_deep_replaced new, 18 cycles); 335 s in all; model4.rst

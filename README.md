@@ -77,8 +77,10 @@ Open items of release 1.2:
   node at the slice's centre and fails there (VDD 2.6043% at u_slice1, VSS 2.6277% at u_slice0, against
   1.8%). The top's own cells stand in: 1.249% (VDD) and 1.524% (VSS) on the export workload, by
   `flow/ir_map.py` over the same run's voltages ([runs/ir.rst](runs/ir.rst)).
-- No variant of the slice's protocol model finds a list marked known from a kept link that a read replaces
-  in the same cycle, at the model's bounds; the bench's assertion holds that case (kept-probe, kept-probe-2).
+- A list marked known from a kept link that a read replaces in the same cycle was found by no variant of
+  the slice's protocol model at its bounds, and only the bench's assertion held that case (kept-probe,
+  kept-probe-2). Since the release, `make model` also runs the slice model at 4-quad waves (`slice_deep`),
+  where that variant stops on the kept link's check (model-4).
 - Three control mutants of the top survive and have no test. 108 (a crossbar queue's pop held high) acts on
   queue entries that no input reaches, and 96 (the core reset synchronizer's output held in the notice
   queue's logic) changes only the reset value of notice entries that are always written before they are
@@ -167,7 +169,7 @@ Everything is rebuilt from this checkout with `make`:
 | `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
 | `make check`, `make check-cases` | the floorplan and scan check on each level, and its cases that must fail |
 | `make clean-flow` | removes both levels' build folders |
-| `make model` | the two protocol models, which must pass, and their wrong variants, which must fail (Rumur 2025.02.02, the Debian package rumur; in CI) |
+| `make model` | the two protocol models, the slice's at two sizes, which must pass, and their wrong variants, which must fail (Rumur 2025.02.02, the Debian package rumur; in CI) |
 | `bash .ci/run` | what CI runs on every landing |
 
 Stages rerun when the content of their inputs changes. Build outputs go to `build/`, which may be a link to
