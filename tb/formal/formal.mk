@@ -100,6 +100,8 @@ proof-mutant-96: $(MUTANT_DIR)/unit_launch_tracker_96.sv
 	$(call run_miter,tracker_miter,prove)
 	$(call expect_proof,tracker_miter,prove,96)
 
+# Its trace takes about six minutes of solving, so it gets a longer limit than the proofs.
+proof-mutant-96-mbist: FORMAL_TIMEOUT := 900
 proof-mutant-96-mbist: $(MUTANT_DIR)/unit_launch_tracker_96.sv
 	$(call run_miter,tracker_miter,test_free)
 	$(call expect_trace,tracker_miter,test_free,96)
@@ -122,3 +124,21 @@ proof-mutant-108: $(MUTANT_DIR)/unit_crossbar_108.sv
 proof-mutant-108-mbist: $(MUTANT_DIR)/unit_crossbar_108.sv
 	$(call run_miter,crossbar_miter,test_free108)
 	$(call expect_trace,crossbar_miter,test_free108,108)
+
+# The fact under all three: no notice waits while its slice's note_ready is low. Here it holds across MBIST
+# runs of the real controller. With the tracker's mbist_hold free, launches go on during a run and it must
+# fail.
+.PHONY: proof-notice-mbist proof-notice-mbist-nohold
+proof-notice-mbist:
+	$(call run_miter,notice_mbist,prove)
+	@test "$$(cat $(FORMAL_DIR)/notice_mbist_prove.exit)" = 0 && grep -q "^PASS" $(FORMAL_DIR)/notice_mbist_prove/status \
+	  || { echo "notice queue: no proof through MBIST runs"; exit 1; }
+	@echo "notice queue: no notice waits with note_ready low, MBIST runs included"
+
+proof-notice-mbist-nohold:
+	$(call run_miter,notice_mbist,hold_free)
+	@test "$$(cat $(FORMAL_DIR)/notice_mbist_hold_free.exit)" != 0 || { echo "notice queue: quiet with mbist_hold free"; exit 1; }
+	@grep -q "^FAIL" $(FORMAL_DIR)/notice_mbist_hold_free/status \
+	  && grep -qE "failed assertion notice_mbist\..*notice_quiet" $(FORMAL_DIR)/notice_mbist_hold_free.log \
+	  || { echo "notice queue: no trace of a waiting notice with mbist_hold free"; exit 1; }
+	@echo "notice queue: a notice waits with note_ready low when mbist_hold is free, as expected"
