@@ -533,6 +533,47 @@ among them both ports of one pair. The other port of the followed export's pair 
 certain record, so the slice idles for a cycle. That port, the third port and a fourth port whose export
 arrives a cycle later then rank ahead of the followed export in round-robin order.
 
+The skid proofs take the lane heads' notice hold as idle. It acts only while a notice waits with its
+slice's ``note_ready`` low, and that never happens. The slice clears ``note_ready`` in reset and otherwise
+registers ``!test_en``. After core reset it is high again from the second edge, and the tracker can queue
+a notice at the third edge at the earliest. MBIST starts only with the tracker idle and launches stopped,
+and launches restart more than 16 cycles after ``mbist_en`` falls. So every notice is taken in the cycle
+after it is queued. ``make proof-notice-mbist`` proves this with the real MBIST controller.
+
+Three control mutants of the top act only through this fact, or on fields that nothing reads. The testbench
+cannot kill them, so a miter proves each equal to the RTL. It applies the mutant with a sed script to a copy
+of its module and runs the copy beside the RTL on the same free inputs. The slices' ``note_ready`` is
+modelled from their pin samples and register, and the MBIST enable is held low. The miter proves
+``notice_live`` low and the outputs equal where the unit reads them. The slice reads ``note_*`` only with
+``note_valid``, and the crossbar reads ``notice_wave`` only with ``notice_live``. The crossbar's payload
+registers are compared through their controls, which are the only signals besides the inputs that they
+read. Every failing case keeps the proof but drops its key input constraint (mproof-1, one thread each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - claim
+     - result
+   * - ``proof-notice-mbist``
+     - no notice waits with ``note_ready`` low, MBIST runs included
+     - proved, depth 2
+   * - ``proof-notice-mbist-nohold``
+     - the same with the tracker's ``mbist_hold`` free
+     - fails with a trace at step 21, as required
+   * - ``proof-mutant-96``
+     - mutant 96 (slice 1's notice entry 0 keeps a notice that has been taken) matches the tracker
+     - proved, depth 2
+   * - ``proof-mutant-99``
+     - mutant 99 (slice 2's lane head ignores the live flag of notice entry 0) matches the crossbar
+     - proved, depth 2
+   * - ``proof-mutant-108``
+     - mutant 108 (entry 1 of slice 2's lane takes port, wave and tile of entry 2) matches the crossbar
+     - proved, depth 2
+   * - ``proof-mutant-96-mbist``, ``-99-mbist``, ``-108-mbist``
+     - the same with the MBIST enable free
+     - fail with traces at steps 6, 4 and 7, as required
+
 The longest head latency that the testbench measures over all twelve runs is 11 cycles (``+test=hotspot``).
 In its hotspot run (two arrangements, two streaming ports and a third with a single export every 20 to 40
 cycles) every single export reaches ``rbN`` within 9 cycles of its acceptance, and the third port's ready

@@ -1407,3 +1407,14 @@ column.
      - 0 beyond the stock rules at both levels
      - 5,641.7 (slice's cells), 8,357.2 (top's cells), 150,921 (die)
      - slice SIGNOFF PASS (31 checks); top SIGNOFF FAIL on record (excepted_endpoints 9209 against 9235), ir open on its tool row, 29 passed; final DEFs 96892d66 and 313aaeb5 (the slice's, as release 1.1's) and 73180a14 (the top's, as top-12c's); release12.rst
+   * - mproof-1
+     - 8852c94
+     - top
+     - make proof-mutant-96, -99, -108, proof-notice-mbist and their four failing cases, one thread each
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants 96, 99 and 108 proved equal to the RTL with MBIST off (64, 15 and 11 s), the notice queue quiet across MBIST runs (1 s); all four failing cases fail with traces (313, 7, 102 and 40 s); mutant_proofs.rst

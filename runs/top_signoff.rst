@@ -262,6 +262,9 @@ survived. Entries that keep their value through reset pass ``random`` with seed 
 written before it is read, since ``note_valid`` comes from ``notice_count``, which the mutant leaves alone.
 No two-state test can see it; the four-state run was not tried on it. Neither mutant has a test.
 
+The netlist reading of 96 differs from both readings of mut96-probe. Mproof-1 proves 96, 99 and 108 equal
+to the RTL outside MBIST (runs/mutant_proofs.rst).
+
 The restructured ingress: route-10 to route-13 and signoff-top-5
 ----------------------------------------------------------------
 

@@ -79,13 +79,16 @@ Open items of release 1.2:
   `flow/ir_map.py` over the same run's voltages ([runs/ir.rst](runs/ir.rst)).
 - No variant of the slice's protocol model finds a list marked known from a kept link that a read replaces
   in the same cycle, at the model's bounds; the bench's assertion holds that case (kept-probe, kept-probe-2).
-- Three control mutants of the top survive and have no test. 108 (a crossbar queue's pop held high) acts on
-  queue entries that no input reaches, and 96 (the core reset synchronizer's output held in the notice
-  queue's logic) changes only the reset value of notice entries that are always written before they are
-  read (mut96-probe, [runs/top_signoff.rst](runs/top_signoff.rst)). 99, new in this draw, holds the live
-  flag of slice 2's first notice entry at 0; that flag is high only while a slice holds `note_ready` low,
-  which no slice does once it is out of reset and outside test mode, so by that reasoning, which no run
-  has shown, no functional input reaches it.
+- Three control mutants of the top survive the bench and have no test, and the sign-off command still counts
+  them. Each is now proven equal to the RTL where the unit reads it, with the MBIST enable low (mproof-1,
+  [runs/mutant_proofs.rst](runs/mutant_proofs.rst)): 96 by `make proof-mutant-96`, 99 by
+  `make proof-mutant-99` and 108 by `make proof-mutant-108`. Read in the sign-off netlist, 96 keeps slice 1's
+  notice entry 0 from taking entry 1 when the head notice leaves, which shows only on `note_*` while
+  `note_valid` is low. 99 holds the live flag of slice 2's first notice entry at 0 in the lane head's notice
+  hold, and that flag is never high. 108 lets entry 1 of slice 2's lane take entry 2's port, wave and tile,
+  which are read only while the entry is fresh or against a live notice. All three rest on no notice waiting
+  while a slice's `note_ready` is low, which `make proof-notice-mbist` also proves across MBIST runs. The
+  crossbar's payload registers are compared through their controls only, and scan is not covered.
 - A core reset whose edge meets the very edge at which the TAP captures MBIST_STATUS, or the APB bridge
   takes a response, can leave the aborted or error bit undecided between the flops that read it, so the
   bits of one capture might disagree. This follows from the design of the crossing and is not tested.
@@ -162,6 +165,8 @@ Everything is rebuilt from this checkout with `make`:
 | `make walk-case-10` | the test patch of release 1.1 alone on release 1.0's RTL: the order run must fail on the lone list's rate, which it prints (0.516 quads a cycle for a list of 16); with `WALK10_PATCHES` naming the RTL patch too, the check fails |
 | `make own-checks` | four-state simulation, memory test on the netlists, scan shift, flat timing, each with its failing case |
 | `make proof-skid` and `-holding`, `-worst`, `-tight` | the ingress and crossbar wait proofs: 6 edges at the limit, 5 edges for every export, 4 edges failing with a trace |
+| `make proof-mutant-96`, `-99`, `-108` and their `-mbist` cases | miters that prove the top's three surviving control mutants equal to the RTL with MBIST off, and fail with the MBIST enable free |
+| `make proof-notice-mbist`, `proof-notice-mbist-nohold` | no notice waits while a slice's `note_ready` is low, MBIST runs included; with the tracker's `mbist_hold` free it fails |
 | `make ir-maps` | IR map pictures of both rails of both levels on both workloads, from the sign-off runs |
 | `make views` | the hand-off views of both levels in `build/views/`, the slice's from release 1.1's ECO and the top's from its layout over that slice: GDS, LEF, Liberty at the slow, typical and fast corners, final netlist, SPEF, the constraints of each mode at the ports, each clock's mean register arrival, and `manifest.txt` with every file's size and SHA-256 |
 | `make check-views`, `make check-views-cases` | the top's abstract and slow timing view in a wrapper with registers outside it, timed against the port budgets, with the abstract's pin sides and M9 supply pins; and the spoiled views that it must fail on |
