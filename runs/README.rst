@@ -1429,3 +1429,14 @@ column.
      -
      -
      - messages 10,702,116 states in 119 s, slice 336,734 in 43 s, slice_deep (4 quads a wave, 7 slots, queues 1 deep) 878,438 in 101 s, no error; all eight wrong variants stop on their named errors (slice_deep_replaced new, 18 cycles); 335 s in all; model4.rst
+   * - mproof-1
+     - 8852c94
+     - top
+     - make proof-mutant-96, -99, -108, proof-notice-mbist and their four failing cases, one thread each
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants 96, 99 and 108 proved equal to the RTL with MBIST off (64, 15 and 11 s), the notice queue quiet across MBIST runs (1 s); all four failing cases fail with traces (313, 7, 102 and 40 s); mutant_proofs.rst
