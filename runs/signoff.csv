@@ -24,7 +24,7 @@ export_unit,bench_quads_per_cycle,4
 export_unit,cell_area_um2,8357.1
 export_unit,core_area_um2,58516.6
 export_unit,die_area_um2,150921
-export_unit,excepted_endpoints,9235
+export_unit,excepted_endpoints,9209
 export_unit,exceptions,49
 export_unit,hold_slack_ns,0.012295
 export_unit,max_delays_ns,8
@@ -32,5 +32,5 @@ export_unit,period_ns,1
 export_unit,power_mw,206.748
 export_unit,setup_slack_ns,0.013174
 export_unit,synth_cells,40074
-export_unit,timed_endpoints,61079
+export_unit,timed_endpoints,61319
 export_unit,wire_length_um,802834
