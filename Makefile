@@ -459,7 +459,7 @@ walk-case-10:
 # SIGN-OFF
 # Release 1.0's slice to GDS with the released flow, the slice's functional ECO of release 1.1 to GDS and
 # views, and the top laid out over the 1.1 slice. The sign-off command then runs on the 1.1 slice and on the
-# top over it, followed by the project's own checks, the IR maps and the hand-off views.
+# top over it, followed by the project's own checks, the formal proofs, the IR maps and the hand-off views.
 # The slice runs first, since the top's run needs the slice's passing run on the same GDS.
 .PHONY: signoff
 # Named apart from MAKE, so that make -n prints this recipe instead of running it.
@@ -473,7 +473,9 @@ signoff: gds eco $(LEVELS:%=$(BUILD)/eco/%.json) $(BUILD)/export_unit/slice_sour
 	  signoff run signoff/export_unit.toml -D workload=mbist --only power,ir -j 8 \
 	    --out $(BUILD)/signoff/export_unit_mbist || status=1; \
 	  $(SIGNOFF_MAKE) -k check own-checks ir-maps views check-views check-views-cases \
-	    proof-skid proof-skid-holding proof-skid-worst proof-skid-tight || status=1; \
+	    proof-skid proof-skid-holding proof-skid-worst proof-skid-tight \
+	    proof-mutant-96 proof-mutant-96-mbist proof-mutant-99 proof-mutant-99-mbist \
+	    proof-mutant-108 proof-mutant-108-mbist proof-notice-mbist proof-notice-mbist-nohold || status=1; \
 	  exit $$status
 
 # CONSTRAINT AUDIT PROBE
