@@ -20,9 +20,9 @@ bump feeds come from the same floorplan and grid scripts as in releases 1.0 and 
 changed. A shader engine that holds the views of release 1.1 must take every view of release 1.2, the
 abstract and GDS included (see Hand-off views).
 
-The slice is signed off (SIGNOFF PASS in release-1.2). The unit is not signed off: its whole run ends
-SIGNOFF FAIL on one recorded figure, and the sign-off command cannot check the top's IR drop. The open
-items are listed at the end.
+The slice is signed off (SIGNOFF PASS in release-1.2). The unit is not signed off: its whole run on the
+layout of release 1.2 ends SIGNOFF OPEN (top-1.2b), because the sign-off command cannot check the top's IR
+drop. The open items are listed at the end.
 
 Outline and pins
 ----------------
@@ -504,7 +504,7 @@ Estimates
 Open items
 ----------
 
-The unit is not signed off. Each open item of the pending list stands with its figure:
+The unit is not signed off. The one open item of the pending list stands with its figure:
 
 .. list-table::
    :header-rows: 1
@@ -515,12 +515,7 @@ The unit is not signed off. Each open item of the pending list stands with its f
    * - IR at the top
      - the sign-off command loads each slice's whole power on one node at its centre and fails there with
        2.6043% (VDD, ``u_slice1``) and 2.6277% (VSS, ``u_slice0``) against 1.8%. The top's own cells stand in (see Power).
-     - release-1.2
-   * - recorded figure
-     - the constraint audit counts 9209 excepted endpoints against the 9235 recorded before the APB
-       bridge's command registers lost their reset. The figure is to be renewed by a recorded run of the
-       audit on this layout.
-     - release-1.2
+     - release-1.2, top-1.2b
 
 Hand-off views
 --------------

@@ -1440,3 +1440,58 @@ column.
      -
      -
      - mutants 96, 99 and 108 proved equal to the RTL with MBIST off (64, 15 and 11 s), the notice queue quiet across MBIST runs (1 s); all four failing cases fail with traces (313, 7, 102 and 40 s); mutant_proofs.rst
+   * - ci-13a
+     - f751831 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 17 minutes, beside record-12b; the top's early run counts 9209 excepted endpoints
+   * - record-12b
+     - 743ce01 (on release-1.2's own build: final DEFs 73180a14 and 313aaeb5)
+     - top
+     - signoff run --only clocks,sdc,constrained,exceptions --record -j 8, 97 minutes, nothing stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - the four checks pass; excepted_endpoints 9235 to 9209 and timed_endpoints 61079 to 61319 written to signoff.csv, exceptions 49 and max_delays_ns 8 unchanged; record failed only on the pending row, which 59e55c2 removes; release12.rst
+   * - mproof-2
+     - 7b30502 (on release-1.2's build)
+     - top
+     - make -j 4 proof-mutant-96, -99, -108, proof-notice-mbist and their four failing cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - each proof proved and each failing case failed with its trace, 5.6 minutes in all
+   * - ci-13b
+     - 1d23159 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 20 minutes, beside top-1.2b; make model with slice_deep: 115 s, and slice_deep_replaced fails on the kept link's check
+   * - top-1.2b
+     - 59e55c2 (clean clone, on release-1.2's own build: final DEFs 73180a14 and 313aaeb5)
+     - top
+     - signoff run signoff/export_unit.toml -j 8, the whole run, 141 minutes, nothing stopped
+     - +13.2 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0 beyond the stock rules (316 of 1,580 windows)
+     - 8,357.2 (top's cells), 150,921 (die)
+     - SIGNOFF OPEN, 30 passed, record 20 of 20, ir open on its tool row (VDD 2.6043%, VSS 2.6277% at the slices' load nodes; the top's own cells 1.249% and 1.524% by flow/ir_map.py); every figure and every other report line as release-1.2's; top12b_unit.txt, release12.rst

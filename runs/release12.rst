@@ -118,3 +118,49 @@ What failed or went unchecked:
 - The top's MBIST power and IR run: 195.49 mW; the check again fails only at the slices' load nodes (2.5916% VDD, 2.6224% VSS), and the top's own cells read 0.998% and 1.261%.
 - A core reset whose edge meets the very edge of a status capture or a response could leave the aborted or
   error bit undecided between the flops that read it; this is not tested.
+
+Recorded figures and the top's run again
+----------------------------------------
+
+The release procedure asks for a recorded run of every check whose figures moved since the last record.
+Record-12 renewed the top's figures on this layout but left out the constraint audit, whose counts moved
+with 3b9786e: the APB bridge's command registers lost their asynchronous reset, so fewer endpoints sit
+under the reset's exceptions. Release-1.2 then failed ``record`` on that one figure.
+
+Record-12b ran the audit's four checks with ``--record`` on release-1.2's own build (at 743ce01, -j 8, 97
+minutes). All four passed::
+
+    PASS  clocks       33 of 33 items passed, 5789 s
+    PASS  constrained  26 of 26 items passed, 5789 s
+    PASS  exceptions   3 of 3 items passed, 5790 s
+    PASS  sdc          31 of 31 items passed, 5793 s
+    figures: timed_endpoints=61319 exceptions=49 excepted_endpoints=9209 max_delays_ns=8
+
+.. list-table::
+   :header-rows: 1
+
+   * - recorded figure
+     - before
+     - after
+   * - ``excepted_endpoints``
+     - 9235
+     - 9209
+   * - ``timed_endpoints``
+     - 61079
+     - 61319
+   * - ``exceptions``, ``max_delays_ns``
+     - 49, 8
+     - 49, 8
+
+Its own ``record`` check failed only because the pending row still stood with nothing failing under it,
+so 59e55c2 commits the figures and takes the row out. Top-1.2b then ran the top's whole sign-off in a clean
+clone of 59e55c2 on the same build (-j 8, 141 minutes, nothing stopped)::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF OPEN export_unit (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, faults
+
+Every other line of its report is release-1.2's, figures and mutant survivors included
+(``runs/top12b_unit.txt``). ``ir`` shows its 'tool:' row's cause again with the same drops (2.6043% VDD at
+u_slice1, 2.6277% VSS at u_slice0), and ``flow/ir_map.py --exclude`` reads the top's own cells at 1.249%
+and 1.524% from the same voltages. No clean ``make signoff`` of 59e55c2 has been run, and the top's MBIST
+power and IR run was not repeated.

@@ -21,14 +21,16 @@ and [runs/export_slice_layout.png](runs/export_slice_layout.png) (release 1.0, t
 ## Release 1.2
 
 **Release 1.2 is commit e56aae0.** Its release run, release-1.2, is `make signoff` in a clean clone of that
-commit with an empty `build/`, on 15 cores. It started at 22:44 by the machine's clock
-ended at 02:13 (the slice's two runs took 34 minutes, the top's whole run 121 and its MBIST power and IR
-21). Its own checks pass but the top's floorplan check, which failed on its own rule. The record is [runs/release12.rst](runs/release12.rst), with the report lines in
+commit with an empty `build/`, on 15 cores. It started at 22:44 by the machine's clock and ended at 02:13
+(the slice's two runs took 34 minutes, the top's whole run 121 and its MBIST power and IR 21). The record
+is [runs/release12.rst](runs/release12.rst), with the report lines in
 [runs/release12_slice.txt](runs/release12_slice.txt) and [runs/release12_unit.txt](runs/release12_unit.txt).
-The project's own checks ran beside it on the working build of the same commit (own-1.2), whose final DEFs
-equal the release run's ([runs/own12_checks.txt](runs/own12_checks.txt)). There the floorplan check failed
-on its own rule, which counted the APB bridge's plain pclk flops as unscanned core flops; 5de1611 mends the
-check, and the commits after e56aae0 change no input of a layout or a sign-off run.
+The top's verdict is from top-1.2b, the top's whole sign-off run at 59e55c2 on release-1.2's own build, after
+record-12b had renewed the constraint audit's recorded figures on that layout
+([runs/top12b_unit.txt](runs/top12b_unit.txt)). A clean `make signoff` of 59e55c2 or of a later commit has
+not been run. The project's own checks ran beside the release run on the working build of e56aae0
+(own-1.2), whose final DEFs equal the release run's, and pass there with the floorplan check of 5de1611
+([runs/own12_checks.txt](runs/own12_checks.txt)). The commits after e56aae0 change no input of a layout.
 
 Release 1.2 mends three defects in the top's own logic and lays the top out again over release 1.1's slice,
 which does not change.
@@ -49,8 +51,10 @@ which does not change.
 Verdicts:
 
 - **The slice is signed off**: SIGNOFF PASS, 31 checks passed, `frozen` and `record` among them, with every figure release 1.1's.
-- **The unit is not signed off**: SIGNOFF FAIL, 29 checks passed, gatesim (24 of 24), crossings, slack, electrical, DRC and LVS among them. `record` fails on one figure, `excepted_endpoints` 9209 against the recorded 9235 (see Open items), and `ir` is open on its 'tool:' row; the cause of that row shows again in this run.
-- The run rebuilt release 1.0's slice (final DEF 96892d66...) and the ECO's (313aaeb5...) byte for byte,
+- **The unit is not signed off**: SIGNOFF OPEN in top-1.2b, 30 checks passed, `record`, gatesim (24 of 24),
+  crossings, slack, electrical, DRC and LVS among them. Only `ir` is open, on its 'tool:' row, and the cause
+  of that row shows again in this run with the same figures as in release-1.2.
+- Release-1.2 rebuilt release 1.0's slice (final DEF 96892d66...) and the ECO's (313aaeb5...) byte for byte,
   and the top's final DEF is 73180a14..., the working build's (top-12c).
 
 What changed from release 1.1, each new test failing on release 1.1's RTL (bench-12) and passing here:
@@ -67,30 +71,33 @@ What changed from release 1.1, each new test failing on release 1.1's RTL (bench
   (154.0 ps, over its share), so release 1.1's open strip item is closed. The top's `frozen` check and its
   'tool:' row are gone, since the top is no longer a kept layout.
 
+Since release 1.2, with no change to the RTL, the testbench or a layout:
+
+- The interface and the specification state that a wave of one quad can cost its port and the other port
+  of its wave table copy one cycle each (*Export ordering unit: interface*, Rates and latency).
+- `make model` also runs the slice's protocol model with 4-quad waves (`slice_deep`). There the variant that
+  marks a list known from its kept link while a read in the same cycle replaces the link stops on the kept
+  link's check, which no size of the model caught before (model-4, [runs/model4.rst](runs/model4.rst)).
+- The top's three surviving control mutants are proven equal to the RTL with the MBIST enable low, and
+  `make signoff` runs the proofs (see Open items).
+
 Open items of release 1.2:
 
-- `record` at the top: `excepted_endpoints` reads 9209 against the recorded 9235. The figure moved with
-  3b9786e, which took the asynchronous reset off the APB bridge's command registers, and record-12, which
-  renewed the top's other figures on this layout, left the constraint audit out. A recorded run of the
-  audit checks on this layout renews it; the row stands in `signoff/pending`.
 - `ir` at the top, on its 'tool:' row in `signoff/pending`. The check loads each slice's whole power on one
   node at the slice's centre and fails there (VDD 2.6043% at u_slice1, VSS 2.6277% at u_slice0, against
-  1.8%). The top's own cells stand in: 1.249% (VDD) and 1.524% (VSS) on the export workload, by
-  `flow/ir_map.py` over the same run's voltages ([runs/ir.rst](runs/ir.rst)).
-- A list marked known from a kept link that a read replaces in the same cycle was found by no variant of
-  the slice's protocol model at its bounds, and only the bench's assertion held that case (kept-probe,
-  kept-probe-2). Since the release, `make model` also runs the slice model at 4-quad waves (`slice_deep`),
-  where that variant stops on the kept link's check (model-4).
-- Three control mutants of the top survive the bench and have no test, and the sign-off command still counts
-  them. Each is now proven equal to the RTL where the unit reads it, with the MBIST enable low (mproof-1,
-  [runs/mutant_proofs.rst](runs/mutant_proofs.rst)): 96 by `make proof-mutant-96`, 99 by
+  1.8%, in release-1.2 and top-1.2b). The top's own cells stand in: 1.249% (VDD) and 1.524% (VSS) on the
+  export workload, by `flow/ir_map.py` over the same runs' voltages ([runs/ir.rst](runs/ir.rst)).
+- Three control mutants of the top survive the bench and have no test, and the sign-off command counts
+  them. Each is proven equal to the RTL where the unit reads it, with the MBIST enable low (mproof-1 and
+  mproof-2, [runs/mutant_proofs.rst](runs/mutant_proofs.rst)): 96 by `make proof-mutant-96`, 99 by
   `make proof-mutant-99` and 108 by `make proof-mutant-108`. Read in the sign-off netlist, 96 keeps slice 1's
   notice entry 0 from taking entry 1 when the head notice leaves, which shows only on `note_*` while
   `note_valid` is low. 99 holds the live flag of slice 2's first notice entry at 0 in the lane head's notice
   hold, and that flag is never high. 108 lets entry 1 of slice 2's lane take entry 2's port, wave and tile,
   which are read only while the entry is fresh or against a live notice. All three rest on no notice waiting
   while a slice's `note_ready` is low, which `make proof-notice-mbist` also proves across MBIST runs. The
-  crossbar's payload registers are compared through their controls only, and scan is not covered.
+  crossbar's payload registers are compared through their controls only, the step from that fact to equal
+  outputs during MBIST is argued and not proven, and scan is not covered.
 - A core reset whose edge meets the very edge at which the TAP captures MBIST_STATUS, or the APB bridge
   takes a response, can leave the aborted or error bit undecided between the flops that read it, so the
   bits of one capture might disagree. This follows from the design of the crossing and is not tested.
@@ -121,14 +128,15 @@ patches in `eco/` (release 1.1) and 3b9786e (the top's reset crossings and launc
 
 Every figure names its run of [runs/README.rst](runs/README.rst); release 1.1's figure follows in brackets
 where it differs. Release-1.2 ran on commit e56aae0, and own-1.2 on the working build of the same commit, whose
-final DEFs equal release-1.2's. Timing is at
+final DEFs equal release-1.2's. Top-1.2b ran the top's sign-off again at 59e55c2 on release-1.2's build, and
+every figure of the top that it shares with release-1.2 is the same. Timing is at
 the slow corner with 5% derates (10% on the memories, which have only a typical view, so every path through
 a memory is an estimate) and 30 ps setup uncertainty. Hold is at the fast corner with 8 ps. Power and IR
 rest on the specification's per-access estimates for the memories, so they are estimates too.
 
 | target (specification) | slice | top | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS, 31 checks | SIGNOFF FAIL on `record` (one figure), `ir` open on its 'tool:' row, 29 checks passed | release-1.2 |
+| sign-off verdict | SIGNOFF PASS, 31 checks | SIGNOFF OPEN, `ir` open on its 'tool:' row, 30 checks passed | release-1.2 (slice), top-1.2b (top) |
 | core clock 1.0 GHz, setup at SS | +31.1 ps | +13.2 ps (release 1.1: +27.4 ps) | release-1.2 |
 | hold at FF | +16.3 ps | +12.3 ps (+11.5 ps) | release-1.2 |
 | modes func, shift, mbist at SS and FF | all nine scenes with TT | all nine scenes with TT | release-1.2 |
@@ -144,7 +152,7 @@ rest on the specification's per-access estimates for the memories, so they are e
 | static IR, slice 0.6% and top 1.8% at peak (3% at 1.25 x peak, shared) | 0.392% on both workloads, fed at the top's strap landings | top's own cells 1.249% (VDD) and 1.524% (VSS) on export, about 1.92% at peak with the slice's; the check fails at the slices' load nodes (tool row) | release-1.2 |
 | MBIST passes on the final netlist | | clean and faulted runs pass on the routed top with four routed 1.1 slices | own-1.2 (`make mbist-netlist`) |
 | DRC and LVS | 0 markers beyond the stock rules, LVS clean | 0 markers beyond the stock rules (316 of 1,580 windows), LVS clean | release-1.2 |
-| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; survivors 96, 99 and 108 have no test | release-1.2 |
+| mutants (26 of 30, 14 of 20 in control) | 29 of 30, 19 of 20 | 30 of 30, 17 of 20; survivors 96, 99 and 108 have no test and are proven equal to the RTL with MBIST off | release-1.2, top-1.2b; mproof-1 and mproof-2 (the proofs) |
 | coverage 90% of lines and branches | 100% / 100% | 98.6% / 95.5% | release-1.2 |
 | die area (slice 21,300 to 22,100 um2, top at most 155,000) | 21,692 um2 | 150,921 um2 | release-1.2 |
 | power at peak (estimate) | 42.8 mW (export), 40.0 mW (MBIST) | 208.0 mW (export), 195.5 mW (MBIST) | release-1.2 |
