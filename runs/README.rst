@@ -1495,3 +1495,14 @@ column.
      - 0 beyond the stock rules (316 of 1,580 windows)
      - 8,357.2 (top's cells), 150,921 (die)
      - SIGNOFF OPEN, 30 passed, record 20 of 20, ir open on its tool row (VDD 2.6043%, VSS 2.6277% at the slices' load nodes; the top's own cells 1.249% and 1.524% by flow/ir_map.py); every figure and every other report line as release-1.2's; top12b_unit.txt, release12.rst
+   * - ci-13c
+     - f0ed0ba (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 18 minutes; the top's early run counts 9209 excepted endpoints, as recorded
