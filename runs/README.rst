@@ -1506,3 +1506,14 @@ column.
      -
      -
      - 10 passed, 0 failed in 18 minutes; the top's early run counts 9209 excepted endpoints, as recorded
+   * - mproof-3
+     - the next commit after b0e0241 (on release-1.2's build)
+     - top
+     - make -k -j 6 over the four wait proofs, the three mutant proofs, the notice queue proof and their five failing cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - all twelve as expected in 7.6 minutes, with two tasks of one file at once; before the fix, make -j 4 had stopped proof-mutant-108 in sby's shared status database (FileNotFoundError), since prove99 and prove108 shared a prefix

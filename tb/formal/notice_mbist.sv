@@ -68,22 +68,19 @@ module notice_mbist
 
   // SLICE NOTE READY
   logic [SLICES-1:0] note_ready;
-  logic [SLICES-1:0] reset_sample_n;     // the slice's registered rst_n
-  logic [SLICES-1:0] test_sample;        // the slice's registered mbist_en
-  logic [SLICES-1:0] test_live;          // its test_en, the sample qualified by pins_live
+  logic [SLICES-1:0] reset_sample_n;
+  logic [SLICES-1:0] test_sample;
+  logic [SLICES-1:0] test_live;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    slice_note_ready u_note (
-      .clk        (clk),
-      .core_reset (core_reset),
-      .mbist_en   (mbist_en),
-      .note_ready (note_ready[s])
-    );
-
-    assign reset_sample_n[s] = u_note.reset_pin_n;
-    assign test_sample[s] = u_note.test_pin_en;
-    assign test_live[s] = u_note.test_en;
-  end
+  slice_note_ready u_note (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .mbist_en       (mbist_en),
+    .note_ready     (note_ready),
+    .reset_sample_n (reset_sample_n),
+    .test_sample    (test_sample),
+    .test_live      (test_live)
+  );
 
   // LAUNCH TRACKER
   logic                                                launch_ready;

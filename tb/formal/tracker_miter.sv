@@ -43,22 +43,20 @@ module tracker_miter
   // Out of test, mbist_en stays low: the MBIST controller raises it only in its RUN state.
   logic              mbist_en;
   logic [SLICES-1:0] note_ready;
-  logic [SLICES-1:0] reset_sample_n;     // the slice's registered rst_n
-  logic [SLICES-1:0] test_sample;        // the slice's registered mbist_en
+  logic [SLICES-1:0] reset_sample_n;
+  logic [SLICES-1:0] test_sample;
 
   assign mbist_en = TEST_FREE ? mbist_en_in : 1'b0;
 
-  for (genvar s = 0; s < SLICES; s++) begin : g_slice
-    slice_note_ready u_note (
-      .clk        (clk),
-      .core_reset (core_reset),
-      .mbist_en   (mbist_en),
-      .note_ready (note_ready[s])
-    );
-
-    assign reset_sample_n[s] = u_note.reset_pin_n;
-    assign test_sample[s] = u_note.test_pin_en;
-  end
+  slice_note_ready u_note (
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .mbist_en       (mbist_en),
+    .note_ready     (note_ready),
+    .reset_sample_n (reset_sample_n),
+    .test_sample    (test_sample),
+    .test_live      ()
+  );
 
   // TRACKERS
   typedef struct packed {
