@@ -1507,7 +1507,7 @@ column.
      -
      - 10 passed, 0 failed in 18 minutes; the top's early run counts 9209 excepted endpoints, as recorded
    * - mproof-3
-     - the next commit after b0e0241 (on release-1.2's build)
+     - 022c3ed (its working tree before the commit, on release-1.2's build)
      - top
      - make -k -j 6 over the four wait proofs, the three mutant proofs, the notice queue proof and their five failing cases
      -
