@@ -1517,3 +1517,14 @@ column.
      -
      -
      - all twelve as expected in 7.6 minutes, with two tasks of one file at once; before the fix, make -j 4 had stopped proof-mutant-108 in sby's shared status database (FileNotFoundError), since prove99 and prove108 shared a prefix
+   * - ci-13d
+     - 7123230 (clean clone, empty HOME)
+     - both
+     - bash .ci/run
+     -
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 20 minutes
